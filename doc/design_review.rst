@@ -1,0 +1,157 @@
+===========================
+Holbrook-MCDI Design Review
+===========================
+
+1 Scope
+=======
+
+The plan of Holbrook-MCDI was reviewed before design work began, and again
+for the framing and reset cases below. The reviewers had only the block's
+requirements and the plan. They worked concrete cases through the plan step
+by step, recomputed its budgets and reported only faults that they could show
+with a failing case.
+
+The first review gave findings 1 to 8, which were checked against the plan
+and the kit's views. The second review gave findings 9 to 12 from a reading
+of the plan, and nothing was run for it. Every fix is now part of the
+Holbrook-MCDI Specification (named Specification below) or the Holbrook-MCDI
+Port and Register Interface (named Interface below). Bench runs are named by
+their plusargs.
+
+2 Findings
+==========
+
+The findings are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With two samples a spectrum word paired on consecutive beats, only one
+       pass in ten finds both butterfly operands in one word. Reading each
+       operand on its own takes 21,754 cycles a tile and 2.09 M cycles a
+       525-line field, over 1.92 M. The last inverse pass cannot feed the
+       tracker from one read register.
+     - serious
+     - Two-word pass schedule, pairing bit given per pass, and the pass before
+       the last writes with bit 5 (Specification 3.2).
+     - ``+test=workload`` prints each tile's cycles and the field's cycles and
+       compares every tile's peaks with the model.
+   * - 2
+     - A candidate with an odd vertical vector lies half a field line off and
+       needs two lines of each field. Luma reads reach 1.17 a cycle, and a
+       pixel takes 2.33 to 2.67 cycles at four lanes instead of two.
+     - serious
+     - Vertical components rounded to even field lines and limited to -2..2,
+       tile-boundary refills prefetched (Specification 3.3 and 5.6).
+     - ``+test=motion`` (odd and even vertical motion) against the model, with
+       the cycles per output pixel printed.
+   * - 3
+     - Interpolation of a tile row waits for the peaks of the row below, so
+       two tile rows follow the end of correlation, not one. The field takes
+       about 1.30 M cycles instead of 1.26 M (1.39 M at two lanes).
+     - moderate
+     - Field budget restated with a two-row tail (Specification 4.2).
+     - ``+test=workload``, ``FIGURE field_cycles`` against the limit of
+       1.92 M.
+   * - 4
+     - With the through-bus stages on ``rst_n``, a core reset of minimum
+       length drops the two beats in flight and about nine more during the
+       reset and its release. The bus has no ready, so the other block never
+       learns of the loss.
+     - serious
+     - The two stages have no reset at all, and the sender flushes them
+       (Interface 5).
+     - ``+test=xbus`` and ``+test=reset_core`` check the two-cycle latency on
+       every beat across reset pulses.
+   * - 5
+     - In the register crossing, a ring reset after the core has written makes
+       an abandoned request look complete. A ring reset while the core samples
+       address and data writes a mixed value to a register nobody addressed.
+       A core reset while read data crosses back returns a cleared word with
+       good status.
+     - serious
+     - Only request, acknowledge and state machines are reset. Address, data,
+       direction and read data have no reset, load only while idle and hold
+       until the handshake moves on. The outcome of a reset in each phase is
+       specified (Interface 8).
+     - ``+test=ring_sweep`` (each reset in each cycle of a write and a read),
+       ``+test=reset_core`` and ``+test=reset_ring`` (first access after each
+       reset).
+   * - 6
+     - Ports given a delay in one mode only. In ``func`` the scan outputs are
+       unconstrained endpoints, and in ``shift`` about 210 functional outputs
+       are.
+     - moderate
+     - Every port is constrained in both modes (Specification 10.3).
+     - ``signoff run --early`` in CI in both modes, and the flow's check for
+       unconstrained endpoints through global placement.
+   * - 7
+     - The plan called the SRAMs unrotated yet had pins-up macros, so a
+       floorplan or a check written from it would turn four SRAMs away from
+       their channels.
+     - moderate
+     - Orientation named for each instance, R0 for the upper SRAM of each pair
+       and MX for the lower (Specification 7.2).
+     - The floorplan check in CI holds each SRAM to its orientation and pin
+       side.
+   * - 8
+     - The unit estimates add up to 33,600 cells at four lanes before tie
+       cells, clock, scan-enable and reset trees and port buffers, at least
+       36,300 placed cells, 12% over 32,500.
+     - serious
+     - Estimates restated as placed cells, ``LANES`` set after the first
+       synthesis and placement to come nearest 32,500, otherwise the planned
+       size corrected with nothing added or cut, tie cells shared
+       (Specification 2 and 11.1).
+     - Cell counts of the first synthesis and placement for the chosen
+       ``LANES`` and its neighbours, in the run records.
+   * - 9
+     - Nothing told the block whether the current field is top or bottom, so
+       every other field would use the wrong current lines. In a top field
+       missing line m lies between cur[m] and cur[m+1], in a bottom field
+       between cur[m-1] and cur[m].
+     - serious
+     - Port ``line_cur_bottom``, read with ``line_cur_first``, and the rule for
+       each parity including the first and last missing line (Specification
+       5.7, Interface 4.3).
+     - ``+test=parity`` (consecutive fields of both parities) and the model.
+   * - 10
+     - After ``rst_n`` alone the four input streams can restart on different
+       fields and stay misaligned, because ``_first`` carries no field
+       identity.
+     - serious
+     - A 2-bit field number on every first beat (``_field``) and an alignment
+       rule (Interface 4.2).
+     - ``+test=framing`` and ``+test=reset_core``.
+   * - 11
+     - The register ring has no start-of-message mark, so a ring reset in the
+       middle of a message can shift the framing of later messages and write
+       a wrong register.
+     - serious
+     - ``ring_in_first`` and ``ring_out_first``. A node discards beats until a
+       header, and a header abandons an incomplete message (Interface 7.2).
+     - ``+test=framing`` and ``+test=reset_ring``.
+   * - 12
+     - An asynchronous reset assertion can change ``_ready`` or ``out_valid``
+       at any time, inside a neighbour's setup window.
+     - moderate
+     - Both resets synchronized for assertion as well as release, so port
+       outputs change only just after a clock edge. The minimum reset length
+       includes those cycles (Interface 6.1 and 6.4).
+     - Timing of the port outputs at sign-off, and ``+test=reset_core``.
+
+3 Checked and found sound
+=========================
+
+The first review also recomputed the following and found no fault: the tile
+cycle count (12,538), the line SRAM capacity (480 of 512 words), the luma and
+chroma accesses a cycle with even vertical vectors, the SRAM read budget, the
+tracker loop depth, the through-bus segments, the pins on each edge, and the
+IR drop at the estimated power density.

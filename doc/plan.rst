@@ -1,0 +1,790 @@
+===========================
+Holbrook-MCDI Specification
+===========================
+
+1 Design
+========
+
+Holbrook-MCDI is the motion-compensated deinterlacer of the 525/625 standards
+converter. For each output field it builds the lines that the current field
+lacks. Motion is measured by phase correlation between the previous and the
+next field on 32x32 tiles of horizontally decimated luma. The three strongest
+peaks of each tile's correlation surface become candidate vectors. Every
+missing pixel takes the candidate with the lowest five-pixel match error, and a
+vertical-temporal filter builds the pixel from the current field's lines and
+the motion-compensated samples of the previous and next fields.
+
+The block is one flat macro on IHP SG13G2 with a single sign-off level, and
+its top module is ``mcdi``. Its clock target is 115 MHz at the slow corner.
+It is planned at about 32,500 placed cells and contains eight
+RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs.
+
+The frame store sends four streams on the north edge. The tile stream carries
+the luma of the previous and next fields tile by tile, and three line streams
+carry the previous, current and next fields line by line. Correlation (front
+end, FFT engine, normalizer and peak tracker) works through the tiles of a
+field in order and hands the peaks of each tile to the vector table.
+Interpolation (line buffer, vector assigner and vertical-temporal filter)
+follows two tile rows behind and sends the missing lines to the rate converter
+on the south edge. Registers are reached through a 16-bit daisy-chained ring
+on its own clock. A 144-bit bus of another block crosses the macro from the
+west edge to the east edge through two register stages that the block hosts.
+
+The ports, framing, registers and resets are specified in the Holbrook-MCDI
+Port and Register Interface.
+
+2 Units
+=======
+
+The RTL is divided into the units below. The cell figures are estimates of
+placed cells on IHP SG13G2, scan flip-flops included. They will be replaced
+by the counts of the first synthesis and placement (see the run records).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Unit
+     - Function
+     - Placed cells (estimate)
+   * - ``front_end``
+     - Takes the tile stream, decimates luma 2:1 horizontally, applies the
+       raised-cosine window in x and y and packs previous (real) and next
+       (imaginary) samples into complex words
+     - 2,500
+   * - ``fft_engine``
+     - One radix-2 butterfly a cycle on 16-bit complex data with 14-bit
+       twiddles, halving with rounding at every pass, row then column passes
+       of the forward and inverse 32x32 transform, alternating between the two
+       spectrum SRAMs
+     - 6,000
+   * - ``normalizer``
+     - Separates the two spectra of the packed transform, forms the
+       cross-power spectrum and scales it to unit magnitude at 12 bits
+     - 5,000
+   * - ``peak_tracker``
+     - Keeps the three highest samples of each correlation surface with their
+       positions, two samples a cycle, merging neighbours of a held peak
+     - 1,500
+   * - ``vector_table``
+     - Holds the peak vectors (without values) of four tile rows for
+       candidate selection
+     - 2,000
+   * - ``line_buffer``
+     - Writes the three line streams into the six line SRAMs and reads
+       candidate windows and filter taps
+     - 3,500
+   * - ``vector_assigner``
+     - Scores up to eight candidates per missing pixel by five-pixel absolute
+       difference in ``LANES`` parallel lanes
+     - 3,000 + 1,200 a lane
+   * - ``vt_filter``
+     - Builds the 10-bit 4:2:2 missing pixel, rounded and clipped to 4..1019
+     - 2,500
+   * - ``ring_node``, ``reg_file``
+     - Register ring node on ``ring_clk``, register file, and the
+       request/acknowledge crossing to ``clk``
+     - 1,200
+   * - ``xbus_stages``
+     - The two register stages of the through-bus and its valid
+     - 600
+   * - ``scheduler``
+     - Field and tile sequencing, stream framing, clock-gate enables, field
+       counters
+     - 1,000
+
+At four lanes the units add up to about 33,600 cells. Placement adds tie
+cells, the clock, scan-enable and reset trees at the kit's fanout limit of 8,
+and a buffer at each of the 574 ports. These come to at least 2,700 cells
+before timing repair, so the estimate at four lanes is about 36,300 placed
+cells. The rule that sets ``LANES`` against the planned 32,500 cells is given
+in section 11.1.
+
+Every SRAM, clock gate and synchronizer stands behind a wrapper
+(``sram_512x64``, ``clock_gate`` on sg13g2_slgcp_1, ``sync_bit`` and
+``sync_reset``). The SRAM BIST inputs are tied inactive, ``A_BM`` is tied to
+all ones and ``A_DLY`` to 1. Tie cells are shared up to a fanout of 8.
+
+3 Memories
+==========
+
+3.1 SRAM instances
+------------------
+
+The block contains eight 512x64 single-port SRAMs, listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Instances
+     - Content
+     - Word
+   * - ``spec_ram0``, ``spec_ram1``
+     - Tile spectrum, alternating by pass (one read from one, one write to the
+       other each cycle)
+     - Two complex samples, 16-bit real and 16-bit imaginary each
+   * - ``line_prev_y``, ``line_cur_y``, ``line_next_y``
+     - Four luma lines of each field, about 0.75 accesses a cycle at four
+       lanes
+     - Six 10-bit samples
+   * - ``line_prev_c``, ``line_cur_c``, ``line_next_c``
+     - Four chroma lines of each field (Cb and Cr interleaved), under 0.6
+       accesses a cycle
+     - Six 10-bit samples
+
+Four lines of 720 samples take 480 of the 512 words. The spectrum of one tile
+(1,024 complex samples, two to a word) fills all 512 words.
+
+The SRAM's clock-to-output at the slow corner is 6.4 to 6.7 ns in the kit's
+Liberty model, most of the 8.695 ns period. Each SRAM therefore has a read
+register at its own pins inside the wrapper, and no logic may sit between the
+SRAM output and that register. A read presented in cycle c is in the read
+register during cycle c+2.
+
+3.2 Two-word pass schedule
+--------------------------
+
+Each spectrum word holds two complex samples whose indices differ in one
+address bit, the pairing bit. A pass whose butterflies span another bit reads
+two words in two cycles into a two-word register. The four samples in that
+register are the operands of two butterflies. The pass performs both and
+writes two words in the next two cycles. This gives one butterfly a cycle on
+every pass with one read and one write a cycle.
+
+The words that a pass writes can only pair samples that its two-word register
+holds together, and a pass reads words with the pairing bit that the step
+before it wrote. The pass before the last inverse pass writes with the last
+pass's butterfly bit (bit 5) as its pairing bit. Each word that the last pass
+reads then holds both operands of one butterfly, so the tracker forms both
+surface samples from one read register.
+
+The table below lists the pairing bit of every step. The butterfly bits follow
+from section 5.3. The pairing bits are entered from the RTL of ``fft_engine``
+when it is written, and the reference model uses the same values.
+
+================================  ==============  =================  ====================
+Step                              Butterfly bit   Pairing bit read   Pairing bit written
+================================  ==============  =================  ====================
+Tile load                         none            none
+Forward row pass 0                4
+Forward row pass 1                3
+Forward row pass 2                2
+Forward row pass 3                1
+Forward row pass 4                0
+Forward column pass 0             9
+Forward column pass 1             8
+Forward column pass 2             7
+Forward column pass 3             6
+Forward column pass 4             5
+Normalization                     none
+Inverse row pass 0                4
+Inverse row pass 1                3
+Inverse row pass 2                2
+Inverse row pass 3                1
+Inverse row pass 4                0
+Inverse column pass 0             9
+Inverse column pass 1             8
+Inverse column pass 2             7
+Inverse column pass 3             6                                  5
+Inverse column pass 4 (tracker)   5               5
+================================  ==============  =================  ====================
+
+3.3 Line buffers and vertical vectors
+-------------------------------------
+
+Three lines of each field can be read while the fourth fills. A candidate's
+vertical component is therefore rounded to an even number of field lines and
+limited to -2..+2 (section 5.6). Its half-offset is then a whole field line,
+and each candidate reads one line of each field. The window refills at a tile
+boundary (seven new candidates, one word each per field) are prefetched during
+the last pixels of the previous tile. Each candidate keeps its own five-sample
+windows of previous and next luma, refilled one word every six pixel steps.
+This keeps the luma SRAMs under one access a cycle at four lanes. At eight
+lanes the luma reads would exceed one a cycle, and throughput does not improve
+beyond that point.
+
+4 Tile and field budget
+=======================
+
+4.1 Tile
+--------
+
+The tile schedule runs serially through the spectrum SRAMs. The cycles of one
+tile are given in the table below.
+
+=====================================================  ==============
+Step                                                   Cycles
+=====================================================  ==============
+Load 1,024 tile beats (one SRAM write per two beats)   1,024
+Forward transform, 10 passes of 512 butterflies        5,120
+Spectrum separation and normalization, 1,024 bins      1,024
+Inverse transform, 10 passes (tracker on the last)     5,120
+Turnaround, about 12 cycles for each of 21 passes      250
+Total                                                  about 12,550
+=====================================================  ==============
+
+4.2 Field
+---------
+
+A 525-line field is 720 by 240 and has 96 tiles (12 columns by 8 rows).
+Correlation takes 96 x 12,550 = 1.20 M cycles. Interpolation of a tile row
+needs the peaks of the row below, so the last two tile rows are interpolated
+after correlation ends. At four lanes a missing pixel takes two cycles, and the
+tail is 2 x 32 lines x 720 pixels x 2 cycles = 92 k cycles. The field takes
+about 1.30 M of the 1.92 M cycles that the specification allows (115 MHz at
+59.94 fields a second). At two lanes a pixel takes four cycles, the tail is
+184 k cycles and the field takes about 1.39 M cycles.
+
+Interpolation of the earlier rows runs beside correlation. One tile row of
+interpolation takes 32 x 720 x 2 = 46 k cycles at four lanes and 92 k at two,
+while one tile row of correlation takes 12 x 12,550 = 151 k cycles, so only
+the tail adds to the field.
+
+A 625-line field is 720 by 288 and has 108 tiles (12 by 9). It takes
+108 x 12,550 = 1.36 M cycles of correlation plus the same 92 k tail, about
+1.45 M of its 2.3 M cycles at four lanes.
+
+The field geometry is set in registers. The sustained workload run prints the
+cycles of its field (``FIGURE field_cycles N``), which sign-off reads as
+``bench_field_cycles``. Measured figures are kept in the run records.
+
+4.3 Schedule
+------------
+
+Fields are processed one after another. Within a field the tiles are
+correlated in row-major order. Interpolation of tile row r (missing lines 32r
+to min(32r+31, LINES-1)) starts once the peaks of row r+1 are stored, or once
+all tiles are done when r is the last row. The vector table holds four tile
+rows (r-1 to r+2). Correlation waits before storing the peaks of row k if that
+would overwrite row k-4 while row k-3 is still being interpolated.
+
+5 Numerics
+==========
+
+This section is the bit-exact definition of the datapath. The reference model
+and the RTL follow it.
+
+5.1 Conventions
+---------------
+
+All arithmetic is on signed integers of the stated width. ``x >> n`` is an
+arithmetic shift, that is floor(x / 2^n), also for negative x. ``sat16(x)``
+clips x to -32768..32767. ``rev5(a)`` reverses the order of the five bits of
+a. ``round(v)`` is floor(v + 0.5).
+
+5.2 Front end
+-------------
+
+Beat (x, y) of a tile carries two luma samples of each field, a (luma column
+2x of the tile) and b (column 2x+1). For the previous and for the next field
+the front end computes::
+
+   d = (a + b + 1) >> 1            0..1023
+   s = d - 512                     -512..511
+   v = s * (W[x] * W[y])
+   o = (v + 512) >> 10             fits signed 16 bits
+
+The window is W[i] = floor(256 * (0.5 - 0.5 * cos(2 * pi * (i + 0.5) / 32))
++ 0.5) for i = 0..31. Its values are listed in the table below.
+
+=======  ==========================================================
+i        W[i]
+=======  ==========================================================
+0..7     1, 6, 15, 29, 47, 68, 91, 115
+8..15    141, 165, 188, 209, 227, 241, 250, 255
+16..23   255, 250, 241, 227, 209, 188, 165, 141
+24..31   115, 91, 68, 47, 29, 15, 6, 1
+=======  ==========================================================
+
+The complex sample is z = o(previous) + j * o(next). It is stored at natural
+address n = 32y + x.
+
+5.3 Transform
+-------------
+
+The 1,024-point two-dimensional transform uses the address n = {ay[4:0],
+ax[4:0]}. Each one-dimensional transform is radix-2 decimation in frequency
+over five bits. The forward transform runs five row passes s = 0..4 on address
+bit 4 - s (the x bits), then five column passes s = 0..4 on bit 9 - s (the y
+bits). The inverse transform runs the same passes in the same order.
+
+In pass s of a dimension the span is h = 16 >> s. Let j be the 5-bit index
+within the dimension (ax in a row pass, ay in a column pass). The pass performs
+a butterfly on every pair (j, j + h) with (j & h) = 0, the other index being
+equal. Its twiddle index is t = (j mod h) << s.
+
+The forward twiddles are Q12 values of 14 bits, W_t = (round(4096 * cos(2 *
+pi * t / 32)), round(-4096 * sin(2 * pi * t / 32))). The inverse uses the
+conjugate (imaginary part negated). The forward values are listed in the table
+below.
+
+====  =======  =======  ====  =======  =======
+t     real     imag     t     real     imag
+====  =======  =======  ====  =======  =======
+0     4096     0        8     0        -4096
+1     4017     -799     9     -799     -4017
+2     3784     -1567    10    -1567    -3784
+3     3406     -2276    11    -2276    -3406
+4     2896     -2896    12    -2896    -2896
+5     2276     -3406    13    -3406    -2276
+6     1567     -3784    14    -3784    -1567
+7     799      -4017    15    -4017    -799
+====  =======  =======  ====  =======  =======
+
+Every butterfly, unit twiddles included, takes operands a (index j) and b
+(index j + h) and the twiddle (wr, wi)::
+
+   lo = ((ar + br + 1) >> 1, (ai + bi + 1) >> 1)
+   dr = ar - br,  di = ai - bi                       17 bits
+   pr = dr * wr - di * wi
+   pi = dr * wi + di * wr
+   hi = (sat16((pr + 4096) >> 13), sat16((pi + 4096) >> 13))
+
+The result lo is written to index j and hi to index j + h, the addresses of
+the operands. After the forward transform, address {ay, ax} holds the bin
+Z[kx, ky] with kx = rev5(ax) and ky = rev5(ay).
+
+5.4 Normalizer
+--------------
+
+Each of the 1,024 bins k = (kx, ky) is normalized on its own. Its mirror is
+-k = ((32 - kx) mod 32, (32 - ky) mod 32). With a = Z[k] and b = Z[-k] the
+normalizer forms twice each spectrum and the product::
+
+   pr = ar + br,  pi = ai - bi             2P, 17 bits
+   nr = ai + bi,  ni = br - ar             2N, 17 bits
+   x  = nr * pr + ni * pi                  4 N conj(P), 35 bits
+   y  = ni * pr - nr * pi
+
+It then scales (x, y) to unit magnitude in seven steps.
+
+1. If x = 0 and y = 0, the result is (0, 0) and the steps end.
+2. Let g = max(abs(x), abs(y)) and sh = max(0, bitlength(g) - 14), where
+   bitlength is the number of bits of the unsigned magnitude
+   (bitlength(16383) = 14). Then x = x >> sh and y = y >> sh.
+3. flip = (x < 0). If flip is set, x = -x and y = -y.
+4. For i = 0..11, each iteration using the values from before it, if y >= 0,
+   then (x, y) = (x + (y >> i), y - (x >> i)) and d_i = 1, else
+   (x, y) = (x - (y >> i), y + (x >> i)) and d_i = 0.
+5. Start from (u, v) = (1243, 0). For i = 0..11, each iteration using the
+   values from before it, if d_i = 1, then (u, v) = (u - (v >> i),
+   v + (u >> i)), else (u, v) = (u + (v >> i), v - (u >> i)).
+6. If flip is set, (u, v) = (-u, -v).
+7. Clip u and v to -2047..2047.
+
+The normalized bin C[k] = (u, v) is written to the spectrum as the 16-bit
+components (16u, 16v) at natural address n = 32ky + kx. Because of the floor
+shifts, C[-k] is close to but not the conjugate of C[k], so the RTL computes
+both.
+
+5.5 Surface and peak tracker
+----------------------------
+
+After the inverse transform, address {ay, ax} holds the surface sample at
+x = rev5(ax), y = rev5(ay). Its value is the real part (signed 16 bits). The
+position read as two 5-bit two's complement numbers gives the displacement
+(dx, dy) in -16..15, with dx in decimated columns and dy in field lines, from
+the previous to the next field.
+
+The tracker takes its samples from the last inverse pass (butterfly bit 5).
+The butterflies come in increasing order of the lower operand's address i
+(bit 5 of i is 0). Each gives sample A (lo, at address i) and then sample B
+(hi, at address i + 32), and the samples are processed in that order.
+
+The tracker has three entries E0, E1 and E2 (valid, value, x, y) with E0 the
+highest. They are cleared at the start of each surface. Each sample (v, p) is
+processed as follows.
+
+1. Entry j is a neighbour of p if it is valid and both (p.x - Ej.x) mod 32 and
+   (p.y - Ej.y) mod 32 are 31, 0 or 1. The lowest such j is taken.
+2. If a neighbour j exists and v > Ej.value, Ej is removed (the entries below
+   it move up one place) and (v, p) is inserted. If v <= Ej.value, the sample
+   is discarded.
+3. If no neighbour exists, (v, p) is inserted.
+
+Insertion puts (v, p) at the lowest index k at which Ek is invalid or
+v > Ek.value. The entries from k downwards move down one place, and the entry
+pushed past E2 is lost. If there is no such k, the sample is discarded. The
+hardware processes two samples a cycle with the same result as A followed by
+B. The three entries at the end of the surface are the tile's peaks.
+
+5.6 Candidates and match error
+------------------------------
+
+For missing pixel x (luma column) of missing line m, the tile is column
+c = x >> 6 and row r = m >> 5. The candidates, in order, are listed below.
+
+======  ==================================
+Index   Candidate
+======  ==================================
+0..2    E0, E1, E2 of the own tile
+3       E0 of the tile to the left (c-1)
+4       E0 of the tile to the right (c+1)
+5       E0 of the tile above (r-1)
+6       E0 of the tile below (r+1)
+7       zero vector, always valid
+======  ==================================
+
+A candidate is not scored if its entry is invalid, if its tile lies outside
+the field (c-1 < 0, c+1 >= COLS, r-1 < 0 or r+1 >= ROWS), or if its rounded
+vertical component lies outside -2..2.
+
+The vertical component dy is rounded to the nearest even number ev, with
+halves away from zero (dy = 1 gives 2, dy = -1 gives -2, dy = 3 gives 4 and is
+not scored). The vertical half-offset is h = ev / 2 field lines (-1, 0 or 1).
+The horizontal half-offset is dx luma pixels.
+
+With Yp and Yn the luma of the previous and next fields, X() clamping a column
+to 0..WIDTH-1 and every line index clamped to 0..LINES-1, the match error of a
+candidate is::
+
+   SAD = sum for i = -2..2 of
+         | Yp(m - h, X(x - dx + i)) - Yn(m + h, X(x + dx + i)) |
+
+The winner is the scored candidate with the lowest SAD. Ties go to the lower
+index.
+
+5.7 Vertical-temporal filter
+----------------------------
+
+The current field's lines around missing line m depend on the field parity,
+which ``line_cur_bottom`` gives at the start of the field.
+
+========================  ==============  ==============  ==================
+Current field             ca              cb              Frame line of m
+========================  ==============  ==============  ==================
+Top (bottom flag 0)       cur[m]          cur[m+1]        2m + 1
+Bottom (bottom flag 1)    cur[m-1]        cur[m]          2m
+========================  ==============  ==============  ==================
+
+A line index outside 0..LINES-1 is clamped. The first missing line of a bottom
+field therefore uses cur[0] twice, and the last missing line of a top field
+uses cur[LINES-1] twice. The previous and next fields have the parity of the
+missing lines, so their line m lies at the position of missing line m.
+
+For luma pixel x with the winner (dx, h)::
+
+   p = Yp(m - h, X(x - dx))
+   n = Yn(m + h, X(x + dx))
+   Y = clip((3 * (ca[x] + cb[x]) + p + n + 4) >> 3, 4, 1019)
+
+Chroma beat k (pixels 2k and 2k+1) uses the winner of pixel 2k with
+cdx = dx >> 1. With K() clamping to 0..WIDTH/2-1::
+
+   Cb = clip((3 * (Cb_ca[k] + Cb_cb[k]) + Cbp(m - h, K(k - cdx))
+             + Cbn(m + h, K(k + cdx)) + 4) >> 3, 4, 1019)
+
+Cr is computed in the same way.
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+The two clocks are asynchronous to each other. Their figures are given in the
+table below.
+
+==============  ==========  =================  ================  ===============
+Clock           Period      Setup uncertainty  Hold uncertainty  Scan shift
+==============  ==========  =================  ================  ===============
+``clk``         8.695 ns    260 ps             50 ps             40 ns
+``ring_clk``    20 ns       600 ps             50 ps             40 ns
+==============  ==========  =================  ================  ===============
+
+Signals cross between the domains only through the register handshake and the
+core reset flag (Port and Register Interface, section 8). The request,
+acknowledge and reset flag pass through two-flop ``sync_bit`` synchronizers.
+The address, write data and read data are held steady until the handshake
+signal that qualifies them has passed a synchronizer, so they are stable for
+at least two cycles of the sampling clock. Paths between the domains are
+therefore bounded by a maximum delay of one ``clk`` period (8.695 ns) rather
+than timed as synchronous paths.
+
+6.2 Resets
+----------
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
+domain. Each is synchronized in its own domain for assertion and release by a
+two-flop ``sync_reset``, whose output drives the asynchronous clear of the
+domain's flip-flops. Port outputs therefore change only just after a clock
+edge. The through-bus stages have no reset. What each reset does at the ports
+and registers, its minimum length and the first access after it are
+specified in the Port and Register Interface, section 6.
+
+6.3 Modes and scan
+------------------
+
+The block has two modes. In ``func`` both clocks run at their functional
+periods with ``scan_en`` and ``test_mode`` at 0. In ``shift`` both clocks run
+at 40 ns (25 MHz) with ``scan_en`` and ``test_mode`` at 1.
+
+There are eight scan chains, stitched after placement. Chains 0 to 6 hold the
+``clk`` flip-flops and chain 7 the ``ring_clk`` flip-flops, so no chain mixes
+clocks. ``test_mode`` bypasses the reset synchronizers and forces every clock
+gate open. No chain ends on the first stage of a synchronizer.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is a rectangle of 1.4:1 with the long side west to east. The core
+is sized for 53% utilization, counted as standard-cell area plus SRAM area
+over core area on the synthesized netlist with scan flip-flops. The figures
+below rest on the estimated cell area and will be replaced at RTL freeze
+(section 11.2).
+
+====================================  ==========================================
+Quantity                              Value
+====================================  ==========================================
+SRAM area                             8 x 784.48 x 191.34 um = 1.201 mm2
+Standard-cell area (estimate)         0.80 mm2, about 22 um2 a placed cell
+Core area at 53%                      (1.201 + 0.80) / 0.53 = 3.78 mm2
+Core height                           sqrt(3.78 / 1.4) = 1,642 um
+Core width                            1.4 x 1,642 = 2,299 um
+Die                                   core plus 5 um on each side,
+                                      2,309 by 1,652 um
+Cell density outside the SRAMs        0.80 / (3.78 - 1.20) = 31%
+====================================  ==========================================
+
+The low density outside the SRAMs leaves the channels and bands free for the
+routing that sets their sizes below.
+
+7.2 SRAM placement
+------------------
+
+The SRAMs stand in two columns of four against the west and east edges, 10 um
+inside the core. The signal pins of the macro lie along one 784-um edge, on
+the south side in R0. Each column holds two facing pairs, and the pins of both
+SRAMs of a pair face a shared channel. The upper SRAM of each pair is placed R0
+(pins down) and the lower one MX (pins up). The placement is given in the
+table below.
+
+===============  =================  =================  ======================
+Column, pair     Upper SRAM (R0)    Lower SRAM (MX)    Logic at the channel
+===============  =================  =================  ======================
+West, north      ``spec_ram0``      ``spec_ram1``      ``fft_engine``,
+                                                       ``peak_tracker``
+East, north      ``line_prev_y``    ``line_prev_c``    previous-field windows
+West, south      ``line_cur_y``     ``line_cur_c``     ``vt_filter``
+East, south      ``line_next_y``    ``line_next_c``    next-field windows
+===============  =================  =================  ======================
+
+Every SRAM has a placement keep-out of 10 um on each side. The channel of a
+pair carries the 141 functional pins of each SRAM (64 data in, 64 data out, 9
+address, 4 control), 282 nets that leave along the channel on the horizontal
+layers Metal3 and Metal5. Spread over both layers at a 0.48 um pitch, with
+half of the tracks left for other nets, they need 282 x 0.48 = 135 um. With the two keep-outs this gives a
+channel of 160 um between the facing SRAM edges. The wrapper registers of a
+pair (about 280 flip-flops) and the tie cells of its pins fit in the same
+channel.
+
+7.3 Bands and regions
+---------------------
+
+The space between and around the SRAM columns is divided into the bands and
+columns below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Place
+     - Content
+   * - North band, 100 um
+     - Port registers of the tile, line and ring interfaces, ``ring_node``,
+       ``reg_file``, the clock and reset entry
+   * - Centre band, 230 um, full width
+     - ``xbus_stages``, ``vector_table``, ``vector_assigner`` lanes,
+       ``scheduler``
+   * - Middle column, 690 um
+     - ``front_end``, ``normalizer``, the output side of ``vt_filter``
+   * - South band, about 187 um
+     - Output stream registers near the south pins
+   * - Pair channels, 160 um
+     - SRAM wrapper registers and the logic named in section 7.2
+
+The core height of 1,642 um is shared as follows: 100 um north band, 4 x
+191.34 um of SRAM, 2 x 160 um of channel, 230 um centre band, 4 x 10 um of
+keep-out at the outer edges of the pairs, and about 187 um of south band. The
+middle column is 2,299 - 2 x (784.48 + 10 + 10) = 690 um wide.
+
+The centre band is 2,299 by 230 um, or 0.53 mm2. Its units come to about
+11,400 cells or 0.25 mm2 (estimate) at four lanes, a density of 47%. At eight
+lanes they add about 0.1 mm2 and the density rises to about 67%. The north
+band (0.23 mm2) holds about 2,000 cells (estimate), a density near 20%, which
+leaves room for the buffers of its 241 pins.
+
+The through-bus runs in the centre band, which no SRAM crosses, so every
+routing layer and repeater site is open to it. Its 145 nets take about 15% of
+the 2 x 479 horizontal tracks of the band on Metal3 and Metal5. The first
+stage is held by a region within 150 um of the west pins and the second by a
+region within 150 um of the east pins. Each region is 150 by 230 um and holds
+145 flip-flops of about 69 um2 each, a density of about 29%.
+
+7.4 Pins
+--------
+
+Pins are placed by interface on the edges below, in bit order. North and south
+pins use the vertical layers Metal2 and Metal4, west and east pins the
+horizontal layers Metal3 and Metal5. The floorplan script finds the SRAMs and
+pins by query.
+
+===============  =======  ====================================================
+Edge             Pins     Interfaces
+===============  =======  ====================================================
+North            241      Tile and line streams (181), register ring (38),
+                          test (18), clocks and resets (4)
+South            43       Output stream, within the middle column
+West             145      Through-bus input, within the centre band
+East             145      Through-bus output, within the centre band
+Total            574
+===============  =======  ====================================================
+
+``clk`` enters at the middle of the north edge and ``ring_clk`` beside it. On
+the west and east edges the 145 pins lie in the 230 um of the centre band, a
+pitch of about 1.6 um, which is more than three routing tracks a pin.
+
+8 Power grid
+============
+
+The grid has three layers of its own. Metal1 rails run along the standard-cell
+rows. TopMetal1 straps run north to south over the whole core, alternating VDD
+and VSS, and are the block's supply pins. Metal5 straps run west to east over
+each SRAM and cross its Metal4 supply pins. The SRAM pins ``VDD!`` and
+``VDDARRAY!`` connect to VDD and ``VSS!`` to VSS. The Metal1 rails reach the
+TopMetal1 straps through via stacks outside the SRAMs, and the Metal5 straps
+reach them through TopVia1. TopMetal2 is left empty for the chip, and signals
+use Metal1 to Metal5.
+
+The chip feeds the block where its TopMetal2 rails cross the TopMetal1 straps.
+These crossings are assumed every 150 um along each strap, as the integration
+notes state, so no point of a strap is more than 75 um from a feed. Static IR
+drop is measured from these feed points and must stay within 3% on VDD and
+within 3% on VSS. That 3% is the block's share of the chip's budget, because
+the chip's drop up to the feed points adds to it. The strap widths and pitches
+are set in the power grid script. The drop is measured at sign-off with the
+activity of the workload run (see the run records).
+
+9 Clock distribution
+====================
+
+One tree from the north-edge entry serves the SRAM clock pins and the
+flip-flops of ``clk``. Two clock gates on sg13g2_slgcp_1 switch the
+correlation group (``corr_clock_en``) and the interpolation group
+(``interp_clock_en``), each enabled from the cycle before a field start until
+a few cycles after the group's work or an abort. No SRAM may be clocked later
+than its read register, because the 1.3 ns left on the read path (section
+10.1) must cover that skew. ``ring_clk`` drives a small tree of its own in the
+north band. The skew and insertion delay of both trees are measured by a
+project script (see the run records).
+
+10 Timing budgets
+=================
+
+10.1 Core paths
+---------------
+
+The slow corner is 1.08 V and 125 C with 5% OCV on cells and nets. The paths
+that set the clock are given in the table below, with 0.3 ns allowed for the
+setup and for the clock-to-output of a scan flip-flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Path
+     - Derivation
+     - Budget
+   * - SRAM read to read register
+     - 8.695 - 6.8 (clock-to-output with derate) - 0.26 - 0.3
+     - 1.3 ns for wire and skew, about 1.0 ns after clock OCV (estimate)
+   * - Tracker loop
+     - 8.695 - 0.26 - 0.3 - 0.3. The loop runs from the read register through
+       the sum and difference of the last pass (unit twiddle) with halving,
+       seven value comparisons (A with B, each with E0, E1 and E2), the
+       neighbour tests, merge and reorder, into the entries, in one cycle.
+     - 7.8 ns of logic
+   * - Reset clear to port output
+     - The synchronized reset clears a port flip-flop, whose output then
+       reaches its pin. This is timed like the port's own output path.
+     - as the port (section 10.3)
+
+The tracker is fed from the read register of the SRAM that the last inverse
+pass reads, and forms the two surface samples itself. Its depth was estimated
+at 5.9 to 7.3 ns before synthesis. The project's tracker loop report gives the
+worst path from flat timing at the slow corner, and its result is kept in the
+run records.
+
+10.2 Through-bus
+----------------
+
+The through-bus has 4.3 ns of external delay at each end and exactly two
+register stages, with no timing exception. The budgets of its three segments
+are derived in the table below.
+
+===========================  ===============================  ============
+Segment                      Derivation                       Budget
+===========================  ===============================  ============
+West pin to first stage      8.695 - 4.3 - 0.26 - 0.3 setup   3.8 ns
+First to second stage        8.695 - 0.26 - 0.3 setup         8.1 ns
+Second stage to east pin     8.695 - 4.3 - 0.26               4.1 ns
+===========================  ===============================  ============
+
+Once the 0.3 ns clock-to-output of the launching stage is taken off the second
+and third segments, the wire and its repeaters have 3.8 ns, 7.8 ns and 3.8 ns
+in the three segments. The stages are at least 2,000 um apart, and the
+middle segment crosses the full width in the centre band.
+
+10.3 Ports
+----------
+
+Input and output delays count from the mean clock arrival at the registers.
+Every port is constrained in both modes. Every input is driven by
+sg13g2_buf_4, and every output carries 10 fF except the through-bus outputs
+(20 fF). Every stream output is driven straight from a flip-flop. The table
+gives the internal budget at each edge. The input budget ends at the setup of
+the port register, and the output budget includes the clock-to-output of the
+port register.
+
+=====================  =======  ==============  ==========  =========  =========
+Interface              Edge     Clock           External    Input      Output
+=====================  =======  ==============  ==========  =========  =========
+Tile and line streams  North    ``clk``         3.9 ns      4.2 ns     4.5 ns
+Register ring          North    ``ring_clk``    8 ns        11.1 ns    11.4 ns
+Test ports (func)      North    ``clk``         3.9 ns      4.2 ns     4.5 ns
+Output stream          South    ``clk``         3.5 ns      4.6 ns     4.9 ns
+Through-bus input      West     ``clk``         4.3 ns      3.8 ns     none
+Through-bus output     East     ``clk``         4.3 ns      none       4.1 ns
+Every port (shift)     all      both            10 ns       29.1 ns    29.4 ns
+=====================  =======  ==============  ==========  =========  =========
+
+The shift budgets are those of ``ring_clk``, whose 600 ps uncertainty makes
+them the smaller. The ``clk`` ports have 29.4 ns and 29.7 ns.
+
+11 Sizing and RTL freeze
+========================
+
+11.1 LANES
+----------
+
+``LANES`` is the number of match-error lanes, the top module's only
+parameter. It is planned at 4 and accepted from 2 to 8. At four lanes a
+missing pixel takes two cycles and at two lanes four cycles (section 4.2).
+``LANES`` is set after the first synthesis and placement to the value whose
+placed cell count comes nearest to the planned 32,500. If no value from 2 to
+8 comes near, the planned size is corrected in this specification, and no
+logic is added or removed to reach it. The counts for the chosen value and its
+neighbours are kept in the run records.
+
+11.2 RTL freeze
+---------------
+
+RTL freeze has not been declared. At RTL freeze the outline is computed once
+from the synthesized netlist at 53% utilization and 1.4:1, and the figures of
+section 7.1 are entered here from that run. The outline then joins the
+sign-off limits and is fixed. Later changes to the architecture are reviewed
+again before they are made.
