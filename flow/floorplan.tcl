@@ -1,0 +1,428 @@
+# ============================================================================
+# floorplan.tcl
+# Outline, SRAMs, keep-outs, pins, regions, scan swap, grid
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/settings/floorplan.tcl
+source $flow_dir/settings/scan.tcl
+source $flow_dir/checks.tcl
+
+open_netlist $::env(SYNTH_NETLIST)
+read_constraints
+
+set block [ord::get_db_block]
+
+proc find_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "floorplan: no library cell $name"
+  }
+  return $master
+}
+
+proc master_area {master} {
+  expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
+}
+
+proc snap_down {value step} {
+  expr {floor($value / $step + 1e-9) * $step}
+}
+
+proc snap_up {value step} {
+  expr {ceil($value / $step - 1e-9) * $step}
+}
+
+# ----------------------------------------------------------------------------
+# Library sizes
+# ----------------------------------------------------------------------------
+
+set site ""
+foreach library [[ord::get_db] getLibs] {
+  set found [$library findSite $core_site]
+  if {$found ne "NULL"} {
+    set site $found
+  }
+}
+if {$site eq ""} {
+  error "floorplan: no site $core_site"
+}
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+
+set sram        [find_master $sram_master]
+set sram_width  [microns [$sram getWidth]]
+set sram_height [microns [$sram getHeight]]
+
+# ----------------------------------------------------------------------------
+# Core size from the netlist
+# ----------------------------------------------------------------------------
+
+# Flip-flops count at the area of their scan twins, which replace them below
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[dict exists $scan_twins $name]} {
+    set master [find_master [dict get $scan_twins $name]]
+  }
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [master_area $master]}]
+  } else {
+    set cell_area [expr {$cell_area + [master_area $master]}]
+  }
+}
+
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+
+# One row of clearance between the pins and the first row, on the site grid
+set margin_x [snap_up $row_height $site_width]
+set margin_y $row_height
+
+# The die, core and margins together keep the aspect: core height h solves
+# aspect * h^2 + (2 * aspect * margin_y - 2 * margin_x) * h = core area
+set linear [expr {2 * $core_aspect * $margin_y - 2 * $margin_x}]
+set root [expr {(-$linear + sqrt($linear * $linear + 4 * $core_aspect * $core_area)) / (2 * $core_aspect)}]
+set core_height [expr {round($root / $row_height) * $row_height}]
+set core_width  [expr {$core_aspect * ($core_height + 2 * $margin_y) - 2 * $margin_x}]
+set core_width  [expr {round($core_width / $site_width) * $site_width}]
+
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_x1  [expr {$core_x1 + $margin_x}]
+set die_y1  [expr {$core_y1 + $margin_y}]
+
+initialize_floorplan -site $core_site \
+  -die_area  [list 0 0 $die_x1 $die_y1] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
+
+# ----------------------------------------------------------------------------
+# Scan flip-flops
+# ----------------------------------------------------------------------------
+
+# The swap goes ahead of the regions, which hold the new cells, and ahead of
+# the supply grid, which a scan swap must not follow on this kit.
+source $flow_dir/scan_swap.tcl
+
+puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, die %.2f x %.2f um (%.4f), core %.2f x %.2f um, utilization %.4f" \
+  $cell_area $macro_area $die_x1 $die_y1 [expr {$die_x1 / $die_y1}] $core_width $core_height \
+  [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# ----------------------------------------------------------------------------
+# SRAM spacing from the pins they route
+# ----------------------------------------------------------------------------
+
+proc sram_instance {wrapper} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match "$wrapper.*" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: [llength $found] SRAM instances in $wrapper, expected one"
+  }
+  return [lindex $found 0]
+}
+
+proc tied_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Signal pins of an SRAM that carry logic, not a tie-off
+proc live_pins {inst} {
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string equal [$iterm getSigType] SIGNAL]} continue
+    if {![tied_net $net]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# The live pins of a facing pair leave their channel on its horizontal
+# signal layers. Each SRAM keeps half of that height free of cells along
+# its pins, and one row along its other free sides.
+set pair_pins 0
+foreach {column pair upper lower} $sram_pairs {
+  set pins [expr {[live_pins [sram_instance $upper]] + [live_pins [sram_instance $lower]]}]
+  set pair_pins [expr {max($pair_pins, $pins)}]
+}
+set channel_need [expr {$pair_pins * $track_pitch_y / [llength $channel_layers]}]
+set keepout_pins [snap_up [expr {$channel_need / 2.0}] $row_height]
+set keepout_side $row_height
+
+# Height left beside four SRAM rows goes to the five gaps by the SRAM rows
+# that each one borders: one for the north and south bands, two for both
+# channels and the centre band.
+set free_height [expr {$core_height - 4 * $sram_height}]
+set band_edge    [snap_down [expr {$free_height / 8.0}] $row_height]
+set band_inner   [snap_down [expr {$free_height / 4.0}] $row_height]
+set band_channel $band_inner
+set band_centre  $band_inner
+if {$band_channel < 2 * $keepout_pins + $row_height} {
+  error "floorplan: channel of $band_channel um leaves no row between keep-outs of $keepout_pins um"
+}
+
+# SRAM rows from north to south, lower left corners on the row grid
+proc row_below {y} {
+  global core_y0 row_height
+  expr {$core_y0 + [snap_down [expr {$y - $core_y0}] $row_height]}
+}
+set north_upper_y [row_below [expr {$core_y1 - $band_edge - $sram_height}]]
+set north_lower_y [row_below [expr {$north_upper_y - $band_channel - $sram_height}]]
+set south_upper_y [row_below [expr {$north_lower_y - $band_centre - $sram_height}]]
+set south_lower_y [row_below [expr {$south_upper_y - $band_channel - $sram_height}]]
+set centre_y0 [expr {$south_upper_y + $sram_height}]
+set centre_y1 $north_lower_y
+
+set west_x $core_x0
+set east_x [expr {$core_x0 + [snap_down [expr {$core_width - $sram_width}] $site_width]}]
+
+puts [format "floorplan: bands north %.2f, channels %.2f, centre %.2f, south %.2f um; keep-outs %.2f at pins, %.2f elsewhere" \
+  $band_edge $band_channel $band_centre [expr {$south_lower_y - $core_y0}] $keepout_pins $keepout_side]
+
+# ----------------------------------------------------------------------------
+# SRAM placement and keep-outs
+# ----------------------------------------------------------------------------
+
+proc keep_out {inst x0 y0 x1 y1} {
+  create_blockage -region [list $x0 $y0 $x1 $y1] -inst [$inst getName]
+}
+
+foreach {column pair upper lower} $sram_pairs {
+  set x [expr {$column eq "west" ? $west_x : $east_x}]
+  set x1 [expr {$x + $sram_width}]
+  if {$pair eq "north"} {
+    set upper_y $north_upper_y
+    set lower_y $north_lower_y
+  } else {
+    set upper_y $south_upper_y
+    set lower_y $south_lower_y
+  }
+
+  set upper_inst [sram_instance $upper]
+  set lower_inst [sram_instance $lower]
+  place_macro -macro_name [$upper_inst getName] -location [list $x $upper_y] -orientation R0 -exact
+  place_macro -macro_name [$lower_inst getName] -location [list $x $lower_y] -orientation MX -exact
+  $upper_inst setPlacementStatus LOCKED
+  $lower_inst setPlacementStatus LOCKED
+
+  # Pin sides face each other across the channel
+  set upper_top [expr {$upper_y + $sram_height}]
+  set lower_top [expr {$lower_y + $sram_height}]
+  keep_out $upper_inst $x [expr {$upper_y - $keepout_pins}] $x1 $upper_y
+  keep_out $lower_inst $x $lower_top $x1 [expr {$lower_top + $keepout_pins}]
+
+  # Free sides away from the channel
+  keep_out $upper_inst $x $upper_top $x1 [expr {$upper_top + $keepout_side}]
+  keep_out $lower_inst $x [expr {$lower_y - $keepout_side}] $x1 $lower_y
+
+  # The side towards the middle column; the other side is the core edge
+  if {$column eq "west"} {
+    set inner_x0 $x1
+    set inner_x1 [expr {$x1 + $keepout_side}]
+  } else {
+    set inner_x0 [expr {$x - $keepout_side}]
+    set inner_x1 $x
+  }
+  keep_out $upper_inst $inner_x0 [expr {$upper_y - $keepout_pins}] $inner_x1 [expr {$upper_top + $keepout_side}]
+  keep_out $lower_inst $inner_x0 [expr {$lower_y - $keepout_side}] $inner_x1 [expr {$lower_top + $keepout_pins}]
+}
+
+# Rows end one side keep-out from each SRAM. The wider keep-out along the
+# pins stays a blockage over whole rows.
+cut_rows -halo_width_x $keepout_side -halo_width_y $keepout_side
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Ports of one pattern in bit order: by name, then by index
+proc ports_in_order {patterns} {
+  set ordered {}
+  foreach pattern $patterns {
+    set keyed {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set name [$bterm getName]
+      if {![string match $pattern $name]} continue
+      if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base index]} {
+        lappend keyed [list $base $index $name]
+      } else {
+        lappend keyed [list $name -1 $name]
+      }
+    }
+    if {![llength $keyed]} {
+      error "floorplan: no port matches $pattern"
+    }
+    foreach entry [lsort -index 0 [lsort -integer -index 1 $keyed]] {
+      lappend ordered [lindex $entry 2]
+    }
+  }
+  return $ordered
+}
+
+set placed_ports {}
+
+# Pin shape: the layer's width, long enough for its least area
+proc pin_size {layer_name vertical} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set width [microns [$layer getWidth]]
+  set least_area [microns [microns [$layer getArea]]]
+  set length [expr {max(2 * $width, $least_area / $width)}]
+  set length [expr {ceil($length * 100.0) / 100.0}]
+  if {$vertical} {
+    return [list $width $length]
+  }
+  return [list $length $width]
+}
+
+# Places ports along one edge from a start point in steps, alternating layers
+proc place_ports {ports edge start step layers} {
+  global die_x1 die_y1 placed_ports
+  set vertical [expr {$edge in {north south}}]
+  set position $start
+  set count 0
+  foreach port $ports {
+    if {$port in $placed_ports} {
+      error "floorplan: port $port is in two pin groups"
+    }
+    set layer [lindex $layers [expr {$count % [llength $layers]}]]
+    set size [pin_size $layer $vertical]
+    switch $edge {
+      north { set location [list $position [expr {$die_y1 - [lindex $size 1] / 2.0}]] }
+      south { set location [list $position [expr {[lindex $size 1] / 2.0}]] }
+      west  { set location [list [expr {[lindex $size 0] / 2.0}] $position] }
+      east  { set location [list [expr {$die_x1 - [lindex $size 0] / 2.0}] $position] }
+    }
+    place_pin -pin_name $port -layer $layer -location $location -pin_size $size
+    lappend placed_ports $port
+    set position [expr {$position + $step}]
+    incr count
+  }
+}
+
+# North and south pins stay over the middle column, between the SRAM keep-outs
+set middle_x0 [expr {$west_x + $sram_width + $keepout_side}]
+set middle_x1 [expr {$east_x - $keepout_side}]
+set middle_centre [snap_down [expr {($middle_x0 + $middle_x1) / 2.0}] $track_pitch_x]
+
+set north_west [ports_in_order $pins_north_west]
+set north_east [ports_in_order $pins_north_east]
+set north_side [expr {max([llength $north_west], [llength $north_east]) + [llength $pins_clocks]}]
+set pitch_x [snap_down [expr {($middle_x1 - $middle_x0) / 2.0 / $north_side}] $track_pitch_x]
+if {$pitch_x < 2 * $track_pitch_x} {
+  error "floorplan: north pins need $north_side places on each side of the middle"
+}
+
+place_ports [ports_in_order $pins_clocks] north $middle_centre $pitch_x $pin_layers_vertical
+set clock_east [expr {$middle_centre + ([llength $pins_clocks] - 1) * $pitch_x}]
+place_ports $north_east north [expr {$clock_east + $pitch_x}] $pitch_x $pin_layers_vertical
+set west_start [expr {$middle_centre - [llength $north_west] * $pitch_x}]
+place_ports $north_west north $west_start $pitch_x $pin_layers_vertical
+
+set south [ports_in_order $pins_south]
+set south_start [expr {$middle_centre - ([llength $south] / 2) * $pitch_x}]
+place_ports $south south $south_start $pitch_x $pin_layers_vertical
+
+# West and east pins stay within the centre band, between the SRAM keep-outs
+set band_y0 [expr {$centre_y0 + $keepout_side}]
+set band_y1 [expr {$centre_y1 - $keepout_side}]
+set west [ports_in_order $pins_west]
+set east [ports_in_order $pins_east]
+set side_count [expr {max([llength $west], [llength $east])}]
+set pitch_y [snap_down [expr {($band_y1 - $band_y0) / $side_count}] $track_pitch_y]
+if {$pitch_y < 2 * $track_pitch_y} {
+  error "floorplan: the centre band has no room for $side_count pins on a side"
+}
+set side_start [snap_down [expr {($band_y0 + $band_y1) / 2.0 - ($side_count - 1) * $pitch_y / 2.0}] $track_pitch_y]
+place_ports $west west $side_start $pitch_y $pin_layers_horizontal
+place_ports $east east $side_start $pitch_y $pin_layers_horizontal
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] ni $placed_ports && [$bterm getSigType] ne "POWER" && [$bterm getSigType] ne "GROUND"} {
+    error "floorplan: port [$bterm getName] is in no pin group"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Through-bus stage regions
+# ----------------------------------------------------------------------------
+
+proc instances_named {patterns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc stage_region {name patterns x0 y0 x1 y1} {
+  set members [instances_named $patterns]
+  if {![llength $members]} {
+    error "floorplan: no register matches $patterns"
+  }
+  set area 0.0
+  foreach inst $members {
+    set area [expr {$area + [master_area [$inst getMaster]]}]
+  }
+  set room [expr {($x1 - $x0) * ($y1 - $y0)}]
+  puts [format "floorplan: region %s holds %d cells, %.0f of %.0f um2" $name [llength $members] $area $room]
+  if {$area > $room * $::core_utilization} {
+    error "floorplan: region $name is too small for its registers"
+  }
+
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+}
+
+# Each region spans the centre band. It reaches in from its edge so far
+# that every point lies within the reach of a pin, counted along both axes.
+set last_pin_y [expr {$side_start + ($side_count - 1) * $pitch_y}]
+set overhang [expr {max($side_start - $band_y0, $band_y1 - $last_pin_y)}]
+set region_depth [snap_down [expr {$xbus_reach - $overhang}] $site_width]
+stage_region xbus_first_stage $xbus_first_stage $core_x0 $band_y0 $region_depth $band_y1
+stage_region xbus_second_stage $xbus_second_stage [expr {$die_x1 - $region_depth}] $band_y0 $core_x1 $band_y1
+
+# ----------------------------------------------------------------------------
+# Supply grid
+# ----------------------------------------------------------------------------
+
+source $flow_dir/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+check_macros
+check_supplies -floorplanning
+
+save_stage floorplan
+
+end_stage floorplan

@@ -1,0 +1,36 @@
+# ============================================================================
+# place.tcl
+# Placement and repair settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+set place_density 0.60
+set place_seed    1
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Cells that repair may not add: latches, the plain clock gate, the kit's
+# bus holder and tri-state drivers
+set repair_dont_use {sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*}
+
+# One tie cell serves at most this many pins
+set tie_fanout 8
+
+set port_buffer_cell sg13g2_buf_4
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+set report_path_count 20
+
+# Units whose paths the placed report lists by name
+set report_units {
+  tracker     u_peak_tracker.*
+  through-bus u_xbus_stages.*
+}

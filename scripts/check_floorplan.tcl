@@ -1,0 +1,685 @@
+# ============================================================================
+# check_floorplan.tcl
+# Placed design and flow settings against floorplan targets
+# ============================================================================
+
+# Run by OpenROAD on the DEF copies of the floorplan and placed stages
+
+set project [file dirname [file dirname [file normalize [info script]]]]
+
+# ----------------------------------------------------------------------------
+# Targets of the specification
+# ----------------------------------------------------------------------------
+
+set target_utilization    0.53
+set utilization_tolerance 0.005
+set target_aspect         1.4
+set aspect_tolerance      0.01
+
+# Column, pair, SRAM and orientation
+set target_srams {
+  west north spec_ram0   R0
+  west north spec_ram1   MX
+  west south line_cur_y  R0
+  west south line_cur_c  MX
+  east north line_prev_y R0
+  east north line_prev_c MX
+  east south line_next_y R0
+  east south line_next_c MX
+}
+
+set target_pin_sides {
+  north {tile_* line_* ring_* clk rst_n scan_* test_mode}
+  south {out_*}
+  west  {xbus_in_*}
+  east  {xbus_out_*}
+}
+
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set supply_layer  TopMetal1
+set chip_layer    TopMetal2
+
+set target_chains {
+  0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 ring_clk
+}
+
+set xbus_reach 150.0
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+set failures 0
+set lines {}
+
+proc result {passed item detail} {
+  global failures lines
+  set word [expr {$passed ? "PASS" : "FAIL"}]
+  if {!$passed} {
+    incr failures
+  }
+  set line [format "%-4s %-22s %s" $word $item $detail]
+  lappend lines $line
+  puts $line
+}
+
+proc note {item detail} {
+  global lines
+  set line [format "%-4s %-22s %s" "" $item $detail]
+  lappend lines $line
+  puts $line
+}
+
+proc um {value} {
+  expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}
+}
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+foreach settings {common floorplan scan} {
+  source $project/flow/settings/$settings.tcl
+}
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(STDCELL_LEF)
+read_lef $::env(SRAM_LEF)
+read_def $::env(CHECK_PLACED_DEF)
+set block [ord::get_db_block]
+
+proc placed_sram {wrapper} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match "$wrapper.*" [$inst getName]]} {
+      return $inst
+    }
+  }
+  return NULL
+}
+
+# A test case may spoil the settings or the placed design here
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+  source $::env(CHECK_CASE)
+}
+
+# ----------------------------------------------------------------------------
+# Flow settings
+# ----------------------------------------------------------------------------
+
+result [expr {$core_utilization == $target_utilization}] "settings utilization" \
+  "core_utilization $core_utilization, target $target_utilization"
+result [expr {$core_aspect == $target_aspect}] "settings aspect" \
+  "core_aspect $core_aspect, target $target_aspect"
+
+set bottom [lsearch $signal_layers $signal_layer_bottom]
+set top    [lsearch $signal_layers $signal_layer_top]
+result [expr {$bottom >= 0 && $top >= $bottom}] "settings layers" \
+  "signals on $signal_layer_bottom to $signal_layer_top, allowed [lindex $signal_layers 0] to [lindex $signal_layers end]"
+
+set settings_faults {}
+foreach {column pair upper lower} $sram_pairs {
+  foreach name [list $upper $lower] orientation {R0 MX} {
+    set found 0
+    foreach {target_column target_pair target_name target_orientation} $target_srams {
+      if {$target_name ne $name} continue
+      set found 1
+      if {"$column $pair $orientation" ne "$target_column $target_pair $target_orientation"} {
+        lappend settings_faults "$name $column $pair $orientation, target $target_column $target_pair $target_orientation"
+      }
+    }
+    if {!$found} {
+      lappend settings_faults "$name is no SRAM of the target"
+    }
+  }
+}
+result [expr {![llength $settings_faults]}] "settings SRAMs" \
+  [expr {[llength $settings_faults] ? [join $settings_faults {; }] : "eight SRAMs as the target places them"}]
+
+set chain_faults {}
+foreach {number clock} $target_chains {
+  if {![dict exists $scan_chains $clock] || $number ni [dict get $scan_chains $clock]} {
+    lappend chain_faults "chain $number is not on $clock"
+  }
+}
+if {[llength [concat {*}[dict values $scan_chains]]] != [llength $target_chains] / 2} {
+  lappend chain_faults "[llength [concat {*}[dict values $scan_chains]]] chains set"
+}
+result [expr {![llength $chain_faults]}] "settings chains" \
+  [expr {[llength $chain_faults] ? [join $chain_faults {; }] : "chains 0 to 6 on clk, 7 on ring_clk"}]
+
+# ----------------------------------------------------------------------------
+# Outline and utilization
+# ----------------------------------------------------------------------------
+
+proc design_area {block} {
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  return $area
+}
+
+proc core_area {block} {
+  set core [$block getCoreArea]
+  expr {[um [$core dx]] * [um [$core dy]]}
+}
+
+# The floorplan stage sits in a database of its own
+set floorplan_db [odb::dbDatabase_create]
+foreach lef [list $::env(TECH_LEF) $::env(STDCELL_LEF) $::env(SRAM_LEF)] {
+  odb::read_lef $floorplan_db $lef
+}
+odb::read_def [$floorplan_db getTech] $::env(CHECK_FLOORPLAN_DEF)
+set floorplan_block [[$floorplan_db getChip] getBlock]
+set floorplan_utilization [expr {[design_area $floorplan_block] / [core_area $floorplan_block]}]
+result [expr {abs($floorplan_utilization - $target_utilization) <= $utilization_tolerance}] "floorplan utilization" \
+  [format "%.4f, target %.2f within %.3f" $floorplan_utilization $target_utilization $utilization_tolerance]
+
+note "placed utilization" [format "%.4f" [expr {[design_area $block] / [core_area $block]}]]
+
+set die [$block getDieArea]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+result [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] "die aspect" \
+  [format "%.2f x %.2f um, %.4f, target %.1f" [um [$die dx]] [um [$die dy]] $aspect $target_aspect]
+
+# ----------------------------------------------------------------------------
+# SRAMs
+# ----------------------------------------------------------------------------
+
+set core [$block getCoreArea]
+set site_width [um [[lindex [$block getRows] 0] getSpacing]]
+
+foreach {column pair name orientation} $target_srams {
+  set inst [placed_sram $name]
+  if {$inst eq "NULL"} {
+    result 0 "orientation $name" "no SRAM instance"
+    continue
+  }
+  result [expr {[$inst getOrient] eq $orientation}] "orientation $name" \
+    "[$inst getName] is [$inst getOrient], target $orientation"
+
+  set box [$inst getBBox]
+  if {$column eq "west"} {
+    set gap [um [expr {[$box xMin] - [$core xMin]}]]
+  } else {
+    set gap [um [expr {[$core xMax] - [$box xMax]}]]
+  }
+  result [expr {$gap >= 0 && $gap < $site_width}] "column $name" \
+    [format "%s column, %.2f um from the core edge" $column $gap]
+}
+
+# North to south in each column: the upper and lower SRAM of the north pair,
+# then of the south pair
+set centre_heights {}
+foreach column {west east} {
+  set order {}
+  foreach {target_column pair name orientation} $target_srams {
+    if {$target_column eq $column} {
+      lappend order [placed_sram $name]
+    }
+  }
+  if {"NULL" in $order} continue
+  set ys [lmap inst $order { [$inst getBBox] yMin }]
+  result [expr {[lsort -integer -decreasing $ys] eq $ys}] "stack $column" \
+    "north pair above south pair, upper SRAM above lower"
+  set lower_north [[lindex $order 1] getBBox]
+  set upper_south [[lindex $order 2] getBBox]
+  lappend centre_heights [um [expr {[$lower_north yMin] - [$upper_south yMax]}]]
+}
+if {[llength $centre_heights]} {
+  set centre [tcl::mathfunc::min {*}$centre_heights]
+  result [expr {$centre > 0}] "centre band" [format "%.2f um between the pairs, full width" $centre]
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+
+# Every side of an SRAM that faces the core has a blockage along its whole
+# length, and no cell stands in any blockage
+set blockages [lmap blockage [$block getBlockages] { $blockage getBBox }]
+proc covered {x0 y0 x1 y1} {
+  foreach box $::blockages {
+    if {[$box xMin] <= $x0 && [$box yMin] <= $y0 && [$box xMax] >= $x1 && [$box yMax] >= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+foreach {column pair name orientation} $target_srams {
+  set inst [placed_sram $name]
+  if {$inst eq "NULL"} continue
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  set open {}
+  if {![covered $x0 [expr {$y0 - 1}] $x1 $y0]} { lappend open south }
+  if {![covered $x0 $y1 $x1 [expr {$y1 + 1}]]} { lappend open north }
+  if {$column eq "west" && ![covered $x1 $y0 [expr {$x1 + 1}] $y1]} { lappend open east }
+  if {$column eq "east" && ![covered [expr {$x0 - 1}] $y0 $x0 $y1]} { lappend open west }
+  result [expr {![llength $open]}] "keep-out $name" \
+    [expr {[llength $open] ? "no blockage on the [join $open {, }] side" : "blockages on every side that faces the core"}]
+}
+
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach blockage $blockages {
+    if {[$box xMin] < [$blockage xMax] && [$blockage xMin] < [$box xMax] &&
+        [$box yMin] < [$blockage yMax] && [$blockage yMin] < [$box yMax]} {
+      incr intruders
+      break
+    }
+  }
+}
+result [expr {$intruders == 0 && [llength $blockages] > 0}] "keep-outs clear" \
+  "[llength $blockages] blockages, $intruders cells inside them"
+
+# ----------------------------------------------------------------------------
+# Pins and layers
+# ----------------------------------------------------------------------------
+
+proc side_of {bterm} {
+  set die [[ord::get_db_block] getDieArea]
+  set box [$bterm getBBox]
+  if {[$box yMax] == [$die yMax]} { return north }
+  if {[$box yMin] == [$die yMin]} { return south }
+  if {[$box xMin] == [$die xMin]} { return west }
+  if {[$box xMax] == [$die xMax]} { return east }
+  return inside
+}
+
+proc pin_layer {bterm} {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      return [[$box getTechLayer] getName]
+    }
+  }
+  return none
+}
+
+set misplaced {}
+set layer_faults {}
+set pin_count 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    if {[pin_layer $bterm] ne $supply_layer} {
+      lappend layer_faults "$name on [pin_layer $bterm]"
+    }
+    continue
+  }
+  incr pin_count
+  set target ""
+  dict for {side patterns} $target_pin_sides {
+    foreach pattern $patterns {
+      if {$target eq "" && [string match $pattern $name]} {
+        set target $side
+      }
+    }
+  }
+  if {[side_of $bterm] ne $target} {
+    lappend misplaced "$name on [side_of $bterm], target $target"
+  }
+  if {[pin_layer $bterm] ni [lrange $signal_layers 1 end]} {
+    lappend layer_faults "$name on [pin_layer $bterm]"
+  }
+}
+result [expr {![llength $misplaced]}] "pin sides" \
+  [expr {[llength $misplaced] ? "[llength $misplaced] misplaced, such as [lrange $misplaced 0 2]" : "$pin_count signal pins on their edges"}]
+result [expr {![llength $layer_faults]}] "pin layers" \
+  [expr {[llength $layer_faults] ? [join [lrange $layer_faults 0 4] {; }] : "signals on Metal2 to Metal5, supplies on $supply_layer"}]
+
+# Bits of each bus rise along their edge
+set disorder {}
+set buses {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(.*)\[([0-9]+)\]$} [$bterm getName] -> base index]} {
+    set box [$bterm getBBox]
+    set along [expr {[side_of $bterm] in {north south} ? [$box xMin] : [$box yMin]}]
+    dict lappend buses $base [list $index $along]
+  }
+}
+dict for {base bits} $buses {
+  set positions [lmap bit [lsort -integer -index 0 $bits] { lindex $bit 1 }]
+  if {[lsort -integer -increasing $positions] ne $positions} {
+    lappend disorder $base
+  }
+}
+result [expr {![llength $disorder]}] "pin bit order" \
+  [expr {[llength $disorder] ? "out of order: $disorder" : "[dict size $buses] buses in bit order"}]
+
+set clock_box [[$block findBTerm clk] getBBox]
+set ring_box  [[$block findBTerm ring_clk] getBBox]
+set middle [expr {([$die xMin] + [$die xMax]) / 2.0}]
+set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2.0}]
+set ring_x  [expr {([$ring_box xMin] + [$ring_box xMax]) / 2.0}]
+set between 0
+foreach bterm [$block getBTerms] {
+  if {[side_of $bterm] ne "north"} continue
+  set x [expr {([[$bterm getBBox] xMin] + [[$bterm getBBox] xMax]) / 2.0}]
+  if {$x > min($clock_x, $ring_x) && $x < max($clock_x, $ring_x)} {
+    incr between
+  }
+}
+result [expr {abs($clock_x - $middle) <= 0.01 * [$die dx] && $between == 0}] "clock pins" \
+  [format "clk %.2f um from the middle of the north edge, ring_clk beside it with %d pins between" \
+    [um [expr {abs($clock_x - $middle)}]] $between]
+
+# Supply wires stay on their layers and nothing lies on the chip's layer
+set wire_layers {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        dict incr wire_layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+}
+result [expr {![dict exists $wire_layers $chip_layer]}] "empty $chip_layer" \
+  "supply wires on [lsort [dict keys $wire_layers]]"
+
+# ----------------------------------------------------------------------------
+# Through-bus stages
+# ----------------------------------------------------------------------------
+
+foreach {stage patterns edge} [list first $xbus_first_stage xbus_in_* second $xbus_second_stage xbus_out_*] {
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {[string match $edge [$bterm getName]]} {
+      lappend pins [$bterm getBBox]
+    }
+  }
+  set farthest 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni [dict values $scan_twins]} continue
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched} continue
+    incr count
+    lassign [$inst getLocation] x y
+    set nearest Inf
+    foreach pin $pins {
+      set distance [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
+      set nearest [expr {min($nearest, $distance)}]
+    }
+    set farthest [expr {max($farthest, [um $nearest])}]
+  }
+  result [expr {$count > 0 && $farthest <= $xbus_reach}] "through-bus $stage" \
+    [format "%d registers, the farthest %.1f um from a pin, target %.0f" $count $farthest $xbus_reach]
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+set scan_masters [dict values $scan_twins]
+
+proc is_flop {inst} {
+  expr {[[$inst getMaster] getName] in $::scan_masters}
+}
+
+# Buffers, delay cells and inverters carry a scan path; repair builds
+# buffer trees of inverter pairs too
+proc passes {inst} {
+  set name [[$inst getMaster] getName]
+  expr {[string match *buf_* $name] || [string match *dlygate* $name] || [string match *inv_* $name]}
+}
+
+proc inverts {inst} {
+  string match *inv_* [[$inst getMaster] getName]
+}
+
+proc single_input {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  if {[llength $inputs] == 1} {
+    return [lindex $inputs 0]
+  }
+  return NULL
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Port or register behind a net, through buffers, inverters and clock gates.
+# A clock net before the tree has every flip-flop on it, so each net's answer
+# is kept.
+set sources [dict create]
+proc source_of {net} {
+  if {$net ne "NULL" && [dict exists $::sources $net]} {
+    return [dict get $::sources $net]
+  }
+  set result [trace_source $net]
+  dict set ::sources $net $result
+  return $result
+}
+
+proc trace_source {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [list port [[lindex [$net getBTerms] 0] getName]]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] eq $::clock_gate_cell} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
+    set input [single_input $inst]
+    if {$input eq "NULL" || [is_flop $inst]} {
+      return [list inst $inst]
+    }
+    set net [$input getNet]
+  }
+  return [list none {}]
+}
+
+# Scan inputs and scan output ports that a net reaches through buffers and
+# inverters, each with the number of inversions on the way
+proc scan_loads {net} {
+  set found {}
+  set nets [list [list $net 0]]
+  while {[llength $nets]} {
+    set nets [lassign $nets entry]
+    lassign $entry net inversions
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName] $inversions]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_flop $inst]} {
+        if {[[$iterm getMTerm] getName] eq $::scan_data_pin} {
+          lappend found [list inst $inst $inversions]
+        }
+      } elseif {[passes $inst] && [[output_of $inst] getNet] ne "NULL"} {
+        lappend nets [list [[output_of $inst] getNet] [expr {$inversions + [inverts $inst]}]]
+      }
+    }
+  }
+  return $found
+}
+
+set flop_clock [dict create]
+set flop_count 0
+set unenabled 0
+foreach inst [$block getInsts] {
+  if {![is_flop $inst]} continue
+  incr flop_count
+  lassign [source_of [[$inst findITerm CLK] getNet]] kind clock
+  dict set flop_clock $inst $clock
+  lassign [source_of [[$inst findITerm $scan_enable_pin] getNet]] kind enable
+  if {$enable ne "scan_en"} {
+    incr unenabled
+  }
+}
+result [expr {$unenabled == 0 && $flop_count > 0}] "scan enable" \
+  "$flop_count scan flip-flops, $unenabled without scan_en"
+
+# Registers and ports in the logic cone ahead of a net
+proc cone_sources {net} {
+  set sources {}
+  set seen [dict create]
+  set nets [list $net]
+  while {[llength $nets] && [dict size $seen] < 64} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      lappend sources [list port [$bterm getName]]
+    }
+    set driver [output_driver $net]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[is_flop $inst] || [[$inst getMaster] isBlock]} {
+      lappend sources [list inst $inst]
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  return $sources
+}
+
+proc output_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Data inputs of registers that a net reaches through buffers
+proc data_loads {net} {
+  set found {}
+  if {$net eq "NULL"} {
+    return $found
+  }
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend found $inst
+      } elseif {![is_flop $inst] && [passes $inst] && ![inverts $inst] && [[output_of $inst] getNet] ne "NULL"} {
+        lappend nets [[output_of $inst] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# A synchronizer's first stage takes an asynchronous input or a register of
+# the other clock and feeds one register of its own clock: its second stage
+set second_stage [dict create]
+dict for {inst clock} $flop_clock {
+  set loads [data_loads [[$inst findITerm Q] getNet]]
+  if {[llength $loads] != 1 || [dict get $flop_clock [lindex $loads 0]] ne $clock} continue
+  foreach source [cone_sources [[$inst findITerm D] getNet]] {
+    lassign $source kind name
+    if {($kind eq "port" && $name in $scan_asynchronous_inputs) ||
+        ($kind eq "inst" && [dict exists $flop_clock $name] && [dict get $flop_clock $name] ne $clock)} {
+      dict set second_stage $inst [lindex $loads 0]
+    }
+  }
+}
+
+proc first_stage {inst} {
+  dict exists $::second_stage $inst
+}
+
+set chained [dict create]
+foreach {number clock} $target_chains {
+  set port "scan_in\[$number\]"
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    result 0 "chain $number" "no port $port"
+    continue
+  }
+  set length 0
+  set parted 0
+  set inverted 0
+  set clocks {}
+  set last ""
+  set end ""
+  set loads [scan_loads [$bterm getNet]]
+  while {[llength $loads] == 1 && [lindex $loads 0 0] eq "inst"} {
+    lassign [lindex $loads 0] kind inst inversions
+    if {[dict exists $chained $inst]} break
+    if {$last ne "" && [first_stage $last] && [dict get $second_stage $last] ne $inst} {
+      incr parted
+    }
+    dict set chained $inst $number
+    incr length
+    incr inverted [expr {$inversions % 2}]
+    dict set clocks [dict get $flop_clock $inst] 1
+    set last $inst
+    set loads [scan_loads [[$inst findITerm $scan_output_pin] getNet]]
+  }
+  if {[llength $loads] == 1 && [lindex $loads 0 0] eq "port"} {
+    set end [lindex $loads 0 1]
+    incr inverted [expr {[lindex $loads 0 2] % 2}]
+  }
+  set ends_on_first [expr {$last ne "" && [first_stage $last]}]
+  set passed [expr {$end eq "scan_out\[$number\]" && [dict keys $clocks] eq $clock && !$ends_on_first && !$inverted && !$parted}]
+  result $passed "chain $number" \
+    [format "%d flip-flops on %s, ends at %s%s%s%s" $length [join [dict keys $clocks] ,] \
+      [expr {$end eq "" ? "no single port" : $end}] \
+      [expr {$ends_on_first ? ", after a synchronizer's first stage" : ""}] \
+      [expr {$inverted ? ", $inverted inverting links" : ""}] \
+      [expr {$parted ? ", $parted synchronizer stages parted" : ""}]]
+}
+result [expr {[dict size $chained] == $flop_count}] "chains complete" \
+  "[dict size $chained] of $flop_count scan flip-flops in a chain"
+note "synchronizers" "[dict size $second_stage] first stages, each held ahead of its second stage"
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+set report [open $::env(CHECK_REPORT) w]
+puts $report [join $lines \n]
+puts $report "\n[expr {$failures ? "FAIL, $failures checks failed" : "PASS"}]"
+close $report
+
+if {$failures} {
+  puts "FAIL, $failures checks failed"
+  exit 1
+}
+puts PASS
