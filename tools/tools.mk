@@ -1,0 +1,38 @@
+# ============================================================================
+# tools.mk
+# Commands of the tools that run each step
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTHESIS_TOOL   := gatesyn
+SYNTHESIS_SCRIPT := tools/synth.tcl
+SYNTHESIZE        = $(SYNTHESIS_TOOL) $(SYNTHESIS_SCRIPT)
+
+# ----------------------------------------------------------------------------
+# Placement and routing
+# ----------------------------------------------------------------------------
+
+# --no-guess stops a run at any name that a constraint misses and at any
+# value the tool would otherwise default. The hook names the checks by which
+# each stage then ends.
+PNR_TOOL   := laypnr
+PNR         = $(PNR_TOOL) --no-guess -exit
+STAGE_HOOK := tools/stage_end.tcl
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+EQUIVALENCE_SCRIPT := tools/equiv.sh
+EQUIVALENCE_BUDGET := 3600
+CHECK_EQUIVALENCE   = bash $(EQUIVALENCE_SCRIPT)
+
+# ----------------------------------------------------------------------------
+# Versions
+# ----------------------------------------------------------------------------
+
+# A new version of a tool redoes its stages
+TOOL_VERSIONS := $(shell $(SYNTHESIS_TOOL) --version 2>&1; $(PNR_TOOL) --version 2>&1 | head -1)
