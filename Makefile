@@ -11,5 +11,26 @@ SHELL       := bash
 include tools/tools.mk
 include flow/flow.mk
 
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/mcdi.toml
+SIGNOFF_DIR    := build/signoff
+
+# Lock, design and every bench run on the RTL, then the mutants
+.PHONY: signoff-function
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/function
+
+# Constraints of both modes on the placed design
+.PHONY: signoff-early
+signoff-early: $(BUILD_DIR)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def --out $(SIGNOFF_DIR)/early
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
 .PHONY: ci
-ci: ci-flow equiv check-floorplan check-floorplan-test
+ci: signoff-function ci-flow equiv check-floorplan check-floorplan-test signoff-early

@@ -10,7 +10,7 @@
 DESIGN       := mcdi
 LANES        ?= 4
 FLOW_THREADS ?= 8
-BUILD_DIR    := build/$(DESIGN)
+BUILD_DIR    ?= build/$(DESIGN)
 
 PDK_ROOT     ?= /opt/pdk
 FLOW_HOME    ?= /opt/orfs/flow
@@ -18,9 +18,11 @@ KIT_DIR      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_NAME    := RM_IHPSG13_1P_512x64_c2_bm_bist
 
-TECH_LEF         := $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_tech.lef
-STDCELL_LEF      := $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-SRAM_LEF         := $(KIT_DIR)/sg13g2_sram/lef/$(SRAM_NAME).lef
+# The platform's abstracts are the ones sign-off reads the layout with, so
+# the flow uses them too (the kit's own tech LEF names its via rules otherwise)
+TECH_LEF         := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+STDCELL_LEF      := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SRAM_LEF         := $(PLATFORM_DIR)/lef/$(SRAM_NAME).lef
 STDCELL_SLOW_LIB := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_SLOW_LIB    := $(KIT_DIR)/sg13g2_sram/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
 KIT_FILES        := $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF) $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB) $(PLATFORM_DIR)/setRC.tcl
@@ -34,6 +36,12 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 SYNTH_DONT_USE := sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_sighold \
                   sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp \
                   sg13g2_fill_* sg13g2_decap_*
+
+# Register enables of at least the first count of bits become clock gates on
+# the gate with a test enable, with at most the second count behind a gate.
+CLOCK_GATING    ?= 0
+CLOCK_GATE_CELL := sg13g2_slgcp_1
+CLOCK_GATE_BITS ?= 8 64
 
 OPENROAD ?= openroad
 
@@ -79,16 +87,17 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 export SYNTH_NETLIST
 
 $(BUILD_DIR)/synth.sha256: FORCE
-	$(call stamp_inputs,$(RTL_FILES) $(SDC_FILES) $(SYNTHESIS_SCRIPT) $(KIT_FILES),$(LANES) $(SYNTH_DONT_USE) $(TOOL_VERSIONS))
+	$(call stamp_inputs,$(RTL_FILES) $(SDC_FILES) $(SYNTHESIS_SCRIPT) $(KIT_FILES),$(LANES) $(SYNTH_DONT_USE) $(CLOCK_GATING) $(CLOCK_GATE_CELL) $(CLOCK_GATE_BITS) $(TOOL_VERSIONS))
 
 $(SYNTH_NETLIST): $(BUILD_DIR)/synth.sha256
 	@mkdir -p $(SYNTH_DIR) $(BUILD_DIR)/logs
-	@rm -rf $(SYNTH_DIR)/stages
+	@rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
 	@echo "stage synth"
 	@start=$$(date +%s); \
 	DESIGN_TOP=$(DESIGN) SYNTH_DIR=$(SYNTH_DIR) SYNTH_STAGES=$(SYNTH_DIR)/stages SYNTH_SDC=$(SDC_FUNC) \
 	RTL_FILES="$(RTL_FILES)" DESIGN_LANES=$(LANES) SYNTH_THREADS=$(FLOW_THREADS) \
-	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATING=$(CLOCK_GATING) \
+	SYNTH_CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) SYNTH_CLOCK_GATE_BITS="$(CLOCK_GATE_BITS)" \
 	$(SYNTHESIZE) > $(BUILD_DIR)/logs/synth.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/synth.log; exit 1; }; \
 	echo "stage synth: $$(( $$(date +%s) - start )) s" | tee $(BUILD_DIR)/logs/synth.time
 	@cat $(SYNTH_DIR)/cell_count.rpt
