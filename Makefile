@@ -18,10 +18,10 @@ include flow/flow.mk
 SIGNOFF_CONFIG := signoff/mcdi.toml
 SIGNOFF_DIR    := build/signoff
 
-# Lock, design and every bench run on the RTL, then the mutants
+# Lock, design, every bench run on the RTL, coverage and mutants
 .PHONY: signoff-function
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
 
 # Constraints of both modes on the placed design
 .PHONY: signoff-early

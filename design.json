@@ -76,7 +76,7 @@
       "+test=motion",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=reset_both",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+3",
       "+test=ring_sweep",
       "+test=framing",
       "+test=xbus"

@@ -16,7 +16,8 @@ the motion-compensated samples of the previous and next fields.
 
 The block is one flat macro on IHP SG13G2 with a single sign-off level, and
 its top module is ``mcdi``. Its clock target is 115 MHz at the slow corner.
-It is planned at about 32,500 placed cells and contains eight
+It was planned at about 32,500 placed cells, a figure corrected to about
+71,400 at the first synthesis (section 11.1), and contains eight
 RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs.
 
 The frame store sends four streams on the north edge. The tile stream carries
@@ -779,6 +780,32 @@ placed cell count comes nearest to the planned 32,500. If no value from 2 to
 8 comes near, the planned size is corrected in this specification, and no
 logic is added or removed to reach it. The counts for the chosen value and its
 neighbours are kept in the run records.
+
+The first synthesis and placement gave the counts below (run P3 of the run
+records, commit 5af51f3, before scan stitching was counted apart). Every value
+of ``LANES`` lies more than twice over the planned size, so ``LANES`` is set
+to 2, the value nearest to 32,500, and the planned size is corrected to the
+measured count at two lanes.
+
+======  ==================  ======================  ============  ============
+LANES   Synthesized cells   Placed standard cells   Die (um)      Placed slack
+======  ==================  ======================  ============  ============
+2       63,002              71,351                  2508 x 1792   +0.62 ns
+4       64,486              72,848                  2524 x 1803   +0.90 ns
+8       68,082              76,316                  2561 x 1830   +1.03 ns
+======  ==================  ======================  ============  ============
+
+Slack is the placed setup slack in ``func`` at the slow corner with ideal
+clocks. The excess over the plan lies mostly in the vector assigner's
+candidate windows: each of the 16 windows (eight candidates, previous and next
+field) holds a five-sample window, two staged SRAM words and a shadow window
+for the next tile, 261 flip-flops each. The second staged word is needed to
+hold two cycles a pixel when several candidates cross a word boundary at the
+same pixel step, and the shadow keeps tile boundaries free of stalls. The
+normalizer is the other large unit (about 8,200 cells) because a 17 x 18
+multiplication takes about 6.5 ns at the slow corner and is pipelined over two
+stages. The corrected planned size is about 71,400 placed cells at two lanes,
+and the field then takes 1.34 M of its 1.92 M cycles.
 
 11.2 RTL freeze
 ---------------

@@ -8,7 +8,7 @@
 # ----------------------------------------------------------------------------
 
 DESIGN       := mcdi
-LANES        ?= 4
+LANES        ?= 2
 FLOW_THREADS ?= 8
 BUILD_DIR    ?= build/$(DESIGN)
 

@@ -1,0 +1,29 @@
+=====================================
+F1: bench, coverage and mutants
+=====================================
+
+The sign-off command's function checks were run on the RTL at commit
+cd6e10c (four lanes) with ``--only design,bench``, ``--only bench,coverage``
+and ``--only mutants``.
+
+All eleven bench runs passed (rtl_simulation_s 14.4 s for all runs). Coverage
+reached 99.53% of lines (1,923 of 1,932) and 98.83% of branches (844 of 854).
+The mutant check passed its bars. Seven mutants survived and each needs a
+better test:
+
+==============================  ============================================================
+Place                           Change
+==============================  ============================================================
+rtl/normalizer.sv:138           bit 2 of the constant in the pre-scale shift inverted
+rtl/line_arbiter.sv:47          a write-clear term inverted in the arbiter's wait counter
+rtl/cordic_rotate.sv:30         bit 12 of a rotation step stuck at 0
+rtl/window_bank.sv:233          the window patch select stuck at 1
+rtl/sram_512x64.sv:24           the read enable stuck at 1 (reads during writes)
+rtl/scheduler.sv:452            a bit of the interpolation clock linger counter stuck at 0
+rtl/fft_engine.sv:608           the abort condition of the tile column counter stuck at 0
+==============================  ============================================================
+
+The normalizer and rotation survivors change results only for rare
+magnitudes, which the tile peaks absorb. The SRAM read-enable and linger
+counter mutants change no transferred data. The abort survivor needs an abort
+in the last tile column. These are open items of the bench.
