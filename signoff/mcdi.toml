@@ -28,3 +28,32 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+to     = ["u_core_reset.capture", "u_ring_reset.capture"]
+modes  = ["func"]
+reason = "each reset pin enters its own domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.settled"]
+modes  = ["func"]
+reason = "the core's synchronized reset is passed to the ring node through a two-flop synchronizer, so that accesses during a core reset answer with ERR"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.req", "u_reg_file.ack"]
+reason = "four-phase request and acknowledge of the register crossing, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.access_addr", "u_ring_node.access_wdata", "u_ring_node.access_write"]
+reason = "held from before req rises until ack falls, and read by the core only once req has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_file.access_rdata", "u_reg_file.access_err"]
+reason = "held from ack rising until req falls, and loaded by the ring node only once ack has passed its synchronizer"
