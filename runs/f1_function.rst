@@ -27,3 +27,10 @@ The normalizer and rotation survivors change results only for rare
 magnitudes, which the tile peaks absorb. The SRAM read-enable and linger
 counter mutants change no transferred data. The abort survivor needs an abort
 in the last tile column. These are open items of the bench.
+
+After ``LANES`` was set to 2 (commit 794cf20) the same check, run by CI's
+target, caught only 25 of 30 mutants over all modules (83.3%, bar 85%), so it
+now fails and stands in the pending list. Two more survivors lie in the
+vector assigner at two lanes: a scored-candidate flag of the current pixel
+inverted (``rtl/vector_assigner.sv:459``) and the offer-valid term of a
+window bank inverted (``rtl/window_bank.sv:227``).

@@ -43,7 +43,7 @@ figures, with the run and commit that produced each. Run records are in
 | Signal layers | Metal1 to Metal5, TopMetal2 empty | Metal2 to Metal5 pins, grid on Metal1, Metal5, TopMetal1 | P3, floorplan check | closed for placement |
 | Static IR drop | within 3% per rail | not measured | | open |
 | Coverage | 90% lines and branches | 99.53% lines, 98.83% branches | F1, cd6e10c | closed |
-| Mutants | 26 of 30, 14 of 20 control | passed, 7 survivors listed | F1, cd6e10c | passed; survivors open |
+| Mutants | 26 of 30, 14 of 20 control | 25 of 30 at two lanes (27 of 30 at four) | F1, 794cf20 | open: listed in signoff/pending |
 | Sign-off | SIGNOFF PASS | not run in full | | open |
 
 ## Building and testing
