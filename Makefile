@@ -23,6 +23,16 @@ SIGNOFF_DIR    := build/signoff
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
 
+# Feed points of the supply grid, from the floorplan's straps
+POWER_POINTS := signoff/mcdi.power.toml
+
+.PHONY: power-points check-power-points
+power-points: $(BUILD_DIR)/floorplan.odb
+	python3 scripts/feed_points.py $(BUILD_DIR)/floorplan.def $(POWER_POINTS)
+
+check-power-points: $(BUILD_DIR)/floorplan.odb
+	python3 scripts/feed_points.py --check $(BUILD_DIR)/floorplan.def $(POWER_POINTS)
+
 # Constraints of both modes on the placed design
 .PHONY: signoff-early
 signoff-early: $(BUILD_DIR)/place.odb
