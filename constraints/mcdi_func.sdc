@@ -68,10 +68,14 @@ set_port_budget $core_edge 3.9 {rst_n}
 set_port_budget $ring_edge 3.9 {ring_rst_n}
 
 # Both resets are asynchronous to their clocks and enter only through the
-# reset synchronizers. The path from each pin keeps a bound of one core
-# period.
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# first stage of the reset synchronizers. The path from each pin to that
+# stage keeps a bound of one core period. The exceptions name the first
+# stages, because one drawn from the pins alone also reaches every clear and
+# enable through the test bypass, and synthesis then keeps an enable
+# multiplexer in place of each clock gate.
+set reset_capture [get_cells {u_core_reset.capture* u_ring_reset.capture*}]
+set_max_delay 8.695 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to $reset_capture
 
 # A reset pin may change at any phase of its clock, so its path into the
 # synchronizer has no hold relation.
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}] -to $reset_capture

@@ -27,6 +27,12 @@ set_case_analysis 1 [get_ports scan_en]
 # both resets past their synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 
+# Both resets are held released throughout shift. Past its synchronizer
+# rst_n also reaches the ring node's synchronizer of the core reset, a
+# crossing whose bound of one core period the pin's shift budget of 10 ns
+# alone exceeds.
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
+
 source [file join [file dirname [info script]] mcdi_shared.sdc]
 
 set core_edge [at_mean_arrival clk]
@@ -41,8 +47,6 @@ set_port_budget $core_edge 10.0 {scan_en test_mode}
 set_port_budget $core_edge 10.0 {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}
 set_port_budget $core_edge 10.0 {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}
 
-# With test_mode high the reset bypasses its synchronizer and drives the
-# clears straight, so rst_n is an ordinary input of its clock here.
 set_port_budget $core_edge 10.0 {rst_n}
 
 # ----------------------------------------------------------------------------

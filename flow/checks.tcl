@@ -89,3 +89,37 @@ proc check_constraints {} {
   }
   puts "constraint check: check_setup clean"
 }
+
+# ----------------------------------------------------------------------------
+# SRAM reads
+# ----------------------------------------------------------------------------
+
+# Every SRAM output that is read drives the data pin of one register and
+# nothing else
+proc check_sram_reads {} {
+  set faults {}
+  set straight 0
+  foreach net [sram_read_nets] {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set load [lindex $loads 0]
+    set master [[$load getInst] getMaster]
+    if {[llength $loads] == 1 && [$master isSequential] && [[$load getMTerm] getName] eq "D"} {
+      incr straight
+    } else {
+      set names [lmap iterm $loads { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+      lappend faults "[$net getName] reaches [join $names {, }]"
+    }
+  }
+  if {!$straight} {
+    lappend faults "no SRAM output is read"
+  }
+  if {[llength $faults]} {
+    error "SRAM read check: [llength $faults] faults, such as [lrange $faults 0 2]"
+  }
+  puts "SRAM read check: $straight SRAM outputs, each straight into its read register"
+}

@@ -34,10 +34,88 @@ proc open_stage {name} {
   read_timing_libraries
 }
 
+# From the clock tree on, setup is repaired at the slow corner and hold at
+# the fast one, in one session. The clock pin slew is bounded at the
+# typical corner, which a session of its own reads.
+proc open_stage_corners {name {corners {slow fast}}} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set kind [string toupper $corner]
+    read_liberty -corner $corner $::env(STDCELL_${kind}_LIB)
+    read_liberty -corner $corner $::env(SRAM_${kind}_LIB)
+  }
+  read_db $::build_dir/$name.odb
+}
+
 # Functional mode at the slow corner, with the platform's wire values
 proc read_constraints {} {
   read_sdc $::env(SDC_FUNC)
   source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Once the tree is built, the port budgets count from its mean arrival.
+# Scan enable is then left free, so that hold repair also covers the scan
+# paths of shift mode; sign-off holds it at each mode's value. Shift runs at
+# 40 ns, so the scan enable has no setup relation at the core period here.
+proc read_constraints_on_tree {} {
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+}
+
+# Hold margin at the SRAM inputs for repair, set as uncertainty on their
+# clock pins (settings of the tree stage)
+proc set_sram_hold_uncertainty {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set_clock_uncertainty -hold $::sram_hold_uncertainty [get_pins [$inst getName]/$::sram_clock_pin]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock arrivals
+# ----------------------------------------------------------------------------
+
+# Rising-edge arrival at a pin, midway between early and late
+proc rise_arrival {pin clock corner} {
+  set text ""
+  with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no rising arrival of $clock at [get_full_name $pin] in $corner"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# ----------------------------------------------------------------------------
+# SRAM reads
+# ----------------------------------------------------------------------------
+
+# Nets from SRAM outputs that something reads. Each goes straight to its read
+# register, so repair is kept off them.
+proc sram_read_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend nets [$iterm getNet]
+          break
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc hold_sram_reads {} {
+  set_dont_touch [lmap net [sram_read_nets] { get_nets [$net getName] }]
 }
 
 # ----------------------------------------------------------------------------

@@ -9,7 +9,6 @@ source $flow_dir/settings/scan.tcl
 source $flow_dir/checks.tcl
 
 open_netlist $::env(SYNTH_NETLIST)
-read_constraints
 
 set block [ord::get_db_block]
 
@@ -106,12 +105,18 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 
 # ----------------------------------------------------------------------------
-# Scan flip-flops
+# Clock gate test enables and scan flip-flops
 # ----------------------------------------------------------------------------
+
+source $flow_dir/gate_test_enable.tcl
 
 # The swap goes ahead of the regions, which hold the new cells, and ahead of
 # the supply grid, which a scan swap must not follow on this kit.
 source $flow_dir/scan_swap.tcl
+
+# The constraints name registers, so they are read once the swap has
+# replaced them
+read_constraints
 
 puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, die %.2f x %.2f um (%.4f), core %.2f x %.2f um, utilization %.4f" \
   $cell_area $macro_area $die_x1 $die_y1 [expr {$die_x1 / $die_y1}] $core_width $core_height \
@@ -249,6 +254,72 @@ foreach {column pair upper lower} $sram_pairs {
 # Rows end one side keep-out from each SRAM. The wider keep-out along the
 # pins stays a blockage over whole rows.
 cut_rows -halo_width_x $keepout_side -halo_width_y $keepout_side
+
+# ----------------------------------------------------------------------------
+# Read registers at their SRAM pins
+# ----------------------------------------------------------------------------
+
+# Each read register stands under the SRAM output that it takes, in the first
+# two rows past the pin keep-out, alternating between them. Its input wire
+# then stays within the output's load limit and needs no buffer. Placement
+# works around them.
+
+# Registers that SRAM outputs feed, each with the middle of its output pin
+proc read_registers {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+        set box [$iterm getBBox]
+        lappend found [list [$load getInst] [microns [expr {([$box xMin] + [$box xMax]) / 2}]]]
+      }
+    }
+  }
+  return [lsort -real -index 1 $found]
+}
+
+proc row_at {y} {
+  foreach row [[ord::get_db_block] getRows] {
+    lassign [$row getOrigin] row_x row_y
+    if {abs($row_y - [dbu $y]) < [dbu [expr {$::row_height / 2.0}]]} {
+      return $row
+    }
+  }
+  error "floorplan: no row at y $y"
+}
+
+set read_register_count 0
+foreach {column pair upper lower} $sram_pairs {
+  if {$pair eq "north"} {
+    set upper_y $north_upper_y
+    set lower_y $north_lower_y
+  } else {
+    set upper_y $south_upper_y
+    set lower_y $south_lower_y
+  }
+  foreach wrapper [list $upper $lower] first_row [list \
+      [expr {$upper_y - $keepout_pins - $row_height}] \
+      [expr {$lower_y + $sram_height + $keepout_pins}]] step [list -$row_height $row_height] {
+    set index 0
+    foreach entry [read_registers [sram_instance $wrapper]] {
+      lassign $entry register pin_x
+      set y [expr {$first_row + ($index % 2) * $step}]
+      set width [microns [[$register getMaster] getWidth]]
+      set x [snap_down [expr {$pin_x - $width / 2.0}] $site_width]
+      set row [row_at $y]
+      $register setOrient [$row getOrient]
+      $register setLocation [dbu $x] [lindex [$row getOrigin] 1]
+      $register setPlacementStatus FIRM
+      incr index
+    }
+    if {!$index} {
+      error "floorplan: no read register found for $wrapper"
+    }
+    incr read_register_count $index
+  }
+}
+puts "floorplan: $read_register_count read registers placed at their SRAM pins"
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -1,6 +1,6 @@
 # ============================================================================
 # flow.mk
-# Stages from RTL to the placed design
+# Stages from RTL to the routed block and its stream
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -25,7 +25,12 @@ STDCELL_LEF      := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SRAM_LEF         := $(PLATFORM_DIR)/lef/$(SRAM_NAME).lef
 STDCELL_SLOW_LIB := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_SLOW_LIB    := $(KIT_DIR)/sg13g2_sram/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+STDCELL_FAST_LIB := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_FAST_LIB    := $(KIT_DIR)/sg13g2_sram/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+STDCELL_TYP_LIB  := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_TYP_LIB     := $(KIT_DIR)/sg13g2_sram/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
 KIT_FILES        := $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF) $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB) $(PLATFORM_DIR)/setRC.tcl
+CORNER_FILES     := $(STDCELL_FAST_LIB) $(SRAM_FAST_LIB) $(STDCELL_TYP_LIB) $(SRAM_TYP_LIB)
 
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 SDC_FUNC  := constraints/mcdi_func.sdc
@@ -39,14 +44,16 @@ SYNTH_DONT_USE := sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_sigho
 
 # Register enables of at least the first count of bits become clock gates on
 # the gate with a test enable, with at most the second count behind a gate.
-CLOCK_GATING    ?= 0
+# Eight is the kit's fanout limit, so no inferred gate needs a tree behind it.
+CLOCK_GATING    ?= 1
 CLOCK_GATE_CELL := sg13g2_slgcp_1
-CLOCK_GATE_BITS ?= 8 64
+CLOCK_GATE_BITS ?= 8 8
 
 OPENROAD ?= openroad
 
 export DESIGN BUILD_DIR FLOW_THREADS PLATFORM_DIR STAGE_HOOK
-export TECH_LEF STDCELL_LEF SRAM_LEF STDCELL_SLOW_LIB SRAM_SLOW_LIB
+export TECH_LEF STDCELL_LEF SRAM_LEF STDCELL_SLOW_LIB SRAM_SLOW_LIB STDCELL_FAST_LIB SRAM_FAST_LIB
+export STDCELL_TYP_LIB SRAM_TYP_LIB
 export SDC_FUNC SDC_SHIFT
 
 # ----------------------------------------------------------------------------
@@ -106,7 +113,7 @@ $(SYNTH_NETLIST): $(BUILD_DIR)/synth.sha256
 # Floorplan, with SRAMs, pins, regions, scan swap and grid
 # ----------------------------------------------------------------------------
 
-FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl \
+FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/gate_test_enable.tcl flow/scan_swap.tcl flow/pdn.tcl \
                     flow/settings/floorplan.tcl flow/settings/scan.tcl
 
 $(BUILD_DIR)/floorplan.sha256: $(SYNTH_NETLIST) FORCE
@@ -166,6 +173,102 @@ $(BUILD_DIR)/place_report.rpt: $(BUILD_DIR)/report.sha256
 	$(call run_stage,report)
 
 # ----------------------------------------------------------------------------
+# Clock trees and repair at both corners
+# ----------------------------------------------------------------------------
+
+CTS_SETTINGS := $(PLACE_SETTINGS) flow/settings/cts.tcl
+
+$(BUILD_DIR)/cts.sha256: $(BUILD_DIR)/place.odb FORCE
+	$(call stamp_inputs,$(BUILD_DIR)/place.odb $(FLOW_COMMON) $(CORNER_FILES) flow/cts.tcl $(CTS_SETTINGS),$(TOOL_VERSIONS))
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.sha256
+	$(call run_stage,cts)
+
+$(BUILD_DIR)/clock_report.sha256: $(BUILD_DIR)/cts.odb FORCE
+	$(call stamp_inputs,$(BUILD_DIR)/cts.odb $(FLOW_COMMON) $(CORNER_FILES) flow/clock_report.tcl flow/reporting.tcl $(CTS_SETTINGS) flow/settings/scan.tcl,$(TOOL_VERSIONS))
+
+$(BUILD_DIR)/cts_report.rpt: $(BUILD_DIR)/clock_report.sha256
+	$(call run_stage,clock_report)
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+ROUTE_SETTINGS := $(CTS_SETTINGS) flow/settings/route.tcl
+
+$(BUILD_DIR)/global_route.sha256: $(BUILD_DIR)/cts.odb FORCE
+	$(call stamp_inputs,$(BUILD_DIR)/cts.odb $(FLOW_COMMON) $(CORNER_FILES) flow/global_route.tcl $(ROUTE_SETTINGS),$(TOOL_VERSIONS))
+
+$(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/global_route.sha256
+	$(call run_stage,global_route)
+
+$(BUILD_DIR)/route.sha256: $(BUILD_DIR)/global_route.odb FORCE
+	$(call stamp_inputs,$(BUILD_DIR)/global_route.odb $(FLOW_COMMON) $(CORNER_FILES) flow/detail_route.tcl $(ROUTE_SETTINGS),$(TOOL_VERSIONS))
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sha256
+	$(call run_stage,detail_route)
+
+# ----------------------------------------------------------------------------
+# Final database, DEF, netlist and report
+# ----------------------------------------------------------------------------
+
+$(BUILD_DIR)/final.sha256: $(BUILD_DIR)/route.odb FORCE
+	$(call stamp_inputs,$(BUILD_DIR)/route.odb $(FLOW_COMMON) $(CORNER_FILES) flow/final.tcl $(ROUTE_SETTINGS),$(TOOL_VERSIONS))
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.sha256
+	$(call run_stage,final)
+
+$(BUILD_DIR)/final_report.sha256: $(BUILD_DIR)/final.odb FORCE
+	$(call stamp_inputs,$(BUILD_DIR)/final.odb $(FLOW_COMMON) $(CORNER_FILES) flow/final_report.tcl flow/reporting.tcl $(ROUTE_SETTINGS) flow/settings/scan.tcl $(PLATFORM_DIR)/rcx_patterns.rules,$(TOOL_VERSIONS))
+
+$(BUILD_DIR)/final_report.rpt: $(BUILD_DIR)/final_report.sha256
+	$(call run_stage,final_report)
+
+# Clock pin slew at the typical corner, on the report's extraction
+$(BUILD_DIR)/clock_slew.sha256: $(BUILD_DIR)/final_report.rpt FORCE
+	$(call stamp_inputs,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(FLOW_COMMON) $(CORNER_FILES) flow/clock_slew.tcl flow/reporting.tcl flow/settings/cts.tcl,$(TOOL_VERSIONS))
+
+$(BUILD_DIR)/clock_slew.rpt: $(BUILD_DIR)/clock_slew.sha256
+	$(call run_stage,clock_slew)
+
+# ----------------------------------------------------------------------------
+# Timing repair round on the routed block
+# ----------------------------------------------------------------------------
+
+# Parasitics of each corner; sign-off's own extraction may stand in
+ECO_SPEF_SLOW ?= $(BUILD_DIR)/final.spef
+ECO_SPEF_FAST ?= $(BUILD_DIR)/final.spef
+
+export ECO_SPEF_SLOW ECO_SPEF_FAST
+
+$(BUILD_DIR)/eco.sha256: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final_report.rpt FORCE
+	$(call stamp_inputs,$(BUILD_DIR)/final.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) $(FLOW_COMMON) $(CORNER_FILES) flow/eco.tcl $(ROUTE_SETTINGS),$(TOOL_VERSIONS))
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sha256
+	$(call run_stage,eco)
+	@grep '^eco:' $(BUILD_DIR)/logs/eco.log
+
+# ----------------------------------------------------------------------------
+# Stream
+# ----------------------------------------------------------------------------
+
+# The kit's own cell and SRAM layouts replace the LEF abstracts
+GDS_CELL_LAYOUTS := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_DIR)/sg13g2_sram/gds/$(SRAM_NAME).gds
+GDS_LAYER_MAP    := $(PLATFORM_DIR)/sg13g2.map
+KLAYOUT_PYTHON   ?= $(or $(PYTHON_EXE),python3)
+
+$(BUILD_DIR)/gds.sha256: $(BUILD_DIR)/final.odb FORCE
+	$(call stamp_inputs,$(BUILD_DIR)/final.def flow/gds.py $(GDS_CELL_LAYOUTS) $(GDS_LAYER_MAP) $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF),)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.sha256
+	@echo "stage gds"
+	@start=$$(date +%s); \
+	GDS_DEF=$(BUILD_DIR)/final.def GDS_OUTPUT=$@ GDS_CELL_LAYOUTS="$(GDS_CELL_LAYOUTS)" GDS_LAYER_MAP=$(GDS_LAYER_MAP) \
+	  $(KLAYOUT_PYTHON) flow/gds.py > $(BUILD_DIR)/logs/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/gds.log; exit 1; }; \
+	echo "stage gds: $$(( $$(date +%s) - start )) s" | tee $(BUILD_DIR)/logs/gds.time
+	@tail -1 $(BUILD_DIR)/logs/gds.log
+
+# ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
 
@@ -181,6 +284,18 @@ $(PICTURE): $(BUILD_DIR)/picture.sha256
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/place.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/logs/picture.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/logs/picture.log; exit 1; }
+	@test -s $@
+
+ROUTED_PICTURE := $(BUILD_DIR)/$(DESIGN)_routed.png
+
+$(BUILD_DIR)/routed_picture.sha256: $(BUILD_DIR)/final.odb FORCE
+	$(call stamp_inputs,$(BUILD_DIR)/final.def flow/picture.tcl,$(PICTURE_WIDTH))
+
+$(ROUTED_PICTURE): $(BUILD_DIR)/routed_picture.sha256
+	@echo "picture $@"
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/logs/routed_picture.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/logs/routed_picture.log; exit 1; }
 	@test -s $@
 
 # ----------------------------------------------------------------------------
@@ -220,8 +335,11 @@ check-floorplan-test: $(BUILD_DIR)/place.odb $(BUILD_DIR)/floorplan.odb
 # in the real build folder with its inputs one level down.
 EQUIV_DIR = $(realpath $(BUILD_DIR))/equiv
 
+# With clock gating the hints of the synthesis run replace its stages
+EQUIV_HINT_DIR = $(if $(filter-out 0,$(CLOCK_GATING)),hints,stages)
+
 equiv: $(BUILD_DIR)/scan.odb
-	@EQUIV_DIR=$(EQUIV_DIR) EQUIV_NETLIST=$(realpath $(BUILD_DIR))/scan.v EQUIV_STAGES=$(realpath $(SYNTH_DIR))/stages \
+	@EQUIV_DIR=$(EQUIV_DIR) EQUIV_NETLIST=$(realpath $(BUILD_DIR))/scan.v EQUIV_HINTS=$(realpath $(SYNTH_DIR))/$(EQUIV_HINT_DIR) \
 	  DESIGN_TOP=$(DESIGN) DESIGN_LANES=$(LANES) RTL_FILES="$(abspath $(RTL_FILES))" \
 	  EQUIV_THREADS=$(FLOW_THREADS) EQUIVALENCE_BUDGET=$(EQUIVALENCE_BUDGET) $(CHECK_EQUIVALENCE)
 
@@ -229,19 +347,30 @@ equiv: $(BUILD_DIR)/scan.odb
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan global_place scan mode-checks place report picture flow \
+.PHONY: synth floorplan global_place scan mode-checks place report picture cts clock-report \
+        global-route route final final-report clock-slew gds routed-picture eco flow \
         ci-flow equiv check-floorplan check-floorplan-test clean-flow
 
-synth:        $(SYNTH_NETLIST)
-floorplan:    $(BUILD_DIR)/floorplan.odb
-global_place: $(BUILD_DIR)/global_place.odb
-scan:         $(BUILD_DIR)/scan.odb
-mode-checks:  $(MODE_CHECKS)
-place:        $(BUILD_DIR)/place.odb
-report:       $(BUILD_DIR)/place_report.rpt
-picture:      $(PICTURE)
+synth:          $(SYNTH_NETLIST)
+floorplan:      $(BUILD_DIR)/floorplan.odb
+global_place:   $(BUILD_DIR)/global_place.odb
+scan:           $(BUILD_DIR)/scan.odb
+mode-checks:    $(MODE_CHECKS)
+place:          $(BUILD_DIR)/place.odb
+report:         $(BUILD_DIR)/place_report.rpt
+picture:        $(PICTURE)
+cts:            $(BUILD_DIR)/cts.odb
+clock-report:   $(BUILD_DIR)/cts_report.rpt
+global-route:   $(BUILD_DIR)/global_route.odb
+route:          $(BUILD_DIR)/route.odb
+final:          $(BUILD_DIR)/final.odb
+final-report:   $(BUILD_DIR)/final_report.rpt
+clock-slew:     $(BUILD_DIR)/clock_slew.rpt
+gds:            $(BUILD_DIR)/final.gds
+routed-picture: $(ROUTED_PICTURE)
+eco:            $(BUILD_DIR)/eco.odb
 
-flow: report picture
+flow: report picture clock-report final-report clock-slew gds routed-picture
 
 ci-flow: scan mode-checks
 

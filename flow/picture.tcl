@@ -1,6 +1,6 @@
 # ============================================================================
 # picture.tcl
-# Picture of a placed layout for the documents
+# Picture of a layout for the documents
 # ============================================================================
 
 # Run by OpenROAD itself, which draws from the DEF copy of a stage. The

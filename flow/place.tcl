@@ -16,6 +16,9 @@ set_dont_use $repair_dont_use
 # Ports and ties
 # ----------------------------------------------------------------------------
 
+# SRAM outputs stay straight wires into their read registers
+hold_sram_reads
+
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 
 # The test controls stand under case analysis, which port buffering passes
@@ -49,6 +52,7 @@ global_connect
 check_placement
 check_macros
 check_supplies
+check_sram_reads
 
 save_stage place
 

@@ -110,23 +110,46 @@ proc cone_sources {net} {
   return $sources
 }
 
+# Data inputs of registers that a net reaches directly or through buffers
+proc register_loads {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $::flops $inst]} {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          lappend found $inst
+        }
+      } elseif {[string match *buf_* $master] || [string match *dlygate* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # A synchronizer's first stage takes an asynchronous input or a register of
-# the other clock, and feeds one register of its own clock and nothing else.
+# the other clock, and feeds the data input of one register of its own clock.
 # Its second stage rides with it, so that the first stage drives no scan
-# input but the second stage's.
+# input but the second stage's. Logic beside that load is not counted, so a
+# register that a handshake loads from the other clock rides with its one
+# reader too, as the floorplan check expects.
 set second_stage {}
 dict for {inst clock} $flops {
   set output [[$inst findITerm Q] getNet]
   if {$output eq "NULL"} continue
-  set loads {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} continue
-  set load [[lindex $loads 0] getInst]
-  if {![dict exists $flops $load] || [dict get $flops $load] ne $clock} continue
+  set loads [register_loads $output]
+  if {[llength $loads] != 1} continue
+  set load [lindex $loads 0]
+  if {[dict get $flops $load] ne $clock} continue
   foreach source [cone_sources [[$inst findITerm D] getNet]] {
     lassign $source kind name
     if {($kind eq "port" && $name in $scan_asynchronous_inputs) ||

@@ -13,3 +13,6 @@ set sram_master     RM_IHPSG13_1P_512x64_c2_bm_bist
 set clock_gate_cell sg13g2_slgcp_1
 set tie_high_pin    {sg13g2_tiehi L_HI}
 set tie_low_pin     {sg13g2_tielo L_LO}
+
+# Liberty's fanout limit, which binds clock and scan enable nets too
+set fanout_limit 8

@@ -16,6 +16,10 @@ set scan_data_pin   SCD
 set scan_enable_pin SCE
 set scan_output_pin Q
 
+# Every clock gate opens in scan shift by its test enable
+set test_mode_port      test_mode
+set clock_gate_test_pin SCE
+
 # Chains by clock; chains of one clock share its flip-flops evenly
 set scan_chains {
   clk      {0 1 2 3 4 5 6}

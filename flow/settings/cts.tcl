@@ -1,0 +1,37 @@
+# ============================================================================
+# cts.tcl
+# Clock tree and post-tree repair settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+# Leaf clusters within the kit's fanout limit
+set tree_cluster_size $fanout_limit
+
+# Skew bound on the whole tree, so that the builder spends none on data
+# paths, and the slew aimed at register clock pins at the slow corner. The
+# bound on clock pins holds at the typical corner, where an aim of 0.30 ns
+# read up to 0.19 ns and one of 0.20 ns up to 0.157 ns.
+set tree_max_skew 0.15
+set tree_max_slew 0.18
+set clock_pin_slew_typical 0.15
+
+# SRAM clock pin, taken off the tree while it is built. It joins a tree net
+# on which it arrives at least the lead ahead of its earliest read register,
+# at both corners, which leaves room for what routing changes.
+set sram_clock_pin  A_CLK
+set sram_clock_lead 0.03
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set setup_margin 0.10
+set hold_margin  0.05
+
+# Hold uncertainty at the SRAM clock pins, in the flow alone: the clock's
+# 0.05 ns and 0.1 ns more. The SRAM views are abstracts, so their inputs
+# keep more margin than the flip-flops'.
+set sram_hold_uncertainty 0.15
