@@ -5,7 +5,7 @@
 # ============================================================================
 set -euo pipefail
 
-: "${EQUIV_DIR:?}" "${EQUIV_NETLIST:?}" "${EQUIV_STAGES:?}" "${DESIGN_TOP:?}"
+: "${EQUIV_DIR:?}" "${EQUIV_NETLIST:?}" "${EQUIV_HINTS:?}" "${DESIGN_TOP:?}"
 : "${DESIGN_LANES:?}" "${RTL_FILES:?}" "${STDCELL_SLOW_LIB:?}" "${SRAM_SLOW_LIB:?}"
 budget="${EQUIVALENCE_BUDGET:-3600}"
 threads="${EQUIV_THREADS:-2}"
@@ -77,14 +77,20 @@ if count != 1:
 open(target, "w").write(text)
 EOF
 
-cp -r "$EQUIV_STAGES" "$inputs/stages"
+cp -r "$EQUIV_HINTS" "$inputs/hints"
+
+# The hints name the settings that the job needs, such as the reading of
+# inferred clock gates
+needs="$(sed -n 's/^# the job needs \([a-z_]*\): *\(.*\)$/\1: \2/p' "$inputs/hints/hints.lec")"
 
 # ----------------------------------------------------------------------------
 # Job
 # ----------------------------------------------------------------------------
 
 # Two clocks need the pulse rule off, so glitches and crossings stay
-# unchecked here. Scan enable is held low, which is functional mode.
+# unchecked here. Scan enable and test mode are held low, which is
+# functional mode: test mode opens the inferred clock gates, which the RTL
+# does not have.
 cat > "$EQUIV_DIR/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -97,13 +103,17 @@ golden_x: $golden_x
 coarse_cells: true
 clock: ['clk', 'ring_clk']
 control_rule: off
-constants: {scan_en: 0}
-hints: ['in/stages']
+constants: {scan_en: 0, test_mode: 0}
+hints: ['in/hints']
 budget_wall_s: $budget
 threads: $threads
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 EOF
+if [ -n "$needs" ]; then
+  echo "$needs" >> "$EQUIV_DIR/job.yaml"
+  echo "equiv: settings from the hints: $needs"
+fi
 
 # ----------------------------------------------------------------------------
 # Proof

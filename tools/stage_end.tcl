@@ -7,6 +7,9 @@
 # run by the checks named here; any name that an SDC misses stops it sooner.
 # Its power_grid check needs cells on their rows, so the stages between
 # global placement and legalizing leave it to the flow's own supply check.
+# From the clock tree on, both corners share one session, and STA-1556 (a
+# check that names no corner takes the first) is let pass: the checks here
+# then time the slow corner, and the flow's reports cover the fast one.
 switch $::stage {
   floorplan    { check_run power_grid }
   global_place { check_run clocked }
@@ -14,5 +17,13 @@ switch $::stage {
   check_mode   { check_run {clocked timed} }
   place        { check_run {placement power_grid clocked timed} }
   report       { check_run {clocked timed} }
+  cts          { check_run -allow STA-1556 {placement power_grid clocked timed} }
+  clock_report { check_run -allow STA-1556 {clocked timed} }
+  global_route { check_run -allow STA-1556 {placement power_grid clocked timed} }
+  detail_route { check_run -allow STA-1556 {placement power_grid routed route_violations antennas clocked timed} }
+  final        { check_run -allow STA-1556 {placement power_grid routed route_violations antennas clocked timed} }
+  final_report { check_run -allow STA-1556 {clocked timed} }
+  clock_slew   { check_run {clocked timed} }
+  eco          { check_run -allow STA-1556 {placement power_grid routed route_violations antennas clocked timed} }
   default      { error "stage_end: no checks for stage $::stage" }
 }

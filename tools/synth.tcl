@@ -28,8 +28,9 @@ read_lef $env(SRAM_LEF)
 
 set_dont_use $env(SYNTH_DONT_USE)
 
-# The library bars its clock gate from free use; the RTL instantiates it
-unset_dont_use sg13g2_slgcp_1
+# The library bars its clock gate from free use. The RTL instantiates it,
+# and clock gating infers more.
+unset_dont_use $env(SYNTH_CLOCK_GATE_CELL)
 
 # ----------------------------------------------------------------------------
 # Design rules
@@ -57,7 +58,7 @@ foreach cell [all_registers -cells] {
 set clock_gates {}
 foreach cell [get_cells -hierarchical *] {
   if {[dict exists $registers [get_full_name $cell]]} continue
-  if {[get_property $cell ref_name] eq "sg13g2_slgcp_1"} {
+  if {[get_property $cell ref_name] eq $env(SYNTH_CLOCK_GATE_CELL)} {
     lappend clock_gates $cell
   }
 }
@@ -69,10 +70,25 @@ set_dont_touch $clock_gates
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # ----------------------------------------------------------------------------
+# Clock gating
+# ----------------------------------------------------------------------------
+
+# Inferred gates leave their test enable to the floorplan, which ties it to
+# test_mode. The hints let the equivalence check pair the gated registers.
+set clock_gating [expr {$env(SYNTH_CLOCK_GATING) ne "0"}]
+if {$clock_gating} {
+  lassign $env(SYNTH_CLOCK_GATE_BITS) least_bits most_bits
+  set_clock_gating -cells $env(SYNTH_CLOCK_GATE_CELL) -min_bits $least_bits -max_bits $most_bits
+}
+
+# ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
 
 synthesize -stages $stage_dir
+if {$clock_gating} {
+  write_hints $out_dir/hints
+}
 
 report_results > $out_dir/results.rpt
 report_cell_usage -flat > $out_dir/cell_usage.rpt

@@ -17,9 +17,12 @@ SYNTHESIZE        = $(SYNTHESIS_TOOL) $(SYNTHESIS_SCRIPT)
 
 # --no-guess stops a run at any name that a constraint misses and at any
 # value the tool would otherwise default. The hook names the checks by which
-# each stage then ends.
+# each stage then ends. DRT-9890 is let pass: the router names the technology
+# LEF's density, current density and preferred enclosure rules, which no
+# step of the flow applies; the fill and the sign-off decks take them up.
 PNR_TOOL   := laypnr
-PNR         = $(PNR_TOOL) --no-guess -exit
+PNR_ALLOW  := DRT-9890
+PNR         = $(PNR_TOOL) --no-guess --allow $(PNR_ALLOW) -exit
 STAGE_HOOK := tools/stage_end.tcl
 
 # ----------------------------------------------------------------------------
