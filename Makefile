@@ -10,6 +10,7 @@ SHELL       := bash
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -38,9 +39,15 @@ check-power-points: $(BUILD_DIR)/floorplan.odb
 signoff-early: $(BUILD_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def --out $(SIGNOFF_DIR)/early
 
+# Every check of the routed block, then the project's own scripts
+.PHONY: signoff
+signoff: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(BUILD_DIR)/eco.odb
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/mcdi
+	$(MAKE) checks
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
 .PHONY: ci
-ci: signoff-function ci-flow equiv check-floorplan check-floorplan-test signoff-early
+ci: signoff-function ci-flow equiv check-floorplan check-floorplan-test check-power-points signoff-early

@@ -1,7 +1,7 @@
 # =============================================================================
 # mcdi.toml -- sign-off configuration of the mcdi block
 # =============================================================================
-include = "signoff/mcdi.limits.toml"
+include = ["signoff/mcdi.limits.toml", "signoff/mcdi.power.toml"]
 design  = "design.json"
 
 [files]
@@ -24,10 +24,10 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # Scan
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement, and the test enables of the clock gates that synthesis infers are moved from a tie to test_mode at the floorplan"
 
 # Clock-domain crossings
 [[crossing]]

@@ -1,0 +1,214 @@
+#!/usr/bin/env python3
+# ============================================================================
+# simulate.py
+# Four-state, through-bus and scan shift simulations
+# ============================================================================
+
+import argparse
+import os
+import shlex
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+SCRIPTS = Path(__file__).resolve().parent
+
+# Layout stages, oldest first, that leave a netlist with scan
+NETLIST_STAGES = ["scan", "place", "cts", "route", "final"]
+
+CHAINS = 8
+
+
+class CheckFailure(Exception):
+    pass
+
+
+# Lines of the check's report, printed and kept for its file
+report_lines = []
+
+
+def say(text):
+    print(text, flush=True)
+    report_lines.append(text)
+
+
+def environment(name):
+    value = os.environ.get(name, "").strip()
+    if not value:
+        raise CheckFailure(f"{name} is not set")
+    return value
+
+
+def existing(path):
+    path = Path(path)
+    if not path.is_file():
+        raise CheckFailure(f"missing input {path}")
+    return path
+
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+# The newest stage whose files are no older than those of the stage before
+# it. A stage left over from an earlier build is passed over.
+def newest_netlist(build_dir, checks_dir):
+    chosen = None
+    chosen_time = 0.0
+    for stage in NETLIST_STAGES:
+        files = [build_dir / f"{stage}.{kind}" for kind in ("v", "def")]
+        files = [path for path in files if path.is_file()]
+        if not files:
+            continue
+        stamp = max(path.stat().st_mtime for path in files)
+        if stamp < chosen_time:
+            say(f"netlist: {stage} passed over, older than {chosen}")
+            continue
+        chosen, chosen_time = stage, stamp
+    if chosen is None:
+        raise CheckFailure(f"no netlist with scan in {build_dir}")
+
+    verilog = build_dir / f"{chosen}.v"
+    layout = build_dir / f"{chosen}.def"
+    if verilog.is_file() and (not layout.is_file() or verilog.stat().st_mtime >= layout.stat().st_mtime):
+        return verilog, f"{verilog}"
+
+    # Only a layout: its netlist is written once and kept while current. It
+    # is written under another name and then moved, so that a check running
+    # beside this one never reads half of it.
+    derived = checks_dir / f"{chosen}.v"
+    if not derived.is_file() or derived.stat().st_mtime < layout.stat().st_mtime:
+        command = shlex.split(environment("OPENROAD")) + ["-no_splash", "-exit", str(SCRIPTS / "write_netlist.tcl")]
+        log = checks_dir / f"{chosen}_netlist.log"
+        partial = checks_dir / f"{chosen}.v.{os.getpid()}"
+        status, _ = run_logged(command, log, 600, {"NETLIST_DEF": str(layout), "NETLIST_OUT": str(partial)})
+        if status != 0 or not partial.is_file() or partial.stat().st_size == 0:
+            raise CheckFailure(f"no netlist written from {layout}, see {log}")
+        partial.replace(derived)
+    return derived, f"{derived} (written from {layout})"
+
+
+def chain_lengths(report):
+    lines = [line.split() for line in existing(report).read_text().splitlines() if line.strip()]
+    if not lines or lines[0][:3] != ["chain", "clock", "length"]:
+        raise CheckFailure(f"{report}: no chain table header")
+    lengths = {}
+    for words in lines[1:]:
+        if len(words) != 5 or not words[0].isdigit() or not words[2].isdigit():
+            raise CheckFailure(f"{report}: unparsed line: {' '.join(words)}")
+        lengths[int(words[0])] = int(words[2])
+    if sorted(lengths) != list(range(CHAINS)):
+        raise CheckFailure(f"{report}: chains {sorted(lengths)}, expected 0 to {CHAINS - 1}")
+    return lengths
+
+
+# ----------------------------------------------------------------------------
+# Running
+# ----------------------------------------------------------------------------
+
+def run_logged(command, log, timeout, extra_env=None):
+    env = dict(os.environ)
+    env.update(extra_env or {})
+    start = time.monotonic()
+    with open(log, "w") as stream:
+        try:
+            result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, env=env, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            raise CheckFailure(f"time-out after {timeout} s: {' '.join(command[:3])} ..., see {log}")
+        except OSError as error:
+            raise CheckFailure(f"cannot run {command[0]}: {error}")
+    return result.returncode, time.monotonic() - start
+
+
+def simulate(name, pattern, top, files, plusargs, checks_dir, timeout):
+    stem = name.replace("-", "_")
+    file_list = checks_dir / f"{stem}.f"
+    file_list.write_text("\n".join(files) + "\n")
+    text = pattern.format(top=top, files=file_list, plusargs=" ".join(plusargs))
+    log = checks_dir / f"{stem}.log"
+    status, seconds = run_logged(shlex.split(text), log, timeout)
+
+    # The bench reports each line under its own name, and only its last
+    # line decides
+    own = [line for line in log.read_text(errors="replace").splitlines() if line.startswith(f"{name}:")]
+    for line in own:
+        say(line)
+    say(f"{name}: simulation took {seconds:.0f} s, log {log}")
+    if status != 0:
+        raise CheckFailure(f"the simulator ended with status {status}, see {log}")
+    if not own or not own[-1].startswith(f"{name}: PASS"):
+        raise CheckFailure(f"no closing PASS line from the testbench, see {log}")
+    if any(f"{name}: FAIL" in line for line in own):
+        raise CheckFailure(f"the testbench reported a failure, see {log}")
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+def four_state(arguments, checks_dir):
+    rtl = arguments.rtl.split() if arguments.rtl else environment("RTL_FILES").split()
+    models = environment("CELL_MODELS").split()
+    files = ["+define+FUNCTIONAL"] + [str(existing(path)) for path in rtl + models]
+    files.append(str(SCRIPTS / "four_state_tb.sv"))
+    say(f"four-state: RTL of {len(rtl)} files from {Path(rtl[0]).parent}")
+    simulate("four-state", environment("SIMULATE_RTL"), "four_state_tb", files, [], checks_dir, arguments.timeout)
+
+
+def netlist_files(arguments, checks_dir, name):
+    if arguments.netlist:
+        netlist, label = existing(arguments.netlist), arguments.netlist
+    else:
+        netlist, label = newest_netlist(Path(environment("BUILD_DIR")), checks_dir)
+    say(f"{name}: netlist {label}")
+    models = [str(existing(path)) for path in environment("CELL_MODELS").split()]
+    return ["+define+FUNCTIONAL"] + models + [str(netlist)]
+
+
+def xbus_latency(arguments, checks_dir):
+    files = netlist_files(arguments, checks_dir, "xbus-latency")
+    files.append(str(SCRIPTS / "xbus_latency_tb.sv"))
+    simulate("xbus-latency", environment("SIMULATE_NETLIST"), "xbus_latency_tb", files, [], checks_dir,
+             arguments.timeout)
+
+
+def scan_shift(arguments, checks_dir):
+    report = arguments.chains or str(Path(environment("BUILD_DIR")) / "scan_chains.rpt")
+    lengths = chain_lengths(report)
+    say(f"scan-shift: chain lengths from {report}")
+    files = netlist_files(arguments, checks_dir, "scan-shift")
+    files.append(str(SCRIPTS / "scan_shift_tb.sv"))
+    plusargs = [f"+chain{chain}_length={length}" for chain, length in sorted(lengths.items())]
+    simulate("scan-shift", environment("SIMULATE_NETLIST"), "scan_shift_tb", files, plusargs, checks_dir,
+             arguments.timeout)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("check", choices=["four-state", "xbus-latency", "scan-shift"])
+    parser.add_argument("--rtl", help="RTL files in place of RTL_FILES")
+    parser.add_argument("--netlist", help="netlist in place of the newest one of the build")
+    parser.add_argument("--chains", help="chain report in place of the build's")
+    parser.add_argument("--timeout", type=int, default=300)
+    arguments = parser.parse_args()
+
+    check = {"four-state": four_state, "xbus-latency": xbus_latency, "scan-shift": scan_shift}[arguments.check]
+    if not os.environ.get("CHECKS_DIR"):
+        say(f"{arguments.check}: FAIL, CHECKS_DIR is not set")
+        return 1
+    checks_dir = Path(os.environ["CHECKS_DIR"])
+    checks_dir.mkdir(parents=True, exist_ok=True)
+
+    status = 0
+    try:
+        check(arguments, checks_dir)
+    except CheckFailure as failure:
+        say(f"{arguments.check}: FAIL, {failure}")
+        status = 1
+    (checks_dir / f"{arguments.check.replace('-', '_')}.rpt").write_text("\n".join(report_lines) + "\n")
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
