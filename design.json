@@ -79,6 +79,7 @@
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+3",
       "+test=ring_sweep",
       "+test=framing",
+      "+test=content",
       "+test=xbus"
     ]
   },

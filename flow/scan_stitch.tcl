@@ -286,8 +286,11 @@ proc drive_scan_output {name source_net} {
       odb::dbInst_destroy $old
     }
   }
+  # Brackets stay out of the instance name. With them the timer did not
+  # match the escaped name in the extracted SPEF and left both nets of
+  # each buffer without parasitics.
   set master [[ord::get_db] findMaster $::scan_buffer_cell]
-  set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+  set buffer [odb::dbInst_create $block $master "[string map {\[ _ \] {}} $name]_buffer"]
   foreach iterm [$buffer getITerms] {
     if {[$iterm isInputSignal]} {
       $iterm connect $source_net

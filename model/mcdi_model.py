@@ -115,6 +115,7 @@ class Case:
     v2x: int
     v2y: int
     field: int
+    content: int = 0
 
     @property
     def cols(self):
@@ -124,9 +125,11 @@ class Case:
     def rows(self):
         return -(-self.lines // TILE)
 
+    # Texture cases keep the ten-word parameter file
     def params(self):
-        return [self.seed, self.width, self.lines, self.cur_bottom, self.split,
-                self.v1x, self.v1y, self.v2x, self.v2y, self.field]
+        words = [self.seed, self.width, self.lines, self.cur_bottom, self.split,
+                 self.v1x, self.v1y, self.v2x, self.v2y, self.field]
+        return words + [self.content] if self.content else words
 
 
 @dataclass
@@ -136,20 +139,51 @@ class Field:
     cr: np.ndarray
 
 
+# CONTENT word: [3:0] luma of the first region, [7:4] luma of the second
+# region, [8] regions split at a frame line instead of a luma column
+TEXTURE = 0
+FLAT = 1
+BINARY = 2
+SPLIT_BY_LINE = 1 << 8
+BLACK = 4
+WHITE = 1019
+
+
+# Flat luma at the top of the range and a binary texture of 4x4 cells, both
+# with the chroma texture unchanged
+def content_luma(kind, seed, x, y):
+    if kind == FLAT:
+        return np.full(np.broadcast(x, y).shape, WHITE, dtype=np.int64)
+    if kind == BINARY:
+        return np.where(pattern(seed, x >> 2, y >> 2) >= 512, WHITE, BLACK)
+    return pattern(seed, x, y)
+
+
+def first_region(case, x, frame_line):
+    if case.content & SPLIT_BY_LINE:
+        return np.broadcast_to(frame_line < case.split, np.broadcast(x, frame_line).shape)
+    return np.broadcast_to(x < case.split, np.broadcast(x, frame_line).shape)
+
+
 def make_field(case, t):
     parity = case.cur_bottom if t == 1 else 1 - case.cur_bottom
     frame_line = 2 * np.arange(case.lines, dtype=np.int64)[:, None] + parity
 
     # luma
     x = np.arange(case.width, dtype=np.int64)[None, :]
-    vx = np.where(x < case.split, case.v1x, case.v2x)
-    vy = np.where(x < case.split, case.v1y, case.v2y)
-    luma = pattern(case.seed, x - vx * t, frame_line - vy * t)
+    first = first_region(case, x, frame_line)
+    vx = np.where(first, case.v1x, case.v2x)
+    vy = np.where(first, case.v1y, case.v2y)
+    moved_x = x - vx * t
+    moved_y = frame_line - vy * t
+    luma = np.where(first, content_luma(case.content & 15, case.seed, moved_x, moved_y),
+                    content_luma((case.content >> 4) & 15, case.seed, moved_x, moved_y))
 
     # chroma, velocity taken at luma column 2k
     x = 2 * np.arange(case.width // 2, dtype=np.int64)[None, :]
-    vx = np.where(x < case.split, case.v1x, case.v2x)
-    vy = np.where(x < case.split, case.v1y, case.v2y)
+    first = first_region(case, x, frame_line)
+    vx = np.where(first, case.v1x, case.v2x)
+    vy = np.where(first, case.v1y, case.v2y)
     cb = pattern(case.seed + 1, x - vx * t, frame_line - vy * t)
     cr = pattern(case.seed + 2, x - vx * t, frame_line - vy * t)
     return Field(luma, cb, cr)
@@ -933,6 +967,29 @@ def check_pattern(points=((0, 0), (-1, 5), (719, -3), (-100, -200), (123, 456)))
     values = pattern(1, np.arange(-512, 512)[:, None], np.arange(-512, 512)[None, :])
     return (values.min() >= 64 and values.max() <= 959,
             f"vector hash equals scalar hash, range {values.min()}..{values.max()}")
+
+
+@check
+def check_content():
+    # top field: the current field has even frame lines, the next field odd ones
+    case = Case(3, 64, 32, 0, 9, 1, 0, -2, 0, 0, SPLIT_BY_LINE | (BINARY << 4) | FLAT)
+    fields = make_fields(case)
+    x = np.arange(case.width)[None, :]
+    current_line = 2 * np.arange(case.lines)[:, None]
+    next_line = current_line + 1
+    if not np.all(fields[1].luma[current_line[:, 0] < case.split] == WHITE):
+        return False, "flat region of the current field is not 1019 throughout"
+    second = next_line[:, 0] >= case.split
+    expected = np.where(pattern(3, (x + 4) >> 2, next_line >> 2) >= 512, WHITE, BLACK)[second]
+    if not np.array_equal(fields[2].luma[second], expected):
+        return False, "binary region of the next field does not move with the second velocity"
+    if set(np.unique(expected).tolist()) != {BLACK, WHITE}:
+        return False, "binary region does not hold both levels"
+    k = np.arange(case.width // 2)[None, :]
+    velocity = np.where(current_line < case.split, case.v1x, case.v2x)
+    if not np.array_equal(fields[1].cb, pattern(4, 2 * k - velocity, current_line)):
+        return False, "chroma of the current field is not the texture"
+    return True, "flat and binary luma, regions split at a frame line, chroma texture kept"
 
 
 @check

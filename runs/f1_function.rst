@@ -34,3 +34,32 @@ now fails and stands in the pending list. Two more survivors lie in the
 vector assigner at two lanes: a scored-candidate flag of the current pixel
 inverted (``rtl/vector_assigner.sv:459``) and the offer-valid term of a
 window bank inverted (``rtl/window_bank.sv:227``).
+
+Two directed cases and a twelfth bench run followed (``+test=content``: the
+``edges`` case with large vectors of both signs at both picture edges, and the
+``contrast`` case with flat and high-contrast luma), and the framing run now
+aborts fields in their last line and in a later tile column and checks the
+next field in full. The bench then took 20.76 s for its twelve runs, and the
+mutant check caught 27 of 30 over all modules (90%) and 17 of 20 in control
+logic (85%), so the pending row was removed. Three of the nine survivors were
+caught: the window bank's offer-valid term, the window patch select and the
+rotation step bit. Six remain:
+
+==============================  ============================================================
+Place                           Why it survives
+==============================  ============================================================
+rtl/normalizer.sv:138           changes the pre-scale at one bit length that only DC bins of
+                                flat tiles reach, where the result gains precision and no
+                                peak moves in the model
+rtl/line_arbiter.sv:47          changes only when a waiting write is forced; at two lanes the
+                                luma SRAMs see under 0.4 reads a cycle, and ready timing is
+                                free at the ports
+rtl/sram_512x64.sv:24           write-through on the macro's output, which the read register
+                                never loads; not visible at any port
+rtl/scheduler.sv:452            shortens the interpolation group's clock linger after a field;
+                                not caught by 30 end-of-field stall patterns
+rtl/fft_engine.sv:608           the tile column counter kept through an abort; not caught by
+                                aborts in columns 0 to 2 and row 1
+rtl/vector_assigner.sv:459      a scored flag of candidate 7 (zero vector) inverted; no port
+                                change was found
+==============================  ============================================================
