@@ -57,3 +57,7 @@ reason = "held from before req rises until ack falls, and read by the core only 
 scheme = "qualified"
 from   = ["u_reg_file.access_rdata", "u_reg_file.access_err"]
 reason = "held from ack rising until req falls, and loaded by the ring node only once ack has passed its synchronizer"
+
+# Decks
+[decks]
+extra_rules = false
