@@ -810,8 +810,21 @@ and the field then takes 1.34 M of its 1.92 M cycles.
 11.2 RTL freeze
 ---------------
 
-RTL freeze has not been declared. At RTL freeze the outline is computed once
-from the synthesized netlist at 53% utilization and 1.4:1, and the figures of
-section 7.1 are entered here from that run. The outline then joins the
-sign-off limits and is fixed. Later changes to the architecture are reviewed
-again before they are made.
+RTL freeze is declared on the RTL of commit efbbdaf (``LANES`` = 2), the RTL
+of run R2 of the run records. The outline that 53% utilization gives on its
+synthesized netlist with scan flip-flops, at 1.4:1 with the long side west to
+east, is fixed from then on:
+
+=====================  ======================
+Figure                 Value
+=====================  ======================
+Die                    2450.40 x 1750.14 um
+Die area               4,288,543 um2
+Core                   2442.72 x 1742.58 um
+Core area              4,256,675 um2
+=====================  ======================
+
+The outline is larger than the estimate of section 7.1 because the block is
+larger than planned (section 11.1). From freeze on, an RTL change needs a
+reason from a report, a review or a failing test, and a change to the
+architecture is reviewed again before it is made.
