@@ -710,7 +710,9 @@ field. They are given in the table below.
 When a field is aborted, the beat on the output port is completed under the
 protocol of section 3.1. Beats of the aborted field that are already in the
 output path may still be sent, but none is presented for the first time later
-than 16 ``clk`` cycles after the early ``_first`` beat is presented. The next
+than 16 ``clk`` cycles after the early ``_first`` beat has passed the port's
+two-entry buffer and reached the framing logic. While the unit behind that
+stream stalls, the beat can wait in the port's buffer for longer. The next
 beat with ``out_first`` = 1 begins the next field. A stream that is HELD when
 another stream aborts the field keeps its held beat.
 
