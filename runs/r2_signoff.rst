@@ -75,6 +75,17 @@ Die area                            4,288,540 um2
 Wire length                         4.23 m
 ==================================  =====================
 
+The project's own checks (``make checks``) then ran on the same build in
+3 min 27 s, and each passed:
+
+.. code-block:: text
+
+   tracker-loop: PASS, worst slack 1.408 ns on the final layout, parasitics extracted by the flow, build/mcdi/final.spef
+   clock-check: PASS on the final layout, parasitics extracted by the flow, build/mcdi/final.spef
+   four-state: PASS
+   xbus-latency: PASS, every beat out exactly 2 clk cycles after it went in
+   scan-shift: PASS, every chain delivers its pattern after exactly its length, with no X
+
 Not run by the command: the kit's extra DRC rules, and the ECO round's
 database (sign-off reads the routed database before it). Power and IR drop
 rest on the typical corner and on feed points every 150 um where the chip's
