@@ -39,10 +39,14 @@ check-power-points: $(BUILD_DIR)/floorplan.odb
 signoff-early: $(BUILD_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def --out $(SIGNOFF_DIR)/early
 
-# Every check of the routed block, then the project's own scripts
+# Every check of the routed block after its repair round, at the release
+# bars, then the project's own scripts. SIGNOFF_RECORD=--record writes the
+# run's figures to runs/signoff.csv.
+SIGNOFF_RECORD ?=
+
 .PHONY: signoff
-signoff: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(BUILD_DIR)/eco.odb
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/mcdi
+signoff: $(BUILD_DIR)/final_report.rpt $(BUILD_DIR)/clock_slew.rpt $(BUILD_DIR)/final.gds
+	signoff run $(SIGNOFF_CONFIG) --release $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/mcdi
 	$(MAKE) checks
 
 # ----------------------------------------------------------------------------

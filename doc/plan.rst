@@ -825,6 +825,10 @@ Core area              4,256,675 um2
 =====================  ======================
 
 The outline is larger than the estimate of section 7.1 because the block is
-larger than planned (section 11.1). From freeze on, an RTL change needs a
+larger than planned (section 11.1). The die and core are entered as these
+figures in the floorplan settings, no longer derived from the netlist, and
+the floorplan reports the utilization that they give (52.92% on the frozen
+netlist). The floorplan check holds the die, the aspect and that utilization
+(53% within half a point) in every CI run. From freeze on, an RTL change needs a
 reason from a report, a review or a failing test, and a change to the
 architecture is reviewed again before it is made.

@@ -1,13 +1,13 @@
 # ============================================================================
 # final.tcl
-# Final database, DEF and netlist of the routed block
+# Final database, DEF and netlist after the repair round
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/settings/route.tcl
 source $flow_dir/checks.tcl
 
-open_stage_corners route
+open_stage_corners eco
 read_constraints_on_tree
 
 global_connect

@@ -54,10 +54,27 @@ set sram_width  [microns [$sram getWidth]]
 set sram_height [microns [$sram getHeight]]
 
 # ----------------------------------------------------------------------------
-# Core size from the netlist
+# Outline
 # ----------------------------------------------------------------------------
 
-# Flip-flops count at the area of their scan twins, which replace them below
+set die_x1  $die_width
+set die_y1  $die_height
+set core_x0 $core_margin_x
+set core_y0 $core_margin_y
+set core_x1 [expr {$die_width - $core_margin_x}]
+set core_y1 [expr {$die_height - $core_margin_y}]
+set core_width  [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+
+foreach {value step name} [list $core_x0 $site_width "core x" $core_width $site_width "core width" \
+                              $core_y0 $row_height "core y" $core_height $row_height "core height"] {
+  if {abs($value / $step - round($value / $step)) > 1e-6} {
+    error "floorplan: $name $value um is off the grid of $step um"
+  }
+}
+
+# Utilization on this netlist, with flip-flops at the area of their scan
+# twins, which replace them below
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -72,27 +89,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [master_area $master]}]
   }
 }
-
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-
-# One row of clearance between the pins and the first row, on the site grid
-set margin_x [snap_up $row_height $site_width]
-set margin_y $row_height
-
-# The die, core and margins together keep the aspect: core height h solves
-# aspect * h^2 + (2 * aspect * margin_y - 2 * margin_x) * h = core area
-set linear [expr {2 * $core_aspect * $margin_y - 2 * $margin_x}]
-set root [expr {(-$linear + sqrt($linear * $linear + 4 * $core_aspect * $core_area)) / (2 * $core_aspect)}]
-set core_height [expr {round($root / $row_height) * $row_height}]
-set core_width  [expr {$core_aspect * ($core_height + 2 * $margin_y) - 2 * $margin_x}]
-set core_width  [expr {round($core_width / $site_width) * $site_width}]
-
-set core_x0 $margin_x
-set core_y0 $margin_y
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-set die_x1  [expr {$core_x1 + $margin_x}]
-set die_y1  [expr {$core_y1 + $margin_y}]
 
 initialize_floorplan -site $core_site \
   -die_area  [list 0 0 $die_x1 $die_y1] \
@@ -118,9 +114,9 @@ source $flow_dir/scan_swap.tcl
 # replaced them
 read_constraints
 
-puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, die %.2f x %.2f um (%.4f), core %.2f x %.2f um, utilization %.4f" \
+puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, die %.2f x %.2f um (%.4f), core %.2f x %.2f um, utilization %.4f (sized for %.2f)" \
   $cell_area $macro_area $die_x1 $die_y1 [expr {$die_x1 / $die_y1}] $core_width $core_height \
-  [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+  [expr {($cell_area + $macro_area) / ($core_width * $core_height)}] $core_utilization]
 
 # ----------------------------------------------------------------------------
 # SRAM spacing from the pins they route

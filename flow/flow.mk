@@ -68,12 +68,13 @@ define stamp_inputs
 	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-# Runs one stage script of the placer with its log
+# Runs one stage script of the placer with its log, with the environment
+# settings of the second argument
 define run_stage
 	@mkdir -p $(BUILD_DIR)/logs
 	@echo "stage $(1)"
 	@start=$$(date +%s); \
-	$(PNR) flow/$(1).tcl > $(BUILD_DIR)/logs/$(1).log 2>&1 || { tail -20 $(BUILD_DIR)/logs/$(1).log; exit 1; }; \
+	$(2) $(PNR) flow/$(1).tcl > $(BUILD_DIR)/logs/$(1).log 2>&1 || { tail -20 $(BUILD_DIR)/logs/$(1).log; exit 1; }; \
 	echo "stage $(1): $$(( $$(date +%s) - start )) s" | tee $(BUILD_DIR)/logs/$(1).time
 endef
 
@@ -209,11 +210,37 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sha256
 	$(call run_stage,detail_route)
 
 # ----------------------------------------------------------------------------
+# Timing repair round on the routed block
+# ----------------------------------------------------------------------------
+
+# Parasitics of the routed stage, extracted in a session of their own
+$(BUILD_DIR)/route_spef.sha256: $(BUILD_DIR)/route.odb FORCE
+	$(call stamp_inputs,$(BUILD_DIR)/route.odb $(FLOW_COMMON) $(CORNER_FILES) flow/extract.tcl $(PLATFORM_DIR)/rcx_patterns.rules,$(TOOL_VERSIONS))
+
+$(BUILD_DIR)/route.spef: $(BUILD_DIR)/route_spef.sha256
+	$(call run_stage,extract,EXTRACT_STAGE=route)
+
+# The round passes the routed database through unchanged when it finds
+# nothing to repair
+$(BUILD_DIR)/eco.sha256: $(BUILD_DIR)/route.spef FORCE
+	$(call stamp_inputs,$(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef $(FLOW_COMMON) $(CORNER_FILES) flow/eco.tcl flow/eco_round.tcl $(ROUTE_SETTINGS),$(TOOL_VERSIONS))
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sha256
+	$(call run_stage,eco)
+
+# Slacks after the round on an extraction of its own routing
+$(BUILD_DIR)/eco_report.sha256: $(BUILD_DIR)/eco.odb FORCE
+	$(call stamp_inputs,$(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco_changes.rpt $(FLOW_COMMON) $(CORNER_FILES) flow/eco_report.tcl $(CTS_SETTINGS) $(PLATFORM_DIR)/rcx_patterns.rules,$(TOOL_VERSIONS))
+
+$(BUILD_DIR)/eco_report.rpt: $(BUILD_DIR)/eco_report.sha256
+	$(call run_stage,eco_report)
+
+# ----------------------------------------------------------------------------
 # Final database, DEF, netlist and report
 # ----------------------------------------------------------------------------
 
-$(BUILD_DIR)/final.sha256: $(BUILD_DIR)/route.odb FORCE
-	$(call stamp_inputs,$(BUILD_DIR)/route.odb $(FLOW_COMMON) $(CORNER_FILES) flow/final.tcl $(ROUTE_SETTINGS),$(TOOL_VERSIONS))
+$(BUILD_DIR)/final.sha256: $(BUILD_DIR)/eco_report.rpt FORCE
+	$(call stamp_inputs,$(BUILD_DIR)/eco.odb $(FLOW_COMMON) $(CORNER_FILES) flow/final.tcl $(ROUTE_SETTINGS),$(TOOL_VERSIONS))
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.sha256
 	$(call run_stage,final)
@@ -230,23 +257,6 @@ $(BUILD_DIR)/clock_slew.sha256: $(BUILD_DIR)/final_report.rpt FORCE
 
 $(BUILD_DIR)/clock_slew.rpt: $(BUILD_DIR)/clock_slew.sha256
 	$(call run_stage,clock_slew)
-
-# ----------------------------------------------------------------------------
-# Timing repair round on the routed block
-# ----------------------------------------------------------------------------
-
-# Parasitics of each corner; sign-off's own extraction may stand in
-ECO_SPEF_SLOW ?= $(BUILD_DIR)/final.spef
-ECO_SPEF_FAST ?= $(BUILD_DIR)/final.spef
-
-export ECO_SPEF_SLOW ECO_SPEF_FAST
-
-$(BUILD_DIR)/eco.sha256: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final_report.rpt FORCE
-	$(call stamp_inputs,$(BUILD_DIR)/final.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) $(FLOW_COMMON) $(CORNER_FILES) flow/eco.tcl $(ROUTE_SETTINGS),$(TOOL_VERSIONS))
-
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sha256
-	$(call run_stage,eco)
-	@grep '^eco:' $(BUILD_DIR)/logs/eco.log
 
 # ----------------------------------------------------------------------------
 # Stream
@@ -368,7 +378,7 @@ final-report:   $(BUILD_DIR)/final_report.rpt
 clock-slew:     $(BUILD_DIR)/clock_slew.rpt
 gds:            $(BUILD_DIR)/final.gds
 routed-picture: $(ROUTED_PICTURE)
-eco:            $(BUILD_DIR)/eco.odb
+eco:            $(BUILD_DIR)/eco_report.rpt
 
 flow: report picture clock-report final-report clock-slew gds routed-picture
 

@@ -11,6 +11,8 @@ set project [file dirname [file dirname [file normalize [info script]]]]
 # Targets of the specification
 # ----------------------------------------------------------------------------
 
+set target_die_width      2450.40
+set target_die_height     1750.14
 set target_utilization    0.53
 set utilization_tolerance 0.005
 set target_aspect         1.4
@@ -106,10 +108,13 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
 # Flow settings
 # ----------------------------------------------------------------------------
 
+result [expr {$die_width == $target_die_width && $die_height == $target_die_height}] "settings die" \
+  [format "%.2f x %.2f um, target %.2f x %.2f um" $die_width $die_height $target_die_width $target_die_height]
+set settings_aspect [expr {$die_width / $die_height}]
+result [expr {abs($settings_aspect - $target_aspect) <= $aspect_tolerance}] "settings aspect" \
+  [format "%.4f, target %.1f within %.2f" $settings_aspect $target_aspect $aspect_tolerance]
 result [expr {$core_utilization == $target_utilization}] "settings utilization" \
   "core_utilization $core_utilization, target $target_utilization"
-result [expr {$core_aspect == $target_aspect}] "settings aspect" \
-  "core_aspect $core_aspect, target $target_aspect"
 
 set bottom [lsearch $signal_layers $signal_layer_bottom]
 set top    [lsearch $signal_layers $signal_layer_top]
@@ -172,6 +177,9 @@ foreach lef [list $::env(TECH_LEF) $::env(STDCELL_LEF) $::env(SRAM_LEF)] {
 }
 odb::read_def [$floorplan_db getTech] $::env(CHECK_FLOORPLAN_DEF)
 set floorplan_block [[$floorplan_db getChip] getBlock]
+if {[info procs spoil_floorplan] ne ""} {
+  spoil_floorplan $floorplan_block
+}
 set floorplan_utilization [expr {[design_area $floorplan_block] / [core_area $floorplan_block]}]
 result [expr {abs($floorplan_utilization - $target_utilization) <= $utilization_tolerance}] "floorplan utilization" \
   [format "%.4f, target %.2f within %.3f" $floorplan_utilization $target_utilization $utilization_tolerance]
@@ -179,9 +187,13 @@ result [expr {abs($floorplan_utilization - $target_utilization) <= $utilization_
 note "placed utilization" [format "%.4f" [expr {[design_area $block] / [core_area $block]}]]
 
 set die [$block getDieArea]
+set die_fixed [expr {abs([um [$die dx]] - $target_die_width) < 0.001 && abs([um [$die dy]] - $target_die_height) < 0.001
+                     && [$die xMin] == 0 && [$die yMin] == 0}]
+result $die_fixed "die" \
+  [format "%.2f x %.2f um at the origin, target %.2f x %.2f um" [um [$die dx]] [um [$die dy]] $target_die_width $target_die_height]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 result [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] "die aspect" \
-  [format "%.2f x %.2f um, %.4f, target %.1f" [um [$die dx]] [um [$die dy]] $aspect $target_aspect]
+  [format "%.4f, target %.1f within %.2f" $aspect $target_aspect $aspect_tolerance]
 
 # ----------------------------------------------------------------------------
 # SRAMs

@@ -7,11 +7,16 @@
 # Outline
 # ----------------------------------------------------------------------------
 
-# Standard-cell and SRAM area over core area, with scan flip-flops counted
-set core_utilization 0.53
+# Die and core fixed at RTL freeze, from 53% utilization on the frozen
+# netlist at 1.4:1 (Holbrook-MCDI Specification, section 11.2). The core
+# keeps one row of clearance to the pins on every side.
+set die_width   2450.40
+set die_height  1750.14
+set core_margin_x  3.84
+set core_margin_y  3.78
 
-# Width over height, long side west to east
-set core_aspect 1.4
+# Utilization that the frozen outline was sized for, reported at the floorplan
+set core_utilization 0.53
 
 set core_site CoreSite
 
