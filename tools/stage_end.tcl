@@ -24,6 +24,8 @@ switch $::stage {
   final        { check_run -allow STA-1556 {placement power_grid routed route_violations antennas clocked timed} }
   final_report { check_run -allow STA-1556 {clocked timed} }
   clock_slew   { check_run {clocked timed} }
+  extract      { check_run -allow STA-1556 {clocked timed} }
   eco          { check_run -allow STA-1556 {placement power_grid routed route_violations antennas clocked timed} }
+  eco_report   { check_run -allow STA-1556 {clocked timed} }
   default      { error "stage_end: no checks for stage $::stage" }
 }
