@@ -49,6 +49,13 @@ signoff: $(BUILD_DIR)/final_report.rpt $(BUILD_DIR)/clock_slew.rpt $(BUILD_DIR)/
 	signoff run $(SIGNOFF_CONFIG) --release $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/mcdi
 	$(MAKE) checks
 
+# Worst path of each group from a sign-off run's timing, for its run record
+WORST_PATHS_RUN ?= R3
+
+.PHONY: worst-paths
+worst-paths:
+	python3 scripts/worst_paths.py $(SIGNOFF_DIR)/mcdi $(WORST_PATHS_RUN) runs/$(shell echo $(WORST_PATHS_RUN) | tr A-Z a-z)_paths.rst
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------

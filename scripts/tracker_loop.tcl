@@ -124,8 +124,9 @@ report_checks -from $read_registers -to $entry_inputs -path_delay max -group_pat
 # Verdict
 # ----------------------------------------------------------------------------
 
-if {$worst_slack < 0} {
-  puts "tracker-loop: FAIL, worst slack [format %.3f $worst_slack] ns on the $::layout_stage layout"
+# The specification asks for positive slack, so zero fails
+if {$worst_slack <= 0} {
+  puts "tracker-loop: FAIL, worst slack [format %.3f $worst_slack] ns on the $::layout_stage layout, not above zero"
   exit 1
 }
 puts "tracker-loop: PASS, worst slack [format %.3f $worst_slack] ns on the $::layout_stage layout, parasitics $::parasitics"
