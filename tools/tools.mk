@@ -25,6 +25,13 @@ PNR_ALLOW  := DRT-9890
 PNR         = $(PNR_TOOL) --no-guess --allow $(PNR_ALLOW) -exit
 STAGE_HOOK := tools/stage_end.tcl
 
+# Timing models leave out exceptions with -through or -to, which LPN-0006
+# reports. The reset pins' bound into their synchronizers is of that kind,
+# so the model sessions let it pass. The model then times those two pins as
+# plain core-clock inputs, and the chip's constraints treat them as
+# asynchronous, as the integration notes say.
+PNR_MODEL = $(PNR_TOOL) --no-guess --allow $(PNR_ALLOW),LPN-0006 -exit
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
