@@ -10,6 +10,7 @@ SHELL       := bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
