@@ -66,8 +66,12 @@ if {![llength $misses]} {
   puts $line
   puts $changes $line
   close $changes
-  file copy -force $build_dir/route.odb $build_dir/eco.odb
-  file copy -force $build_dir/route.def $build_dir/eco.def
+  # The copies take the time of this run, since make compares them with
+  # the stage's stamp
+  foreach kind {odb def} {
+    file copy -force $build_dir/route.$kind $build_dir/eco.$kind
+    file mtime $build_dir/eco.$kind [clock seconds]
+  }
 } else {
   set line "eco: repair for [join $misses {, }]"
   puts $line
