@@ -13,10 +13,11 @@ with a failing case.
 
 The first review gave findings 1 to 8, which were checked against the plan
 and the kit's views. The second review gave findings 9 to 12 from a reading
-of the plan, and nothing was run for it. Every fix is now part of the
-Holbrook-MCDI Specification (named Specification below) or the Holbrook-MCDI
-Port and Register Interface (named Interface below). Bench runs are named by
-their plusargs.
+of the plan, and nothing was run for it. Finding 13 of the same review was
+later run on the bench against the RTL (run record F2). Every fix is now
+part of the Holbrook-MCDI Specification (named Specification below) or the
+Holbrook-MCDI Port and Register Interface (named Interface below). Bench runs
+are named by their plusargs.
 
 2 Findings
 ==========
@@ -146,6 +147,20 @@ The findings are listed in the table below.
        outputs change only just after a clock edge. The minimum reset length
        includes those cycles (Interface 6.1 and 6.4).
      - Timing of the port outputs at sign-off, and ``+test=reset_core``.
+   * - 13
+     - A ring write to WIDTH or LINES reaches the core in any cycle of a
+       field. If the units read the registers rather than a copy taken at the
+       start, a write during correlation makes field N interpolate at a
+       geometry other than the one its tiles were cut at, and a write in the
+       cycle a field starts leaves the field's geometry undecided.
+     - moderate
+     - The geometry and CONTROL.ENABLE are read once, in the cycle the field
+       starts. A write applies from the next field start, and a write in the
+       start cycle leaves the field on the old values (Interface 9 and 11).
+     - ``+test=parity`` writes WIDTH, LINES and CONTROL while a field is
+       correlated, and places a WIDTH write from 2 cycles before to 2 cycles
+       after a field start, and LINES and CONTROL writes 1 cycle before and
+       in the start cycle, each field checked against the model.
 
 3 Checked and found sound
 =========================
