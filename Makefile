@@ -41,14 +41,16 @@ signoff-early: $(BUILD_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def --out $(SIGNOFF_DIR)/early
 
 # Every check of the routed block after its repair round, at the release
-# bars, then the project's own scripts. SIGNOFF_RECORD=--record writes the
-# run's figures to runs/signoff.csv.
-SIGNOFF_RECORD ?=
-
-.PHONY: signoff
+# bars, then the project's own scripts
+.PHONY: signoff signoff-record
 signoff: $(BUILD_DIR)/final_report.rpt $(BUILD_DIR)/clock_slew.rpt $(BUILD_DIR)/final.gds
-	signoff run $(SIGNOFF_CONFIG) --release $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/mcdi
+	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_DIR)/mcdi
 	$(MAKE) checks
+
+# The release bars compare the figures with runs/signoff.csv and refuse to
+# write it, so a run of its own records them
+signoff-record: $(BUILD_DIR)/final_report.rpt $(BUILD_DIR)/clock_slew.rpt $(BUILD_DIR)/final.gds
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/record
 
 # Worst path of each group from a sign-off run's timing, for its run record
 WORST_PATHS_RUN ?= R3
