@@ -14,9 +14,8 @@ changes. The RTL was not changed.
 The ``parity`` run now goes on, after its two fields, with twelve fields that
 test the rule of Interface 9 and 11. The case went into an existing run
 because the bench already has the twelve runs that the sign-off command
-allows. The cases ``strip`` (64x32) and
-``strip_tall`` (64x64) were added to the model's case list for them. The
-first field (``small_top``, 128x32) has WIDTH, LINES and CONTROL written
+allows. The cases ``strip`` (64x32) and ``strip_tall`` (64x64) were added to
+the model's case list for them. The first field (``small_top``, 128x32) has WIDTH, LINES and CONTROL written
 while its second tile is taken and before its first output beat, and the
 second field has LINES and WIDTH written the same way. Each field finished
 with its own geometry and the next one took the new values, and the field

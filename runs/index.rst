@@ -21,15 +21,16 @@ P3-4   5af51f3     4        detailed placement      +0.903    0          n/m    
 P3-8   5af51f3     8        detailed placement      +1.029    0          n/m       n/m         n/a    1.319
 R1     8e77ce3     2        sign-off (stopped)      +1.029    0          +0.052    15 (adj.)   0      1.176
 R2     a8c9572     2        SIGNOFF PASS            +1.298    0          +0.081    15 (adj.)   0      1.176
+R3     1fff6ba     2        SIGNOFF PASS, release   +1.298    0          +0.081    15 (adj.)   0      1.176
 =====  ==========  =======  ======================  ========  =========  ========  ==========  =====  ============
 
 For P1, hold is the worst hold slack at the slow corner with ideal clocks
 before any hold repair, and overflow comes from a global-route estimate made
-outside the flow. For R1 and R2, hold is at the fast corner after the clock
-tree, R1's slacks come from the flow's own extraction and R2's from the
-sign-off command, overflow counts tracks over the global router's adjusted
+outside the flow. For R1 to R3, hold is at the fast corner after the clock
+tree, R1's slacks come from the flow's own extraction and those of R2 and R3 from
+the sign-off command, overflow counts tracks over the global router's adjusted
 capacity (all on edges with free real tracks), and DRC counts the router's
-markers (R1) and the kit deck's main rules (R2). "n/m" marks a figure that the run did not measure, and
+markers (R1) and the kit deck's main rules (R2, R3). "n/m" marks a figure that the run did not measure, and
 "n/a" a check that does not apply before routing.
 
 2 Records
@@ -43,9 +44,13 @@ Run     Record
 P1, P2  First synthesis and placement (p1_first_placement)
 P3      Sizing by match-error lanes (p3_sizing)
 F1      Bench, coverage and mutants (f1_function)
+F2      Register writes and mutant tests (f2_bench)
 R1      First routed block and sign-off (r1_first_route)
 R2      Whole sign-off run, SIGNOFF PASS (r2_signoff)
+R3      Release sign-off of the ECO round's database
+        (r3_release_signoff, worst paths in r3_paths)
 ======  ===================================================
 
-The figures of the last whole sign-off run are kept in ``signoff.csv``,
-written by that run.
+The figures of the last whole sign-off run are kept in ``signoff.csv``. The
+release bars refuse to write it, so it is written by a recording run of the
+same build as the release run (R3).

@@ -8,7 +8,7 @@ mcdi,exceptions,11
 mcdi,hold_slack_ns,0.080955
 mcdi,max_delays_ns,8.695
 mcdi,period_ns,8.695
-mcdi,power_mw,52.0841
+mcdi,power_mw,52.0858
 mcdi,setup_slack_ns,1.29834
 mcdi,synth_cells,47563
 mcdi,timed_endpoints,49337
