@@ -5,56 +5,135 @@ Holbrook-MCDI Integration Notes
 1 Block
 =======
 
-Holbrook-MCDI is delivered as one flat hard macro, ``mcdi``, on IHP SG13G2.
-Its ports and registers are specified in the Holbrook-MCDI Port and Register
-Interface, and its function, floorplan and budgets in the Holbrook-MCDI
-Specification. These notes give what chip integration needs beyond them.
+Holbrook-MCDI is delivered as one flat hard macro, ``mcdi``, on IHP SG13G2,
+with a die of 2450.40 x 1750.14 um and eight 512x64 SRAMs inside. Its ports
+and registers are specified in the Holbrook-MCDI Port and Register Interface,
+and its function, floorplan and budgets in the Holbrook-MCDI Specification.
+These notes give what chip integration needs beyond them. Figures name the
+run records (``runs/``) that measured them.
 
 2 Views
 =======
 
-The views below are handed to chip integration. They are built by the
-project's make flow from its own sources, and none is committed.
+``make handoff`` builds the views below from the signed-off database (the
+routed block after its repair round) into ``build/handoff/``, and reads each
+one back. They are built from the project's sources, and none is committed.
+The release views are those of run R4.
 
-===================  ==============================================================
-View                 Content
-===================  ==============================================================
-GDS                  the routed block, standard cells and SRAMs merged
-LEF                  abstract with pins on their edges and the TopMetal1 straps
-Liberty              timing model at the slow (1.08 V, 125 C) and fast corners
-Netlist              the final Verilog netlist with scan chains
-SPEF                 parasitics extracted from the routed block, each corner
-SDC                  the constraints of the ``func`` and ``shift`` modes
-===================  ==============================================================
+=====================  ============================================================
+File                   Content
+=====================  ============================================================
+``mcdi.gds``           routed block with the kit's cell and SRAM layouts merged,
+                       top cell ``mcdi``
+``mcdi.lef``           abstract: signal pins on their edges, supply straps,
+                       obstructions
+``mcdi.v``             final netlist with the eight scan chains, without fill
+``mcdi_pg.v``          the same netlist with supply pins
+``mcdi_slow.lib``      timing model in ``func``, 1.08 V, 125 C, max RC
+``mcdi_fast.lib``      timing model in ``func``, 1.32 V, -40 C (SRAMs -55 C), min RC
+``mcdi_slow.spef``     parasitics at max RC
+``mcdi_fast.spef``     parasitics at min RC
+``mcdi_func.sdc``      functional constraints, every value resolved
+``mcdi_shift.sdc``     scan shift constraints, every value resolved
+=====================  ============================================================
 
-The hand-off views are not built yet: the flow ends at placement today, and
-the block is not signed off (see the project's README).
+The read-back of each view is given in the table below.
 
-3 Power
+=====================  ============================================================
+View                   Read back by
+=====================  ============================================================
+LEF and Liberty        OpenROAD, on a wrapper that instantiates the block with
+                       registers on three of its outputs, at each corner
+GDS                    KLayout, against the LEF's outline and pin names
+Netlist                equivalence check against the RTL, with ``scan_en`` and
+                       ``test_mode`` at 0
+Netlist with supplies  compared with the plain netlist, instance by instance
+SDC                    OpenROAD, on the netlist, with no message
+SPEF                   OpenROAD, every loaded net annotated
+=====================  ============================================================
+
+The Liberty models are compared with flat timing of the routed block at each
+corner, port by port, with the same port delays on both. In run R4 the
+largest difference was 8.0 ps at the slow corner (``ring_out_valid``) and 4.4 ps at
+the fast corner (``out_valid``), against a bound of 20 ps.
+
+The corner parasitics scale the capacitance of one extraction with the
+platform's nominal rules by 1.12 and 0.88, as the sign-off command does for
+its max and min RC. They were not compared with the sign-off run's own
+extraction file by file. The models carry no derate, so the chip applies its
+own 5% OCV to the block as a cell.
+
+The models time ``rst_n`` and ``ring_rst_n`` as plain inputs of ``clk``,
+because the model writer leaves out exceptions that end on inner pins. The
+chip's constraints must treat both as asynchronous inputs (section 5).
+
+3 Pins
+======
+
+Signal pins lie on the edges and layers in the table below, in bit order
+within each interface. The clocks sit at the middle of the north edge.
+
+=======  ==========  ==========================================================
+Edge     Layers      Pins
+=======  ==========  ==========================================================
+North    Metal2 121, tile, line, ring and test interfaces, ``clk``,
+         Metal4 120  ``ring_clk``, ``rst_n``, ``ring_rst_n`` (241)
+South    Metal2 22,  output stream (43)
+         Metal4 21
+West     Metal3 73,  ``xbus_in_valid``, ``xbus_in_data[143:0]`` (145)
+         Metal5 72
+East     Metal3 73,  ``xbus_out_valid``, ``xbus_out_data[143:0]`` (145)
+         Metal5 72
+=======  ==========  ==========================================================
+
+The abstract blocks Metal1 to Metal5 over the whole outline and holds nothing
+on TopMetal2, which belongs to the chip.
+
+4 Power
 =======
 
-The block's supply pins are the TopMetal1 straps of VDD and VSS, which run
-north to south across the whole core. TopMetal2 is left empty for the chip.
+The block's supply pins are 32 VDD and 32 VSS straps on TopMetal1, 4 um wide
+at a pitch of 75.6 um, running north to south across the core. VDD straps are
+centred at x = 77.44 + 75.6 k um and VSS straps at x = 39.64 + 75.6 k um, for
+k = 0 to 31.
+
 The block's IR-drop figure assumes that the chip's TopMetal2 rails run west to
 east every 150 um and feed each strap where they cross it, through TopVia2.
-The static drop within the block is held to 3% of the supply per rail. The
-chip's own drop down to TopMetal2 comes on top of it, so the chip's share of
-the total budget must leave room for the block's figure.
+These 384 feed points per net are listed in the sign-off configuration. From
+them the block's static drop was 0.068% of the supply (0.81 mV) per rail in
+run R3, against the specification's 3%. Because the drops of the two levels
+add, the chip's own drop down to the feed points may take the remaining 2.93%
+of the supply. The figure rests on the workload's power at the typical corner
+(52.1 mW in run R3, 11.7 mW of it in the SRAMs, from the SRAM's typical
+Liberty model), so it is an estimate.
 
-4 Clocks and resets
+5 Clocks and resets
 ===================
 
-``clk`` (8.695 ns) and ``ring_clk`` (20 ns) are asynchronous. Both enter at the
-middle of the north edge. The block's port budgets count from the mean clock
-arrival at its port registers, so the chip's clock insertion up to the pins
-adds to the budgets of the neighbours.
+``clk`` (8.695 ns) and ``ring_clk`` (20 ns) are asynchronous. The block's port
+budgets count from the mean clock arrival at its port registers, so the chip's
+clock tree balances the block's clock pins against that insertion delay. The
+table below gives the insertion delay of each clock in the Liberty models, at
+zero transition at the pin, rising edge, latest and earliest.
+
+===========  ===============  ===============
+Corner       ``clk`` (ns)     ``ring_clk`` (ns)
+===========  ===============  ===============
+Slow         2.154 / 1.716    0.339 / 0.326
+Fast         0.871 / 0.696    0.150 / 0.143
+===========  ===============  ===============
+
+The sign-off run R3 measured a mean arrival at the registers of 2.143 ns
+(``clk``) and 0.433 ns (``ring_clk``) at the slow corner, and 0.887 ns and
+0.187 ns at the fast corner.
 
 Each reset pin may be asserted and released at any time. It is synchronized
 for both edges inside the block, must stay low for at least 160 ns, and
-clears only its own domain. In scan, ``test_mode`` bypasses both
-synchronizers.
+clears only its own domain. Inside the block the path from each pin to its
+synchronizer is bounded at one ``clk`` period with no hold check, and the
+chip constrains both pins as asynchronous inputs in the same way. In scan, ``test_mode`` bypasses both synchronizers.
 
-5 Through-bus
+6 Through-bus
 =============
 
 The 144-bit bus with its valid enters on the west edge and leaves on the east
@@ -63,10 +142,26 @@ block must drive ``xbus_in_valid`` low for two cycles after power-up to flush
 them. The budget is 4.3 ns at each end, and each segment between the stages
 meets the core period without a timing exception.
 
-6 Test
+7 Test
 ======
 
-Eight scan chains are stitched after placement: chains 0 to 6 hold the ``clk``
-flip-flops and chain 7 the ``ring_clk`` ones. Shift runs at 25 MHz with
+Eight scan chains are stitched after placement. Shift runs at 25 MHz with
 ``scan_en`` and ``test_mode`` high. ``scan_in[i]`` and ``scan_out[i]`` are the
-ends of chain i.
+ends of chain i, whose lengths are given in the table below.
+
+=========  ============  =========
+Chains     Clock         Length
+=========  ============  =========
+0 to 5     ``clk``       1,529
+6          ``clk``       1,528
+7          ``ring_clk``  86
+=========  ============  =========
+
+8 Not run or estimated
+======================
+
+The kit's extra DRC rules were not run, as at a release of this size. The
+power and IR-drop figures are estimates at the typical corner from a
+functional workload, with the SRAMs' power from their Liberty model. The
+equivalence check holds ``test_mode`` at 0, so the test paths are covered by
+the scan shift simulation alone. Glitch power is not counted.

@@ -8,45 +8,71 @@ to eight candidates for every missing pixel by a five-pixel match error, and
 builds the pixel with a vertical-temporal filter. It is one flat macro on IHP
 SG13G2 at 115 MHz with eight 512x64 SRAMs, written in SystemVerilog.
 
-![Routed layout (run R2)](doc/images/mcdi_routed.png)
+![Routed layout (run R3)](doc/images/mcdi_routed.png)
 
-The picture shows the routed block of run R2 (`make routed-picture`): the
+The picture shows the routed block, the layout of run R3 (`make routed-picture`): the
 SRAMs in facing pairs against the west and east edges, the through-bus in the
 centre band between its pins, and the logic in the middle column.
 
 ## Status
 
-The whole flow runs from RTL to GDS, and the whole sign-off command gave
-**SIGNOFF PASS** on the routed block built from a clean clone (run R2, commit
-a8c9572, configuration of commit c3d3f9d, figures in `runs/signoff.csv`). The
-kit's extra DRC rules were left out of that run, as at a release of this
-size, and the ECO round's database is not yet the signed-off one. Nothing
-stands in the pending list.
-RTL freeze is declared on the RTL of commit efbbdaf, with the outline in the
-Holbrook-MCDI Specification, section 11.2. The planned size of 32,500 placed
-cells was corrected to the measured size at the first synthesis (section
-11.1); clock gating then brought the routed block to 61,096 cells.
+The block is signed off. The whole sign-off command gave **SIGNOFF PASS** at
+the release bars (`--release`) on the final database after the repair round,
+built from a clean clone of commit 1fff6ba (run R3), and the project's own
+checks passed on the same build. Nothing stands in the pending list. The
+hand-off views are built and read back by `make handoff`.
+
+RTL freeze is declared on the RTL of commit efbbdaf, and the outline fixed
+then (2450.40 x 1750.14 um) is entered as fixed figures in the floorplan
+settings and held by the locked limits. The planned size of 32,500 placed
+cells was corrected to the measured size at the first synthesis (Holbrook-MCDI
+Specification, section 11.1); the routed block has 61,092 cells without fill.
 
 The table gives the specification's targets against the measured figures,
 with the run and commit that produced each. Run records are in `runs/`.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV | 8.695 ns, setup slack >= 0 | +1.298 ns (func), +3.594 ns (shift), extracted | R2, a8c9572 | closed |
-| Hold, fast corner | >= 0 | +0.081 ns (func and shift) | R2, a8c9572 | closed |
-| Ring clock | 20 ns | passed in the slack check | R2, a8c9572 | closed |
-| Tracker loop, flat timing at the slow corner | positive slack, no exception | +1.408 ns (`make tracker-loop`) | R2 build, a8c9572 | closed |
-| Through-bus latency | exactly 2 cycles, pin to pin | 2 cycles on every beat, RTL bench and final netlist (`make xbus-latency`) | R2, a8c9572 | closed |
-| 525-line field | within 1,920,000 cycles | 1,336,360 cycles at two lanes | F1, a8c9572 | closed |
-| Placed cells | 32,500 planned | 61,096 routed, without fill | R2, a8c9572 | planned size corrected |
-| Utilization at the floorplan | 53% | 53.05%; 55.84% routed | R2, a8c9572 | closed |
-| Outline | 1.4:1, long side west to east | 2450.40 x 1750.14 um die | R2, a8c9572 | fixed at RTL freeze |
-| Signal layers | Metal1 to Metal5, TopMetal2 empty | routing check passed with top layer Metal5 | R2, a8c9572 | closed |
-| Static IR drop | within 3% per rail | 0.068% (0.81 mV), typical corner, feed points every 150 um | R2, a8c9572 | closed |
-| DRC and LVS | no marker, no mismatch | 0 markers of the main rules, LVS matched; extra rules not run | R2, a8c9572 | closed for the main rules |
-| Coverage | 90% lines and branches | 99.53% lines, 98.83% branches | F1, cd6e10c | closed |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | F1, a8c9572 | closed, 6 survivors listed |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks), project checks below | R2, a8c9572 | see status |
+| Core clock, slow corner, 5% OCV | 8.695 ns, setup slack >= 0 | +1.298 ns (func), +3.594 ns (shift), extracted | R3, 1fff6ba | closed |
+| Hold, fast corner | >= 0 | +0.081 ns (func and shift) | R3, 1fff6ba | closed |
+| Ring clock | 20 ns | passed in the slack check | R3, 1fff6ba | closed |
+| Tracker loop, flat timing at the slow corner | positive slack, no exception | +1.408 ns (`make tracker-loop`) | R3, 1fff6ba | closed |
+| Through-bus latency | exactly 2 cycles, pin to pin | 2 cycles on every beat, RTL bench and final netlist (`make xbus-latency`) | R3, 1fff6ba | closed |
+| 525-line field | within 1,920,000 cycles | 1,336,360 cycles at two lanes | R3, 1fff6ba | closed |
+| Placed cells | 32,500 planned | 61,092 routed, without fill | R3, 1fff6ba | planned size corrected |
+| Utilization at the floorplan | 53% | 52.92%; 55.84% routed | R3, 1fff6ba | closed |
+| Outline | 1.4:1, long side west to east, fixed at RTL freeze | 2450.40 x 1750.14 um die (1.4001) | R3, 1fff6ba | closed |
+| Signal layers | Metal1 to Metal5, TopMetal2 empty | routing check passed with top layer Metal5 | R3, 1fff6ba | closed |
+| Static IR drop | within 3% per rail | 0.068% (0.81 mV), estimate at the typical corner, feed points every 150 um | R3, 1fff6ba | closed |
+| DRC and LVS | no marker, no mismatch | 0 markers of the main rules, LVS matched; extra rules left out at release | R3, 1fff6ba | closed for the main rules |
+| Coverage | 90% lines and branches | 99.53% lines, 98.83% branches | R3, 1fff6ba | closed |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | R3, 1fff6ba | closed, survivors listed in F2 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, release bars), project checks passed | R3, 1fff6ba | closed |
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its release run (R4) is `make
+signoff` from a clean checkout with an empty `build/`, followed by `make
+handoff`; the figures above come from R3, whose build is the same. Closed:
+every target of the specification, the repair round on the signed-off
+database, the hand-off views with their read-back, and the second review's
+cases. Open or weak:
+
+- The planned size was wrong by about 2x (section 11.1 of the
+  specification): the vector assigner's candidate windows and the
+  normalizer's pipelined multipliers set it.
+- The kit's extra DRC rules and the density rules were not run.
+- Power and IR drop are estimates at the typical corner, with the SRAMs from
+  their Liberty model.
+- Equivalence holds `test_mode` at 0; the test paths rest on the scan shift
+  simulation.
+- Four mutants survive, each with its reason in run record F2; the
+  interpolation clock linger survivor is neither caught nor shown to have no
+  effect.
+- The timing models leave out the reset pins' bound, so the chip constrains
+  both resets as asynchronous inputs (integration notes, section 5).
+- The interface specification uses "field start" for two cycles and does not
+  state the seven cycles after an abort in which no field starts.
 
 ## Building and testing
 
@@ -59,21 +85,26 @@ packages it needs. It runs:
   detailed placement, which stops on an unconstrained endpoint, a constraint
   that matches nothing, an illegal macro or an unconnected supply;
 - the equivalence check of the stitched netlist against the RTL;
-- the floorplan and scan check (`scripts/check_floorplan.tcl`) and its two bad
+- the floorplan and scan check (`scripts/check_floorplan.tcl`) and its five bad
   inputs, which it must catch;
 - a check that the committed supply feed points match the floorplan;
 - `signoff run --early` on the placed DEF, in both modes.
 
-`make flow` builds through placement and its picture, `make gds eco` through
-routing, the GDS and the ECO round, and `make signoff` runs the whole
-sign-off command and then the project's own checks (`make checks`: tracker
-loop, four-state reset simulation, clock insertion and skew, through-bus
-latency and scan shift on the final netlist). Each stage is redone only when
-the content of its inputs changes. Build outputs go to `build/`.
+`make flow` builds through routing, the repair round, the final database,
+its GDS and the pictures. `make signoff` runs the whole sign-off command at
+the release bars on the final database and then the project's own checks
+(`make checks`: tracker loop, four-state reset simulation, clock insertion
+and skew, through-bus latency and scan shift on the final netlist).
+`make signoff-record` writes the figures to `runs/signoff.csv` in a run of
+its own. `make handoff` builds the views for chip integration into
+`build/handoff/` and reads each back, and `make handoff-test` shows each
+read-back failing on a bad input. Each stage is redone only when the content
+of its inputs changes. Build outputs go to `build/`.
 
-The ECO stage runs one repair round on the routed database and writes
-`eco.odb`, but sign-off still reads the routed database before it, because
-the ECO round's result has not been extracted and signed off yet.
+The repair round (`make eco`) runs on the routed database with an extraction
+of its own, reports what it changed and the slacks before and after, and
+passes the database through unchanged when nothing is under the margins.
+The final database, its netlist, GDS and views come from its result.
 
 ## Tools
 
@@ -93,7 +124,7 @@ equivalence run on the team's tools, whose commands and versions are in
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing, GDS and ECO scripts, settings by stage |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, GDS and hand-off scripts, settings by stage |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, feed points, locked limits and the pending list |
 | `runs/` | run table, run records and the recorded sign-off figures |
