@@ -51,9 +51,11 @@ with the run and commit that produced each. Run records are in `runs/`.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its release run (R4) is `make
-signoff` from a clean checkout with an empty `build/`, followed by `make
-handoff`; the figures above come from R3, whose build is the same. Closed:
+Release 1.0 is commit 4b49094, tagged `v1.0`. Its release run R4 ran `make
+signoff` from a clean checkout with an empty `build/` (SIGNOFF PASS, 30
+checks at the release bars, every project check passed, 28 min) and then
+`make handoff` (ten views, each read back, 3 min). Every figure of R4 equals
+R3's above, because the flow repeats exactly at a fixed thread count. Closed:
 every target of the specification, the repair round on the signed-off
 database, the hand-off views with their read-back, and the second review's
 cases. Open or weak:
