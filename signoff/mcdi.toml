@@ -1,7 +1,7 @@
 # =============================================================================
 # mcdi.toml -- sign-off configuration of the mcdi block
 # =============================================================================
-include = ["signoff/mcdi.limits.toml", "signoff/mcdi.power.toml"]
+include = ["signoff/mcdi.limits.toml", "signoff/mcdi.power.toml", "signoff/mcdi.decks-$decks.toml"]
 design  = "design.json"
 
 [files]
@@ -58,6 +58,6 @@ scheme = "qualified"
 from   = ["u_reg_file.access_rdata", "u_reg_file.access_err"]
 reason = "held from ack rising until req falls, and loaded by the ring node only once ack has passed its synchronizer"
 
-# Decks
-[decks]
-extra_rules = false
+# Deck set: release (main rules) or full (main and extra rules), -D decks=full
+[vars]
+decks = "release"

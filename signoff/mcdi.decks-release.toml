@@ -1,0 +1,5 @@
+# =============================================================================
+# mcdi.decks-release.toml -- DRC deck set: main rules of the kit
+# =============================================================================
+[decks]
+extra_rules = false
