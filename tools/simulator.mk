@@ -13,3 +13,9 @@ SIMULATE_RTL = $(SIMULATOR) sim --threads $(CHECK_THREADS) --top {top} -f {files
 
 # Netlists, with the kit's cell models and their specify blocks off
 SIMULATE_NETLIST = $(SIMULATOR) sim -nospecify --threads $(CHECK_THREADS) --top {top} -f {files} {plusargs}
+
+# Testbench at a LANES value of its own, built once into {folder} as the
+# program {program}. {top} is a configuration that sets the parameter of the
+# DUT. On this bench the build steps down to the simulator's slower program
+# form ("form: world"), which still runs the workload in about a minute.
+BUILD_BENCH = $(SIMULATOR) verilate --binary --timing -j 1 --build-jobs 1 --timescale {timescale} --top-module {top} -f {files} --Mdir {folder} -o {program}
