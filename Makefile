@@ -12,6 +12,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 include scripts/checks.mk
+include scripts/lanes.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
