@@ -10,14 +10,14 @@ LANES_THREADS ?= 4
 LANES_TIMEOUT ?= 600
 LANES_DIR     := build/lanes
 
-# Case files that replace those of the same name, and a subset of the runs
-# by name (test=motion), to see a run fail on a bad case
+# Case files that replace those of the same name. The motion case of
+# tests/cases/lanes (scripts/lanes_case.py) must fail the motion run's bound:
+#   make lanes LANES_LIST=4 LANES_CASES=tests/cases/lanes
 LANES_CASES ?=
-LANES_ONLY  ?=
 
 export BUILD_BENCH
 
 .PHONY: lanes
 lanes:
 	@python3 scripts/lanes.py --lanes "$(LANES_LIST)" --threads $(LANES_THREADS) --timeout $(LANES_TIMEOUT) \
-	  --out $(LANES_DIR) $(if $(LANES_CASES),--cases $(LANES_CASES)) $(if $(LANES_ONLY),--only "$(LANES_ONLY)")
+	  --out $(LANES_DIR) $(if $(LANES_CASES),--cases $(LANES_CASES))

@@ -261,7 +261,6 @@ def main():
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each build and run")
     parser.add_argument("--out", default="build/lanes")
     parser.add_argument("--cases", help="folder of case files that replace those of the same name")
-    parser.add_argument("--only", help="run names to run, separated by spaces; every run if not given")
     arguments = parser.parse_args()
 
     out_dir = Path(arguments.out)
@@ -289,12 +288,6 @@ def check(arguments, out_dir):
             raise CheckFailure(f"no case folder {arguments.cases}")
 
     plusargs = design["bench"]["plusargs"]
-    if arguments.only:
-        wanted = arguments.only.split()
-        unknown = [name for name in wanted if name not in map(run_name, plusargs)]
-        if unknown:
-            raise CheckFailure(f"no bench run named {' '.join(unknown)}")
-        plusargs = [entry for entry in plusargs if run_name(entry) in wanted]
 
     start = time.monotonic()
     with ThreadPoolExecutor(max_workers=arguments.threads) as pool:
@@ -338,8 +331,6 @@ def check(arguments, out_dir):
                 detail += ", " + "; ".join(run.problems) + f", see {run.log}"
             say(f"  {verdict}  {run.name:55s} {detail}")
 
-    if arguments.only:
-        say(f"lanes: only {len(plusargs)} of {len(design['bench']['plusargs'])} bench runs were run")
     wall = time.monotonic() - start
     if failed:
         say(f"lanes: FAIL, {failed} of {total} runs failed, {wall:.0f} s")
