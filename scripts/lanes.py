@@ -202,8 +202,9 @@ def judge_bench(run, lines, status):
 
 
 def check_lanes(run, reported):
-    if reported != run.lanes:
-        run.problems.append(f"the DUT reports LANES {reported}, built at {run.lanes}")
+    problem = f"the DUT reports LANES {reported}, built at {run.lanes}"
+    if reported != run.lanes and problem not in run.problems:
+        run.problems.append(problem)
 
 
 def read_workload(run, lines):
