@@ -65,4 +65,4 @@ worst-paths:
 # ----------------------------------------------------------------------------
 
 .PHONY: ci
-ci: signoff-function ci-flow equiv check-floorplan check-floorplan-test check-power-points signoff-early
+ci: signoff-function ci-flow equiv check-floorplan check-floorplan-test check-power-points signoff-early lanes
