@@ -807,6 +807,27 @@ multiplication takes about 6.5 ns at the slow corner and is pipelined over two
 stages. The corrected planned size is about 71,400 placed cells at two lanes,
 and the field then takes 1.34 M of its 1.92 M cycles.
 
+The frozen RTL is also tested at four and eight lanes, where every run of the
+testbench must pass (``make lanes``, part of CI). Run L1 of the run records
+measured the figures below, at two lanes as well, and every run passed. Field
+cycles are those of the sustained 525-line workload, and cycles per pixel
+those of the motion run's two fields, with vertical motion of even and of odd
+field lines. At two lanes the field cycles equal the sign-off bench's.
+
+======  ==============  =======================  ======================
+LANES   Field cycles    Cycles per pixel, even   Cycles per pixel, odd
+======  ==============  =======================  ======================
+2       1,336,360       3.999                    3.999
+4       1,267,387       1.999                    1.999
+8       1,236,508       1.108                    1.112
+======  ==============  =======================  ======================
+
+Correlation takes most of the field, so the field shortens by 5% from two
+lanes to four and by 2% more at eight. The motion cases took 1.11 cycles a
+pixel at eight lanes. Section 3.3 expects the luma reads to limit eight lanes
+when every candidate window is refilled; whether these cases reach that load
+was not examined.
+
 11.2 RTL freeze
 ---------------
 
