@@ -13,34 +13,7 @@ set lanes      $env(DESIGN_LANES)
 
 set_thread_count $env(SYNTH_THREADS)
 
-# ----------------------------------------------------------------------------
-# Libraries
-# ----------------------------------------------------------------------------
-
-# The standard cells come first, since the first library sets the units
-read_liberty $env(STDCELL_SLOW_LIB)
-read_liberty $env(SRAM_SLOW_LIB)
-
-# The technology LEF gives real wires in place of the wire load model
-read_lef $env(TECH_LEF)
-read_lef $env(STDCELL_LEF)
-read_lef $env(SRAM_LEF)
-
-set_dont_use $env(SYNTH_DONT_USE)
-
-# The library bars its clock gate from free use. The RTL instantiates it,
-# and clock gating infers more.
-unset_dont_use $env(SYNTH_CLOCK_GATE_CELL)
-
-# ----------------------------------------------------------------------------
-# Design rules
-# ----------------------------------------------------------------------------
-
-# Registers keep their names and polarity, and constant or equal ones stay,
-# so that the layout and the equivalence checks pair them with the RTL.
-set_register_policy keep
-set_keep_registers
-set_design_rules -same_polarity -keep_macros
+source [file join [file dirname [info script]] synth_settings.tcl]
 
 # ----------------------------------------------------------------------------
 # Design
@@ -49,19 +22,7 @@ set_design_rules -same_polarity -keep_macros
 read_rtl -top $top -parameter LANES=$lanes $rtl_files
 link_design $top
 
-# Clock gates are instantiated in their wrapper and are kept as written,
-# also where an enable is constant.
-set registers [dict create]
-foreach cell [all_registers -cells] {
-  dict set registers [get_full_name $cell] 1
-}
-set clock_gates {}
-foreach cell [get_cells -hierarchical *] {
-  if {[dict exists $registers [get_full_name $cell]]} continue
-  if {[get_property $cell ref_name] eq $env(SYNTH_CLOCK_GATE_CELL)} {
-    lappend clock_gates $cell
-  }
-}
+set clock_gates [instantiated_clock_gates]
 if {![llength $clock_gates]} {
   error "synthesis: no clock gate found"
 }
@@ -73,13 +34,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Clock gating
 # ----------------------------------------------------------------------------
 
-# Inferred gates leave their test enable to the floorplan, which ties it to
-# test_mode. The hints let the equivalence check pair the gated registers.
-set clock_gating [expr {$env(SYNTH_CLOCK_GATING) ne "0"}]
-if {$clock_gating} {
-  lassign $env(SYNTH_CLOCK_GATE_BITS) least_bits most_bits
-  set_clock_gating -cells $env(SYNTH_CLOCK_GATE_CELL) -min_bits $least_bits -max_bits $most_bits
-}
+set clock_gating [set_block_clock_gating]
 
 # ----------------------------------------------------------------------------
 # Build

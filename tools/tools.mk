@@ -7,9 +7,15 @@
 # Synthesis
 # ----------------------------------------------------------------------------
 
-SYNTHESIS_TOOL   := gatesyn
-SYNTHESIS_SCRIPT := tools/synth.tcl
-SYNTHESIZE        = $(SYNTHESIS_TOOL) $(SYNTHESIS_SCRIPT)
+SYNTHESIS_TOOL     := gatesyn
+SYNTHESIS_SCRIPT   := tools/synth.tcl
+SYNTHESIS_INPUTS   := $(SYNTHESIS_SCRIPT) tools/synth_settings.tcl
+SYNTHESIZE          = $(SYNTHESIS_TOOL) $(SYNTHESIS_SCRIPT)
+
+# One unit alone, with the block's libraries and rules
+UNIT_SYNTHESIS_SCRIPT := tools/synth_unit.tcl
+UNIT_SYNTHESIS_INPUTS := $(UNIT_SYNTHESIS_SCRIPT) tools/synth_settings.tcl
+SYNTHESIZE_UNIT        = $(SYNTHESIS_TOOL) $(UNIT_SYNTHESIS_SCRIPT)
 
 # ----------------------------------------------------------------------------
 # Placement and routing
