@@ -11,6 +11,7 @@ SHELL       := bash
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
+include flow/unit_size.mk
 include scripts/checks.mk
 include scripts/lanes.mk
 
