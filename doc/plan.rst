@@ -37,69 +37,189 @@ Port and Register Interface.
 2 Units
 =======
 
-The RTL is divided into the units below. The cell figures are estimates of
-placed cells on IHP SG13G2, scan flip-flops included. They will be replaced
-by the counts of the first synthesis and placement (see the run records).
+The RTL is divided into the units below, and every module belongs to one of
+them. The FFT engine contains ``fft_butterfly`` and ``twiddle_rom``, the
+normalizer the ``cordic_vector`` and ``cordic_rotate`` stages, the line buffer
+``line_writer`` and ``line_arbiter``, and the vector assigner
+``window_bank``, ``match_window``, ``window_builder`` and ``match_lane``. Both
+halves of the register ring contain a ``sync_bit``. The top's own logic is
+made up of its stream ports (``stream_port``), reset synchronizers
+(``sync_reset``), clock gates (``clock_gate``), SRAM wrappers
+(``sram_512x64``) and the logic of ``mcdi`` that joins the units.
+
+The sizes in the table below were measured in run U1 (commit 958e40e) at
+``LANES`` = 2. Cells, flip-flops and area are per-unit synthesis estimates.
+Each unit was synthesized alone with the block's synthesis settings and a
+constraint of its own clock, and the area is its standard-cell area. The last
+column is counted in the final netlist of release 1.0 (run R3), scan
+flip-flops included.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 62 20
+   :widths: 16 40 10 10 12 12
 
    * - Unit
      - Function
-     - Placed cells (estimate)
+     - Cells (alone, estimate)
+     - Flip-flops (alone, estimate)
+     - Area in um2 (alone, estimate)
+     - Cells in the final netlist
    * - ``front_end``
      - Takes the tile stream, decimates luma 2:1 horizontally, applies the
        raised-cosine window in x and y and packs previous (real) and next
        (imaginary) samples into complex words
-     - 2,500
+     - 1,897
+     - 113
+     - 22,673
+     - 1,835
    * - ``fft_engine``
      - One radix-2 butterfly a cycle on 16-bit complex data with 14-bit
        twiddles, halving with rounding at every pass, row then column passes
        of the forward and inverse 32x32 transform, alternating between the two
        spectrum SRAMs
-     - 6,000
+     - 5,946
+     - 632
+     - 81,312
+     - 5,606
    * - ``normalizer``
      - Separates the two spectra of the packed transform, forms the
        cross-power spectrum and scales it to unit magnitude at 12 bits
-     - 5,000
+     - 8,888
+     - 558
+     - 108,753
+     - 9,311
    * - ``peak_tracker``
      - Keeps the three highest samples of each correlation surface with their
        positions, two samples a cycle, merging neighbours of a held peak
-     - 1,500
+     - 1,178
+     - 82
+     - 14,695
+     - 1,108
    * - ``vector_table``
      - Holds the peak vectors (without values) of four tile rows for
        candidate selection
-     - 2,000
+     - 2,659
+     - 860
+     - 63,328
+     - 2,758
    * - ``line_buffer``
      - Writes the three line streams into the six line SRAMs and reads
        candidate windows and filter taps
-     - 3,500
+     - 1,876
+     - 558
+     - 40,099
+     - 1,190
    * - ``vector_assigner``
      - Scores up to eight candidates per missing pixel by five-pixel absolute
        difference in ``LANES`` parallel lanes
-     - 3,000 + 1,200 a lane
+     - 17,841
+     - 5,616
+     - 400,578
+     - 16,955
    * - ``vt_filter``
      - Builds the 10-bit 4:2:2 missing pixel, rounded and clipped to 4..1019
-     - 2,500
+     - 2,901
+     - 663
+     - 55,212
+     - 2,590
    * - ``ring_node``, ``reg_file``
      - Register ring node on ``ring_clk``, register file, and the
        request/acknowledge crossing to ``clk``
-     - 1,200
+     - 789
+     - 256
+     - 18,082
+     - 871
    * - ``xbus_stages``
      - The two register stages of the through-bus and its valid
-     - 600
+     - 291
+     - 290
+     - 14,214
+     - 290
    * - ``scheduler``
      - Field and tile sequencing, stream framing, clock-gate enables, field
        counters
-     - 1,000
+     - 1,122
+     - 243
+     - 20,446
+     - 860
+   * - Top's own logic
+     - Stream ports of the five streams, reset synchronizers, the two clock
+       gates of the RTL, SRAM wrappers with their read registers, and the
+       logic that joins the units
+     - 2,316
+     - 961
+     - 58,830
+     - 2,382
+   * - Units
+     -
+     - 47,704
+     - 10,832
+     - 898,221
+     - 45,756
+   * - Tie cells
+     - Constant levels at the SRAMs' BIST, mask and delay pins (1,680) and at
+       register and logic inputs (1,198)
+     -
+     -
+     -
+     - 2,878
+   * - Clock tree
+     - Buffers of the trees of ``clk``, ``ring_clk`` and the gated clocks
+     -
+     -
+     -
+     - 1,918
+   * - Hold delay cells
+     - Delay cells and buffers for hold at the fast corner
+     -
+     -
+     -
+     - 2,378
+   * - Repair buffers
+     - Buffers and inverters of setup, slew, capacitance and fanout repair
+     -
+     -
+     -
+     - 7,536
+   * - Port buffers
+     - Buffers at the input and output ports and at the scan outputs
+     -
+     -
+     -
+     - 580
+   * - Antenna diodes
+     - Diodes against antenna faults, 41 of them on through-bus inputs
+     -
+     -
+     -
+     - 42
+   * - Shared clock gates
+     - Clock gates inferred by synthesis that gate registers of two units
+     -
+     -
+     -
+     - 4
+   * - Total
+     - Standard cells without fill
+     -
+     -
+     -
+     - 61,092
 
-At four lanes the units add up to about 33,600 cells. Placement adds tie
-cells, the clock, scan-enable and reset trees at the kit's fanout limit of 8,
-and a buffer at each of the 574 ports. These come to at least 2,700 cells
-before timing repair, so the estimate at four lanes is about 36,300 placed
-cells. The rule that sets ``LANES`` against the planned 32,500 cells is given
-in section 11.1.
+The units hold 45,756 of the block's 61,092 cells, and the cells that layout
+adds at block level come to 15,336, or a quarter of the block. Repair buffers
+and hold delay cells are the largest part of them. The final netlist also
+contains the eight SRAMs and four decap cells that detailed routing inserted,
+and the layout holds 145,132 fill cells besides. None of these is counted.
+Synthesized alone, the units come to 47,704 cells, 4% more than they hold in
+the final netlist. A unit's count in the final netlist rests on a rule for
+the logic cells that synthesis names without their unit, and single units
+differ more than the sums (line buffer 1,876 alone against 1,190). The run
+record of U1 gives the rule and the causes of the differences.
+
+The plan had estimated 33,600 cells for the units and 36,300 placed cells at
+four lanes. The rule that sets ``LANES`` against the planned 32,500 cells is
+given in section 11.1.
 
 Every SRAM, clock gate and synchronizer stands behind a wrapper
 (``sram_512x64``, ``clock_gate`` on sg13g2_slgcp_1, ``sync_bit`` and
