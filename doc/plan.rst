@@ -47,7 +47,7 @@ made up of its stream ports (``stream_port``), reset synchronizers
 (``sync_reset``), clock gates (``clock_gate``), SRAM wrappers
 (``sram_512x64``) and the logic of ``mcdi`` that joins the units.
 
-The sizes in the table below were measured in run U1 (commit 958e40e) at
+The sizes in the table below were measured in run U1 (commit 7f09cb6) at
 ``LANES`` = 2. Cells, flip-flops and area are per-unit synthesis estimates.
 Each unit was synthesized alone with the block's synthesis settings and a
 constraint of its own clock, and the area is its standard-cell area. The last

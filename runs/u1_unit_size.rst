@@ -6,9 +6,10 @@ U1 measured the size of every unit of the Holbrook-MCDI Specification,
 section 2, in two ways at ``LANES`` = 2. Each unit was synthesized alone with
 the block's synthesis settings, and the cells of the final netlist of release
 1.0 (run R3, commit 1fff6ba) were sorted into the units and into the kinds
-of cell that layout adds at block level. The scripts are those of commit
-958e40e, and the final netlist was copied from the release build into
-``build/mcdi/final.v``. The RTL was not changed.
+of cell that layout adds at block level. The figures below were made with
+the scripts of commit 7f09cb6 on the final netlist of the release build
+(``build/mcdi/final.v``), and an earlier state of the same scripts gave the
+same report. The RTL was not changed.
 
 ::
 
