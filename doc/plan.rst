@@ -17,7 +17,8 @@ the motion-compensated samples of the previous and next fields.
 The block is one flat macro on IHP SG13G2 with a single sign-off level, and
 its top module is ``mcdi``. Its clock target is 115 MHz at the slow corner.
 It was planned at about 32,500 placed cells, a figure corrected to about
-71,400 at the first synthesis (section 11.1), and contains eight
+71,400 at the first synthesis and to 61,092 cells without fill once clock
+gating was added (sections 2 and 11.1). It contains eight
 RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs.
 
 The frame store sends four streams on the north edge. The tile stream carries
@@ -925,7 +926,10 @@ same pixel step, and the shadow keeps tile boundaries free of stalls. The
 normalizer is the other large unit (about 8,200 cells) because a 17 x 18
 multiplication takes about 6.5 ns at the slow corner and is pipelined over two
 stages. The corrected planned size is about 71,400 placed cells at two lanes,
-and the field then takes 1.34 M of its 1.92 M cycles.
+and the field then takes 1.34 M of its 1.92 M cycles. Clock gating, added
+after this count (run R1), replaced the enable multiplexers of the register
+groups, and the released block has 61,092 cells without fill in its final
+netlist (section 2).
 
 The frozen RTL is also tested at four and eight lanes, where every run of the
 testbench must pass (``make lanes``, part of CI). Run L1 of the run records
