@@ -14,6 +14,7 @@ include flow/handoff.mk
 include flow/unit_size.mk
 include scripts/checks.mk
 include scripts/lanes.mk
+include scripts/density.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
