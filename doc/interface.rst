@@ -314,26 +314,37 @@ stream is in one of the four states below.
      - Discarded, STATUS.MISSING_S is set and the stream goes to WAIT
      - Held, the stream goes to HELD
 
-A held beat stays in the port's buffer until the field starts or the beat is
-dropped. The port may already have accepted it at its pins, and ready falls
-once the buffer is full, so no beat is lost while a stream is held. Dropping a
-held beat means accepting it and discarding it. After either reset, every
-stream is in WAIT.
+A held beat stays in the port's buffer until the field launch (section 4.2)
+or until the beat is dropped. The port may already have accepted it at its
+pins, and ready falls once the buffer is full, so no beat is lost while a
+stream is held. Dropping a held beat means accepting it and discarding it.
+After either reset, every stream is in WAIT.
 
 4.2 Field start and alignment
 -----------------------------
 
-A field starts when all four streams are HELD, CONTROL.ENABLE is 1 and the
-previous field has finished (its last output beat has been sent, or it was
-aborted). At the start the four held beats become the first beats of the
-field, all four streams go to ACTIVE, and WIDTH, LINES and
-``line_cur_bottom`` are latched for the field.
+In this section and in section 10, ``clk`` cycles are numbered by the rising
+edge that ends them, so a beat that transfers at edge n transfers in cycle n.
 
-Before a field starts, the field numbers are compared. Let n_t be the number
-on the tile stream and d_S = (n_S - n_t) mod 4 for each line stream. The rule
-is applied each time all four streams are HELD.
+A beat reaches the framing logic in the first cycle after its transfer in
+which its port's ready is 1. For a stream in WAIT or DONE this is the cycle
+right after the transfer, because such a stream leaves no beat waiting in its
+port. A stream whose first beat reaches the framing logic goes to HELD at the
+end of that cycle.
 
-1. If every d_S is 0, the field starts with number n_t.
+The start conditions are:
+
+* all four streams are HELD,
+* CONTROL.ENABLE is 1,
+* the previous field has finished (its last output beat has been sent, or it
+  was aborted),
+* the abort hold-off has ended (section 10).
+
+In every cycle in which all of them hold, the field numbers are compared. Let
+n_t be the number on the tile stream and d_S = (n_S - n_t) mod 4 for each
+line stream.
+
+1. If every d_S is 0, the field starts in this cycle with number n_t.
 2. Otherwise, if some d_S is 1, the tile stream and every line stream whose
    d_S is not 1 drop their held beats and go to WAIT. STATUS.ALIGN is set.
 3. Otherwise, every line stream whose d_S is not 0 drops its held beat and
@@ -342,6 +353,20 @@ is applied each time all four streams are HELD.
 The senders must keep the four streams within one field of each other. Under
 that condition each stream drops at most one field before the four are
 aligned.
+
+The field start is the cycle S of rule 1. CONTROL.ENABLE, WIDTH, LINES and
+``line_cur_bottom`` are sampled for the field at the edge that ends it. At
+the ports, when the last of four aligned first beats transfers at edge P into
+a stream in WAIT or DONE and the other conditions already hold, the field
+start is cycle P+2.
+
+The field launch is cycle S+3. In it the four held beats are offered to the
+units as the first beats of the field, all four streams are ACTIVE, and the
+units take the four beats at the edge that ends it. A port that holds its
+first beat with a second beat behind it has ready at 0 until the launch and
+at 1 in cycle S+4. If the sender keeps valid at 1, the third beat of that
+stream therefore transfers at edge S+4. FIELD_CYCLES counts from the launch
+(section 9).
 
 4.3 Current field parity
 ------------------------
@@ -635,16 +660,17 @@ values. Bits not named read 0.
      - 0
      - Any value
 
-FIELD_CYCLES counts ``clk`` cycles from the field start (the cycle in which
-the four first beats are taken) to the cycle of the field's last output beat,
-both included. FIELD_COUNT and FIELD_CYCLES are updated in the same cycle
-when a field completes. An aborted field updates neither. The six PEAK
-registers and PEAK_TILE are updated in the same cycle, when a tile's peaks
-are handed to the vector table.
+FIELD_CYCLES counts ``clk`` cycles from the field launch (section 4.2) to the
+cycle of the field's last output beat, both included. FIELD_COUNT and
+FIELD_CYCLES are updated in the same cycle when a field completes. An aborted
+field updates neither. The six PEAK registers and PEAK_TILE are updated in
+the same cycle, when a tile's peaks are handed to the vector table.
 
 A write takes effect in the cycle after the core performs it. CONTROL.ENABLE
-is read when a field would start. WIDTH and LINES are read at the field start,
-so a write to them applies from the next field start.
+is a start condition, and WIDTH and LINES are sampled at the end of the field
+start (section 4.2). A write to one of them therefore applies to a field only
+if the core performs it before the field start, and otherwise from the next
+field start.
 
 A response carries ERR = 1 in the cases below. The register is then unchanged.
 
@@ -678,7 +704,7 @@ field. They are given in the table below.
      - EARLY_S
      - The field is aborted. The stream goes to HELD with that beat, and every
        other stream goes to WAIT. The next field starts by the rule of
-       section 4.2.
+       section 4.2, after the abort hold-off.
    * - Short field
      - The next field's first beat arrives on a stream in ACTIVE
      - EARLY_S
@@ -707,14 +733,32 @@ field. They are given in the table below.
      - none
      - Response with ERR = 1 (section 9)
 
+A field is aborted in the abort cycle A, the cycle in which the early
+``_first`` beat reaches the framing logic (section 4.2). This is the cycle
+after the beat transfers if the unit behind that stream has taken every
+earlier beat. While that unit stalls, the beat waits in the port's buffer and
+A comes later.
+
 When a field is aborted, the beat on the output port is completed under the
 protocol of section 3.1. Beats of the aborted field that are already in the
 output path may still be sent, but none is presented for the first time later
-than 16 ``clk`` cycles after the early ``_first`` beat has passed the port's
-two-entry buffer and reached the framing logic. While the unit behind that
-stream stalls, the beat can wait in the port's buffer for longer. The next
-beat with ``out_first`` = 1 begins the next field. A stream that is HELD when
-another stream aborts the field keeps its held beat.
+than cycle A+16. The next beat with ``out_first`` = 1 begins the next field.
+A stream that is HELD when another stream aborts the field keeps its held
+beat.
+
+No field starts in the seven cycles A+1 to A+7, the abort hold-off, in which
+the units of the aborted field are cleared. The earliest field start after an
+abort is cycle A+8. When the last first beat of an aligned set transfers at
+edge P into a stream in WAIT or DONE, and the other start conditions hold,
+the field start is cycle A+8 or P+2, whichever is later. A set completed at
+edge A+5 or earlier therefore starts in cycle A+8, and one completed at edge
+A+6 or later starts in cycle P+2.
+
+The hold-off changes nothing else at the ports. Every input stream keeps the
+rules of section 4.1. A beat without ``_first`` on a stream in WAIT is
+accepted and discarded, and ready stays 1. A beat with ``_first`` is accepted
+and held, and its port's ready falls once a second beat has entered behind it
+and stays 0 until the launch of the next field.
 
 CONTROL.ENABLE = 0 lets the field in progress complete and stops new fields
 from starting. The streams then stay HELD.
@@ -747,7 +791,8 @@ the table below.
      - The two halves may come from different fields. The pair is consistent
        if FIELD_COUNT reads the same before and after both halves.
    * - Two or more input streams present ``_first`` in the same cycle
-     - The order is free. The field start is evaluated once all four are HELD.
+     - The order is free. The start conditions are checked once all four are
+       HELD.
    * - Early ``_first`` on two or more streams in the same cycle
      - Each sets its EARLY bit and goes to HELD with its beat, and the other
        streams go to WAIT

@@ -797,10 +797,11 @@ activity of the workload run (see the run records).
 One tree from the north-edge entry serves the SRAM clock pins and the
 flip-flops of ``clk``. Two clock gates on sg13g2_slgcp_1 switch the
 correlation group (``corr_clock_en``) and the interpolation group
-(``interp_clock_en``), each enabled from the cycle before a field start until
-a few cycles after the group's work or an abort. No SRAM may be clocked later
-than its read register, because the 1.3 ns left on the read path (section
-10.1) must cover that skew. ``ring_clk`` drives a small tree of its own in the
+(``interp_clock_en``), each enabled from the cycle after the field start
+(Port and Register Interface, section 4.2) until a few cycles after the
+group's work or an abort. No SRAM may be clocked later than its read
+register, because the 1.3 ns left on the read path (section 10.1) must cover
+that skew. ``ring_clk`` drives a small tree of its own in the
 north band. The skew and insertion delay of both trees are measured by a
 project script (see the run records).
 
