@@ -14,7 +14,10 @@ with a failing case.
 The first review gave findings 1 to 8, which were checked against the plan
 and the kit's views. The second review gave findings 9 to 12 from a reading
 of the plan, and nothing was run for it. Finding 13 of the same review was
-later run on the bench against the RTL (run record F2). Every fix is now
+later run on the bench against the RTL (run record F2). Findings 14 and 15
+did not come from a review. They were found while bench cases were written
+against the Interface, and were confirmed on the RTL by simulation (run
+record F3). Every fix is now
 part of the Holbrook-MCDI Specification (named Specification below) or the
 Holbrook-MCDI Port and Register Interface (named Interface below). Bench runs
 are named by their plusargs.
@@ -161,6 +164,35 @@ The findings are listed in the table below.
        correlated, and places a WIDTH write from 2 cycles before to 2 cycles
        after a field start, and LINES and CONTROL writes 1 cycle before and
        in the start cycle, each field checked against the model.
+   * - 14
+     - "Field start" named two cycles. The register rules took WIDTH, LINES
+       and CONTROL.ENABLE at the cycle in which the start conditions hold,
+       and FIELD_CYCLES counted from the cycle in which the four first beats
+       are taken, three cycles later. A write placed one cycle before "the
+       start", or a FIELD_CYCLES check, could be written against either and
+       be three cycles off.
+     - moderate
+     - The field start is the cycle whose values the field takes, cycle P+2
+       for a last first beat at edge P. The field launch, three cycles
+       later, is where the units take the first beats and FIELD_CYCLES
+       begins (Interface 4.2 and 9).
+     - ``+test=parity`` (third tile beat 6 cycles after the last first beat,
+       register writes against the field start), and every run that reads
+       FIELD_CYCLES, which is now checked exactly from the launch.
+   * - 15
+     - After an abort no field starts for seven cycles, which the Interface
+       did not state. With the next field's four first beats all early, the
+       set is complete in the cycle after the abort and the rules gave a
+       start there, but the field starts seven cycles later.
+     - moderate
+     - The abort cycle is defined at the ports, and no field starts in the
+       seven cycles after it (the abort hold-off). The earliest start is the
+       eighth cycle, and the ports' behaviour during the hold-off is stated
+       (Interface 10).
+     - ``+test=framing``: the start checked at the third beat of all four
+       streams, with the last first beat in the abort cycle, at the last
+       edge that the hold-off delays and one edge later. The check was seen
+       to fail with the hold-off set to 6 or 8.
 
 3 Checked and found sound
 =========================
