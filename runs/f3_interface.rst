@@ -6,7 +6,7 @@ Two points of the Port and Register Interface were corrected, and the bench
 was extended to check both at the ports. The RTL was not changed (frozen
 RTL, two lanes). The sign-off command was run with ``--only
 lock,design,bench,coverage,mutants`` before the change (at commit fb874e9)
-and after it (at commit d51ea1c).
+and after it (at commit d51ea1c, which became 68c6f01 on main with the same bench and RTL).
 
 1 Cause
 =======
