@@ -55,6 +55,12 @@ signoff: $(BUILD_DIR)/final_report.rpt $(BUILD_DIR)/clock_slew.rpt $(BUILD_DIR)/
 signoff-record: $(BUILD_DIR)/final_report.rpt $(BUILD_DIR)/clock_slew.rpt $(BUILD_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/record
 
+# DRC with the kit's extra rules on the final GDS, which the release bars
+# leave out at this size
+.PHONY: drc-full
+drc-full: $(BUILD_DIR)/final.gds
+	signoff run $(SIGNOFF_CONFIG) --only drc -D decks=full --out $(SIGNOFF_DIR)/drc-full
+
 # Worst path of each group from a sign-off run's timing, for its run record
 WORST_PATHS_RUN ?= R3
 
