@@ -157,11 +157,46 @@ Chains     Clock         Length
 7          ``ring_clk``  86
 =========  ============  =========
 
-8 Not run or estimated
+8 Fill and density
+==================
+
+The block is delivered without fill. Its GDS holds the cells, the SRAMs, the
+signal wiring and the supply grid, with no fill shape on any layer, and the
+kit's density rules are not part of the block's sign-off. The chip's fill must
+cover the block's area on every layer that the density rules count: Activ,
+GatPoly, Metal1 to Metal5 and TopMetal1. It must keep the kit's fill
+clearances to the block's own shapes, and to the SRAMs' shapes on every layer
+up to Metal4. TopMetal2 is the chip's own layer. The block draws nothing on
+it, so the chip's TopMetal2 rails and fill may run over the whole block.
+
+The kit's density deck was run on the unfilled block (``make density``, run
+R5) to show what the chip's fill must add. Its global densities over the die
+are given in the table below, against the kit's limits.
+
+===========  ===========  ==============
+Layer        Density      Kit's limits
+===========  ===========  ==============
+Activ        32.36%       35% to 55%
+GatPoly      23.50%       at least 15%
+Metal1       27.14%       35% to 60%
+Metal2       15.49%       35% to 60%
+Metal3       18.12%       35% to 60%
+Metal4       18.00%       35% to 60%
+Metal5       11.17%       35% to 60%
+TopMetal1    10.41%       25% to 70%
+TopMetal2    0            25% to 70%
+===========  ===========  ==============
+
+Every layer but GatPoly needs fill inside the block. Metal2 to Metal5 also
+lie under the kit's 25% in most 800 x 800 um windows over the block (the MnFil.h
+rules), so their fill is needed across the whole area, not only at its edges.
+
+9 Not run or estimated
 ======================
 
-The kit's extra DRC rules were not run, as at a release of this size. The
-power and IR-drop figures are estimates at the typical corner from a
-functional workload, with the SRAMs' power from their Liberty model. The
-equivalence check holds ``test_mode`` at 0, so the test paths are covered by
-the scan shift simulation alone. Glitch power is not counted.
+The kit's extra DRC rules were run once on the final GDS of release 1.0.1,
+outside the release bars (run R5). The power and IR-drop figures are estimates
+at the typical corner from a functional workload, with the SRAMs' power from
+their Liberty model. The equivalence check holds ``test_mode`` at 0, so the
+test paths are covered by the scan shift simulation alone. Glitch power is not
+counted. Fill and the density rules are left to the chip (section 8).

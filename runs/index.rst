@@ -52,6 +52,12 @@ R3      Release sign-off of the ECO round's database
         (r3_release_signoff, worst paths in r3_paths)
 R4      Release 1.0: make signoff and make handoff from a
         clean checkout (r4_release)
+F3      Field start, field launch and the abort hold-off at
+        the ports (f3_interface)
+L1      Testbench at two, four and eight lanes (l1_lanes)
+U1      Size by unit, alone and in the final netlist
+        (u1_unit_size)
+D1      DRC with the kit's extra rules (d1_drc_full)
 ======  ===================================================
 
 The figures of the last whole sign-off run are kept in ``signoff.csv``. The
