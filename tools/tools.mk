@@ -46,6 +46,10 @@ EQUIVALENCE_SCRIPT := tools/equiv.sh
 EQUIVALENCE_BUDGET := 3600
 CHECK_EQUIVALENCE   = bash $(EQUIVALENCE_SCRIPT)
 
+# Sequential proof of a mutated netlist against the RTL, from reset
+MUTANT_EQUIVALENCE_SCRIPT := tools/mutant_equiv.sh
+CHECK_MUTANT_EQUIVALENCE   = bash $(MUTANT_EQUIVALENCE_SCRIPT)
+
 # ----------------------------------------------------------------------------
 # Versions
 # ----------------------------------------------------------------------------
