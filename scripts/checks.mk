@@ -68,3 +68,71 @@ scan-shift:
 	@python3 scripts/simulate.py scan-shift $(SIMULATION_OPTIONS)
 
 checks: tracker-loop clock-check four-state xbus-latency scan-shift
+
+# ----------------------------------------------------------------------------
+# Mutant proofs
+# ----------------------------------------------------------------------------
+
+# A mutant, kept as a patch, is applied to a copy of the RTL, synthesized
+# with the block's settings and proved equal to the unmutated RTL at every
+# port from reset. The bad inputs are mutants that the ports do show, so the
+# test passes only when the proof finds the difference of each.
+MUTANT_PATCH   ?= tests/cases/mutants/scheduler_452.patch
+MUTANT_BAD     := tests/cases/mutants/scheduler_interp_running.patch tests/cases/mutants/scheduler_discard.patch
+MUTANT_THREADS ?= 3
+MUTANT_BUDGET  ?= 1800
+
+mutant_dir = $(CHECKS_DIR)/mutants/$(basename $(notdir $(1)))
+
+define prove_mutant
+rm -rf $(call mutant_dir,$(1))/source; \
+mkdir -p $(call mutant_dir,$(1))/source; \
+cp -r rtl $(call mutant_dir,$(1))/source/; \
+patch -s -p1 -d $(call mutant_dir,$(1))/source < $(1) || exit 2; \
+$(MAKE) --no-print-directory synth BUILD_DIR=$(call mutant_dir,$(1)) FLOW_THREADS=$(MUTANT_THREADS) \
+  RTL_FILES="$(addprefix $(call mutant_dir,$(1))/source/,$(RTL_FILES))" || exit 2; \
+build=$$(realpath $(call mutant_dir,$(1))); \
+EQUIV_DIR=$$build/equiv EQUIV_NETLIST=$$build/synth/$(DESIGN).v EQUIV_HINTS=$$build/synth/$(EQUIV_HINT_DIR) \
+  DESIGN_TOP=$(DESIGN) DESIGN_LANES=$(LANES) RTL_FILES="$(abspath $(RTL_FILES))" \
+  EQUIV_THREADS=$(MUTANT_THREADS) EQUIVALENCE_BUDGET=$(MUTANT_BUDGET) $(CHECK_MUTANT_EQUIVALENCE)
+endef
+
+.PHONY: mutant-equiv mutant-equiv-test
+
+mutant-equiv:
+	@$(call prove_mutant,$(MUTANT_PATCH))
+
+mutant-equiv-test:
+	@missed=0; \
+	$(foreach bad,$(MUTANT_BAD),status=0; ( $(call prove_mutant,$(bad)) ) || status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "ok   $(bad): the proof found the difference"; \
+	else \
+	  echo "FAIL $(bad): the proof ended with $$status, not with a difference"; missed=1; \
+	fi;) \
+	exit $$missed
+
+# The same mutant in lockstep beside the block, through every testbench run.
+# Its modules take the suffix _mutant so that both copies elaborate together.
+MUTANT_MODULES = $(shell sed -n 's/^module \([a-z_0-9]*\).*/\1/p' $(RTL_FILES) | paste -sd'|')
+LOCKSTEP_DIR   = $(CHECKS_DIR)/lockstep/$(basename $(notdir $(MUTANT_PATCH)))
+
+.PHONY: mutant-lockstep mutant-lockstep-test
+
+mutant-lockstep:
+	@rm -rf $(LOCKSTEP_DIR)
+	@mkdir -p $(LOCKSTEP_DIR)/source
+	@cp -r rtl $(LOCKSTEP_DIR)/source/
+	@patch -s -p1 -d $(LOCKSTEP_DIR)/source < $(MUTANT_PATCH)
+	@sed -E -i 's/\b($(MUTANT_MODULES))\b/\1_mutant/g' $(addprefix $(LOCKSTEP_DIR)/source/,$(RTL_FILES))
+	@CHECKS_DIR=$(LOCKSTEP_DIR) python3 scripts/simulate.py mutant-lockstep $(SIMULATION_OPTIONS) \
+	  --mutant-rtl "$(addprefix $(LOCKSTEP_DIR)/source/,$(RTL_FILES))"
+
+mutant-lockstep-test:
+	@status=0; $(MAKE) --no-print-directory mutant-lockstep MUTANT_PATCH=$(firstword $(MUTANT_BAD)) \
+	  > $(CHECKS_DIR)/mutant_lockstep_test.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -Eq "compared, [1-9][0-9]* differed" $(CHECKS_DIR)/mutant_lockstep_test.log; then \
+	  echo "ok   $(firstword $(MUTANT_BAD)): $$(grep -Ec "compared, [1-9][0-9]* differed" $(CHECKS_DIR)/mutant_lockstep_test.log) of the runs differed"; \
+	else \
+	  echo "FAIL $(firstword $(MUTANT_BAD)): the lockstep run found no difference"; exit 1; \
+	fi

@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import json
 import os
 import shlex
 import subprocess
@@ -184,16 +185,56 @@ def scan_shift(arguments, checks_dir):
              arguments.timeout)
 
 
+# Every run of the testbench, with a mutated copy of the block beside the
+# testbench's own block on the same inputs. A run passes when the testbench
+# passes and no output of the copy ever differed from the block's.
+def mutant_lockstep(arguments, checks_dir):
+    if not arguments.mutant_rtl:
+        raise CheckFailure("no mutated RTL given (--mutant-rtl)")
+    design = json.loads(existing("design.json").read_text())
+    rtl = environment("RTL_FILES").split()
+    mutant = arguments.mutant_rtl.split()
+    models = environment("CELL_MODELS").split()
+    bench = design["bench"]["files"]
+    files = ["+define+FUNCTIONAL"] + [str(existing(path)) for path in rtl + mutant + models + bench]
+    files.append(str(SCRIPTS / "mutant_lockstep_tb.sv"))
+    file_list = checks_dir / "mutant_lockstep.f"
+    file_list.write_text("\n".join(files) + "\n")
+    period = design["clocks"][0]["period_ns"]
+    say(f"mutant-lockstep: mutated RTL of {len(mutant)} files from {Path(mutant[0]).parent}")
+
+    failed = []
+    for index, plusargs in enumerate(design["bench"]["plusargs"]):
+        words = shlex.split(plusargs) + [f"+period_ns={period}"]
+        name = ",".join(word.lstrip("+") for word in shlex.split(plusargs))
+        text = environment("SIMULATE_RTL").format(top="mutant_lockstep_tb", files=file_list, plusargs=" ".join(words))
+        log = checks_dir / f"mutant_lockstep_{index}.log"
+        status, seconds = run_logged(shlex.split(text), log, arguments.timeout)
+        lines = log.read_text(errors="replace").splitlines()
+        summary = [line for line in lines if line.startswith("LOCKSTEP ") and "samples compared" in line]
+        passed = status == 0 and "BENCH PASS" in lines and not any("BENCH FAIL" in line for line in lines)
+        same = bool(summary) and summary[-1].endswith(" 0 differed") and not summary[-1].startswith("LOCKSTEP 0 ")
+        say(f"  {name}: {'bench passed' if passed else 'bench FAILED'}, "
+            f"{summary[-1][len('LOCKSTEP '):] if summary else 'no comparison'}, {seconds:.0f} s, log {log}")
+        if not (passed and same):
+            failed.append(name)
+    if failed:
+        raise CheckFailure(f"the mutant differed or a run failed in {', '.join(failed)}")
+    say("mutant-lockstep: PASS, no output differed in any run")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("check", choices=["four-state", "xbus-latency", "scan-shift"])
+    parser.add_argument("check", choices=["four-state", "xbus-latency", "scan-shift", "mutant-lockstep"])
+    parser.add_argument("--mutant-rtl", help="mutated RTL, its modules renamed with the suffix _mutant")
     parser.add_argument("--rtl", help="RTL files in place of RTL_FILES")
     parser.add_argument("--netlist", help="netlist in place of the newest one of the build")
     parser.add_argument("--chains", help="chain report in place of the build's")
     parser.add_argument("--timeout", type=int, default=300)
     arguments = parser.parse_args()
 
-    check = {"four-state": four_state, "xbus-latency": xbus_latency, "scan-shift": scan_shift}[arguments.check]
+    check = {"four-state": four_state, "xbus-latency": xbus_latency, "scan-shift": scan_shift,
+             "mutant-lockstep": mutant_lockstep}[arguments.check]
     if not os.environ.get("CHECKS_DIR"):
         say(f"{arguments.check}: FAIL, CHECKS_DIR is not set")
         return 1
