@@ -125,6 +125,9 @@ rtl/scheduler.sv:452            survives. The linger becomes 7, 4, 1, 0, so the
                                 equal in ``framing`` (aborts), ``parity`` and
                                 ``reset_core``. No input was found that shows it. It was
                                 not proved, so it is not listed as a term without effect.
+                                A proof from reset ended undecided and
+                                a lockstep run found no difference (run
+                                record F4), so it stays listed.
 rtl/line_arbiter.sv:47          survives. The counter is cleared in every cycle without
                                 ``clear``, so a waiting write to ``line_prev_y`` is never
                                 forced and waits for a cycle without a read. No data

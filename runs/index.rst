@@ -58,6 +58,8 @@ L1      Testbench at two, four and eight lanes (l1_lanes)
 U1      Size by unit, alone and in the final netlist
         (u1_unit_size)
 D1      DRC with the kit's extra rules (d1_drc_full)
+F4      Proof and lockstep runs of the linger survivor
+        (f4_survivor)
 ======  ===================================================
 
 The figures of the last whole sign-off run are kept in ``signoff.csv``. The
