@@ -188,14 +188,15 @@ TopMetal2    0            25% to 70%
 ===========  ===========  ==============
 
 Every layer but GatPoly needs fill inside the block. Metal2 to Metal5 also
-lie under the kit's 25% in most 800 x 800 um windows over the block (the MnFil.h
-rules), so their fill is needed across the whole area, not only at its edges.
+fall under the kit's 25% in 800 x 800 um windows over the block (rules
+M2Fil.h to M5Fil.h), down to 5.2% on Metal5, so their fill is needed across
+the block and not only at its edges.
 
 9 Not run or estimated
 ======================
 
-The kit's extra DRC rules were run once on the final GDS of release 1.0.1,
-outside the release bars (run R5). The power and IR-drop figures are estimates
+The kit's extra DRC rules are left out at the release bars. They were run on
+the final GDS outside them, with no marker (runs D1 and R5). The power and IR-drop figures are estimates
 at the typical corner from a functional workload, with the SRAMs' power from
 their Liberty model. The equivalence check holds ``test_mode`` at 0, so the
 test paths are covered by the scan shift simulation alone. Glitch power is not

@@ -2,7 +2,7 @@
 R4: release 1.0 sign-off
 ==========================
 
-R4 is the release run of release 1.0, on commit 4b49094 (tag ``v1.0``). A
+R4 is the release run of release 1.0, on commit 4b49094. A
 clean checkout with an empty build folder ran ``make signoff`` and then ``make
 handoff``, from 12:43 to 13:15 UTC. ``make signoff`` built the flow from RTL
 to GDS (184 s of stages at 8 threads), ran the whole sign-off command at the

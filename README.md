@@ -19,14 +19,22 @@ centre band between its pins, and the logic in the middle column.
 The block is signed off. The whole sign-off command gave **SIGNOFF PASS** at
 the release bars (`--release`) on the final database after the repair round,
 built from a clean clone of commit 1fff6ba (run R3), and the project's own
-checks passed on the same build. Nothing stands in the pending list. The
-hand-off views are built and read back by `make handoff`.
+checks passed on the same build. Release 1.0 repeated it from a clean
+checkout (run R4). Nothing stands in the pending list. The hand-off views are
+built and read back by `make handoff`.
+
+Since release 1.0, the kit's extra DRC rules have been run on the final GDS
+with no marker (run D1), the testbench has been run at four and eight lanes
+(run L1), the unit table of the specification holds measured sizes (run U1),
+two corrections of the interface are tested at the ports (run F3), and the
+last open mutant survivor was taken to a proof that ended undecided (run F4).
+The layout is unchanged.
 
 RTL freeze is declared on the RTL of commit efbbdaf, and the outline fixed
 then (2450.40 x 1750.14 um) is entered as fixed figures in the floorplan
 settings and held by the locked limits. The planned size of 32,500 placed
-cells was corrected to the measured size at the first synthesis (Holbrook-MCDI
-Specification, section 11.1); the routed block has 61,092 cells without fill.
+cells was corrected to the measured size (Holbrook-MCDI Specification,
+sections 2 and 11.1); the routed block has 61,092 cells without fill.
 
 The table gives the specification's targets against the measured figures,
 with the run and commit that produced each. Run records are in `runs/`.
@@ -38,43 +46,48 @@ with the run and commit that produced each. Run records are in `runs/`.
 | Ring clock | 20 ns | passed in the slack check | R3, 1fff6ba | closed |
 | Tracker loop, flat timing at the slow corner | positive slack, no exception | +1.408 ns (`make tracker-loop`) | R3, 1fff6ba | closed |
 | Through-bus latency | exactly 2 cycles, pin to pin | 2 cycles on every beat, RTL bench and final netlist (`make xbus-latency`) | R3, 1fff6ba | closed |
-| 525-line field | within 1,920,000 cycles | 1,336,360 cycles at two lanes | R3, 1fff6ba | closed |
+| 525-line field | within 1,920,000 cycles | 1,336,360 cycles at two lanes; 1,267,387 at four, 1,236,508 at eight | R3, 1fff6ba; L1, f921b50 | closed |
+| Pixel rate at four lanes | two cycles a pixel | 1.999 cycles a pixel (`make lanes`) | L1, f921b50 | closed |
 | Placed cells | 32,500 planned | 61,092 routed, without fill | R3, 1fff6ba | planned size corrected |
 | Utilization at the floorplan | 53% | 52.92%; 55.84% routed | R3, 1fff6ba | closed |
 | Outline | 1.4:1, long side west to east, fixed at RTL freeze | 2450.40 x 1750.14 um die (1.4001) | R3, 1fff6ba | closed |
 | Signal layers | Metal1 to Metal5, TopMetal2 empty | routing check passed with top layer Metal5 | R3, 1fff6ba | closed |
 | Static IR drop | within 3% per rail | 0.068% (0.81 mV), estimate at the typical corner, feed points every 150 um | R3, 1fff6ba | closed |
-| DRC and LVS | no marker, no mismatch | 0 markers of the main rules, LVS matched; extra rules left out at release | R3, 1fff6ba | closed for the main rules |
+| DRC and LVS | no marker, no mismatch | 0 markers of the 590 main rules, LVS matched (R3); 0 markers of all 862 rules with the extra ones (D1) | R3, 1fff6ba; D1, fb874e9 | closed |
 | Coverage | 90% lines and branches | 99.53% lines, 98.83% branches | R3, 1fff6ba | closed |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | R3, 1fff6ba | closed, survivors listed in F2 |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | R3, 1fff6ba | closed, survivors listed in F2 and F4 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, release bars), project checks passed | R3, 1fff6ba | closed |
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 4b49094, tagged `v1.0`. Its release run R4 ran `make
-signoff` from a clean checkout with an empty `build/` (SIGNOFF PASS, 30
-checks at the release bars, every project check passed, 28 min) and then
-`make handoff` (ten views, each read back, 3 min). Every figure of R4 equals
-R3's above, because the flow repeats exactly at a fixed thread count. Closed:
-every target of the specification, the repair round on the signed-off
-database, the hand-off views with their read-back, and the second review's
-cases. Open or weak:
+Each release is a commit of main, listed in the table below with the run
+that rebuilt it from a clean checkout and signed it off.
+
+| Version | Commit | Release run |
+|---|---|---|
+| 1.0 | 4b49094 | R4: `make signoff` (SIGNOFF PASS, 30 checks at the release bars, every project check passed) and `make handoff` |
+
+Open or weak:
 
 - The planned size was wrong by about 2x (section 11.1 of the
   specification): the vector assigner's candidate windows and the
-  normalizer's pipelined multipliers set it.
-- The kit's extra DRC rules and the density rules were not run.
+  normalizer's pipelined multipliers set it. Section 2 gives the size of
+  each unit.
+- The block is delivered without fill, and the kit's density rules are left
+  to the chip (integration notes, section 8).
 - Power and IR drop are estimates at the typical corner, with the SRAMs from
   their Liberty model.
 - Equivalence holds `test_mode` at 0; the test paths rest on the scan shift
   simulation.
-- Four mutants survive, each with its reason in run record F2; the
-  interpolation clock linger survivor is neither caught nor shown to have no
-  effect.
+- Mutants that survive are listed with their reasons in run records F2 and
+  F4. The interpolation clock linger survivor is neither caught nor shown to
+  have no effect: its proof from reset ended undecided, and the proof's own
+  test (`make mutant-equiv-test`) misses a deeper bad input, so it fails.
 - The timing models leave out the reset pins' bound, so the chip constrains
   both resets as asynchronous inputs (integration notes, section 5).
-- The interface specification uses "field start" for two cycles and does not
-  state the seven cycles after an abort in which no field starts.
+- The rate at eight lanes (1.11 cycles a pixel) comes from the two motion
+  cases only; whether they load the luma reads as far as section 3.3 of the
+  specification expects was not examined.
 
 ## Building and testing
 
@@ -90,7 +103,9 @@ packages it needs. It runs:
 - the floorplan and scan check (`scripts/check_floorplan.tcl`) and its five bad
   inputs, which it must catch;
 - a check that the committed supply feed points match the floorplan;
-- `signoff run --early` on the placed DEF, in both modes.
+- `signoff run --early` on the placed DEF, in both modes;
+- `make lanes`: every bench run at `LANES` = 4 and 8, with the field cycles
+  and the pixel rate of each.
 
 `make flow` builds through routing, the repair round, the final database,
 its GDS and the pictures. `make signoff` runs the whole sign-off command at
@@ -98,10 +113,15 @@ the release bars on the final database and then the project's own checks
 (`make checks`: tracker loop, four-state reset simulation, clock insertion
 and skew, through-bus latency and scan shift on the final netlist).
 `make signoff-record` writes the figures to `runs/signoff.csv` in a run of
-its own. `make handoff` builds the views for chip integration into
-`build/handoff/` and reads each back, and `make handoff-test` shows each
-read-back failing on a bad input. Each stage is redone only when the content
-of its inputs changes. Build outputs go to `build/`.
+its own. `make drc-full` runs the `drc` check with the kit's extra rules,
+which the release bars leave out (about 90 min). `make handoff` builds the
+views for chip integration into `build/handoff/` and reads each back, and
+`make handoff-test` shows each read-back failing on a bad input. `make
+density` gives the layer densities of the unfilled block, `make unit-size`
+the size of each unit, and `make mutant-lockstep` and `make mutant-equiv`
+run a kept mutant beside the design and try to prove it equal. Each stage is
+redone only when the content of its inputs changes. Build outputs go to
+`build/`.
 
 The repair round (`make eco`) runs on the routed database with an extraction
 of its own, reports what it changed and the slacks before and after, and
