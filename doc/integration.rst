@@ -73,18 +73,18 @@ chip's constraints must treat both as asynchronous inputs (section 5).
 Signal pins lie on the edges and layers in the table below, in bit order
 within each interface. The clocks sit at the middle of the north edge.
 
-=======  ==========  ==========================================================
-Edge     Layers      Pins
-=======  ==========  ==========================================================
-North    Metal2 121, tile, line, ring and test interfaces, ``clk``,
-         Metal4 120  ``ring_clk``, ``rst_n``, ``ring_rst_n`` (241)
-South    Metal2 22,  output stream (43)
+=======  ============  ==========================================================
+Edge     Layers        Pins
+=======  ============  ==========================================================
+North    Metal2 121,   tile, line, ring and test interfaces, ``clk``,
+         Metal4 120    ``ring_clk``, ``rst_n``, ``ring_rst_n`` (241)
+South    Metal2 22,    output stream (43)
          Metal4 21
-West     Metal3 73,  ``xbus_in_valid``, ``xbus_in_data[143:0]`` (145)
+West     Metal3 73,    ``xbus_in_valid``, ``xbus_in_data[143:0]`` (145)
          Metal5 72
-East     Metal3 73,  ``xbus_out_valid``, ``xbus_out_data[143:0]`` (145)
+East     Metal3 73,    ``xbus_out_valid``, ``xbus_out_data[143:0]`` (145)
          Metal5 72
-=======  ==========  ==========================================================
+=======  ============  ==========================================================
 
 The abstract blocks Metal1 to Metal5 over the whole outline and holds nothing
 on TopMetal2, which belongs to the chip.

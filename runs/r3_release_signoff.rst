@@ -80,25 +80,25 @@ signoff-record``, 40 min 16 s, also SIGNOFF PASS). The release run's record
 check held its own figures to that file and passed. The figures are compared
 with R2 in the table below.
 
-====================================  ===============  ===============
-Figure                                R2               R3
-====================================  ===============  ===============
-Setup slack, func, slow corner        +1.298 ns        +1.298 ns
-Hold slack, func, fast corner         +0.081 ns        +0.081 ns
-Setup slack, shift, slow corner       +3.594 ns        +3.594 ns
-Hold slack, shift, fast corner        +0.081 ns        +0.081 ns
-Clock latency / skew (clk, slow)      2.143 / 0.241 ns 2.143 / 0.241 ns
-Port skew                             0.146 ns         0.146 ns
-Clock pin slew, typical               110 ps           110 ps
-Power (workload, typical)             52.08 mW         52.09 mW
-Static IR drop                        0.068%           0.068% (0.81 mV)
-DRC markers (main rules)              0                0
-Die area                              4,288,543 um2    4,288,543 um2
-Mutants caught (all / control)        27/30, 17/20     28/30, 17/20
-Bench time                            20.8 s           26.3 s
-Verdict                               SIGNOFF PASS     SIGNOFF PASS,
-                                                       release bars
-====================================  ===============  ===============
+====================================  =================  =================
+Figure                                R2                 R3
+====================================  =================  =================
+Setup slack, func, slow corner        +1.298 ns          +1.298 ns
+Hold slack, func, fast corner         +0.081 ns          +0.081 ns
+Setup slack, shift, slow corner       +3.594 ns          +3.594 ns
+Hold slack, shift, fast corner        +0.081 ns          +0.081 ns
+Clock latency / skew (clk, slow)      2.143 / 0.241 ns   2.143 / 0.241 ns
+Port skew                             0.146 ns           0.146 ns
+Clock pin slew, typical               110 ps             110 ps
+Power (workload, typical)             52.08 mW           52.09 mW
+Static IR drop                        0.068%             0.068% (0.81 mV)
+DRC markers (main rules)              0                  0
+Die area                              4,288,543 um2      4,288,543 um2
+Mutants caught (all / control)        27/30, 17/20       28/30, 17/20
+Bench time                            20.8 s             26.3 s
+Verdict                               SIGNOFF PASS       SIGNOFF PASS,
+                                                         release bars
+====================================  =================  =================
 
 The layout is the same as R2's, because the frozen outline equals the one that
 R2 derived and the round changed nothing, so the timing, DRC and IR figures
