@@ -18,7 +18,7 @@ run records (``runs/``) that measured them.
 ``make handoff`` builds the views below from the signed-off database (the
 routed block after its repair round) into ``build/handoff/``, and reads each
 one back. They are built from the project's sources, and none is committed.
-The release views are those of run R4.
+The views of release 1.0.1 are those of run R5.
 
 =====================  ============================================================
 File                   Content
@@ -53,7 +53,7 @@ SPEF                   OpenROAD, every loaded net annotated
 =====================  ============================================================
 
 The Liberty models are compared with flat timing of the routed block at each
-corner, port by port, with the same port delays on both. In run R4 the
+corner, port by port, with the same port delays on both. In run R5 the
 largest difference was 8.0 ps at the slow corner (``ring_out_valid``) and 4.4 ps at
 the fast corner (``out_valid``), against a bound of 20 ps.
 
@@ -101,10 +101,10 @@ The block's IR-drop figure assumes that the chip's TopMetal2 rails run west to
 east every 150 um and feed each strap where they cross it, through TopVia2.
 These 384 feed points per net are listed in the sign-off configuration. From
 them the block's static drop was 0.068% of the supply (0.81 mV) per rail in
-run R3, against the specification's 3%. Because the drops of the two levels
+run R5, against the specification's 3%. Because the drops of the two levels
 add, the chip's own drop down to the feed points may take the remaining 2.93%
 of the supply. The figure rests on the workload's power at the typical corner
-(52.1 mW in run R3, 11.7 mW of it in the SRAMs, from the SRAM's typical
+(52.1 mW in run R5, 11.7 mW of it in the SRAMs, from the SRAM's typical
 Liberty model), so it is an estimate.
 
 5 Clocks and resets
@@ -123,7 +123,7 @@ Slow         2.154 / 1.716    0.339 / 0.326
 Fast         0.871 / 0.696    0.150 / 0.143
 ===========  ===============  ===============
 
-The sign-off run R3 measured a mean arrival at the registers of 2.143 ns
+The sign-off run R5 measured a mean arrival at the registers of 2.143 ns
 (``clk``) and 0.433 ns (``ring_clk``) at the slow corner, and 0.887 ns and
 0.187 ns at the fast corner.
 

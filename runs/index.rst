@@ -23,15 +23,16 @@ R1     8e77ce3     2        sign-off (stopped)      +1.029    0          +0.052 
 R2     a8c9572     2        SIGNOFF PASS            +1.298    0          +0.081    15 (adj.)   0      1.176
 R3     1fff6ba     2        SIGNOFF PASS, release   +1.298    0          +0.081    15 (adj.)   0      1.176
 R4     4b49094     2        SIGNOFF PASS, release   +1.298    0          +0.081    15 (adj.)   0      1.176
+R5     eb089ab     2        SIGNOFF PASS, release   +1.298    0          +0.081    15 (adj.)   0      1.176
 =====  ==========  =======  ======================  ========  =========  ========  ==========  =====  ============
 
 For P1, hold is the worst hold slack at the slow corner with ideal clocks
 before any hold repair, and overflow comes from a global-route estimate made
-outside the flow. For R1 to R4, hold is at the fast corner after the clock
-tree, R1's slacks come from the flow's own extraction and those of R2 to R4 from
+outside the flow. For R1 to R5, hold is at the fast corner after the clock
+tree, R1's slacks come from the flow's own extraction and those of R2 to R5 from
 the sign-off command, overflow counts tracks over the global router's adjusted
 capacity (all on edges with free real tracks), and DRC counts the router's
-markers (R1) and the kit deck's main rules (R2 to R4). "n/m" marks a figure that the run did not measure, and
+markers (R1) and the kit deck's main rules (R2 to R5). "n/m" marks a figure that the run did not measure, and
 "n/a" a check that does not apply before routing.
 
 2 Records
@@ -52,6 +53,9 @@ R3      Release sign-off of the ECO round's database
         (r3_release_signoff, worst paths in r3_paths)
 R4      Release 1.0: make signoff and make handoff from a
         clean checkout (r4_release)
+R5      Release 1.0.1: make signoff, make lanes, make
+        handoff and make drc-full from a clean checkout
+        (r5_release)
 F3      Field start, field launch and the abort hold-off at
         the ports (f3_interface)
 L1      Testbench at two, four and eight lanes (l1_lanes)

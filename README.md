@@ -18,17 +18,17 @@ centre band between its pins, and the logic in the middle column.
 
 The block is signed off. The whole sign-off command gave **SIGNOFF PASS** at
 the release bars (`--release`) on the final database after the repair round,
-built from a clean clone of commit 1fff6ba (run R3), and the project's own
-checks passed on the same build. Release 1.0 repeated it from a clean
-checkout (run R4). Nothing stands in the pending list. The hand-off views are
-built and read back by `make handoff`.
+built from a clean checkout of commit eb089ab with an empty `build/` (run R5,
+release 1.0.1), and the project's own checks passed on the same build.
+Nothing stands in the pending list. The hand-off views are built and read
+back by `make handoff`.
 
-Since release 1.0, the kit's extra DRC rules have been run on the final GDS
-with no marker (run D1), the testbench has been run at four and eight lanes
-(run L1), the unit table of the specification holds measured sizes (run U1),
-two corrections of the interface are tested at the ports (run F3), and the
-last open mutant survivor was taken to a proof that ended undecided (run F4).
-The layout is unchanged.
+Release 1.0.1 adds to release 1.0 a run of the kit's extra DRC rules on the
+final GDS with no marker (runs D1 and R5), the testbench at four and eight
+lanes (`make lanes`, runs L1 and R5), measured sizes in the unit table of the
+specification (run U1), two corrections of the interface tested at the ports
+(run F3), and a proof of the last open mutant survivor, which ended undecided
+(run F4). The RTL and the layout are those of release 1.0.
 
 RTL freeze is declared on the RTL of commit efbbdaf, and the outline fixed
 then (2450.40 x 1750.14 um) is entered as fixed figures in the floorplan
@@ -41,22 +41,22 @@ with the run and commit that produced each. Run records are in `runs/`.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV | 8.695 ns, setup slack >= 0 | +1.298 ns (func), +3.594 ns (shift), extracted | R3, 1fff6ba | closed |
-| Hold, fast corner | >= 0 | +0.081 ns (func and shift) | R3, 1fff6ba | closed |
-| Ring clock | 20 ns | passed in the slack check | R3, 1fff6ba | closed |
-| Tracker loop, flat timing at the slow corner | positive slack, no exception | +1.408 ns (`make tracker-loop`) | R3, 1fff6ba | closed |
-| Through-bus latency | exactly 2 cycles, pin to pin | 2 cycles on every beat, RTL bench and final netlist (`make xbus-latency`) | R3, 1fff6ba | closed |
-| 525-line field | within 1,920,000 cycles | 1,336,360 cycles at two lanes; 1,267,387 at four, 1,236,508 at eight | R3, 1fff6ba; L1, f921b50 | closed |
-| Pixel rate at four lanes | two cycles a pixel | 1.999 cycles a pixel (`make lanes`) | L1, f921b50 | closed |
-| Placed cells | 32,500 planned | 61,092 routed, without fill | R3, 1fff6ba | planned size corrected |
-| Utilization at the floorplan | 53% | 52.92%; 55.84% routed | R3, 1fff6ba | closed |
-| Outline | 1.4:1, long side west to east, fixed at RTL freeze | 2450.40 x 1750.14 um die (1.4001) | R3, 1fff6ba | closed |
-| Signal layers | Metal1 to Metal5, TopMetal2 empty | routing check passed with top layer Metal5 | R3, 1fff6ba | closed |
-| Static IR drop | within 3% per rail | 0.068% (0.81 mV), estimate at the typical corner, feed points every 150 um | R3, 1fff6ba | closed |
-| DRC and LVS | no marker, no mismatch | 0 markers of the 590 main rules, LVS matched (R3); 0 markers of all 862 rules with the extra ones (D1) | R3, 1fff6ba; D1, fb874e9 | closed |
-| Coverage | 90% lines and branches | 99.53% lines, 98.83% branches | R3, 1fff6ba | closed |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | R3, 1fff6ba | closed, survivors listed in F2 and F4 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, release bars), project checks passed | R3, 1fff6ba | closed |
+| Core clock, slow corner, 5% OCV | 8.695 ns, setup slack >= 0 | +1.298 ns (func), +3.594 ns (shift), extracted | R5, eb089ab | closed |
+| Hold, fast corner | >= 0 | +0.081 ns (func and shift) | R5, eb089ab | closed |
+| Ring clock | 20 ns | passed in the slack check | R5, eb089ab | closed |
+| Tracker loop, flat timing at the slow corner | positive slack, no exception | +1.408 ns (`make tracker-loop`) | R5, eb089ab | closed |
+| Through-bus latency | exactly 2 cycles, pin to pin | 2 cycles on every beat, RTL bench and final netlist (`make xbus-latency`) | R5, eb089ab | closed |
+| 525-line field | within 1,920,000 cycles | 1,336,360 cycles at two lanes; 1,267,387 at four, 1,236,508 at eight | R5, eb089ab | closed |
+| Pixel rate at four lanes | two cycles a pixel | 1.999 cycles a pixel (`make lanes`) | R5, eb089ab | closed |
+| Placed cells | 32,500 planned | 61,092 routed, without fill | R5, eb089ab | planned size corrected |
+| Utilization at the floorplan | 53% | 52.92%; 55.84% routed | R5, eb089ab | closed |
+| Outline | 1.4:1, long side west to east, fixed at RTL freeze | 2450.40 x 1750.14 um die (1.4001) | R5, eb089ab | closed |
+| Signal layers | Metal1 to Metal5, TopMetal2 empty | routing check passed with top layer Metal5 | R5, eb089ab | closed |
+| Static IR drop | within 3% per rail | 0.068% (0.81 mV), estimate at the typical corner, feed points every 150 um | R5, eb089ab | closed |
+| DRC and LVS | no marker, no mismatch | 0 markers of the 590 main rules, LVS matched; 0 markers of all 862 rules with the extra ones (`make drc-full`) | R5, eb089ab | closed |
+| Coverage | 90% lines and branches | 99.53% lines, 98.83% branches | R5, eb089ab | closed |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | R5, eb089ab | closed, survivors listed in F2 and F4 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, release bars), project checks passed | R5, eb089ab | closed |
 
 ## Releases
 
@@ -66,6 +66,7 @@ that rebuilt it from a clean checkout and signed it off.
 | Version | Commit | Release run |
 |---|---|---|
 | 1.0 | 4b49094 | R4: `make signoff` (SIGNOFF PASS, 30 checks at the release bars, every project check passed) and `make handoff` |
+| 1.0.1 | eb089ab | R5: `make signoff` (SIGNOFF PASS, 30 checks at the release bars, every project check passed), `make lanes`, `make handoff`, `make drc-full` |
 
 Open or weak:
 
