@@ -58,6 +58,11 @@ scheme = "qualified"
 from   = ["u_reg_file.access_rdata", "u_reg_file.access_err"]
 reason = "held from ack rising until req falls, and loaded by the ring node only once ack has passed its synchronizer"
 
+# Area of release 1.1: standard cells of the final netlist without fill
+[[goal]]
+figure = "cell_area_um2"
+max    = 1000000
+
 # Deck set: release (main rules) or full (main and extra rules), -D decks=full
 [vars]
 decks = "release"
