@@ -74,7 +74,20 @@ $(UNIT_DIR)/final_cells.rpt: $(UNIT_NETLIST) scripts/unit_cells.py $(RTL_FILES)
 # Each bad netlist must be refused, with the fault that it holds
 UNIT_CELL_CASES := $(sort $(wildcard tests/cases/unit_size/*.v))
 
-.PHONY: unit-size unit-synthesis unit-cells unit-cells-test
+.PHONY: unit-size unit-synthesis unit-cells unit-cells-test cell-count
+
+# Cells of the final netlist without fill, counted as runs U1 and R5 count
+# them, against the count that release 1.1 aims at
+CELL_COUNT_MAX ?= 50000
+
+cell-count: $(UNIT_DIR)/final_cells.rpt
+	@total=$$(awk '$$1 == "total" && NF >= 2 { print $$2 }' $<); \
+	case "$$total" in ''|*[!0-9]*) echo "FAIL cell count: no total line in $<"; exit 1;; esac; \
+	if [ $$total -le $(CELL_COUNT_MAX) ]; then \
+	  echo "PASS cell count: $$total cells without fill, at most $(CELL_COUNT_MAX)"; \
+	else \
+	  echo "FAIL cell count: $$total cells without fill, over $(CELL_COUNT_MAX)"; exit 1; \
+	fi
 
 unit-synthesis: $(UNIT_REPORTS)
 
