@@ -69,6 +69,11 @@ scan-shift:
 
 checks: tracker-loop clock-check four-state xbus-latency scan-shift
 
+# The normalizer alone, bin by bin against the reference model
+.PHONY: normalizer-bench
+normalizer-bench:
+	@python3 scripts/normalizer_bench.py --timeout $(CHECK_TIMEOUT) $(if $(CHECK_RTL),--rtl "$(CHECK_RTL)")
+
 # ----------------------------------------------------------------------------
 # Mutant proofs
 # ----------------------------------------------------------------------------
