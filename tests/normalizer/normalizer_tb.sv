@@ -52,22 +52,18 @@ module normalizer_tb;
   // ==========================================================================
 
   logic        nz_valid = 1'b0;
-  logic [9:0]  nz_k     = '0;
   logic [31:0] nz_a     = '0;
   logic [31:0] nz_b     = '0;
   logic        nr_valid;
-  logic [9:0]  nr_k;
   logic [31:0] nr_c;
 
   normalizer u_dut (
     .clk      (clk),
     .rst_n    (rst_n),
     .nz_valid (nz_valid),
-    .nz_k     (nz_k),
     .nz_a     (nz_a),
     .nz_b     (nz_b),
     .nr_valid (nr_valid),
-    .nr_k     (nr_k),
     .nr_c     (nr_c)
   );
 
@@ -101,12 +97,10 @@ module normalizer_tb;
       if (idle_left > 0) begin
         idle_left--;
         nz_valid <= 1'b0;
-        nz_k     <= 10'($urandom);
         nz_a     <= $urandom;
         nz_b     <= $urandom;
       end else begin
         nz_valid <= 1'b1;
-        nz_k     <= 10'(issued);
         nz_a     <= vectors[issued][95:64];
         nz_b     <= vectors[issued][63:32];
         issue_cycle.push_back(cycle + 1);
@@ -140,11 +134,11 @@ module normalizer_tb;
           end
           late++;
         end
-        if (nr_k !== 10'(received) || nr_c !== vectors[received][31:0]) begin
+        if (nr_c !== vectors[received][31:0]) begin
           if (mismatches < 10) begin
-            $display("normalizer-bench: FAIL, bin %0d a %08h b %08h: k %0d c %08h, expected k %0d c %08h",
-                     received, vectors[received][95:64], vectors[received][63:32], nr_k, nr_c,
-                     received % 1024, vectors[received][31:0]);
+            $display("normalizer-bench: FAIL, bin %0d a %08h b %08h: c %08h, expected %08h",
+                     received, vectors[received][95:64], vectors[received][63:32], nr_c,
+                     vectors[received][31:0]);
           end
           mismatches++;
         end
