@@ -17,8 +17,8 @@ UNIT_NAMES   := front_end fft_engine normalizer peak_tracker vector_table line_b
 # top's own logic is the top with every unit as a black box, under the
 # block's own constraints.
 UNIT_MODULE_top            := $(DESIGN)
-UNIT_PARAMETERS_fft_engine := NORM_LATENCY=8
-UNIT_PARAMETERS_normalizer := NORM_LATENCY=8
+UNIT_PARAMETERS_fft_engine := NORM_LATENCY=6
+UNIT_PARAMETERS_normalizer := NORM_LATENCY=6
 UNIT_PARAMETERS_vector_assigner := LANES=$(LANES)
 UNIT_PARAMETERS_reg_file   := LANES=$(LANES)
 UNIT_PARAMETERS_top        := LANES=$(LANES)
