@@ -73,4 +73,4 @@ worst-paths:
 # ----------------------------------------------------------------------------
 
 .PHONY: ci
-ci: signoff-function ci-flow equiv check-floorplan check-floorplan-test check-power-points signoff-early lanes
+ci: signoff-function ci-flow equiv check-floorplan check-floorplan-test check-power-points signoff-early lanes normalizer-bench
