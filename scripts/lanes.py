@@ -27,6 +27,7 @@ MOTION_FIELDS = ("motion_even", "motion_odd")
 FIELD_CYCLES = re.compile(r"^FIGURE field_cycles (\d+)$")
 WORKLOAD_LANES = re.compile(r"^longest tile \d+ cycles at LANES (\d+),")
 MOTION_RATE = re.compile(r"^(\w+): (\d+) output cycles for (\d+) pixels, (\d+\.\d+) cycles per pixel at LANES (\d+)$")
+MOTION_FIELD_CYCLES = re.compile(r"^field (\d+): FIELD_CYCLES (\d+),")
 
 
 class CheckFailure(Exception):
@@ -226,13 +227,17 @@ def read_motion(run, lines):
         if match:
             rates[match.group(1)] = match
             check_lanes(run, int(match.group(5)))
-    for field in MOTION_FIELDS:
+    field_cycles = {int(match.group(1)): match.group(2) for match in map(MOTION_FIELD_CYCLES.match, lines) if match}
+    for index, field in enumerate(MOTION_FIELDS):
         if field not in rates:
             run.problems.append(f"no cycles per pixel for {field}")
             continue
+        if index not in field_cycles:
+            run.problems.append(f"no FIELD_CYCLES for {field}")
+            continue
         match = rates[field]
         run.figures.append((field, f"{match.group(4)} cycles per pixel ({match.group(2)} cycles, "
-                                   f"{match.group(3)} pixels)"))
+                                   f"{match.group(3)} pixels), FIELD_CYCLES {field_cycles[index]}"))
 
 
 def simulate(run, executable, folder, period_ns, timeout):
@@ -262,6 +267,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each build and run")
     parser.add_argument("--out", default="build/lanes")
     parser.add_argument("--cases", help="folder of case files that replace those of the same name")
+    parser.add_argument("--only", help="names of the bench runs to run (test=motion), every run if not given")
     arguments = parser.parse_args()
 
     out_dir = Path(arguments.out)
@@ -289,6 +295,12 @@ def check(arguments, out_dir):
             raise CheckFailure(f"no case folder {arguments.cases}")
 
     plusargs = design["bench"]["plusargs"]
+    if arguments.only:
+        wanted = arguments.only.split()
+        unknown = [name for name in wanted if name not in map(run_name, plusargs)]
+        if unknown:
+            raise CheckFailure(f"no bench run named {' '.join(unknown)}")
+        plusargs = [entry for entry in plusargs if run_name(entry) in wanted]
 
     start = time.monotonic()
     with ThreadPoolExecutor(max_workers=arguments.threads) as pool:
@@ -332,6 +344,8 @@ def check(arguments, out_dir):
                 detail += ", " + "; ".join(run.problems) + f", see {run.log}"
             say(f"  {verdict}  {run.name:55s} {detail}")
 
+    if arguments.only:
+        say(f"lanes: {len(plusargs)} of the {len(design['bench']['plusargs'])} bench runs were run")
     wall = time.monotonic() - start
     if failed:
         say(f"lanes: FAIL, {failed} of {total} runs failed, {wall:.0f} s")
