@@ -15,9 +15,8 @@ WORD_SAMPLES = 6
 CANDIDATES = 8
 ZERO_INDEX = 7
 FIELDS = ("motion_even", "motion_odd")
-SIDES = ("previous", "next")
 
-# Source tile of each candidate as (row, column) offsets, own tile for E0..E2
+# Candidates 0..6: row and column offset of the source tile, and its entry
 SOURCES = [(0, 0, 0), (0, 0, 1), (0, 0, 2), (0, -1, 0), (0, 1, 0), (-1, 0, 0), (1, 0, 0)]
 
 
@@ -174,6 +173,12 @@ def leading_column(x, offset, width):
     return min(max(column, 0), width - 1), not 0 <= column < width
 
 
+# Pixel step, x mod 6, at which the window of offset o (-dx in the previous
+# field, +dx in the next) takes a new word away from the picture edges
+def word_step(offset):
+    return -(offset + 2) % WORD_SAMPLES
+
+
 @dataclass
 class Steps:
     pixels: int = 0
@@ -224,14 +229,16 @@ def check_field(field, say):
     tiles = {(row, col): candidates(field, row, col) for row in range(field.rows) for col in range(field.cols)}
     say(f"{field.name}: {field.width}x{field.lines}, {field.rows} tile rows of {field.cols}")
 
-    # candidate lists
-    say("  tile     scored  distinct  in field  word phase of each scored dx  candidates (dx,h) 0..7")
+    # candidate lists, with the pixel step (x mod 6) at which each scored
+    # window of the previous and of the next field takes a word
+    say("  tile  in field  scored  distinct  word steps, previous/next  candidates (dx,h) 0..7")
     for (row, col), tile in tiles.items():
         listing = " ".join(f"({c.dx:3d},{c.h:2d})" if c.scored else ("  outside " if not c.in_field else
                                                                          "   ---   ") for c in tile)
-        phases = "".join(str(c.dx % WORD_SAMPLES) for c in scored(tile))
-        say(f"  {row},{col:<5d} {len(scored(tile)):6d} {len(set(c.vector for c in scored(tile))):9d} "
-            f"{sum(c.in_field for c in tile):9d}  {phases:28s}  {listing}")
+        steps = ("".join(str(word_step(-c.dx)) for c in scored(tile)) + "/"
+                 + "".join(str(word_step(c.dx)) for c in scored(tile)))
+        say(f"  {row},{col:<3d} {sum(c.in_field for c in tile):8d} {len(scored(tile)):7d} "
+            f"{len({c.vector for c in scored(tile)}):9d}  {steps:26s}  {listing}")
 
     eight = sum(1 for tile in tiles.values() if len(scored(tile)) == CANDIDATES and distinct(tile) and aligned(tile))
     whole = sum(1 for tile in tiles.values() if complete(tile) and distinct(tile) and aligned(tile))
@@ -242,6 +249,9 @@ def check_field(field, say):
     say(f"  tiles with every candidate in the field scored, distinct and on one word phase: "
         f"{share(whole, len(tiles))}")
     say(f"  tiles with every scored candidate on one word phase: {share(crossing, len(tiles))}")
+    scored_count = sum(len(scored(tile)) for tile in tiles.values())
+    in_field_count = sum(c.in_field for tile in tiles.values() for c in tile)
+    say(f"  scored candidates: {share(scored_count, in_field_count)} of those in the field")
 
     # tile boundaries
     boundaries = []
@@ -251,14 +261,15 @@ def check_field(field, say):
     full = sum(1 for new, wanted in boundaries if new == wanted)
     seven = sum(1 for new, _ in boundaries if new == ZERO_INDEX)
     say(f"  tile boundaries: new windows per boundary {' '.join(f'{new}/{wanted}' for new, wanted in boundaries)}")
-    say(f"  boundaries with a new window for every candidate in the field: {share(full, len(boundaries))}, "
-        f"with seven: {share(seven, len(boundaries))}")
+    say(f"  new windows: {share(sum(new for new, _ in boundaries), sum(wanted for _, wanted in boundaries))} "
+        f"of the candidates in the field; boundaries with all of them {share(full, len(boundaries))}, "
+        f"with seven {share(seven, len(boundaries))}")
 
     # pixel steps
     steps = Steps()
     for row in range(field.rows):
         walk_row(field, row, steps)
-    say(f"  pixel steps with word reads: {steps.crossing} away from the picture edges, "
+    say(f"  pixel steps of one line a tile row with word reads: {steps.crossing} away from the picture edges, "
         f"{steps.clamped} at them; every scored window at once in {share(steps.together, steps.crossing)}")
     say(f"  word reads per pixel {steps.words / steps.pixels / 2:.3f} on each luma SRAM, "
         f"at most {steps.most} windows of 16 in one step")
@@ -294,10 +305,11 @@ def good_field():
     return Field("good", 256, 64, peaks)
 
 
-def selftest(say):
-    def quiet(_):
-        pass
+def quiet(_):
+    pass
 
+
+def selftest(say):
     results = []
     field = good_field()
     verdicts = check_field(field, quiet)
