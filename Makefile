@@ -73,4 +73,5 @@ worst-paths:
 # ----------------------------------------------------------------------------
 
 .PHONY: ci
-ci: signoff-function ci-flow equiv check-floorplan check-floorplan-test check-power-points signoff-early lanes normalizer-bench
+ci: signoff-function ci-flow equiv check-floorplan check-floorplan-test check-power-points signoff-early lanes \
+    normalizer-bench lanes-luma-load luma-load-checks
