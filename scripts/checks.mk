@@ -74,6 +74,25 @@ checks: tracker-loop clock-check four-state xbus-latency scan-shift
 normalizer-bench:
 	@python3 scripts/normalizer_bench.py --timeout $(CHECK_TIMEOUT) $(if $(CHECK_RTL),--rtl "$(CHECK_RTL)")
 
+# The vector assigner alone against the reference model, with the luma
+# reads at their heaviest, at the smallest, planned and largest LANES. Each
+# simulation takes one thread.
+ASSIGNER_LANES   ?= 2 4 8
+ASSIGNER_THREADS ?= 3
+
+.PHONY: assigner-load assigner-load-test
+assigner-load assigner-load-test: CHECK_THREADS = 1
+
+assigner-load:
+	@python3 scripts/assigner_load_case.py --check
+	@python3 scripts/assigner_load.py --lanes "$(ASSIGNER_LANES)" --threads $(ASSIGNER_THREADS) \
+	  --timeout $(CHECK_TIMEOUT) $(if $(CHECK_RTL),--rtl "$(CHECK_RTL)")
+
+# One wrong expected winner, which the bench must report at its pixel alone
+assigner-load-test:
+	@python3 scripts/assigner_load.py --lanes 4 --bad 20000 --timeout $(CHECK_TIMEOUT) \
+	  $(if $(CHECK_RTL),--rtl "$(CHECK_RTL)")
+
 # ----------------------------------------------------------------------------
 # Mutant proofs
 # ----------------------------------------------------------------------------
