@@ -47,7 +47,7 @@ ZERO_INDEX = 7
 # model's correlation gives. edges has a last tile of 60 pixels, a last word
 # of two samples and vectors that reach past both picture edges.
 #                      seed width lines bottom split  v1x  v1y  v2x  v2y field
-WORST     = model.Case(41,  720,   96,     0,  360,   6,   2,   1,   1,    1)
+WORST     = model.Case(41,  720,  192,     0,  360,   6,   2,   1,   1,    1)
 WORST_ODD = model.Case(43,  720,   96,     1,  360,   9,  -2,   2,   0,    2)
 
 CASES = {
