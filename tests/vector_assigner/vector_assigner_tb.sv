@@ -98,9 +98,12 @@ module vector_assigner_tb #(
 
   logic        field_start = 1'b0;
   logic        corr_done;
+  logic        query_valid;
+  logic        query_ready;
   logic [3:0]  query_row;
   logic [3:0]  query_col;
   logic [2:0]  query_index;
+  logic        answer_valid;
   logic        answer_scored;
   logic [4:0]  answer_dx;
   logic [1:0]  answer_h;
@@ -131,9 +134,12 @@ module vector_assigner_tb #(
     .cols           (4'(cols)),
     .rows           (4'(rows)),
     .corr_done      (corr_done),
+    .query_valid    (query_valid),
+    .query_ready    (query_ready),
     .query_row      (query_row),
     .query_col      (query_col),
     .query_index    (query_index),
+    .answer_valid   (answer_valid),
     .answer_scored  (answer_scored),
     .answer_dx      (answer_dx),
     .answer_h       (answer_h),
@@ -228,9 +234,12 @@ module vector_assigner_tb #(
     .rows          (4'(rows)),
     .store_gap     (store_gap),
     .seed          (seed * 3),
+    .query_valid   (query_valid),
+    .query_ready   (query_ready),
     .query_row     (query_row),
     .query_col     (query_col),
     .query_index   (query_index),
+    .answer_valid  (answer_valid),
     .answer_scored (answer_scored),
     .answer_dx     (answer_dx),
     .answer_h      (answer_h),

@@ -14,9 +14,12 @@ module vector_table_model (
   input  int          store_gap,
   input  int          seed,
 
+  input  logic        query_valid,
+  output logic        query_ready,
   input  logic [3:0]  query_row,
   input  logic [3:0]  query_col,
   input  logic [2:0]  query_index,
+  output logic        answer_valid,
   output logic        answer_scored,
   output logic [4:0]  answer_dx,
   output logic [1:0]  answer_h,
@@ -115,16 +118,32 @@ module vector_table_model (
     end
   end
 
+  // Queries are taken when the table is ready, which it is in three
+  // cycles of four at random, and answered two cycles later in order, as a
+  // table behind a shared SRAM port answers.
+  logic [7:0] flight_entry [2];
+  logic [1:0] flight_valid;
+
+  assign query_ready = noise[1:0] != 2'd0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      answer_scored <= 1'b0;
-      answer_dx     <= '0;
-      answer_h      <= '0;
+      flight_valid <= '0;
+    end else if (field_start) begin
+      flight_valid <= '0;
     end else begin
-      answer_scored <= look[7];
-      answer_h      <= look[6:5];
-      answer_dx     <= look[4:0];
+      flight_valid <= {flight_valid[0], query_valid && query_ready};
     end
   end
+
+  always_ff @(posedge clk) begin
+    flight_entry[0] <= look;
+    flight_entry[1] <= flight_entry[0];
+  end
+
+  assign answer_valid  = flight_valid[1];
+  assign answer_scored = flight_entry[1][7];
+  assign answer_h      = flight_entry[1][6:5];
+  assign answer_dx     = flight_entry[1][4:0];
 
 endmodule
