@@ -17,7 +17,13 @@ of the plan, and nothing was run for it. Finding 13 of the same review was
 later run on the bench against the RTL (run record F2). Findings 14 and 15
 did not come from a review. They were found while bench cases were written
 against the Interface, and were confirmed on the RTL by simulation (run
-record F3). Every fix is now
+record F3). Release 1.1 changed the candidate windows and moved the peak
+vector table into an SRAM, and each change was reviewed before its RTL was
+merged by a reviewer who had only the requirements and the new subsection
+(Specification 3.4 and 3.5). Findings 16 to 24 come from the review of the
+windows and 25 to 29 from that of the table, from a reading of the text. The
+coverage named for them was run on the RTL of release 1.1 (run record R6).
+Every fix is now
 part of the Holbrook-MCDI Specification (named Specification below) or the
 Holbrook-MCDI Port and Register Interface (named Interface below). Bench runs
 are named by their plusargs.
@@ -193,6 +199,145 @@ The findings are listed in the table below.
        streams, with the last first beat in the abort cycle, at the last
        edge that the hold-off delays and one edge later. The check was seen
        to fail with the hold-off set to 6 or 8.
+   * - 16
+     - The zero vector's window was said to stay across a boundary. At the
+       first tile of a line it would still hold samples 718 to 722 of the
+       line above, and after a tile whose own peak equals the zero vector
+       (so that candidate 7 is not scored) it would hold samples of an
+       earlier tile.
+     - serious
+     - Every scored candidate of the new tile gets a new window in each
+       field at every boundary, the zero vector included, and every window
+       is new at the first tile of a line and after a field start
+       (Specification 3.4.1). The RTL rebuilds the zero vector's window like
+       the others.
+     - Every bench run, whose output pixels are compared with the model;
+       ``make assigner-load``, whose worst case has eight new windows at
+       every boundary and line end.
+   * - 17
+     - The stream rule dropped a word only when its last sample had entered,
+       so the last word of a tile's stream stayed staged when x1+o+2 was not
+       the last sample of its word, and a primed window would wait forever
+       for its second word.
+     - moderate
+     - The last word of a tile's stream is dropped at the step into the
+       tile's last pixel (Specification 3.4), as the RTL did.
+     - Every bench run; ``make assigner-load`` (offsets of every residue
+       modulo 6).
+   * - 18
+     - Preloaded windows at four lanes: with seven new candidates whose new
+       streams need their second word early, 14 reads fall after the old
+       streams end, and the boundary costs about 8 cycles, not none.
+     - moderate
+     - The cost is stated (Specification 3.4.1 and 3.4.2) and measured: the
+       worst case takes 2.18 cycles a pixel at four lanes, while the motion
+       runs stay at 2.00. The four-lane form was not changed, because two
+       lanes are released; the worst-case rate is listed as open.
+     - ``make assigner-load`` (cycles a pixel of the worst cases at 2, 4 and
+       8 lanes); ``make lanes``.
+   * - 19
+     - The 16-pixel last tile of a line leaves 32 cycles at four lanes for
+       the builder reads of the next line's eight windows, the first words
+       of their streams and the old streams, 35 to 51 accesses.
+     - moderate
+     - Stated as a cost at four and eight lanes (Specification 3.4.2).
+     - ``make assigner-load`` (gap at line ends, 19 cycles at four lanes in
+       the worst case).
+   * - 20
+     - The builder's start and the order of window fetches, builder reads
+       and line writes at the SRAM were not given. With the builder late, or
+       with writes or builder reads ahead of a crossing burst, the fetches
+       miss their slack.
+     - moderate
+     - The builder starts once the next tile's candidates are set up, and
+       the read order (windows about to run dry, builder, other fetches) and
+       the write rule are stated (Specification 3.4), as the RTL does.
+     - ``make assigner-load``, whose line store refuses grants for the line
+       stream's writes.
+   * - 21
+     - The primed form's start rule (the first pixel waits for every window)
+       did not match its costs of 2 and 8 cycles, which need a rule by slot.
+     - moderate
+     - Each cycle of the first pixel waits only for the slots it scores; a
+       priming window takes an arriving word's sample in the same cycle, and
+       its fetch is urgent while priming still needs it. Costs measured:
+       about 2 cycles in the motion runs, 6 to 12 in the worst case
+       (Specification 3.4.1).
+     - ``make lanes`` (two-lane motion runs, 4.03 cycles a pixel);
+       ``make assigner-load`` (4.06 and 4.13 in the worst cases).
+   * - 22
+     - The field total (1.34 M) did not match a tail of 190 k cycles added
+       to 1.25 M of correlation.
+     - moderate
+     - Correlation is 96 tiles of about 12,550 cycles, 1.20 M
+       (Specification 4.2), and the field figure is the one measured by the
+       workload run (section 11.1).
+     - ``+test=workload`` (FIGURE field_cycles).
+   * - 23
+     - Neither form described the first pixel of a field or after an
+       abort, and a word read before an abort could land in a new window.
+     - moderate
+     - The first tile of a field is built or primed before its first pixel,
+       and a core reset or abort clears the windows, staged words, reads in
+       flight and builder (Specification 3.4.1).
+     - ``+test=reset_core`` and ``+test=framing`` (aborts and resets in
+       mid-field, output compared with the model).
+   * - 24
+     - The crossing slack at eight lanes (7 cycles against 11 for a burst of
+       eight) was missing, and the slack was counted as six steps, not
+       seven.
+     - minor
+     - Added and corrected (Specification 3.4).
+     - ``make assigner-load`` at eight lanes.
+   * - 25
+     - A 625-line field followed at once by the next field: if the next
+       field's correlation stored its first rows while the last rows of the
+       field before were still interpolated, the table's row slots would be
+       overwritten.
+     - serious if fields overlap
+     - Fields do not overlap: a field starts only once the previous one has
+       sent its last output beat (Interface 4.2), which the table's text now
+       states (Specification 3.5).
+     - ``+test=workload`` and ``+test=parity`` (consecutive fields).
+   * - 26
+     - A field of one or two tile columns: row r+1's last word write is
+       still queued when interpolation of row r starts on it, and the setup's
+       read of that word is granted first and returns an old word.
+     - serious
+     - A row counts as stored only once its last word has been written, and
+       the table issues no read while its own write is pending
+       (Specification 3.5).
+     - None: no bench run reaches the race (the RTL's figures were the same
+       with the guard removed). The rule rests on the RTL's structure.
+   * - 27
+     - The port rates at two and eight lanes were understated, and the order
+       between the line stream's and the table's writes was not given.
+     - moderate
+     - The rates are the ones measured in the workload, 0.611 accesses a
+       missing pixel, and the table's write goes first when both wait, so
+       both waits stay bounded (Specification 3.5).
+     - ``+test=workload``; ``make lanes`` (eight lanes).
+   * - 28
+     - The table answered "about three cycles" after a read, with no bound
+       behind the filter's reads, and the assigner's behaviour while waiting
+       was not stated.
+     - moderate
+     - The answer comes two cycles after the read is granted, and the
+       assigner asks by handshake and waits for each answer in index order
+       (Specification 3.5).
+     - Every bench run; ``make assigner-load``, whose table model answers
+       after random waits.
+   * - 29
+     - The 2-bit code of the vertical component, the WIDTH limit behind the
+       free words and what an abort does to a queued table write were not
+       stated; row k-3 was said to be no longer read when row k is stored.
+     - moderate
+     - The code table and the citation of the vertical rounding, the WIDTH
+       register's limit of 720 (Interface 9), the clearing of the pending
+       write and of the assigner's setup, and row k-4 as the row no longer
+       read are stated (Specification 3.3 and 3.5).
+     - ``+test=parity`` (WIDTH writes refused and applied); ``+test=framing``
+       (aborts).
 
 3 Checked and found sound
 =========================
@@ -202,3 +347,13 @@ cycle count (12,538), the line SRAM capacity (480 of 512 words), the luma and
 chroma accesses a cycle with even vertical vectors, the SRAM read budget, the
 tracker loop depth, the through-bus segments, the pins on each edge, and the
 IR drop at the estimated power density.
+
+The review of the candidate windows found sound the window geometry, the
+choice of form by ``CYCLES``, the stream lengths of 12 and 13 words for every
+alignment, the access table, the crossing of eight windows within the slack
+at two and four lanes, the five priming shifts, and the effect of a stalled
+output, which only adds slack. The review of the vector table found sound the
+bit and word counts (24 of the 32 free words), the pairing of tiles into
+words for 1, 11 and 12 columns, the slot reuse within a field for 8 and 9 tile
+rows, the handling of words left by an earlier field, and the tracker never
+being held up by the row accounting.

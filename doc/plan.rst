@@ -247,15 +247,15 @@ The block contains eight 512x64 single-port SRAMs, listed below.
        other each cycle)
      - Two complex samples, 16-bit real and 16-bit imaginary each
    * - ``line_prev_y``, ``line_cur_y``, ``line_next_y``
-     - Four luma lines of each field, about 0.75 accesses a cycle at four
-       lanes
+     - Four luma lines of each field (accesses in section 3.4.2)
      - Six 10-bit samples
    * - ``line_prev_c``, ``line_cur_c``, ``line_next_c``
-     - Four chroma lines of each field (Cb and Cr interleaved), under 0.6
-       accesses a cycle
-     - Six 10-bit samples
+     - Four chroma lines of each field (Cb and Cr interleaved), and in
+       ``line_cur_c`` the peak vector table (section 3.5)
+     - Six 10-bit samples, or two tiles' peak vectors
 
-Four lines of 720 samples take 480 of the 512 words. The spectrum of one tile
+Four lines of 720 samples take 480 of the 512 words, and the vector table 24
+of the 32 that are left in ``line_cur_c``. The spectrum of one tile
 (1,024 complex samples, two to a word) fills all 512 words.
 
 The SRAM's clock-to-output at the slow corner is 6.4 to 6.7 ns in the kit's
@@ -318,13 +318,200 @@ Inverse column pass 4 (tracker)   5               5
 Three lines of each field can be read while the fourth fills. A candidate's
 vertical component is therefore rounded to an even number of field lines and
 limited to -2..+2 (section 5.6). Its half-offset is then a whole field line,
-and each candidate reads one line of each field. The window refills at a tile
-boundary (seven new candidates, one word each per field) are prefetched during
-the last pixels of the previous tile. Each candidate keeps its own five-sample
-windows of previous and next luma, refilled one word every six pixel steps.
-This keeps the luma SRAMs under one access a cycle at four lanes. At eight
-lanes the luma reads would exceed one a cycle, and throughput does not improve
-beyond that point.
+and each candidate reads one line of each field. The line buffer addresses a
+line SRAM as four blocks of 128 words, one block a line. A line of at most
+720 samples (the WIDTH register refuses more, Interface section 9) takes words
+0 to 119 of its block, and words 120 to 127 of every block are never written
+by the line stream.
+
+3.4 Candidate windows
+---------------------
+
+Every scored candidate has a window in each of the two fields it compares,
+so a field has up to eight windows. A window holds the five luma samples
+x+o-2 to x+o+2 of missing pixel x, where o is the candidate's offset in that
+field (-dx in the previous field and +dx in the next one), on the line that
+the candidate's half-offset gives (m - h in the previous field and m + h in
+the next one, clamped to the field). Behind the window, two staged words of
+the field's luma SRAM (six samples each) hold the samples still to enter, and
+the phase points at the entering sample x+o+3 in the head word. Each pixel
+step shifts the window by one sample and takes the entering sample. When the
+head word's last sample has entered, the word is dropped and the other staged
+word becomes the head. The last word of a tile's stream is dropped at the step
+into the tile's last pixel, because its remaining samples are never used. A
+window fetches its next word as soon as a staged word is free. Words left of
+the picture or right of its last word are read as the edge word, and every
+sample outside the picture is replaced by the edge sample as the word returns.
+
+A candidate equal to a scored one of lower index would lose every tie to it.
+It is therefore not scored and has no window, which changes no result. The
+zero vector (candidate 7) is always scored.
+
+Each window reads a stream of consecutive words of one line per tile, from
+the word that holds its first needed sample to the word that holds x1+o+2,
+the last sample of the tile's last pixel x1. For a 64-pixel tile the stream
+covers 68 samples, 12 words, or 13 when the first sample is the last one of
+its word.
+
+The second staged word sets the slack of a fetch. After a word is dropped,
+the remaining staged word lasts six pixel steps, and the fetched word is first
+used at the seventh. In the worst case every scored candidate of a field
+crosses a word boundary at the same step, which happens when their offsets
+are equal modulo 6, and eight fetches queue at the field's SRAM. At one read
+a cycle and three cycles from the choice of a read to its word in the staged
+entry, the last one is in place 11 cycles after the crossing. That is within
+the 14 cycles of seven steps at four lanes and the 28 at two lanes, but not
+within the 7 cycles at eight lanes, where each such crossing costs about four
+cycles. With one staged word the window would have no slack after a drop, and
+every crossing with more than one fetch would stall the pixel.
+
+Reads of the luma SRAM are chosen in this order: a window that would run dry
+before its next word could arrive, then the builder of the next tile's
+windows (preloaded form), then every other window fetch, the lower slot first
+within each class. The line stream's write takes the SRAM when no read is
+chosen, and a write that has waited seven cycles takes the next cycle.
+
+3.4.1 Tile boundary
+~~~~~~~~~~~~~~~~~~~
+
+At a tile boundary the candidates change, and every scored candidate of the
+new tile gets a new window in each field, the zero vector included. At most
+eight windows a field are new, and at the first tile of a line and after a
+field start every window is new. Two forms are used, chosen by the cycles that
+a pixel takes (``CYCLES``, 8 / ``LANES`` rounded up).
+
+Preloaded windows (``CYCLES`` below 4, ``LANES`` 3 to 8). Each window has a
+shadow of five samples. Once the next tile's candidates are set up, a builder
+in each field reads the one or two words that hold each new candidate's first
+window, assembles the window and loads it into the candidate's shadow. The
+candidate's new stream starts at the word that holds x0+o+3 and queues behind
+the old stream as soon as the old one is fetched. At the boundary each window
+takes its shadow in one cycle. The boundary costs no cycle when the builder
+and the new streams' first words keep up, and a new candidate reads 12 to 14
+words a tile.
+
+Primed windows (``CYCLES`` of 4, ``LANES`` = 2). There is no shadow and the
+builder reads no words. It computes each new candidate's stream (first word,
+word count, phase and line), and the new stream starts at the word that holds
+x0+o-2 with the phase at that sample. A window is armed at the step into the
+old tile's last pixel, or once the next tile is set up if that is later. It
+then holds until its slot has been scored for the last pixel (slot s is
+scored in cycle s / 2 of every pixel, rounded down), and shifts five times
+from its own staged words without scoring. This leaves it holding x0+o-2 to
+x0+o+2 with the phase at x0+o+3. A shift waits for a word that has not
+arrived, and a priming window takes the sample of an arriving word in the
+cycle it arrives. While a window primes, its fetch is urgent only as long as
+priming still needs the word. Each cycle of the new tile's first pixel waits
+only for the slots it scores. A new candidate reads 12 or 13 words a tile.
+
+A primed window is free from the cycle after its slot is scored in the last
+pixel, and is needed again in the same cycle of the next tile's first pixel,
+four cycles later, while priming takes five shifts. The boundary therefore
+costs at least one cycle. The new stream's first word is fetched once the old
+stream is fetched and a staged word is free, in the old tile's last six
+steps, but its second word only after the old stream's last word is dropped
+at the step into the last pixel. Priming needs that word from its second shift
+when x0+o-2 is the last sample of its word. With eight new windows that all
+need their second word, the boundary costs about six cycles when the first
+words are in place, about nine when the first words are late too, and up to
+about twelve when line writes take the SRAM as well. The first tile of a field
+waits five cycles for priming. A core reset or a field abort clears every window, its
+staged words, the reads in flight and the builder in the same cycle.
+
+3.4.2 Luma SRAM accesses
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table below gives the accesses a pixel and a cycle of one field's luma
+SRAM in the worst case of eight scored, distinct candidates, every one new at
+each boundary and starting on the last sample of its word: 13 words a
+candidate and tile in the primed form, 14 in the preloaded form. The line
+stream writes one line of 120 words for every 720 missing pixels, 0.167 words
+a pixel.
+
+======  ==========  ==============  ======================  ==================
+LANES   Form        Cycles a pixel  Accesses a pixel        Accesses a cycle
+======  ==========  ==============  ======================  ==================
+2       primed      4               1.625 + 0.167 = 1.79    0.45
+4       preloaded   2               1.750 + 0.167 = 1.92    0.96
+8       preloaded   1               1.750 + 0.167 = 1.92    1.92
+======  ==========  ==============  ======================  ==================
+
+At two lanes the SRAM is under half used. At four lanes it is nearly full in
+the worst case, and the bursts at word crossings, at tile boundaries and at
+the 16-pixel last tile of a line, where the next line's eight windows are
+built, cost cycles. At eight lanes the reads need about 1.9 cycles a pixel
+with eight distinct candidates, so the loaded rate falls to about that of
+four lanes, while pictures with fewer distinct candidates run near one cycle
+a pixel. Section 11.1 gives the rates measured on these loads.
+
+3.4.3 Schedule and budget
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Correlation is not affected. At two lanes a tile of 64 pixels takes 256
+cycles of scoring, and the boundary adds about two cycles with the motion
+cases' candidates and up to about twelve in the worst case, 1% to 5% of the
+tile. A tile row of interpolation (32 lines of 12 tiles) then takes 93 k to
+97 k cycles, under the 151 k cycles of a tile row of correlation (12 tiles of
+about 12,550 cycles), so only the tail of two tile rows at the end of the
+field grows, from 184 k to at most about 194 k cycles. The 525-line field
+stays under 1.35 M of its 1.92 M cycles (section 11.1).
+
+3.5 Peak vector table
+---------------------
+
+The vector table holds the peak vectors, without values, of four tile rows,
+rows r-1 to r+2 while tile row r is interpolated. Each entry is kept as 7
+bits: the half-offset of the evenly rounded dy (section 5.6) as a 2-bit code
+(00 zero, 01 plus one, 11 minus one, 10 not scored) and the 5-bit dx. A tile
+has three entries (E0, E1, E2), 21 bits, and four rows of at most 12 tiles
+take 48 tiles.
+
+The table is kept in the free words of the ``line_cur_c`` SRAM (section 3.3).
+It uses words 120 to 125 of block s for tile row slot s = r mod 4. A word
+holds two tiles: the tile of even column 2w in bits 20:0 and the tile of
+column 2w + 1 in bits 41:21, with E0 in the lowest 7 bits of each tile. Bits
+63:42 are not used and carry whatever the write data holds.
+
+Writes. The peaks of a tile arrive from the tracker at the end of its
+correlation, in column order within a row and row by row. The table keeps an
+even tile in a register and writes the word with the next odd tile, which it
+holds in a second register while the write waits for the port. The last tile
+of a row is written alone when its column is even, with the odd half marked
+not scored. The tracker is held off while a table write is pending. A row
+counts as stored once its last word has been written, and row k may be
+stored once row k-3 is finished, that is once the last setup of row k-3 has
+all its answers, as before. Row k takes the slot of row k-4, which is then
+no longer read.
+
+Reads. At each tile setup the vector assigner asks for candidates 0 to 7 in
+index order, one query at a time by handshake. Candidate 7 is the zero vector
+and needs no read. Candidates 0 to 2 read the own tile, 3 and 4 the tiles to
+the left and right, 5 and 6 the tiles above and below. A candidate whose tile
+lies outside the field is not scored and needs no read. The table reads the
+word of each candidate's tile and answers with the candidate's entry two
+cycles after its read is granted. The answers return in index order, so the
+duplicate rule of section 3.4 is applied as before. The table issues no read
+while its own write is pending, so a setup never reads a word before it is
+written.
+
+Port sharing. The table's reads and writes share the port of ``line_cur_c``
+with the filter's reads and the line stream's writes. Reads are granted
+first, the filter's ahead of the table's. A write that has waited seven
+cycles takes the next cycle, and when both writers wait, the table's write
+goes first. In the sustained workload the port served 0.611 accesses a
+missing pixel (57,600 filter reads, 28,800 line writes, 19,104 table reads
+and 48 table writes over 172,800 pixels), which is 0.15 a cycle at two lanes
+and 0.55 at eight lanes at the measured 1.11 cycles a pixel.
+
+Fields follow one another, and a field starts only once the previous one has
+sent its last output beat (Interface section 4.2). Every tile that a setup
+reads has been written in the same field, because interpolation of row r
+starts only once row r+1 is stored, or once every row is stored for the last
+row, and a tile outside the field is never read. Words of an earlier field or
+left from power-on are therefore never used. A core reset or a field abort
+clears the table's row count, its pending write and its reads in flight, and
+the vector assigner's setup in the same cycle, so the first setup after it
+starts again at candidate 0.
 
 4 Tile and field budget
 =======================
