@@ -11,8 +11,82 @@ read_constraints
 
 set_dont_use $repair_dont_use
 
-# Every tie load gets its own tie cell here; placement then puts each one
-# by its load, and the placed stage shares them again.
+# ----------------------------------------------------------------------------
+# SRAM tie-offs
+# ----------------------------------------------------------------------------
+
+# The tie sharing of the placed stage parts every tie net that holds an SRAM
+# input and any other pin, however close they stand, so each SRAM pin kept
+# a tie cell of its own. The tied pins of each SRAM are grouped here instead,
+# by level and in order along its pin edge, at most a tie fanout to a cell.
+# Their nets are held, so that the tie steps below and later keep them whole.
+proc tie_level {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    foreach level {high low} pin [list $::tie_high_pin $::tie_low_pin] {
+      if {[$master getName] eq [lindex $pin 0]} {
+        return $level
+      }
+    }
+  }
+  return ""
+}
+
+proc pin_centre_x {iterm} {
+  set box [$iterm getBBox]
+  expr {([$box xMin] + [$box xMax]) / 2}
+}
+
+set block [ord::get_db_block]
+set tie_groups 0
+set tied_pins 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pins [dict create high {} low {}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+    set level [tie_level $net]
+    if {$level ne ""} {
+      dict lappend pins $level [list $iterm [pin_centre_x $iterm]]
+    }
+  }
+  foreach level {high low} pin [list $tie_high_pin $tie_low_pin] {
+    set ordered [lsort -integer -index 1 [dict get $pins $level]]
+    set count [llength $ordered]
+    if {!$count} continue
+    set groups [expr {($count + $tie_fanout - 1) / $tie_fanout}]
+    set master [[ord::get_db] findMaster [lindex $pin 0]]
+    for {set group 0} {$group < $groups} {incr group} {
+      set name "[$inst getName]_tie_${level}_$group"
+      set tie [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block $name]
+      [$tie findITerm [lindex $pin 1]] connect $net
+      set first [expr {$group * $count / $groups}]
+      set last [expr {($group + 1) * $count / $groups - 1}]
+      foreach entry [lrange $ordered $first $last] {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $net
+        incr tied_pins
+      }
+      set_dont_touch [get_nets $name]
+      incr tie_groups
+    }
+  }
+}
+if {!$tie_groups} {
+  error "global place: no tied SRAM pin found"
+}
+puts "global place: $tied_pins tied SRAM pins on $tie_groups tie cells"
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Every other tie load gets its own tie cell here; placement then puts each
+# one by its load, and the placed stage shares them again.
 repair_tie_fanout [join $tie_high_pin /]
 repair_tie_fanout [join $tie_low_pin /]
 global_connect

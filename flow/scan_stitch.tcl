@@ -266,8 +266,21 @@ proc output_net {inst} {
   return $net
 }
 
+# A tie cell whose net has no load left goes, with its net
+proc remove_unloaded_tie {net} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} return
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+  }
+  if {[llength [$net getBTerms]]} return
+  odb::dbInst_destroy [$driver getInst]
+  odb::dbNet_destroy $net
+}
+
 # The scan output takes the last register through a buffer at its pin. A tie
-# or buffer that held the port low is taken off it first.
+# or buffer that held the port low is taken off it first, and so is a tie
+# that only that buffer read.
 proc drive_scan_output {name source_net} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
@@ -277,13 +290,19 @@ proc drive_scan_output {name source_net} {
     set old [$driver getInst]
     $driver disconnect
     set used 0
+    set inputs {}
     foreach iterm [$old getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
         set used 1
+      } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
       }
     }
     if {!$used} {
       odb::dbInst_destroy $old
+      foreach input $inputs {
+        remove_unloaded_tie $input
+      }
     }
   }
   # Brackets stay out of the instance name. With them the timer did not
