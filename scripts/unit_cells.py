@@ -13,7 +13,8 @@ usage: unit_cells.py --lef LEF.. --liberty LIB --rtl FILE.. --top TOP
 Registers and clock gates keep the path of their RTL instance, so the top
 instance that begins their name gives the unit. A clock gate that synthesis
 inferred belongs to the unit of the registers behind it. A logic cell that
-synthesis made up (_123_) belongs to the unit of the registers that its
+synthesis made up (_123_), or that timing repair built anew in its place
+(remap123), belongs to the unit of the registers that its
 output reaches through logic, where the top's SRAM wrappers and output ports
 count as the top's own. A cell that reaches registers of several units is
 the top's own logic, which shares signals between units. A cell that
@@ -109,6 +110,8 @@ PORT_NAME = re.compile(r"(input|output)\d+")
 NAMED_PORT_BUFFER = re.compile(r"(?P<port>\w+?)_input\d+|(?P<bus>\w+?)_(?P<bit>\d+)_buffer")
 
 SYNTHESIS_NAME = re.compile(r"_\d+_")
+# Logic that the placer's timing repair built anew in place of synthesis cells
+REMAP_NAME = re.compile(r"remap\d+")
 INFERRED_GATE_NAME = re.compile(r"clockgate\$_\d+")
 
 # Pins of the scan path and the gates' test enable, which carry no function
@@ -398,7 +401,8 @@ def classify(netlist, expected_top, directions, blocks, flip_flops, clock_gate_c
                                f"which is no instance of the top")
         elif INFERRED_GATE_NAME.fullmatch(name) and master in clock_gate_cells:
             inferred_gates.append(index)
-        elif SYNTHESIS_NAME.fullmatch(name) and master not in flip_flops and master not in clock_gate_cells:
+        elif (SYNTHESIS_NAME.fullmatch(name) or REMAP_NAME.fullmatch(name)) and master not in flip_flops \
+                and master not in clock_gate_cells:
             synthesis_cells.append(index)
         elif CLOCK_TREE_NAME.fullmatch(name):
             kinds[index] = CLOCK_TREE
