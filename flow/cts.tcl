@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/settings/floorplan.tcl
 source $flow_dir/settings/place.tcl
 source $flow_dir/settings/cts.tcl
 source $flow_dir/checks.tcl
@@ -18,9 +19,8 @@ set block [ord::get_db_block]
 # SRAM clock pins off the tree
 # ----------------------------------------------------------------------------
 
-# The SRAM clock pins wait off the tree while it is built, then join the
-# register tree ahead of their read registers. A macro tree of their own
-# would be balanced apart from those registers.
+# The SRAM clock pins wait off the tree while it is built, then branch off
+# at its root. A tree of their own would be balanced with the registers.
 set sram_clock_nets [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -45,144 +45,116 @@ clock_tree_synthesis \
   -max_slew $tree_max_slew
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins on the register tree
+# SRAM clock branches
 # ----------------------------------------------------------------------------
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
+# Each facing pair of SRAMs takes its clock from the root of the register
+# tree through two buffers: one beside the root drives the wire to the
+# pair's channel, and one between the two clock pins drives both. The SRAMs
+# are then clocked ahead of every register by about the depth of the tree.
+# Their data and address inputs hold 0.38 to 0.48 ns past the clock at the
+# fast corner, over twice what a flip-flop takes from clock to output, and
+# the lead meets most of that without delay cells. The read paths gain the
+# lead and the write paths into the SRAMs lose it.
+
+proc sram_instance {wrapper} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match "$wrapper.*" [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "cts: no SRAM in $wrapper"
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
-      return $iterm
+      return [$iterm getNet]
     }
   }
-  return NULL
+  error "cts: [$inst getName] drives no net"
 }
 
-proc load_count {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr count
-    }
+proc input_loads {net} {
+  lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }
+}
+
+# Buffer of a branch, from one net to another at a point in database units
+proc branch_buffer {name input x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::sram_clock_buffer] $name]
+  set output [odb::dbNet_create $block [string map {clkbuf clknet} $name]]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# The SRAMs are clocked by the clock port itself, whose one load is now the
+# root cell of the register tree
+set port_net [[$block findBTerm clk] getNet]
+dict for {inst name} $sram_clock_nets {
+  if {$name ne [$port_net getName]} {
+    error "cts: [$inst getName] is clocked by $name, not by the clock port"
   }
-  return $count
 }
+set root_loads [input_loads $port_net]
+if {[llength $root_loads] != 1} {
+  error "cts: the clock port drives [llength $root_loads] pins, not the root of one tree"
+}
+set root_cell [[lindex $root_loads 0] getInst]
+set root_net [output_net $root_cell]
+lassign [$root_cell getLocation] root_x root_y
 
-# Clock nets from a register's clock pin up to the SRAM's own clock net, each
-# with the cell that drives it: a tree buffer or inverter, or a clock gate
-proc clock_path {register root_name} {
-  set path {}
-  set net [[$register findITerm CLK] getNet]
-  while {[$net getName] ne $root_name} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} {
-      error "cts: the clock of [$register getName] does not come from $root_name"
-    }
-    set cell [$driver getInst]
-    lappend path [list $net $cell]
-    set input NULL
-    foreach iterm [$cell getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
-        set input [$iterm getNet]
-      }
-    }
-    if {$input eq "NULL"} {
-      error "cts: no clock input on [$cell getName]"
-    }
-    set net $input
+foreach {column pair upper lower} $sram_pairs {
+  set pins [lmap wrapper [list $upper $lower] { [sram_instance $wrapper] findITerm $sram_clock_pin }]
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
   }
-  lappend path [list $net NULL]
-  return [lreverse $path]
-}
-
-# Nets of a register's clock path that carry the SRAM's own clock: from the
-# root down to the first clock gate, with an even count of inverters
-proc ungated_nets {path} {
-  set nets {}
-  set inversions 0
-  foreach step $path {
-    lassign $step net cell
-    if {$cell ne "NULL"} {
-      set master [[$cell getMaster] getName]
-      if {$master eq $::clock_gate_cell} break
-      if {[string match *inv* $master]} {
-        incr inversions
-      }
-    }
-    if {$inversions % 2 == 0} {
-      lappend nets $net
-    }
+  set trunk [branch_buffer clkbuf_sram_${column}_${pair}_root $root_net $root_x $root_y]
+  set leaf [branch_buffer clkbuf_sram_${column}_${pair} $trunk \
+    [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}] [expr {([lindex $ys 0] + [lindex $ys 1]) / 2}]]
+  foreach pin $pins {
+    $pin connect $leaf
   }
-  return $nets
+}
+if {[llength [input_loads $root_net]] > $fanout_limit} {
+  error "cts: the root net [$root_net getName] drives over $fanout_limit pins"
 }
 
-proc driver_pin {net} {
-  set driver [net_driver $net]
-  if {$driver eq "NULL"} {
-    return [get_ports [[lindex [$net getBTerms] 0] getName]]
-  }
-  get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-}
-
-# Each SRAM joins the latest net that still carries its own clock on the way
-# to its read registers and has room within the fanout limit, such that its
-# pin arrives the lead ahead of the earliest of those registers at both
-# corners. Nets are tried from the latest down, each timed at the pin.
+# Every SRAM must arrive at least the lead ahead of its earliest read
+# register at both corners
 estimate_parasitics -placement
 
-dict for {inst root_name} $sram_clock_nets {
-  set candidates {}
+dict for {inst name} $sram_clock_nets {
   set registers {}
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    foreach load [[$iterm getNet] getITerms] {
-      if {![$load isInputSignal] || ![[[$load getInst] getMaster] isSequential]} continue
-      set register [$load getInst]
-      lappend registers [get_pins "[$register getName]/CLK"]
-      foreach net [ungated_nets [clock_path $register $root_name]] {
-        if {$net ni $candidates} {
-          lappend candidates $net
-        }
+    foreach load [input_loads [$iterm getNet]] {
+      if {[[[$load getInst] getMaster] isSequential]} {
+        lappend registers [get_pins "[[$load getInst] getName]/CLK"]
       }
     }
   }
   if {![llength $registers]} {
     error "cts: [$inst getName] has no read register"
   }
+  set words {}
   foreach corner {slow fast} {
-    set earliest($corner) [tcl::mathfunc::min {*}[lmap pin $registers { rise_arrival $pin clk $corner }]]
-  }
-
-  set ranked {}
-  foreach net $candidates {
-    if {[load_count $net] < $fanout_limit} {
-      lappend ranked [list $net [rise_arrival [driver_pin $net] clk slow]]
+    set sram [rise_arrival [get_pins [$inst getName]/$sram_clock_pin] clk $corner]
+    set earliest [tcl::mathfunc::min {*}[lmap pin $registers { rise_arrival $pin clk $corner }]]
+    if {$sram > $earliest - $sram_clock_lead} {
+      error "cts: [$inst getName] arrives at [format %.3f $sram] ns at $corner, not $sram_clock_lead ns ahead of its read registers from [format %.3f $earliest] ns"
     }
+    lappend words [format "%.3f ns ahead of %.3f ns at %s" [expr {$earliest - $sram}] $earliest $corner]
   }
-  set pin [$inst findITerm $sram_clock_pin]
-  set sram_pin [get_pins [$inst getName]/$sram_clock_pin]
-  set chosen NULL
-  foreach entry [lsort -real -decreasing -index 1 $ranked] {
-    set net [lindex $entry 0]
-    $pin connect $net
-    estimate_parasitics -placement
-    set fits 1
-    foreach corner {slow fast} {
-      set arrival($corner) [rise_arrival $sram_pin clk $corner]
-      if {$arrival($corner) > $earliest($corner) - $sram_clock_lead} {
-        set fits 0
-      }
-    }
-    if {$fits} {
-      set chosen $net
-      break
-    }
-    $pin disconnect
-  }
-  if {$chosen eq "NULL"} {
-    error "cts: no clock net with room brings [$inst getName] ahead of its read registers"
-  }
-  puts [format "cts: %s on %s, at %.3f ns (slow) and %.3f ns (fast), its read registers from %.3f and %.3f ns" \
-    [$inst getName] [$chosen getName] $arrival(slow) $arrival(fast) $earliest(slow) $earliest(fast)]
+  puts "cts: [$inst getName] [join $words {, }]"
 }
 
 # ----------------------------------------------------------------------------

@@ -177,7 +177,7 @@ $(BUILD_DIR)/place_report.rpt: $(BUILD_DIR)/report.sha256
 # Clock trees and repair at both corners
 # ----------------------------------------------------------------------------
 
-CTS_SETTINGS := $(PLACE_SETTINGS) flow/settings/cts.tcl
+CTS_SETTINGS := $(PLACE_SETTINGS) flow/settings/cts.tcl flow/settings/floorplan.tcl
 
 $(BUILD_DIR)/cts.sha256: $(BUILD_DIR)/place.odb FORCE
 	$(call stamp_inputs,$(BUILD_DIR)/place.odb $(FLOW_COMMON) $(CORNER_FILES) flow/cts.tcl $(CTS_SETTINGS),$(TOOL_VERSIONS))

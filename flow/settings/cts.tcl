@@ -18,11 +18,11 @@ set tree_max_skew 0.15
 set tree_max_slew 0.18
 set clock_pin_slew_typical 0.15
 
-# SRAM clock pin, taken off the tree while it is built. It joins a tree net
-# on which it arrives at least the lead ahead of its earliest read register,
-# at both corners, which leaves room for what routing changes.
-set sram_clock_pin  A_CLK
-set sram_clock_lead 0.03
+# SRAM clock pin, taken off the tree while it is built and then driven from
+# its root, and the least lead on the earliest read register at both corners
+set sram_clock_pin    A_CLK
+set sram_clock_lead   0.03
+set sram_clock_buffer sg13g2_buf_16
 
 # ----------------------------------------------------------------------------
 # Repair
