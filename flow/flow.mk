@@ -338,6 +338,20 @@ check-floorplan-test: $(BUILD_DIR)/place.odb $(BUILD_DIR)/floorplan.odb
 	@test -n "$(FLOORPLAN_CASES)" || { echo "FAIL no floorplan check cases"; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Outline of a netlist
+# ----------------------------------------------------------------------------
+
+# Die and core that 53% utilization at 1.4:1 gives a synthesized netlist,
+# to be entered in the floorplan settings at an RTL freeze
+OUTLINE_NETLIST ?= $(SYNTH_NETLIST)
+
+outline: $(OUTLINE_NETLIST)
+	@mkdir -p $(BUILD_DIR)/logs
+	@OUTLINE_NETLIST=$(OUTLINE_NETLIST) $(OPENROAD) -no_splash -exit scripts/outline.tcl > $(BUILD_DIR)/logs/outline.log 2>&1 \
+	  || { cat $(BUILD_DIR)/logs/outline.log; exit 1; }
+	@sed -n '/^netlist /,$$p' $(BUILD_DIR)/logs/outline.log
+
+# ----------------------------------------------------------------------------
 # Equivalence of the stitched netlist with the RTL
 # ----------------------------------------------------------------------------
 
@@ -359,7 +373,7 @@ equiv: $(BUILD_DIR)/scan.odb
 
 .PHONY: synth floorplan global_place scan mode-checks place report picture cts clock-report \
         global-route route final final-report clock-slew gds routed-picture eco flow \
-        ci-flow equiv check-floorplan check-floorplan-test clean-flow
+        ci-flow equiv check-floorplan check-floorplan-test outline clean-flow
 
 synth:          $(SYNTH_NETLIST)
 floorplan:      $(BUILD_DIR)/floorplan.odb
