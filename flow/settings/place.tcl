@@ -23,6 +23,10 @@ set tie_fanout 8
 
 set port_buffer_cell sg13g2_buf_4
 
+# Buffers of the scan enable and test mode trees: at the pins, and at the
+# levels above, whose wires run up to a millimetre
+set control_tree_cells {sg13g2_buf_1 sg13g2_buf_4}
+
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
