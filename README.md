@@ -119,8 +119,10 @@ which the release bars leave out (about 90 min). `make handoff` builds the
 views for chip integration into `build/handoff/` and reads each back, and
 `make handoff-test` shows each read-back failing on a bad input. `make
 density` gives the layer densities of the unfilled block, `make unit-size`
-the size of each unit, and `make mutant-lockstep` and `make mutant-equiv`
-run a kept mutant beside the design and try to prove it equal. Each stage is
+the size of each unit, `make outline` the die and core that 53% utilization
+at 1.4:1 gives the synthesized netlist (to be entered at an RTL freeze),
+and `make mutant-lockstep` and `make mutant-equiv` run a kept mutant beside
+the design and try to prove it equal. Each stage is
 redone only when the content of its inputs changes. Build outputs go to
 `build/`.
 
