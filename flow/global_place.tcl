@@ -20,6 +20,8 @@ set_dont_use $repair_dont_use
 # a tie cell of its own. The tied pins of each SRAM are grouped here instead,
 # by level and in order along its pin edge, at most a tie fanout to a cell.
 # Their nets are held, so that the tie steps below and later keep them whole.
+# The BIST clock and enable keep a tie cell each, so that no coupling onto a
+# shared tie net along the pin edge reaches them.
 proc tie_level {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
@@ -53,19 +55,29 @@ foreach inst [$block getInsts] {
     }
   }
   foreach level {high low} pin [list $tie_high_pin $tie_low_pin] {
-    set ordered [lsort -integer -index 1 [dict get $pins $level]]
-    set count [llength $ordered]
-    if {!$count} continue
-    set groups [expr {($count + $tie_fanout - 1) / $tie_fanout}]
+    set shared {}
+    set groups {}
+    foreach entry [lsort -integer -index 1 [dict get $pins $level]] {
+      if {[[[lindex $entry 0] getMTerm] getName] in $sram_tie_alone} {
+        lappend groups [list $entry]
+      } else {
+        lappend shared $entry
+      }
+    }
+    set count [llength $shared]
+    set shared_groups [expr {($count + $tie_fanout - 1) / $tie_fanout}]
+    for {set group 0} {$group < $shared_groups} {incr group} {
+      set first [expr {$group * $count / $shared_groups}]
+      set last [expr {($group + 1) * $count / $shared_groups - 1}]
+      lappend groups [lrange $shared $first $last]
+    }
     set master [[ord::get_db] findMaster [lindex $pin 0]]
-    for {set group 0} {$group < $groups} {incr group} {
-      set name "[$inst getName]_tie_${level}_$group"
+    foreach members $groups {
+      set name "[$inst getName]_tie_${level}_$tie_groups"
       set tie [odb::dbInst_create $block $master $name]
       set net [odb::dbNet_create $block $name]
       [$tie findITerm [lindex $pin 1]] connect $net
-      set first [expr {$group * $count / $groups}]
-      set last [expr {($group + 1) * $count / $groups - 1}]
-      foreach entry [lrange $ordered $first $last] {
+      foreach entry $members {
         set iterm [lindex $entry 0]
         $iterm disconnect
         $iterm connect $net

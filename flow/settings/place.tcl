@@ -21,6 +21,9 @@ set repair_dont_use {sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_sighold sg13g2
 # One tie cell serves at most this many pins
 set tie_fanout 8
 
+# SRAM pins that keep a tie cell of their own
+set sram_tie_alone {A_BIST_CLK A_BIST_EN}
+
 set port_buffer_cell sg13g2_buf_4
 
 # Buffers of the scan enable and test mode trees: at the pins, and at the
