@@ -11,8 +11,8 @@ set project [file dirname [file dirname [file normalize [info script]]]]
 # Targets of the specification
 # ----------------------------------------------------------------------------
 
-set target_die_width      2450.40
-set target_die_height     1750.14
+set target_die_width      2344.32
+set target_die_height     1674.54
 set target_utilization    0.53
 set utilization_tolerance 0.005
 set target_aspect         1.4

@@ -63,6 +63,13 @@ reason = "held from ack rising until req falls, and loaded by the ring node only
 figure = "cell_area_um2"
 max    = 1000000
 
+# Outline fixed at the RTL freeze of release 1.1: 2344.32 x 1674.54 um
+# (3,925,658 um2), 53% utilization on the frozen netlist at 1.4:1
+[[goal]]
+figure = "die_area_um2"
+min    = 3925200
+max    = 3926100
+
 # Deck set: release (main rules) or full (main and extra rules), -D decks=full
 [vars]
 decks = "release"

@@ -10,8 +10,8 @@
 # Die and core fixed at RTL freeze, from 53% utilization on the frozen
 # netlist at 1.4:1 (Holbrook-MCDI Specification, section 11.2). The core
 # keeps one row of clearance to the pins on every side.
-set die_width   2450.40
-set die_height  1750.14
+set die_width   2344.32
+set die_height  1674.54
 set core_margin_x  3.84
 set core_margin_y  3.78
 

@@ -5,4 +5,4 @@
 
 # Expected: FAIL settings die
 
-set die_width  2449.92
+set die_width  2343.84
