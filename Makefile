@@ -74,4 +74,4 @@ worst-paths:
 
 .PHONY: ci
 ci: signoff-function ci-flow equiv check-floorplan check-floorplan-test check-power-points signoff-early lanes \
-    normalizer-bench lanes-luma-load luma-load-checks assigner-load assigner-load-test
+    normalizer-bench lanes-luma-load luma-load-checks assigner-load assigner-load-test mutant-assigner

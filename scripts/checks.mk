@@ -93,6 +93,30 @@ assigner-load-test:
 	@python3 scripts/assigner_load.py --lanes 4 --bad 20000 --timeout $(CHECK_TIMEOUT) \
 	  $(if $(CHECK_RTL),--rtl "$(CHECK_RTL)")
 
+# Survivors of the sign-off mutant check in the window read path. The
+# block's bench never holds a read offer while a line write takes the SRAM,
+# but the assigner's unit bench does, so each mutant must fail it.
+ASSIGNER_MUTANTS := tests/cases/mutants/window_bank_246.patch tests/cases/mutants/window_bank_252.patch
+ASSIGNER_MUTANT_DIR := $(CHECKS_DIR)/assigner_mutants
+
+.PHONY: mutant-assigner
+mutant-assigner:
+	@rm -rf $(ASSIGNER_MUTANT_DIR)
+	@for patch in $(ASSIGNER_MUTANTS); do \
+	  name=$$(basename $$patch .patch); \
+	  mkdir -p $(ASSIGNER_MUTANT_DIR)/$$name; \
+	  cp -r rtl $(ASSIGNER_MUTANT_DIR)/$$name/; \
+	  patch -s -p1 -d $(ASSIGNER_MUTANT_DIR)/$$name < $$patch || { echo "FAIL $$patch does not apply"; exit 1; }; \
+	  status=0; $(MAKE) --no-print-directory assigner-load \
+	    CHECK_RTL="$(addprefix $(ASSIGNER_MUTANT_DIR)/$$name/,$(RTL_FILES))" \
+	    > $(ASSIGNER_MUTANT_DIR)/$$name.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "assigner-load: FAIL" $(ASSIGNER_MUTANT_DIR)/$$name.log; then \
+	    echo "ok   $$patch: $$(grep -c 'FAIL, ' $(ASSIGNER_MUTANT_DIR)/$$name.log) failing lines in the unit bench"; \
+	  else \
+	    echo "FAIL $$patch: the unit bench passed the mutant"; exit 1; \
+	  fi; \
+	done
+
 # ----------------------------------------------------------------------------
 # Mutant proofs
 # ----------------------------------------------------------------------------
