@@ -67,7 +67,7 @@ xbus-latency:
 scan-shift:
 	@python3 scripts/simulate.py scan-shift $(SIMULATION_OPTIONS)
 
-checks: tracker-loop clock-check four-state xbus-latency scan-shift
+checks: tracker-loop clock-check four-state xbus-latency scan-shift cell-count
 
 # The normalizer alone, bin by bin against the reference model
 .PHONY: normalizer-bench
