@@ -17,8 +17,9 @@ the motion-compensated samples of the previous and next fields.
 The block is one flat macro on IHP SG13G2 with a single sign-off level, and
 its top module is ``mcdi``. Its clock target is 115 MHz at the slow corner.
 It was planned at about 32,500 placed cells, a figure corrected to about
-71,400 at the first synthesis and to 61,092 cells without fill once clock
-gating was added (sections 2 and 11.1). It contains eight
+71,400 at the first synthesis and to 61,092 cells without fill in release
+1.0 once clock gating was added. Release 1.1 has 49,559 cells without fill
+(sections 2 and 11.1). It contains eight
 RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs.
 
 The frame store sends four streams on the north edge. The tile stream carries
@@ -48,12 +49,13 @@ made up of its stream ports (``stream_port``), reset synchronizers
 (``sync_reset``), clock gates (``clock_gate``), SRAM wrappers
 (``sram_512x64``) and the logic of ``mcdi`` that joins the units.
 
-The sizes in the table below were measured in run U1 (commit 7f09cb6) at
-``LANES`` = 2. Cells, flip-flops and area are per-unit synthesis estimates.
-Each unit was synthesized alone with the block's synthesis settings and a
-constraint of its own clock, and the area is its standard-cell area. The last
-column is counted in the final netlist of release 1.0 (run R3), scan
-flip-flops included.
+The sizes in the table below were measured in run U2 (commit 4a24e93, the
+RTL of release 1.1 at its freeze) at ``LANES`` = 2. Cells, flip-flops and
+area are per-unit synthesis estimates. Each unit was synthesized alone with
+the block's synthesis settings and a constraint of its own clock, and the
+area is its standard-cell area. The last column is counted in the final
+netlist of the same commit at the outline of section 7.1, scan flip-flops
+included.
 
 .. list-table::
    :header-rows: 1
@@ -72,64 +74,64 @@ flip-flops included.
      - 1,897
      - 113
      - 22,673
-     - 1,835
+     - 1,843
    * - ``fft_engine``
      - One radix-2 butterfly a cycle on 16-bit complex data with 14-bit
        twiddles, halving with rounding at every pass, row then column passes
        of the forward and inverse 32x32 transform, alternating between the two
        spectrum SRAMs
-     - 5,946
-     - 632
-     - 81,312
-     - 5,606
+     - 5,949
+     - 631
+     - 80,878
+     - 5,619
    * - ``normalizer``
      - Separates the two spectra of the packed transform, forms the
        cross-power spectrum and scales it to unit magnitude at 12 bits
-     - 8,888
-     - 558
-     - 108,753
-     - 9,311
+     - 7,609
+     - 253
+     - 84,756
+     - 8,408
    * - ``peak_tracker``
      - Keeps the three highest samples of each correlation surface with their
        positions, two samples a cycle, merging neighbours of a held peak
      - 1,178
      - 82
      - 14,695
-     - 1,108
+     - 1,087
    * - ``vector_table``
      - Holds the peak vectors (without values) of four tile rows for
-       candidate selection
-     - 2,659
-     - 860
-     - 63,328
-     - 2,758
+       candidate selection, in free words of ``line_cur_c`` (section 3.5)
+     - 302
+     - 73
+     - 5,825
+     - 160
    * - ``line_buffer``
      - Writes the three line streams into the six line SRAMs and reads
        candidate windows and filter taps
-     - 1,876
-     - 558
-     - 40,099
-     - 1,190
+     - 2,042
+     - 560
+     - 41,498
+     - 1,181
    * - ``vector_assigner``
      - Scores up to eight candidates per missing pixel by five-pixel absolute
        difference in ``LANES`` parallel lanes
-     - 17,841
-     - 5,616
-     - 400,578
-     - 16,955
+     - 14,265
+     - 4,449
+     - 319,649
+     - 13,831
    * - ``vt_filter``
      - Builds the 10-bit 4:2:2 missing pixel, rounded and clipped to 4..1019
      - 2,901
      - 663
      - 55,212
-     - 2,590
+     - 2,599
    * - ``ring_node``, ``reg_file``
      - Register ring node on ``ring_clk``, register file, and the
        request/acknowledge crossing to ``clk``
      - 789
      - 256
      - 18,082
-     - 871
+     - 866
    * - ``xbus_stages``
      - The two register stages of the through-bus and its valid
      - 291
@@ -142,58 +144,60 @@ flip-flops included.
      - 1,122
      - 243
      - 20,446
-     - 860
+     - 849
    * - Top's own logic
      - Stream ports of the five streams, reset synchronizers, the two clock
        gates of the RTL, SRAM wrappers with their read registers, and the
        logic that joins the units
-     - 2,316
+     - 2,306
      - 961
-     - 58,830
-     - 2,382
+     - 58,626
+     - 2,524
    * - Units
      -
-     - 47,704
-     - 10,832
-     - 898,221
-     - 45,756
+     - 40,651
+     - 8,574
+     - 736,553
+     - 39,257
    * - Tie cells
-     - Constant levels at the SRAMs' BIST, mask and delay pins (1,680) and at
-       register and logic inputs (1,198)
+     - Constant levels at the SRAMs' BIST, mask and delay pins (232 cells
+       for 1,680 pins) and at register and logic inputs (903)
      -
      -
      -
-     - 2,878
+     - 1,135
    * - Clock tree
-     - Buffers of the trees of ``clk``, ``ring_clk`` and the gated clocks
+     - Buffers of the trees of ``clk``, ``ring_clk`` and the gated clocks,
+       and the eight buffers of the SRAM clock branches
      -
      -
      -
-     - 1,918
+     - 1,525
    * - Hold delay cells
      - Delay cells and buffers for hold at the fast corner
      -
      -
      -
-     - 2,378
+     - 1,349
    * - Repair buffers
-     - Buffers and inverters of setup, slew, capacitance and fanout repair
+     - Buffers and inverters of setup, slew, capacitance and fanout repair,
+       and the trees of ``scan_en`` and ``test_mode``
      -
      -
      -
-     - 7,536
+     - 5,691
    * - Port buffers
      - Buffers at the input and output ports and at the scan outputs
      -
      -
      -
-     - 580
+     - 575
    * - Antenna diodes
-     - Diodes against antenna faults, 41 of them on through-bus inputs
+     - Diodes against antenna faults
      -
      -
      -
-     - 42
+     - 23
    * - Shared clock gates
      - Clock gates inferred by synthesis that gate registers of two units
      -
@@ -205,18 +209,24 @@ flip-flops included.
      -
      -
      -
-     - 61,092
+     - 49,559
 
-The units hold 45,756 of the block's 61,092 cells, and the cells that layout
-adds at block level come to 15,336, or a quarter of the block. Repair buffers
-and hold delay cells are the largest part of them. The final netlist also
-contains the eight SRAMs and four decap cells that detailed routing inserted,
-and the layout holds 145,132 fill cells besides. None of these is counted.
-Synthesized alone, the units come to 47,704 cells, 4% more than they hold in
-the final netlist. A unit's count in the final netlist rests on a rule for
-the logic cells that synthesis names without their unit, and single units
-differ more than the sums (line buffer 1,876 alone against 1,190). The run
-record of U1 gives the rule and the causes of the differences.
+The units hold 39,257 of the block's 49,559 cells, and the cells that layout
+adds at block level come to 10,302, a fifth of the block. Repair buffers are
+the largest part of them. The final netlist also contains the eight SRAMs,
+and the layout holds fill cells besides. Neither is counted. Synthesized
+alone, the units come to 40,651 cells, 4% more than they hold in the final
+netlist. A unit's count in the final netlist rests on a rule for the logic
+cells that synthesis names without their unit, and single units differ more
+than the sums (line buffer 2,042 alone against 1,181). The run record of U1
+gives the rule and the causes of the differences.
+
+Release 1.0.1 had 61,092 cells without fill (run R5). Release 1.1 took out
+the shadow windows at two lanes (section 3.4), computed the cross power of
+the normalizer from the input words' squares and products, moved the vector
+table into an SRAM (section 3.5), shared the SRAM tie cells, clocked the SRAMs
+from the root of the tree and built the test control trees by position. Run
+record R6 gives the change by unit and by class.
 
 The plan had estimated 33,600 cells for the units and 36,300 placed cells at
 four lanes. The rule that sets ``LANES`` against the planned 32,500 cells is
@@ -842,97 +852,102 @@ gate open. No chain ends on the first stage of a synchronizer.
 
 The outline is a rectangle of 1.4:1 with the long side west to east. The core
 is sized for 53% utilization, counted as standard-cell area plus SRAM area
-over core area on the synthesized netlist with scan flip-flops. The figures
-below rest on the estimated cell area and will be replaced at RTL freeze
-(section 11.2).
+over core area on the synthesized netlist, with every flip-flop at the area
+of its scan twin, as the floorplan computes it. The outline of release 1.1 was
+derived from the netlist frozen at its RTL freeze (section 11.2), as given in
+the table below (``make outline``).
 
 ====================================  ==========================================
 Quantity                              Value
 ====================================  ==========================================
-SRAM area                             8 x 784.48 x 191.34 um = 1.201 mm2
-Standard-cell area (estimate)         0.80 mm2, about 22 um2 a placed cell
-Core area at 53%                      (1.201 + 0.80) / 0.53 = 3.78 mm2
-Core height                           sqrt(3.78 / 1.4) = 1,642 um
-Core width                            1.4 x 1,642 = 2,299 um
-Die                                   core plus 5 um on each side,
-                                      2,309 by 1,652 um
-Cell density outside the SRAMs        0.80 / (3.78 - 1.20) = 31%
+SRAM area                             8 x 784.48 x 191.34 um = 1,200,819 um2
+Standard-cell area, scan flip-flops   861,666 um2 (40,434 cells)
+Core area at 53%                      (861,666 + 1,200,819) / 0.53
+                                      = 3,891,481 um2
+Core                                  2336.64 x 1666.98 um on the site and row
+                                      grid, 3,895,132 um2, utilization 52.95%
+Die                                   core plus one row of clearance to the
+                                      pins on each side, 2344.32 x 1674.54 um
+                                      (1.4000), 3,925,658 um2
+Cell density outside the SRAMs        861,666 / (3,895,132 - 1,200,819) = 32%
 ====================================  ==========================================
 
-The low density outside the SRAMs leaves the channels and bands free for the
-routing that sets their sizes below.
+The die of release 1.0 was 2450.40 x 1750.14 um (4,288,543 um2), derived by
+the same rule from the netlist frozen for that release. The new die is 8.5%
+smaller in area.
 
 7.2 SRAM placement
 ------------------
 
-The SRAMs stand in two columns of four against the west and east edges, 10 um
-inside the core. The signal pins of the macro lie along one 784-um edge, on
-the south side in R0. Each column holds two facing pairs, and the pins of both
-SRAMs of a pair face a shared channel. The upper SRAM of each pair is placed R0
-(pins down) and the lower one MX (pins up). The placement is given in the
-table below.
+The SRAMs stand in two columns of four against the west and east edges of the
+core. The signal pins of the macro lie along one 784-um edge, on the south
+side in R0. Each column holds two facing pairs, and the pins of both SRAMs of
+a pair face a shared channel. The upper SRAM of each pair is placed R0 (pins
+down) and the lower one MX (pins up). The placement is given in the table
+below, with the logic that the data flow puts beside each channel.
 
 ===============  =================  =================  ======================
 Column, pair     Upper SRAM (R0)    Lower SRAM (MX)    Logic at the channel
 ===============  =================  =================  ======================
 West, north      ``spec_ram0``      ``spec_ram1``      ``fft_engine``,
+                                                       ``normalizer``,
                                                        ``peak_tracker``
 East, north      ``line_prev_y``    ``line_prev_c``    previous-field windows
-West, south      ``line_cur_y``     ``line_cur_c``     ``vt_filter``
+West, south      ``line_cur_y``     ``line_cur_c``     ``vt_filter``,
+                                                       ``vector_table``
 East, south      ``line_next_y``    ``line_next_c``    next-field windows
 ===============  =================  =================  ======================
 
-Every SRAM has a placement keep-out of 10 um on each side. The channel of a
-pair carries the 141 functional pins of each SRAM (64 data in, 64 data out, 9
-address, 4 control), 282 nets that leave along the channel on the horizontal
-layers Metal3 and Metal5. Spread over both layers at a 0.48 um pitch, with
-half of the tracks left for other nets, they need 282 x 0.48 = 135 um. With the two keep-outs this gives a
-channel of 160 um between the facing SRAM edges. The wrapper registers of a
-pair (about 280 flip-flops) and the tie cells of its pins fit in the same
-channel.
+The live pins of a pair leave its channel on the horizontal signal layers
+Metal3 and Metal5. Each SRAM has 141 functional pins (64 data in, 64 data
+out, 9 address, 4 control), so a pair has 282, which at the 0.42 um row pitch
+of the tracks and over two layers need 282 x 0.42 / 2 = 59.2 um of channel.
+Each SRAM keeps half of that, rounded up to whole rows (30.24 um), free of
+cells along its pins, and one row (3.78 um) along its other free sides. The
+tied pins of an SRAM (BIST, bit mask and delay pins) are grouped eight to a
+tie cell along the pin edge, except the BIST clock and enable, which keep a
+tie cell each. The read registers stand in the first two rows past the pin
+keep-out, each under the SRAM output it takes.
 
 7.3 Bands and regions
 ---------------------
 
-The space between and around the SRAM columns is divided into the bands and
-columns below.
+The height left beside the four SRAM rows, 1666.98 - 4 x 191.34 = 901.62 um,
+goes to the five gaps between and around them. The north and south bands
+each border one SRAM row and get an eighth of it, and the two channels and
+the centre band each border two and get a quarter, rounded down to whole rows.
+The space is divided as given in the table below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 30 70
 
    * - Place
      - Content
-   * - North band, 100 um
+   * - North band, 109.62 um
      - Port registers of the tile, line and ring interfaces, ``ring_node``,
        ``reg_file``, the clock and reset entry
-   * - Centre band, 230 um, full width
-     - ``xbus_stages``, ``vector_table``, ``vector_assigner`` lanes,
-       ``scheduler``
-   * - Middle column, 690 um
-     - ``front_end``, ``normalizer``, the output side of ``vt_filter``
-   * - South band, about 187 um
+   * - Pair channels, 223.02 um each, 162.54 um of rows between the pin
+       keep-outs
+     - SRAM read registers, tie cells and the logic named in section 7.2
+   * - Centre band, 223.02 um, full width
+     - ``xbus_stages``, ``vector_assigner`` lanes, ``scheduler``
+   * - Middle column, 767.36 um between the SRAM columns
+     - ``front_end``, the output side of ``vt_filter``, logic of the units
+       that does not fit beside its channel
+   * - South band, 117.18 um
      - Output stream registers near the south pins
-   * - Pair channels, 160 um
-     - SRAM wrapper registers and the logic named in section 7.2
 
-The core height of 1,642 um is shared as follows: 100 um north band, 4 x
-191.34 um of SRAM, 2 x 160 um of channel, 230 um centre band, 4 x 10 um of
-keep-out at the outer edges of the pairs, and about 187 um of south band. The
-middle column is 2,299 - 2 x (784.48 + 10 + 10) = 690 um wide.
-
-The centre band is 2,299 by 230 um, or 0.53 mm2. Its units come to about
-11,400 cells or 0.25 mm2 (estimate) at four lanes, a density of 47%. At eight
-lanes they add about 0.1 mm2 and the density rises to about 67%. The north
-band (0.23 mm2) holds about 2,000 cells (estimate), a density near 20%, which
-leaves room for the buffers of its 241 pins.
+The west SRAMs stand at the core's west edge and the east SRAMs at x =
+1555.68 um, the last site from which they fit, so the middle column is 767.36
+um wide. The centre band is 2336.64 by 223.02 um, or 0.52 mm2.
 
 The through-bus runs in the centre band, which no SRAM crosses, so every
-routing layer and repeater site is open to it. Its 145 nets take about 15% of
-the 2 x 479 horizontal tracks of the band on Metal3 and Metal5. The first
+routing layer and repeater site is open to it. Its 145 nets take about 14% of
+the 2 x 531 horizontal tracks of the band on Metal3 and Metal5. The first
 stage is held by a region within 150 um of the west pins and the second by a
-region within 150 um of the east pins. Each region is 150 by 230 um and holds
-145 flip-flops of about 69 um2 each, a density of about 29%.
+region within 150 um of the east pins. Each region has 27,694 um2 of rows and
+holds 145 flip-flops of 9,208 um2, a density of 33%.
 
 7.4 Pins
 --------
@@ -954,8 +969,8 @@ Total            574
 ===============  =======  ====================================================
 
 ``clk`` enters at the middle of the north edge and ``ring_clk`` beside it. On
-the west and east edges the 145 pins lie in the 230 um of the centre band, a
-pitch of about 1.6 um, which is more than three routing tracks a pin.
+the west and east edges the 145 pins lie in the 223 um of the centre band, a
+pitch of about 1.5 um, which is more than three routing tracks a pin.
 
 8 Power grid
 ============
@@ -981,16 +996,24 @@ activity of the workload run (see the run records).
 9 Clock distribution
 ====================
 
-One tree from the north-edge entry serves the SRAM clock pins and the
-flip-flops of ``clk``. Two clock gates on sg13g2_slgcp_1 switch the
-correlation group (``corr_clock_en``) and the interpolation group
-(``interp_clock_en``), each enabled from the cycle after the field start
-(Port and Register Interface, section 4.2) until a few cycles after the
-group's work or an abort. No SRAM may be clocked later than its read
-register, because the 1.3 ns left on the read path (section 10.1) must cover
-that skew. ``ring_clk`` drives a small tree of its own in the
-north band. The skew and insertion delay of both trees are measured by a
-project script (see the run records).
+One tree from the north-edge entry serves the flip-flops of ``clk``. Two
+clock gates on sg13g2_slgcp_1 switch the correlation group
+(``corr_clock_en``) and the interpolation group (``interp_clock_en``), each
+enabled from the cycle after the field start (Port and Register Interface,
+section 4.2) until a few cycles after the group's work or an abort. Clock
+gating that synthesis infers gates the register groups behind it.
+
+The SRAM clock pins are kept off the tree while it is built. Each facing pair
+then takes its clock from the root of the register tree through two buffers,
+one beside the root that drives the wire to the pair's channel and one between
+the two clock pins. The SRAMs are therefore clocked ahead of every register
+by about the depth of the tree. No SRAM may be clocked later than its read
+register, and the lead also meets most of the hold time of the SRAM data and
+address inputs at the fast corner (0.38 to 0.48 ns, over twice a flip-flop's
+clock-to-output) without delay cells. The read paths gain the lead and the
+write paths into the SRAMs lose it (section 10.1). ``ring_clk`` drives a small
+tree of its own in the north band. The skew and insertion delay of both trees
+and the SRAM lead are measured by a project script (see the run records).
 
 10 Timing budgets
 =================
@@ -1022,6 +1045,11 @@ setup and for the clock-to-output of a scan flip-flop.
      - The synchronized reset clears a port flip-flop, whose output then
        reaches its pin. This is timed like the port's own output path.
      - as the port (section 10.3)
+
+Since release 1.1 the SRAMs are clocked from the root of the tree (section
+9), about 1.4 ns ahead of their read registers at the slow corner. The read
+path gains that lead, and the paths from registers into the SRAM inputs lose
+it; both kept more than 1.4 ns of setup slack in the layout of run R6.
 
 The tracker is fed from the read register of the SRAM that the last inverse
 pass reads, and forms the two surface samples itself. Its depth was estimated
@@ -1105,63 +1133,88 @@ LANES   Synthesized cells   Placed standard cells   Die (um)      Placed slack
 ======  ==================  ======================  ============  ============
 
 Slack is the placed setup slack in ``func`` at the slow corner with ideal
-clocks. The excess over the plan lies mostly in the vector assigner's
-candidate windows: each of the 16 windows (eight candidates, previous and next
-field) holds a five-sample window, two staged SRAM words and a shadow window
-for the next tile, 261 flip-flops each. The second staged word is needed to
-hold two cycles a pixel when several candidates cross a word boundary at the
-same pixel step, and the shadow keeps tile boundaries free of stalls. The
-normalizer is the other large unit (about 8,200 cells) because a 17 x 18
-multiplication takes about 6.5 ns at the slow corner and is pipelined over two
-stages. The corrected planned size is about 71,400 placed cells at two lanes,
-and the field then takes 1.34 M of its 1.92 M cycles. Clock gating, added
-after this count (run R1), replaced the enable multiplexers of the register
-groups, and the released block has 61,092 cells without fill in its final
-netlist (section 2).
+clocks. The excess over the plan lay mostly in the vector assigner's
+candidate windows, 16 windows of 261 flip-flops each at that count (a
+five-sample window, two staged SRAM words and a shadow window), and in the
+normalizer's three 17 x 18 products. The corrected planned size was about
+71,400 placed cells at two lanes. Clock gating, added after this count (run
+R1), replaced the enable multiplexers of the register groups, and release 1.0
+had 61,092 cells without fill. Release 1.1 has 49,559 (section 2), with the
+primed windows of section 3.4 at two lanes.
 
 The frozen RTL is also tested at four and eight lanes, where every run of the
-testbench must pass (``make lanes``, part of CI). Run L1 of the run records
-measured the figures below, at two lanes as well, and every run passed. Field
-cycles are those of the sustained 525-line workload, and cycles per pixel
-those of the motion run's two fields, with vertical motion of even and of odd
-field lines. At two lanes the field cycles equal the sign-off bench's.
+testbench must pass (``make lanes``, part of CI). Run L2 of the run records
+measured the figures below on the RTL of release 1.1, at two lanes as well,
+and every run passed. Field cycles are those of the sustained 525-line
+workload, and cycles per pixel those of the motion run's two fields, with
+vertical motion of even and of odd field lines. At two lanes the field cycles
+equal the sign-off bench's.
 
 ======  ==============  =======================  ======================
 LANES   Field cycles    Cycles per pixel, even   Cycles per pixel, odd
 ======  ==============  =======================  ======================
-2       1,336,360       3.999                    3.999
-4       1,267,387       1.999                    1.999
-8       1,236,508       1.108                    1.112
+2       1,337,513       4.025                    4.030
+4       1,267,195       1.999                    1.999
+8       1,236,213       1.105                    1.127
 ======  ==============  =======================  ======================
 
 Correlation takes most of the field, so the field shortens by 5% from two
-lanes to four and by 2% more at eight. The motion cases took 1.11 cycles a
-pixel at eight lanes. Section 3.3 expects the luma reads to limit eight lanes
-when every candidate window is refilled; whether these cases reach that load
-was not examined.
+lanes to four and by 2% more at eight. At two lanes the primed windows cost
+about two cycles at each tile boundary, 0.7% of a pixel's four cycles (3.999
+in release 1.0.1).
+
+The luma reads are loaded further by two cases. The motion run with the
+fields of ``tests/cases/luma_load`` (``make lanes-luma-load``) has every
+scored window of a tile take its words at the same step, but the testbench
+draws two moving regions at most, so a tile has at most seven scored and
+fewer distinct candidates. The unit testbench of the vector assigner (``make
+assigner-load``) feeds any candidate table and picture, and its worst case
+has eight distinct scored candidates in every tile, all on one word phase,
+with seven new candidates at every boundary. The rates measured in run L2
+are given in the table below, in cycles a pixel.
+
+======  ==========================  =====================  =====================
+LANES   ``luma_load``, even / odd   Unit, worst case       Unit, worst case on
+                                                           a word's last sample
+======  ==========================  =====================  =====================
+2       4.020 / 4.026               4.064                  4.125
+4       2.003 / 2.003               2.179                  2.147
+8       1.211 / 1.127               1.848                  1.818
+======  ==========================  =====================  =====================
+
+At two lanes the worst cases cost 2% to 3%, the boundary costs of section
+3.4.1. At four lanes a pixel takes two cycles in the motion runs, but 2.15 to
+2.18 in the worst case, because the bursts at tile boundaries and at the last
+tile of a line do not fit the preloaded form's slack (section 3.4.2). At eight
+lanes the worst case is limited by the luma reads at about 1.85 cycles a
+pixel, as section 3.4.2 derives.
 
 11.2 RTL freeze
 ---------------
 
-RTL freeze is declared on the RTL of commit efbbdaf (``LANES`` = 2), the RTL
-of run R2 of the run records. The outline that 53% utilization gives on its
-synthesized netlist with scan flip-flops, at 1.4:1 with the long side west to
-east, is fixed from then on:
+The RTL freeze of release 1.0 was declared on the RTL of commit efbbdaf, at
+an outline of 2450.40 x 1750.14 um. Release 1.1 changed the RTL to take back
+area (sections 3.4 and 3.5), and its RTL freeze is declared on the RTL of
+commit a2a954b (``LANES`` = 2), once it passed every run of the testbench at
+two, four and eight lanes and its placed setup slack at the slow corner was
++0.68 ns, within 5% of the period. The outline that 53% utilization gives on
+its synthesized netlist with scan flip-flops, at 1.4:1 with the long side
+west to east, is fixed from then on:
 
 =====================  ======================
 Figure                 Value
 =====================  ======================
-Die                    2450.40 x 1750.14 um
-Die area               4,288,543 um2
-Core                   2442.72 x 1742.58 um
-Core area              4,256,675 um2
+Die                    2344.32 x 1674.54 um
+Die area               3,925,658 um2
+Core                   2336.64 x 1666.98 um
+Core area              3,895,132 um2
 =====================  ======================
 
-The outline is larger than the estimate of section 7.1 because the block is
-larger than planned (section 11.1). The die and core are entered as these
-figures in the floorplan settings, no longer derived from the netlist, and
-the floorplan reports the utilization that they give (52.92% on the frozen
-netlist). The floorplan check holds the die, the aspect and that utilization
-(53% within half a point) in every CI run. From freeze on, an RTL change needs a
-reason from a report, a review or a failing test, and a change to the
-architecture is reviewed again before it is made.
+The die and core are entered as these figures in the floorplan settings, no
+longer derived from the netlist, and the floorplan reports the utilization
+that they give (52.95% on the frozen netlist). The block's sign-off
+configuration holds the die area between 3,925,200 and 3,926,100 um2. The
+floorplan check holds the die, the aspect and that utilization (53% within
+half a point) in every CI run. From freeze on, an RTL change needs a reason
+from a report, a review or a failing test, and a change to the architecture
+is reviewed again before it is made.
