@@ -75,7 +75,7 @@ foreach inst [$block getInsts] {
     foreach members $groups {
       set name "[$inst getName]_tie_${level}_$tie_groups"
       set tie [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       [$tie findITerm [lindex $pin 1]] connect $net
       foreach entry $members {
         set iterm [lindex $entry 0]
@@ -83,7 +83,7 @@ foreach inst [$block getInsts] {
         $iterm connect $net
         incr tied_pins
       }
-      set_dont_touch [get_nets $name]
+      set_dont_touch [get_nets ${name}_net]
       incr tie_groups
     }
   }

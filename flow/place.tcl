@@ -124,7 +124,7 @@ proc control_tree {port} {
       set members [lrange $ordered $first $last]
       set name ${port}_tree$buffers
       set buffer [odb::dbInst_create $block $master $name]
-      set output [odb::dbNet_create $block $name]
+      set output [odb::dbNet_create $block ${name}_net]
       [$buffer findITerm A] connect $net
       [$buffer findITerm X] connect $output
       set sum_x 0
