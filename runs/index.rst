@@ -24,15 +24,18 @@ R2     a8c9572     2        SIGNOFF PASS            +1.298    0          +0.081 
 R3     1fff6ba     2        SIGNOFF PASS, release   +1.298    0          +0.081    15 (adj.)   0      1.176
 R4     4b49094     2        SIGNOFF PASS, release   +1.298    0          +0.081    15 (adj.)   0      1.176
 R5     eb089ab     2        SIGNOFF PASS, release   +1.298    0          +0.081    15 (adj.)   0      1.176
+S1     3b1ab95     2        sign-off, 29 passed     +0.642    0          +0.086    12 (adj.)   0      0.945
 =====  ==========  =======  ======================  ========  =========  ========  ==========  =====  ============
 
 For P1, hold is the worst hold slack at the slow corner with ideal clocks
 before any hold repair, and overflow comes from a global-route estimate made
-outside the flow. For R1 to R5, hold is at the fast corner after the clock
-tree, R1's slacks come from the flow's own extraction and those of R2 to R5 from
-the sign-off command, overflow counts tracks over the global router's adjusted
+outside the flow. For R1 to R5 and S1, hold is at the fast corner after the clock
+tree, R1's slacks come from the flow's own extraction and those of R2 to R5 and
+S1 from the sign-off command, overflow counts tracks over the global router's adjusted
 capacity (all on edges with free real tracks), and DRC counts the router's
-markers (R1) and the kit deck's main rules (R2 to R5). "n/m" marks a figure that the run did not measure, and
+markers (R1) and the kit deck's main rules (R2 to R5, S1). S1 passed every
+check but the record of release 1.0.1's figures, which its recording run
+renewed. "n/m" marks a figure that the run did not measure, and
 "n/a" a check that does not apply before routing.
 
 2 Records
@@ -64,6 +67,15 @@ U1      Size by unit, alone and in the final netlist
 D1      DRC with the kit's extra rules (d1_drc_full)
 F4      Proof and lockstep runs of the linger survivor
         (f4_survivor)
+P4      Block-level cell classes: SRAM tie cells, SRAM
+        clock branches, test control trees (p4_area)
+F5      Function checks of release 1.1 (f5_function)
+L2      Rates at two, four and eight lanes with the
+        luma-load cases (l2_lanes)
+U2      Size by unit of release 1.1 (specification,
+        section 2; the same figures in S1)
+S1      Sign-off of the release 1.1 freeze (s1_signoff,
+        worst paths in s1_paths)
 ======  ===================================================
 
 The figures of the last whole sign-off run are kept in ``signoff.csv``. The
