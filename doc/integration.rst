@@ -6,7 +6,7 @@ Holbrook-MCDI Integration Notes
 =======
 
 Holbrook-MCDI is delivered as one flat hard macro, ``mcdi``, on IHP SG13G2,
-with a die of 2450.40 x 1750.14 um and eight 512x64 SRAMs inside. Its ports
+with a die of 2344.32 x 1674.54 um and eight 512x64 SRAMs inside. Its ports
 and registers are specified in the Holbrook-MCDI Port and Register Interface,
 and its function, floorplan and budgets in the Holbrook-MCDI Specification.
 These notes give what chip integration needs beyond them. Figures name the
@@ -92,20 +92,20 @@ on TopMetal2, which belongs to the chip.
 4 Power
 =======
 
-The block's supply pins are 32 VDD and 32 VSS straps on TopMetal1, 4 um wide
+The block's supply pins are 30 VDD and 31 VSS straps on TopMetal1, 4 um wide
 at a pitch of 75.6 um, running north to south across the core. VDD straps are
-centred at x = 77.44 + 75.6 k um and VSS straps at x = 39.64 + 75.6 k um, for
-k = 0 to 31.
+centred at x = 79.44 + 75.6 k um for k = 0 to 29, and VSS straps at x = 41.64
++ 75.6 k um for k = 0 to 30.
 
 The block's IR-drop figure assumes that the chip's TopMetal2 rails run west to
 east every 150 um and feed each strap where they cross it, through TopVia2.
-These 384 feed points per net are listed in the sign-off configuration. From
-them the block's static drop was 0.068% of the supply (0.81 mV) per rail in
-run R5, against the specification's 3%. Because the drops of the two levels
-add, the chip's own drop down to the feed points may take the remaining 2.93%
-of the supply. The figure rests on the workload's power at the typical corner
-(52.1 mW in run R5, 11.7 mW of it in the SRAMs, from the SRAM's typical
-Liberty model), so it is an estimate.
+These 330 VDD and 341 VSS feed points are listed in the sign-off
+configuration. From them the block's static drop was 0.084% of the supply
+(1.01 mV) per rail in run S1, against the specification's 3%. Because the
+drops of the two levels add, the chip's own drop down to the feed points may
+take the remaining 2.91% of the supply. The figure rests on the workload's
+power at the typical corner (47.3 mW in run S1, 11.7 mW of it in the SRAMs,
+from the SRAM's typical Liberty model), so it is an estimate.
 
 5 Clocks and resets
 ===================
@@ -123,9 +123,10 @@ Slow         2.154 / 1.716    0.339 / 0.326
 Fast         0.871 / 0.696    0.150 / 0.143
 ===========  ===============  ===============
 
-The sign-off run R5 measured a mean arrival at the registers of 2.143 ns
-(``clk``) and 0.433 ns (``ring_clk``) at the slow corner, and 0.887 ns and
-0.187 ns at the fast corner.
+The sign-off run S1 measured a mean arrival at the registers of 2.246 ns
+(``clk``) and 0.506 ns (``ring_clk``) at the slow corner, and 0.959 ns and
+0.217 ns at the fast corner. The SRAMs are clocked from the root of the tree,
+about 1.2 to 1.4 ns ahead of the registers at the slow corner.
 
 Each reset pin may be asserted and released at any time. It is synchronized
 for both edges inside the block, must stay low for at least 160 ns, and
@@ -149,13 +150,13 @@ Eight scan chains are stitched after placement. Shift runs at 25 MHz with
 ``scan_en`` and ``test_mode`` high. ``scan_in[i]`` and ``scan_out[i]`` are the
 ends of chain i, whose lengths are given in the table below.
 
-=========  ============  =========
-Chains     Clock         Length
-=========  ============  =========
-0 to 5     ``clk``       1,529
-6          ``clk``       1,528
-7          ``ring_clk``  86
-=========  ============  =========
+=============  ============  =========
+Chains         Clock         Length
+=============  ============  =========
+0 and 3        ``clk``       1,207
+1, 2, 4 to 6   ``clk``       1,206
+7              ``ring_clk``  86
+=============  ============  =========
 
 8 Fill and density
 ==================

@@ -1049,7 +1049,7 @@ setup and for the clock-to-output of a scan flip-flop.
 Since release 1.1 the SRAMs are clocked from the root of the tree (section
 9), about 1.4 ns ahead of their read registers at the slow corner. The read
 path gains that lead, and the paths from registers into the SRAM inputs lose
-it; both kept more than 1.4 ns of setup slack in the layout of run R6.
+it; both kept more than 1.4 ns of setup slack in the layout of run S1.
 
 The tracker is fed from the read register of the SRAM that the last inverse
 pass reads, and forms the two surface samples itself. Its depth was estimated

@@ -8,55 +8,57 @@ to eight candidates for every missing pixel by a five-pixel match error, and
 builds the pixel with a vertical-temporal filter. It is one flat macro on IHP
 SG13G2 at 115 MHz with eight 512x64 SRAMs, written in SystemVerilog.
 
-![Routed layout (run R3)](doc/images/mcdi_routed.png)
+![Routed layout of release 1.1 (run S1)](doc/images/mcdi_routed.png)
 
-The picture shows the routed block, the layout of run R3 (`make routed-picture`): the
-SRAMs in facing pairs against the west and east edges, the through-bus in the
-centre band between its pins, and the logic in the middle column.
+The picture shows the routed block of release 1.1, the layout of run S1
+(`make routed-picture`): the SRAMs in facing pairs against the west and east
+edges, the through-bus in the centre band between its pins, and the logic in
+the middle column.
 
 ## Status
 
-The block is signed off. The whole sign-off command gave **SIGNOFF PASS** at
-the release bars (`--release`) on the final database after the repair round,
-built from a clean checkout of commit eb089ab with an empty `build/` (run R5,
-release 1.0.1), and the project's own checks passed on the same build.
-Nothing stands in the pending list. The hand-off views are built and read
-back by `make handoff`.
+Release 1.1 takes back area at the same function, interface, clocks and
+pixel rate: the candidate windows at two lanes prime themselves at a tile
+boundary instead of holding a shadow copy, the normalizer forms the cross
+power from squares and products of its input words, the peak vector table
+lives in free words of an SRAM, and layout shares the SRAM tie cells, clocks
+the SRAMs from the root of the tree and builds the test control trees by
+position (Holbrook-MCDI Specification, sections 2, 3.4, 3.5 and 9). Each
+change of the architecture was reviewed first (design review findings 16 to
+29).
 
-Release 1.0.1 adds to release 1.0 a run of the kit's extra DRC rules on the
-final GDS with no marker (runs D1 and R5), the testbench at four and eight
-lanes (`make lanes`, runs L1 and R5), measured sizes in the unit table of the
-specification (run U1), two corrections of the interface tested at the ports
-(run F3), and a proof of the last open mutant survivor, which ended undecided
-(run F4). The RTL and the layout are those of release 1.0.
-
-RTL freeze is declared on the RTL of commit efbbdaf, and the outline fixed
-then (2450.40 x 1750.14 um) is entered as fixed figures in the floorplan
-settings and held by the locked limits. The planned size of 32,500 placed
-cells was corrected to the measured size (Holbrook-MCDI Specification,
-sections 2 and 11.1); the routed block has 61,092 cells without fill.
+Its RTL freeze is declared on the RTL of commit a2a954b, and the outline
+derived then (2344.32 x 1674.54 um) is entered as fixed figures in the
+floorplan settings and held by a die-area goal in the block's sign-off
+configuration. On a clean checkout of commit 3b1ab95 the whole sign-off
+command passed every check at the release bars but `record`, whose figures
+were those of release 1.0.1; the recording run of the same build gave
+**SIGNOFF PASS**, and the project's own checks passed (run S1). Nothing
+stands in the pending list.
 
 The table gives the specification's targets against the measured figures,
 with the run and commit that produced each. Run records are in `runs/`.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV | 8.695 ns, setup slack >= 0 | +1.298 ns (func), +3.594 ns (shift), extracted | R5, eb089ab | closed |
-| Hold, fast corner | >= 0 | +0.081 ns (func and shift) | R5, eb089ab | closed |
-| Ring clock | 20 ns | passed in the slack check | R5, eb089ab | closed |
-| Tracker loop, flat timing at the slow corner | positive slack, no exception | +1.408 ns (`make tracker-loop`) | R5, eb089ab | closed |
-| Through-bus latency | exactly 2 cycles, pin to pin | 2 cycles on every beat, RTL bench and final netlist (`make xbus-latency`) | R5, eb089ab | closed |
-| 525-line field | within 1,920,000 cycles | 1,336,360 cycles at two lanes; 1,267,387 at four, 1,236,508 at eight | R5, eb089ab | closed |
-| Pixel rate at four lanes | two cycles a pixel | 1.999 cycles a pixel (`make lanes`) | R5, eb089ab | closed |
-| Placed cells | 32,500 planned | 61,092 routed, without fill | R5, eb089ab | planned size corrected |
-| Utilization at the floorplan | 53% | 52.92%; 55.84% routed | R5, eb089ab | closed |
-| Outline | 1.4:1, long side west to east, fixed at RTL freeze | 2450.40 x 1750.14 um die (1.4001) | R5, eb089ab | closed |
-| Signal layers | Metal1 to Metal5, TopMetal2 empty | routing check passed with top layer Metal5 | R5, eb089ab | closed |
-| Static IR drop | within 3% per rail | 0.068% (0.81 mV), estimate at the typical corner, feed points every 150 um | R5, eb089ab | closed |
-| DRC and LVS | no marker, no mismatch | 0 markers of the 590 main rules, LVS matched; 0 markers of all 862 rules with the extra ones (`make drc-full`) | R5, eb089ab | closed |
-| Coverage | 90% lines and branches | 99.53% lines, 98.83% branches | R5, eb089ab | closed |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | R5, eb089ab | closed, survivors listed in F2 and F4 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, release bars), project checks passed | R5, eb089ab | closed |
+| Core clock, slow corner, 5% OCV | 8.695 ns, setup slack >= 0 | +0.642 ns (func), +3.123 ns (shift), extracted | S1, 3b1ab95 | closed |
+| Hold, fast corner | >= 0 | +0.086 ns (func and shift) | S1, 3b1ab95 | closed |
+| Ring clock | 20 ns | passed in the slack check | S1, 3b1ab95 | closed |
+| Tracker loop, flat timing at the slow corner | positive slack, no exception | +1.191 ns (`make tracker-loop`) | S1, 3b1ab95 | closed |
+| Through-bus latency | exactly 2 cycles, pin to pin | 2 cycles on every beat, RTL bench and final netlist (`make xbus-latency`) | S1, 3b1ab95 | closed |
+| 525-line field | within 1,920,000 cycles | 1,337,513 cycles at two lanes; 1,267,195 at four, 1,236,213 at eight | S1 (two lanes), L2, 3b1ab95 | closed |
+| Pixel rate at four lanes | two cycles a pixel | 1.999 in the motion runs; 2.15 to 2.18 in the unit testbench's worst case (`make assigner-load`) | L2, dbbdef1 | open in the worst case |
+| Cell area (release 1.1) | at most 1,000,000 um2 | 945,406 um2 without fill (1,176,014 in 1.0.1) | S1, 3b1ab95 | closed |
+| Cells (release 1.1) | at most 50,000 without fill | 49,559 (`make cell-count`; 61,092 in 1.0.1) | S1, 3b1ab95 | closed |
+| Power on the workload, typical corner | at most 52.09 mW (release 1.1) | 47.30 mW, estimate | S1, 3b1ab95 | closed |
+| Utilization at the floorplan | 53% | 52.95%; 55.10% routed | S1, 3b1ab95 | closed |
+| Outline | 1.4:1, long side west to east, fixed at RTL freeze | 2344.32 x 1674.54 um die (1.4000), 3,925,658 um2 | S1, 3b1ab95 | closed |
+| Signal layers | Metal1 to Metal5, TopMetal2 empty | routing check passed with top layer Metal5 | S1, 3b1ab95 | closed |
+| Static IR drop | within 3% per rail | 0.084% (1.01 mV), estimate at the typical corner, feed points every 150 um | S1, 3b1ab95 | closed |
+| DRC and LVS | no marker, no mismatch | 0 markers of the 590 main rules, LVS matched | S1, 3b1ab95 | closed |
+| Coverage | 90% lines and branches | 99.69% lines, 98.96% branches | S1, 3b1ab95 | closed |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 15 of 20 | S1, 3b1ab95 | closed, survivors listed in F5 |
+| Sign-off | SIGNOFF PASS | 29 checks passed at the release bars; `record` renewed, SIGNOFF PASS in the recording run; project checks passed | S1, 3b1ab95 | closed |
 
 ## Releases
 
@@ -70,25 +72,37 @@ that rebuilt it from a clean checkout and signed it off.
 
 Open or weak:
 
-- The planned size was wrong by about 2x (section 11.1 of the
-  specification): the vector assigner's candidate windows and the
-  normalizer's pipelined multipliers set it. Section 2 gives the size of
-  each unit.
+- The planned size of 32,500 placed cells was wrong (section 11.1 of the
+  specification); release 1.1 has 49,559 cells without fill, section 2
+  gives each unit.
+- At four lanes a pixel takes two cycles in the motion runs, but 2.15 to 2.18
+  cycles in the worst case of the vector assigner's unit testbench (eight
+  distinct candidates on one word phase, seven new at every boundary), the
+  cost of read bursts at tile boundaries and line ends in the preloaded
+  windows, as release 1.0.1 had it. Two lanes are released (run L2).
+- The top-level luma-load case cannot load the reads to the worst case,
+  because the testbench draws two moving regions at most; its checker fails
+  on it (`make luma-load-check`, outside CI). The unit testbench reaches it.
 - The block is delivered without fill, and the kit's density rules are left
   to the chip (integration notes, section 8).
 - Power and IR drop are estimates at the typical corner, with the SRAMs from
   their Liberty model.
 - Equivalence holds `test_mode` at 0; the test paths rest on the scan shift
-  simulation.
-- Mutants that survive are listed with their reasons in run records F2 and
-  F4. The interpolation clock linger survivor is neither caught nor shown to
-  have no effect: its proof from reset ended undecided, and the proof's own
-  test (`make mutant-equiv-test`) misses a deeper bad input, so it fails.
+  simulation. The RTL of 1.0.1 and 1.1 differ in registers, so equivalence
+  between the releases does not apply; the locked testbench, `make lanes`
+  and the unit testbenches carry the function.
+- Mutants that survive are listed with their answers in run record F5. Two
+  survivors of the window read path are caught only by the assigner's unit
+  testbench (`make mutant-assigner`), two reset values are shown harmless by
+  reasoning only, and the interpolation clock linger survivor stays
+  undecided (run record F4; `make mutant-equiv-test` fails on its deeper bad
+  input).
+- The vector table's rule that no read goes out while its own write is
+  pending (design review finding 26) is reached by no bench run.
+- The SRAM tie nets run up to 121 um along an SRAM edge, and sign-off has no
+  noise check.
 - The timing models leave out the reset pins' bound, so the chip constrains
   both resets as asynchronous inputs (integration notes, section 5).
-- The rate at eight lanes (1.11 cycles a pixel) comes from the two motion
-  cases only; whether they load the luma reads as far as section 3.3 of the
-  specification expects was not examined.
 
 ## Building and testing
 
@@ -106,13 +120,24 @@ packages it needs. It runs:
 - a check that the committed supply feed points match the floorplan;
 - `signoff run --early` on the placed DEF, in both modes;
 - `make lanes`: every bench run at `LANES` = 4 and 8, with the field cycles
-  and the pixel rate of each.
+  and the pixel rate of each;
+- `make normalizer-bench`: the normalizer alone against the reference model,
+  bin by bin;
+- `make lanes-luma-load` and `make luma-load-checks`: the motion run with the
+  luma-load fields at two, four and eight lanes, and the load checker's own
+  tests;
+- `make assigner-load` and `make assigner-load-test`: the vector assigner's
+  unit testbench at the worst luma-read load and on milder cases at two, four
+  and eight lanes, and a wrong expected winner that it must report;
+- `make mutant-assigner`: two mutant survivors of the window read path, each
+  caught by the unit testbench.
 
 `make flow` builds through routing, the repair round, the final database,
 its GDS and the pictures. `make signoff` runs the whole sign-off command at
 the release bars on the final database and then the project's own checks
 (`make checks`: tracker loop, four-state reset simulation, clock insertion
-and skew, through-bus latency and scan shift on the final netlist).
+and skew, through-bus latency, scan shift on the final netlist, and the cell
+count against 50,000).
 `make signoff-record` writes the figures to `runs/signoff.csv` in a run of
 its own. `make drc-full` runs the `drc` check with the kit's extra rules,
 which the release bars leave out (about 90 min). `make handoff` builds the
@@ -147,6 +172,7 @@ equivalence run on the team's tools, whose commands and versions are in
 | `doc/` | specification (`plan.rst`), port and register interface, integration notes, design review table |
 | `rtl/` | RTL, one module per file; top module `mcdi` |
 | `tb/` | self-checking top-level testbench |
+| `tests/` | test cases the project writes (`tests/cases/`), and the unit testbenches of the normalizer and the vector assigner |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, GDS and hand-off scripts, settings by stage |
