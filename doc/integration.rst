@@ -18,7 +18,7 @@ run records (``runs/``) that measured them.
 ``make handoff`` builds the views below from the signed-off database (the
 routed block after its repair round) into ``build/handoff/``, and reads each
 one back. They are built from the project's sources, and none is committed.
-The views of release 1.0.1 are those of run R5.
+The views of release 1.1 are those of run R6.
 
 =====================  ============================================================
 File                   Content
@@ -53,9 +53,9 @@ SPEF                   OpenROAD, every loaded net annotated
 =====================  ============================================================
 
 The Liberty models are compared with flat timing of the routed block at each
-corner, port by port, with the same port delays on both. In run R5 the
-largest difference was 8.0 ps at the slow corner (``ring_out_valid``) and 4.4 ps at
-the fast corner (``out_valid``), against a bound of 20 ps.
+corner, port by port, with the same port delays on both. In run R6 the
+largest difference was 9.7 ps at the slow corner (``line_prev_field[1]``) and
+4.0 ps at the fast corner (``line_next_data[28]``), against a bound of 20 ps.
 
 The corner parasitics scale the capacitance of one extraction with the
 platform's nominal rules by 1.12 and 0.88, as the sign-off command does for
@@ -101,10 +101,10 @@ The block's IR-drop figure assumes that the chip's TopMetal2 rails run west to
 east every 150 um and feed each strap where they cross it, through TopVia2.
 These 330 VDD and 341 VSS feed points are listed in the sign-off
 configuration. From them the block's static drop was 0.084% of the supply
-(1.01 mV) per rail in run S1, against the specification's 3%. Because the
+(1.01 mV) per rail in run R6, against the specification's 3%. Because the
 drops of the two levels add, the chip's own drop down to the feed points may
 take the remaining 2.91% of the supply. The figure rests on the workload's
-power at the typical corner (47.3 mW in run S1, 11.7 mW of it in the SRAMs,
+power at the typical corner (47.3 mW in run R6, 11.7 mW of it in the SRAMs,
 from the SRAM's typical Liberty model), so it is an estimate.
 
 5 Clocks and resets
@@ -119,11 +119,14 @@ zero transition at the pin, rising edge, latest and earliest.
 ===========  ===============  ===============
 Corner       ``clk`` (ns)     ``ring_clk`` (ns)
 ===========  ===============  ===============
-Slow         2.154 / 1.716    0.339 / 0.326
-Fast         0.871 / 0.696    0.150 / 0.143
+Slow         2.277 / 0.531    0.364 / 0.346
+Fast         0.911 / 0.221    0.165 / 0.155
 ===========  ===============  ===============
 
-The sign-off run S1 measured a mean arrival at the registers of 2.246 ns
+The earliest ``clk`` figures are those of the SRAM clock pins, which branch
+off at the root of the block's tree (Specification, section 9).
+
+The sign-off run R6 measured a mean arrival at the registers of 2.246 ns
 (``clk``) and 0.506 ns (``ring_clk``) at the slow corner, and 0.959 ns and
 0.217 ns at the fast corner. The SRAMs are clocked from the root of the tree,
 about 1.2 to 1.4 ns ahead of the registers at the slow corner.
@@ -197,7 +200,8 @@ the block and not only at its edges.
 ======================
 
 The kit's extra DRC rules are left out at the release bars. They were run on
-the final GDS outside them, with no marker (runs D1 and R5). The power and IR-drop figures are estimates
+the final GDS outside them, with no marker (runs D1 and R5 for release 1.0.1,
+R6 for release 1.1). The power and IR-drop figures are estimates
 at the typical corner from a functional workload, with the SRAMs' power from
 their Liberty model. The equivalence check holds ``test_mode`` at 0, so the
 test paths are covered by the scan shift simulation alone. Glitch power is not

@@ -8,9 +8,9 @@ to eight candidates for every missing pixel by a five-pixel match error, and
 builds the pixel with a vertical-temporal filter. It is one flat macro on IHP
 SG13G2 at 115 MHz with eight 512x64 SRAMs, written in SystemVerilog.
 
-![Routed layout of release 1.1 (run S1)](doc/images/mcdi_routed.png)
+![Routed layout of release 1.1 (runs S1 and R6)](doc/images/mcdi_routed.png)
 
-The picture shows the routed block of release 1.1, the layout of run S1
+The picture shows the routed block of release 1.1, the layout of runs S1 and R6
 (`make routed-picture`): the SRAMs in facing pairs against the west and east
 edges, the through-bus in the centre band between its pins, and the logic in
 the middle column.
@@ -27,38 +27,39 @@ position (Holbrook-MCDI Specification, sections 2, 3.4, 3.5 and 9). Each
 change of the architecture was reviewed first (design review findings 16 to
 29).
 
-Its RTL freeze is declared on the RTL of commit a2a954b, and the outline
-derived then (2344.32 x 1674.54 um) is entered as fixed figures in the
-floorplan settings and held by a die-area goal in the block's sign-off
-configuration. On a clean checkout of commit 3b1ab95 the whole sign-off
-command passed every check at the release bars but `record`, whose figures
-were those of release 1.0.1; the recording run of the same build gave
-**SIGNOFF PASS**, and the project's own checks passed (run S1). Nothing
-stands in the pending list.
+Release 1.1 is signed off. Its RTL freeze is declared on the RTL of commit
+a2a954b, and the outline derived then (2344.32 x 1674.54 um) is entered as
+fixed figures in the floorplan settings and held by a die-area goal in the
+block's sign-off configuration. On a clean checkout of the release commit
+5b3b94a with an empty `build/`, the whole sign-off command gave **SIGNOFF
+PASS** at the release bars (`--release`, 30 checks) on the final database
+after the repair round, and the project's own checks, `make lanes`, `make
+handoff`, `make handoff-test`, `make unit-size` and `make drc-full` passed
+(run R6). Nothing stands in the pending list.
 
 The table gives the specification's targets against the measured figures,
 with the run and commit that produced each. Run records are in `runs/`.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV | 8.695 ns, setup slack >= 0 | +0.642 ns (func), +3.123 ns (shift), extracted | S1, 3b1ab95 | closed |
-| Hold, fast corner | >= 0 | +0.086 ns (func and shift) | S1, 3b1ab95 | closed |
-| Ring clock | 20 ns | passed in the slack check | S1, 3b1ab95 | closed |
-| Tracker loop, flat timing at the slow corner | positive slack, no exception | +1.191 ns (`make tracker-loop`) | S1, 3b1ab95 | closed |
-| Through-bus latency | exactly 2 cycles, pin to pin | 2 cycles on every beat, RTL bench and final netlist (`make xbus-latency`) | S1, 3b1ab95 | closed |
-| 525-line field | within 1,920,000 cycles | 1,337,513 cycles at two lanes; 1,267,195 at four, 1,236,213 at eight | S1 (two lanes), L2, 3b1ab95 | closed |
+| Core clock, slow corner, 5% OCV | 8.695 ns, setup slack >= 0 | +0.642 ns (func), +3.123 ns (shift), extracted | R6, 5b3b94a | closed |
+| Hold, fast corner | >= 0 | +0.086 ns (func and shift) | R6, 5b3b94a | closed |
+| Ring clock | 20 ns | passed in the slack check | R6, 5b3b94a | closed |
+| Tracker loop, flat timing at the slow corner | positive slack, no exception | +1.191 ns (`make tracker-loop`) | R6, 5b3b94a | closed |
+| Through-bus latency | exactly 2 cycles, pin to pin | 2 cycles on every beat, RTL bench and final netlist (`make xbus-latency`) | R6, 5b3b94a | closed |
+| 525-line field | within 1,920,000 cycles | 1,337,513 cycles at two lanes; 1,267,195 at four, 1,236,213 at eight | R6 (two lanes), L2 | closed |
 | Pixel rate at four lanes | two cycles a pixel | 1.999 in the motion runs; 2.15 to 2.18 in the unit testbench's worst case (`make assigner-load`) | L2, dbbdef1 | open in the worst case |
-| Cell area (release 1.1) | at most 1,000,000 um2 | 945,406 um2 without fill (1,176,014 in 1.0.1) | S1, 3b1ab95 | closed |
-| Cells (release 1.1) | at most 50,000 without fill | 49,559 (`make cell-count`; 61,092 in 1.0.1) | S1, 3b1ab95 | closed |
-| Power on the workload, typical corner | at most 52.09 mW (release 1.1) | 47.30 mW, estimate | S1, 3b1ab95 | closed |
-| Utilization at the floorplan | 53% | 52.95%; 55.10% routed | S1, 3b1ab95 | closed |
-| Outline | 1.4:1, long side west to east, fixed at RTL freeze | 2344.32 x 1674.54 um die (1.4000), 3,925,658 um2 | S1, 3b1ab95 | closed |
-| Signal layers | Metal1 to Metal5, TopMetal2 empty | routing check passed with top layer Metal5 | S1, 3b1ab95 | closed |
-| Static IR drop | within 3% per rail | 0.084% (1.01 mV), estimate at the typical corner, feed points every 150 um | S1, 3b1ab95 | closed |
-| DRC and LVS | no marker, no mismatch | 0 markers of the 590 main rules, LVS matched | S1, 3b1ab95 | closed |
-| Coverage | 90% lines and branches | 99.69% lines, 98.96% branches | S1, 3b1ab95 | closed |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 15 of 20 | S1, 3b1ab95 | closed, survivors listed in F5 |
-| Sign-off | SIGNOFF PASS | 29 checks passed at the release bars; `record` renewed, SIGNOFF PASS in the recording run; project checks passed | S1, 3b1ab95 | closed |
+| Cell area (release 1.1) | at most 1,000,000 um2 | 945,406 um2 without fill (1,176,014 in 1.0.1) | R6, 5b3b94a | closed |
+| Cells (release 1.1) | at most 50,000 without fill | 49,559 (`make cell-count`; 61,092 in 1.0.1) | R6, 5b3b94a | closed |
+| Power on the workload, typical corner | at most 52.09 mW (release 1.1) | 47.30 mW, estimate (clock tree 11.53, registers 17.60, logic 6.49, SRAMs 11.67; 52.09 in 1.0.1) | R6, 5b3b94a | closed |
+| Utilization at the floorplan | 53% | 52.95%; 55.10% routed | R6, 5b3b94a | closed |
+| Outline | 1.4:1, long side west to east, fixed at RTL freeze | 2344.32 x 1674.54 um die (1.4000), 3,925,658 um2 | R6, 5b3b94a | closed |
+| Signal layers | Metal1 to Metal5, TopMetal2 empty | routing check passed with top layer Metal5 | R6, 5b3b94a | closed |
+| Static IR drop | within 3% per rail | 0.084% (1.01 mV), estimate at the typical corner, feed points every 150 um | R6, 5b3b94a | closed |
+| DRC and LVS | no marker, no mismatch | 0 markers of the 590 main rules, LVS matched; 0 markers of all 862 rules with the extra ones (`make drc-full`) | R6, 5b3b94a | closed |
+| Coverage | 90% lines and branches | 99.69% lines, 98.96% branches | R6, 5b3b94a | closed |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 15 of 20 | R6, 5b3b94a | closed, survivors listed in F5 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, release bars), project checks passed | R6, 5b3b94a | closed |
 
 ## Releases
 
@@ -69,6 +70,7 @@ that rebuilt it from a clean checkout and signed it off.
 |---|---|---|
 | 1.0 | 4b49094 | R4: `make signoff` (SIGNOFF PASS, 30 checks at the release bars, every project check passed) and `make handoff` |
 | 1.0.1 | eb089ab | R5: `make signoff` (SIGNOFF PASS, 30 checks at the release bars, every project check passed), `make lanes`, `make handoff`, `make drc-full` |
+| 1.1 | 5b3b94a | R6: `make signoff` (SIGNOFF PASS, 30 checks at the release bars, every project check passed), `make lanes`, `make handoff`, `make unit-size`, `make drc-full` |
 
 Open or weak:
 
