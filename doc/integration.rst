@@ -173,28 +173,30 @@ clearances to the block's own shapes, and to the SRAMs' shapes on every layer
 up to Metal4. TopMetal2 is the chip's own layer. The block draws nothing on
 it, so the chip's TopMetal2 rails and fill may run over the whole block.
 
-The kit's density deck was run on the unfilled block (``make density``, run
-R5) to show what the chip's fill must add. Its global densities over the die
-are given in the table below, against the kit's limits.
+The kit's density deck was run on the unfilled block of release 1.1 (``make
+density``, run R6) to show what the chip's fill must add. Its global
+densities over the die are given in the table below, against the kit's
+limits.
 
 ===========  ===========  ==============
 Layer        Density      Kit's limits
 ===========  ===========  ==============
-Activ        32.36%       35% to 55%
-GatPoly      23.50%       at least 15%
-Metal1       27.14%       35% to 60%
-Metal2       15.49%       35% to 60%
-Metal3       18.12%       35% to 60%
-Metal4       18.00%       35% to 60%
-Metal5       11.17%       35% to 60%
-TopMetal1    10.41%       25% to 70%
+Activ        32.00%       35% to 55%
+GatPoly      23.60%       at least 15%
+Metal1       26.84%       35% to 60%
+Metal2       15.84%       35% to 60%
+Metal3       18.95%       35% to 60%
+Metal4       19.22%       35% to 60%
+Metal5       11.64%       35% to 60%
+TopMetal1    10.37%       25% to 70%
 TopMetal2    0            25% to 70%
 ===========  ===========  ==============
 
 Every layer but GatPoly needs fill inside the block. Metal2 to Metal5 also
 fall under the kit's 25% in 800 x 800 um windows over the block (rules
-M2Fil.h to M5Fil.h), down to 5.2% on Metal5, so their fill is needed across
-the block and not only at its edges.
+M2Fil.h to M5Fil.h), so their fill is needed across the block and not only
+at its edges. In release 1.0.1 the lowest window density was 5.2%, on
+Metal5 (run R5).
 
 9 Not run or estimated
 ======================

@@ -47,6 +47,10 @@ at the slow corner (``line_prev_field[1]``) and 4.0 ps at the fast corner
 (``line_next_data[28]``), against a bound of 20 ps. ``make handoff-test``
 then caught each of its 17 bad inputs.
 
+``make density`` ran the kit's density deck on the unfilled block in 512 s.
+Its figures are those of the integration notes, section 8. As expected
+without fill, every layer but GatPoly is under its minimum.
+
 ``make drc-full`` ran the ``drc`` check with the kit's extra rules on the
 final GDS in 2,045 s. It ran all 862 rules and found no marker:
 
