@@ -15,6 +15,7 @@ include flow/unit_size.mk
 include scripts/checks.mk
 include scripts/lanes.mk
 include scripts/density.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
