@@ -19,9 +19,11 @@ output reaches through logic, where the top's SRAM wrappers and output ports
 count as the top's own. A cell that reaches registers of several units is
 the top's own logic, which shares signals between units. A cell that
 reaches none belongs to the unit of the registers that feed it, if they lie
-in one unit, and is otherwise counted as logic between units. Cells that
-layout adds are told by the names that the flow gives them or by their cell
-type. Any other cell stops the script.
+in one unit, and is otherwise counted as logic between units. Logic that an
+ECO copies in (eco_12) follows the same rule. Cells that layout adds are
+told by the names that the flow gives them or by their cell type. Spare
+cells (spare_07_nand2_2_1, spare_revision_3) are counted apart, like SRAMs
+and fill, with their area. Any other cell stops the script.
 """
 
 import argparse
@@ -83,6 +85,12 @@ MODULE_UNITS = {
     "sram_512x64": ["top"],
 }
 
+# Modules that only the patched RTL of an ECO holds, so the RTL of the
+# frozen release may lack them
+ECO_MODULE_UNITS = {
+    "revision_tie": ["reg_file"],
+}
+
 # ----------------------------------------------------------------------------
 # Classes that the layout flow adds
 # ----------------------------------------------------------------------------
@@ -96,9 +104,10 @@ ANTENNA = "antenna diodes"
 BETWEEN = "logic between units"
 SRAM = "SRAMs"
 FILL = "fill"
+SPARE = "spares"
 
 BLOCK_CLASSES = [TIE, CLOCK_TREE, HOLD, REPAIR, PORT, ANTENNA, BETWEEN]
-UNCOUNTED = [SRAM, FILL]
+UNCOUNTED = [SRAM, FILL, SPARE]
 
 # Names that the placer's repair and tree commands give their cells. The
 # buffers of the test control trees that the placed stage builds count with
@@ -112,9 +121,16 @@ PORT_NAME = re.compile(r"(input|output)\d+")
 NAMED_PORT_BUFFER = re.compile(r"(?P<port>\w+?)_input\d+|(?P<bus>\w+?)_(?P<bit>\d+)_buffer")
 
 SYNTHESIS_NAME = re.compile(r"_\d+_")
+# Logic that an ECO copies into the routed block
+ECO_NAME = re.compile(r"eco_\w+")
 # Logic that the placer's timing repair built anew in place of synthesis cells
 REMAP_NAME = re.compile(r"remap\d+")
 INFERRED_GATE_NAME = re.compile(r"clockgate\$_\d+")
+
+# Spare islands name each cell by island, cell type and index. The revision
+# bits of an ECO sit on spare ties of their own.
+SPARE_ISLAND_NAME = re.compile(r"spare_\d+_\w+")
+SPARE_REVISION_NAME = re.compile(r"spare_revision_\d+")
 
 # Pins of the scan path and the gates' test enable, which carry no function
 TEST_PINS = {"SCD", "SCE"}
@@ -131,6 +147,7 @@ class NetlistError(Exception):
 def read_lef(paths):
     directions = {}
     blocks = set()
+    areas = {}
     for path in paths:
         text = open(path).read()
         for macro in re.finditer(r"^MACRO (\S+)\s*\n(.*?)^END \1[ \t]*$", text, re.M | re.S):
@@ -146,7 +163,10 @@ def read_lef(paths):
             directions[name] = pins
             if re.search(r"^\s*CLASS BLOCK\b", body, re.M):
                 blocks.add(name)
-    return directions, blocks
+            size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body, re.M)
+            if size:
+                areas[name] = float(size.group(1)) * float(size.group(2))
+    return directions, blocks, areas
 
 
 def read_liberty(path):
@@ -180,7 +200,8 @@ def read_hierarchy(paths, top):
         for module in re.finditer(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", text, re.M | re.S):
             sources[module.group(1)] = module.group(2)
 
-    unknown = sorted(set(sources) - set(MODULE_UNITS))
+    module_units = {**MODULE_UNITS, **ECO_MODULE_UNITS}
+    unknown = sorted(set(sources) - set(module_units))
     if unknown:
         raise NetlistError(f"modules without a unit: {', '.join(unknown)}")
     missing = sorted(set(MODULE_UNITS) - set(sources))
@@ -200,13 +221,13 @@ def read_hierarchy(paths, top):
         if module == top:
             continue
         for child, name in body:
-            if not set(MODULE_UNITS[child]) & set(MODULE_UNITS[module]):
-                raise NetlistError(f"{module}.{name} is a {child}, of unit {MODULE_UNITS[child]}, "
-                                   f"inside unit {MODULE_UNITS[module]}")
+            if not set(module_units[child]) & set(module_units[module]):
+                raise NetlistError(f"{module}.{name} is a {child}, of unit {module_units[child]}, "
+                                   f"inside unit {module_units[module]}")
 
     prefixes = {}
     for child, name in children[top]:
-        units = MODULE_UNITS[child]
+        units = module_units[child]
         if len(units) != 1:
             raise NetlistError(f"top instance {name} ({child}) has no single unit")
         prefixes[name] = units[0]
@@ -383,6 +404,7 @@ def classify(netlist, expected_top, directions, blocks, flip_flops, clock_gate_c
     units = {}
     synthesis_cells = []
     inferred_gates = []
+    spare_islands = []
 
     # Kind by type or name, unit by the top instance in the name
     for index, (master, name, pins, line) in enumerate(cells):
@@ -391,6 +413,11 @@ def classify(netlist, expected_top, directions, blocks, flip_flops, clock_gate_c
             kinds[index] = SRAM
         elif master.startswith(("sg13g2_fill_", "sg13g2_decap_")):
             kinds[index] = FILL
+        elif SPARE_ISLAND_NAME.fullmatch(name):
+            kinds[index] = SPARE
+            spare_islands.append(index)
+        elif SPARE_REVISION_NAME.fullmatch(name):
+            kinds[index] = SPARE
         elif master == "sg13g2_antennanp":
             kinds[index] = ANTENNA
         elif master.startswith("sg13g2_tie"):
@@ -403,8 +430,8 @@ def classify(netlist, expected_top, directions, blocks, flip_flops, clock_gate_c
                                f"which is no instance of the top")
         elif INFERRED_GATE_NAME.fullmatch(name) and master in clock_gate_cells:
             inferred_gates.append(index)
-        elif (SYNTHESIS_NAME.fullmatch(name) or REMAP_NAME.fullmatch(name)) and master not in flip_flops \
-                and master not in clock_gate_cells:
+        elif (SYNTHESIS_NAME.fullmatch(name) or REMAP_NAME.fullmatch(name) or ECO_NAME.fullmatch(name)) \
+                and master not in flip_flops and master not in clock_gate_cells:
             synthesis_cells.append(index)
         elif CLOCK_TREE_NAME.fullmatch(name):
             kinds[index] = CLOCK_TREE
@@ -417,6 +444,22 @@ def classify(netlist, expected_top, directions, blocks, flip_flops, clock_gate_c
         else:
             raise NetlistError(f"line {line}: cell {name} ({master}) fits no class")
 
+    # A spare of an island that drives anything but spares serves a function
+    # and must not leave the count
+    for index in spare_islands:
+        master, name, pins, line = cells[index]
+        for pin, nets in pins.items():
+            if directions[master][pin] != "OUTPUT":
+                continue
+            for net in nets:
+                readers = [cells[load][1] for load, _ in loads.get(net, [])
+                           if kinds.get(load) not in (SPARE, ANTENNA)]
+                if net in output_bits:
+                    readers.append("an output port")
+                if readers:
+                    raise NetlistError(f"line {line}: spare cell {name} ({master}) drives {readers[0]} "
+                                       f"through net {net}")
+
     def unit_loads(net, seen):
         """Units of the registers and gates that a net reaches through
         cells that belong to no unit yet."""
@@ -427,7 +470,7 @@ def classify(netlist, expected_top, directions, blocks, flip_flops, clock_gate_c
                 continue
             if index in units:
                 found |= units[index]
-            elif kinds.get(index) in (SRAM, FILL, ANTENNA, TIE):
+            elif kinds.get(index) in (SRAM, FILL, ANTENNA, TIE, SPARE):
                 continue
             elif index not in seen:
                 seen.add(index)
@@ -469,7 +512,7 @@ def classify(netlist, expected_top, directions, blocks, flip_flops, clock_gate_c
                         found |= units[load]
                     elif kinds.get(load) == SRAM:
                         found.add("top")
-                    elif kinds.get(load) in (FILL, ANTENNA, TIE):
+                    elif kinds.get(load) in (FILL, ANTENNA, TIE, SPARE):
                         continue
                     else:
                         found |= forward_units(load)
@@ -493,7 +536,7 @@ def classify(netlist, expected_top, directions, blocks, flip_flops, clock_gate_c
                 source = driver[net][0]
                 if source in units:
                     found |= units[source]
-                elif kinds.get(source) in (SRAM, TIE):
+                elif kinds.get(source) in (SRAM, TIE, SPARE):
                     continue
                 else:
                     found |= backward_units(source)
@@ -542,7 +585,7 @@ def named_port_buffer(name, port_names):
 # Report
 # ----------------------------------------------------------------------------
 
-def write_report(path, listing, top, cells, kinds, rules, flip_flops, clock_gate_cells):
+def write_report(path, listing, areas, top, cells, kinds, rules, flip_flops, clock_gate_cells):
     counts = collections.Counter(kinds.values())
     registers = collections.Counter(kinds[index] for index, cell in enumerate(cells) if cell[0] in flip_flops)
     gates = collections.Counter(kinds[index] for index, cell in enumerate(cells) if cell[0] in clock_gate_cells)
@@ -562,8 +605,17 @@ def write_report(path, listing, top, cells, kinds, rules, flip_flops, clock_gate
     for name in BLOCK_CLASSES:
         lines.append(f"{'block ' + name:40s} {counts[name]:8d} {registers[name]:10d} {gates[name]:6d}")
     lines.append(f"{'total':40s} {counted:8d} {sum(registers.values()):10d} {sum(gates.values()):6d}")
+
+    # Classes outside the count, with their area
+    apart_area = collections.Counter()
+    for index, (master, name, pins, line) in enumerate(cells):
+        if kinds[index] in UNCOUNTED:
+            if master not in areas:
+                raise NetlistError(f"line {line}: no size of {master} in the LEF files")
+            apart_area[kinds[index]] += areas[master]
+    lines.append(f"{'class':40s} {'cells':>8s} {'area (um2)':>12s}")
     for name in UNCOUNTED:
-        lines.append(f"{'apart ' + name:40s} {counts[name]:8d}")
+        lines.append(f"{'apart ' + name:40s} {counts[name]:8d} {apart_area[name]:12.1f}")
     with open(path, "w") as report:
         report.write("\n".join(lines) + "\n")
     print("\n".join(lines))
@@ -586,11 +638,11 @@ def main():
     args = parser.parse_args()
 
     try:
-        directions, blocks = read_lef(args.lef)
+        directions, blocks, areas = read_lef(args.lef)
         flip_flops, clock_gate_cells = read_liberty(args.liberty)
         prefixes = read_hierarchy(args.rtl, args.top)
         result = classify(open(args.netlist).read(), args.top, directions, blocks, flip_flops, clock_gate_cells, prefixes)
-        write_report(args.report, args.listing, *result)
+        write_report(args.report, args.listing, areas, *result)
     except (NetlistError, OSError) as error:
         print(f"unit_cells: FAIL {error}", file=sys.stderr)
         sys.exit(1)

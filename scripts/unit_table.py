@@ -36,11 +36,12 @@ def read_final(path):
     for line in path.read_text().splitlines():
         if line.startswith("#") or line.startswith("class"):
             continue
-        match = re.fullmatch(r"(?:(unit|block|apart) (.*?)|(total))\s+(\d+)((?:\s+\d+)*)", line)
+        match = re.fullmatch(r"(?:(unit|block|apart) (.*?)|(total))\s+(\d+)((?:\s+\d+(?:\.\d+)?)*)", line)
         if not match:
             fail(f"{path}: unparsed line {line!r}")
         kind, name, total, cells, rest = match.groups()
-        rows[(kind or total, name or total)] = [int(cells)] + [int(value) for value in rest.split()]
+        rows[(kind or total, name or total)] = [int(cells)] + [float(value) if "." in value else int(value)
+                                                               for value in rest.split()]
     return rows
 
 
