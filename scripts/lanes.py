@@ -61,21 +61,24 @@ def file_stem(name):
 # Design description
 # ----------------------------------------------------------------------------
 
-def read_design():
-    design = json.loads((ROOT / "design.json").read_text())
+def read_design(name):
+    description = ROOT / name
+    if not description.is_file():
+        raise CheckFailure(f"no design description {name}")
+    design = json.loads(description.read_text())
     bench = design.get("bench") or {}
     for key in ("top", "files", "plusargs", "data"):
         if not bench.get(key):
-            raise CheckFailure(f"design.json: bench has no {key}")
+            raise CheckFailure(f"{name}: bench has no {key}")
     if not design.get("files") or not design.get("clocks"):
-        raise CheckFailure("design.json: no RTL files or no clocks")
+        raise CheckFailure(f"{name}: no RTL files or no clocks")
     names = [run_name(plusargs) for plusargs in bench["plusargs"]]
     for required in (WORKLOAD_RUN, MOTION_RUN):
         if required not in names:
-            raise CheckFailure(f"design.json: no bench run {required}")
+            raise CheckFailure(f"{name}: no bench run {required}")
     for path in design["files"] + bench["files"] + bench["data"]:
         if not (ROOT / path).exists():
-            raise CheckFailure(f"design.json: missing {path}")
+            raise CheckFailure(f"{name}: missing {path}")
     return design
 
 
@@ -263,6 +266,7 @@ def simulate(run, executable, folder, period_ns, timeout):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lanes", required=True, help="LANES values, separated by spaces")
+    parser.add_argument("--design", default="design.json", help="design description with the RTL and bench files")
     parser.add_argument("--threads", type=int, default=4, help="builds and runs side by side")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each build and run")
     parser.add_argument("--out", default="build/lanes")
@@ -286,7 +290,8 @@ def check(arguments, out_dir):
     values = [int(word) for word in arguments.lanes.split()]
     if not values:
         raise CheckFailure("no LANES values given")
-    design = read_design()
+    design = read_design(arguments.design)
+    say(f"design {arguments.design}")
     period_ns = design["clocks"][0]["period_ns"]
     replacement = None
     if arguments.cases:
