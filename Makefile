@@ -16,6 +16,7 @@ include scripts/checks.mk
 include scripts/lanes.mk
 include scripts/density.mk
 include eco/eco.mk
+include scripts/eco_checks.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -75,4 +76,5 @@ worst-paths:
 
 .PHONY: ci
 ci: signoff-function ci-flow equiv check-floorplan check-floorplan-test check-power-points signoff-early lanes \
-    normalizer-bench lanes-luma-load luma-load-checks assigner-load assigner-load-test mutant-assigner
+    normalizer-bench lanes-luma-load luma-load-checks assigner-load assigner-load-test mutant-assigner \
+    eco-patch-check eco-patch-test
