@@ -77,4 +77,4 @@ worst-paths:
 .PHONY: ci
 ci: signoff-function ci-flow equiv check-floorplan check-floorplan-test check-power-points signoff-early lanes \
     normalizer-bench lanes-luma-load luma-load-checks assigner-load assigner-load-test mutant-assigner \
-    eco-patch-check eco-patch-test
+    eco-patch-check eco-patch-test signoff-eco-function eco-lanes

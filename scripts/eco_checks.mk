@@ -75,3 +75,19 @@ eco-patch-test:
 	total=$(words $(ECO_PATCH_CASES)); \
 	echo "eco-patch-test: $$((total - failed)) of $$total bad patches refused as expected"; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Patched design
+# ----------------------------------------------------------------------------
+
+ECO_LANES_LIST ?= 2 4 8
+ECO_LANES_DIR  := $(ECO_DIR)/lanes
+
+.PHONY: signoff-eco-function eco-lanes
+
+signoff-eco-function: $(ECO_SOURCE)/applied
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/eco-function
+
+eco-lanes: $(ECO_SOURCE)/applied
+	@python3 scripts/lanes.py --design designs/mcdi_eco.json --lanes "$(ECO_LANES_LIST)" \
+	  --threads $(LANES_THREADS) --timeout $(LANES_TIMEOUT) --out $(ECO_LANES_DIR)
