@@ -82,8 +82,10 @@ eco-patch-test:
 
 ECO_LANES_LIST ?= 2 4 8
 ECO_LANES_DIR  := $(ECO_DIR)/lanes
+ECO_UNIT_DIR   := $(ECO_DIR)/units
+ECO_NETLIST    := $(ECO_DIR)/final.v
 
-.PHONY: signoff-eco-function eco-lanes
+.PHONY: signoff-eco-function eco-lanes eco-unit-cells eco-cell-count
 
 signoff-eco-function: $(ECO_SOURCE)/applied
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/eco-function
@@ -91,3 +93,18 @@ signoff-eco-function: $(ECO_SOURCE)/applied
 eco-lanes: $(ECO_SOURCE)/applied
 	@python3 scripts/lanes.py --design designs/mcdi_eco.json --lanes "$(ECO_LANES_LIST)" \
 	  --threads $(LANES_THREADS) --timeout $(LANES_TIMEOUT) --out $(ECO_LANES_DIR)
+
+# The rules of the release, on the ECO's netlist and patched RTL, with a
+# folder of their own
+ECO_UNIT_SETTINGS = UNIT_DIR=$(ECO_UNIT_DIR) UNIT_NETLIST=$(ECO_NETLIST) RTL_FILES="$(ECO_RTL_FILES)"
+
+eco-unit-cells: $(ECO_SOURCE)/applied
+	@$(MAKE) --no-print-directory unit-cells $(ECO_UNIT_SETTINGS)
+
+# The count leaves the spares out, which the last line gives apart
+eco-cell-count: $(ECO_SOURCE)/applied
+	@$(MAKE) --no-print-directory cell-count $(ECO_UNIT_SETTINGS)
+	@spares=$$(awk '$$1 == "apart" && $$2 == "spares" && NF == 4 { print $$3 " cells, " $$4 " um2" }' \
+	  $(ECO_UNIT_DIR)/final_cells.rpt); \
+	test -n "$$spares" || { echo "FAIL eco cell count: no spares line in $(ECO_UNIT_DIR)/final_cells.rpt"; exit 1; }; \
+	echo "spares apart: $$spares"
