@@ -22,12 +22,13 @@ ECO_TB_FILES  := $(sort $(wildcard tb/*.sv))
 # Patched copies of the RTL and the testbench
 # ----------------------------------------------------------------------------
 
-# A patch must apply exactly: no fuzz, no offset that leaves a reject
+# A patch must apply exactly, with no fuzz, and patch asks nothing: a
+# reversed or misplaced patch fails
 define apply_patches
 	@rm -rf $(1) && mkdir -p $(1)
 	@cp -r rtl tb $(1)/
 	@for patch_file in $(ECO_PATCHES); do \
-	  patch -p1 -d $(1) --fuzz=0 --no-backup-if-mismatch --reject-file=- -s < $$patch_file \
+	  patch -p1 -d $(1) --force --fuzz=0 --no-backup-if-mismatch --reject-file=- -s < $$patch_file \
 	    || { echo "eco: $$patch_file does not apply to rtl/ and tb/"; exit 1; }; \
 	done
 endef
@@ -53,3 +54,86 @@ endif
 .PHONY: eco-source eco-synth
 eco-source: $(ECO_SOURCE)/applied
 eco-synth:  $(ECO_DIR)/synth/$(DESIGN).v
+
+# ----------------------------------------------------------------------------
+# Changed logic and spare islands
+# ----------------------------------------------------------------------------
+
+ECO_START   := $(BUILD_DIR)/final
+ECO_LIBERTY := $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)
+
+$(ECO_DIR)/eco_logic.sha256: $(SYNTH_NETLIST) $(ECO_DIR)/synth/$(DESIGN).v FORCE
+	$(call stamp_inputs,$(SYNTH_NETLIST) $(ECO_DIR)/synth/$(DESIGN).v flow/eco_logic.py $(ECO_LIBERTY),)
+
+$(ECO_DIR)/eco_logic.tcl: $(ECO_DIR)/eco_logic.sha256
+	python3 flow/eco_logic.py --liberty $(ECO_LIBERTY) --tcl $@ --report $(ECO_DIR)/eco_logic.rpt \
+	  $(SYNTH_NETLIST) $(ECO_DIR)/synth/$(DESIGN).v
+
+# Units where later fixes are likeliest, and the reach from each of their
+# registers to an island (Holbrook-MCDI Specification, section 12)
+SPARE_UNITS := u_reg_file u_scheduler u_tile_port u_line_prev_port u_line_cur_port u_line_next_port \
+               u_out_port u_ring_node u_vt_filter u_vector_assigner
+SPARE_SKIP  := u_prev_bank u_next_bank
+SPARE_REACH := 150
+SPARE_PITCH := 50
+SPARE_CLEARANCE := 10
+SPARES = python3 flow/eco_spares.py --units "$(SPARE_UNITS)" --skip "$(SPARE_SKIP)" --reach $(SPARE_REACH) \
+         --pitch $(SPARE_PITCH) --macro-size $(SRAM_SIZE) --clearance $(SPARE_CLEARANCE) --core-margin 3.84
+
+# Width and height of the SRAM, um, from its abstract
+SRAM_SIZE = $(shell sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;.*/\1 \2/p' $(SRAM_LEF) | head -1)
+
+$(ECO_DIR)/eco_spares.sha256: $(ECO_START).odb FORCE
+	$(call stamp_inputs,$(ECO_START).def flow/eco_spares.py $(SRAM_LEF),$(SPARE_UNITS) $(SPARE_SKIP) $(SPARE_REACH) $(SPARE_PITCH) $(SPARE_CLEARANCE))
+
+$(ECO_DIR)/eco_spares.tcl: $(ECO_DIR)/eco_spares.sha256
+	$(SPARES) --tcl $@ --report $(ECO_DIR)/eco_spares.rpt $(ECO_START).def
+
+# ----------------------------------------------------------------------------
+# Layout stage on the routed database of release 1.1
+# ----------------------------------------------------------------------------
+
+ECO_STAGE_INPUTS := $(ECO_START).odb $(ECO_DIR)/eco_logic.tcl $(ECO_DIR)/eco_spares.tcl $(FLOW_COMMON) $(CORNER_FILES) \
+                    flow/eco_functional.tcl flow/settings/eco.tcl $(ROUTE_SETTINGS)
+
+ifneq ($(BUILD_DIR),$(ECO_DIR))
+$(ECO_DIR)/eco_functional.sha256: $(ECO_START).odb $(ECO_DIR)/eco_logic.tcl $(ECO_DIR)/eco_spares.tcl FORCE
+	$(call stamp_inputs,$(ECO_STAGE_INPUTS),$(TOOL_VERSIONS))
+
+$(ECO_DIR)/route.odb: $(ECO_DIR)/eco_functional.sha256
+	@mkdir -p $(ECO_DIR)/logs
+	@echo "stage eco_functional"
+	@start=$$(date +%s); \
+	BUILD_DIR=$(ECO_DIR) ECO_START_ODB=$(ECO_START).odb $(PNR) flow/eco_functional.tcl > $(ECO_DIR)/logs/eco_functional.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/eco_functional.log; exit 1; }; \
+	echo "stage eco_functional: $$(( $$(date +%s) - start )) s" | tee $(ECO_DIR)/logs/eco_functional.time
+	@grep '^eco: ' $(ECO_DIR)/logs/eco_functional.log
+endif
+
+# The frozen flow's tail from extraction on, in the ECO's folder: the repair
+# round, final database, stream and picture. The final report is the ECO's
+# own, since the spare flip-flops have no clock and no scan enable.
+ECO_TAIL = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) -o $(ECO_DIR)/route.odb
+
+ifneq ($(BUILD_DIR),$(ECO_DIR))
+$(ECO_DIR)/final.odb: $(ECO_DIR)/route.odb FORCE
+	@$(ECO_TAIL) $@
+
+$(ECO_DIR)/final_report.sha256: $(ECO_DIR)/final.odb FORCE
+	$(call stamp_inputs,$(ECO_DIR)/final.odb $(FLOW_COMMON) $(CORNER_FILES) flow/eco_final_report.tcl flow/reporting.tcl \
+	  $(ROUTE_SETTINGS) flow/settings/scan.tcl flow/settings/eco.tcl $(PLATFORM_DIR)/rcx_patterns.rules,$(TOOL_VERSIONS))
+
+$(ECO_DIR)/final_report.rpt: $(ECO_DIR)/final_report.sha256
+	@mkdir -p $(ECO_DIR)/logs
+	@echo "stage eco_final_report"
+	@BUILD_DIR=$(ECO_DIR) $(PNR) flow/eco_final_report.tcl > $(ECO_DIR)/logs/final_report.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/final_report.log; exit 1; }
+endif
+
+.PHONY: eco-logic eco-spares eco-route eco-final
+eco-logic:  $(ECO_DIR)/eco_logic.tcl
+eco-spares: $(ECO_DIR)/eco_spares.tcl
+eco-route:  $(ECO_DIR)/route.odb
+
+eco-final: $(ECO_DIR)/final_report.rpt
+	@$(ECO_TAIL) -o $(ECO_DIR)/final_report.rpt clock-slew gds routed-picture

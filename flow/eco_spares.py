@@ -1,0 +1,124 @@
+#!/usr/bin/env python3
+# ============================================================================
+# eco_spares.py
+# Spare-island centres from the registers of the likeliest units
+# ============================================================================
+
+"""Chooses the fewest island centres, on a grid, such that every register of
+the named units lies within the reach (Manhattan, um) of a centre, and
+writes them as a Tcl list for flow/eco_functional.tcl. Centres inside an
+SRAM, a placement blockage or a region, or outside the core, are not candidates."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+def read_def(path, units, skip):
+    text = Path(path).read_text()
+    scale = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) / scale for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    registers = []
+    macros = []
+    # Placement blockages (the SRAM keep-outs) and regions (the through-bus
+    # stages) hold no island
+    blocked = []
+    for box in re.findall(r"- PLACEMENT .*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text):
+        blocked.append([int(value) / scale for value in box])
+    if "\nREGIONS" in text:
+        regions = text[text.index("\nREGIONS"):text.index("END REGIONS")]
+        for box in re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", regions):
+            blocked.append([int(value) / scale for value in box])
+    pattern = re.compile(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", re.M)
+    for name, master, x, y, _ in pattern.findall(components):
+        x, y = int(x) / scale, int(y) / scale
+        if master.startswith("RM_"):
+            macros.append((name, x, y))
+            continue
+        if not re.match(r"sg13g2_s?df", master):
+            continue
+        parts = name.split(".")
+        if parts[0] in units and not (len(parts) > 1 and parts[1] in skip):
+            registers.append((name, x, y))
+    return die, registers, macros, blocked
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--units", required=True, help="top-level instances whose registers need a spare in reach")
+    parser.add_argument("--skip", default="", help="instances inside those units that do not")
+    parser.add_argument("--reach", type=float, required=True)
+    parser.add_argument("--pitch", type=float, default=50.0)
+    parser.add_argument("--macro-size", nargs=2, type=float, required=True, help="SRAM width and height, um")
+    parser.add_argument("--clearance", type=float, required=True, help="from SRAMs, blockages and regions, um")
+    parser.add_argument("--core-margin", type=float, required=True)
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("def_file")
+    arguments = parser.parse_args()
+
+    units = set(arguments.units.split())
+    skip = set(arguments.skip.split())
+    die, registers, macros, blocked = read_def(arguments.def_file, units, skip)
+    if not registers:
+        print("eco-spares: FAIL, no register of the named units in the layout", file=sys.stderr)
+        return 1
+    found = {name.split(".")[0] for name, _, _ in registers}
+    if found != units:
+        print(f"eco-spares: FAIL, no registers of {sorted(units - found)}", file=sys.stderr)
+        return 1
+
+    # Candidates on the grid, clear of the SRAMs, blockages and regions
+    width, height = arguments.macro_size
+    margin = arguments.core_margin
+    clearance = arguments.clearance
+    boxes = blocked + [[macro_x, macro_y, macro_x + width, macro_y + height] for _, macro_x, macro_y in macros]
+    candidates = []
+    x = die[0] + margin + arguments.pitch / 2
+    while x < die[2] - margin:
+        y = die[1] + margin + arguments.pitch / 2
+        while y < die[3] - margin:
+            if not any(box[0] - clearance <= x <= box[2] + clearance and box[1] - clearance <= y <= box[3] + clearance
+                       for box in boxes):
+                candidates.append((x, y))
+            y += arguments.pitch
+        x += arguments.pitch
+
+    # Greedy cover: each step takes the centre that reaches most of the rest
+    reach = arguments.reach
+    left = set(range(len(registers)))
+    centres = []
+    while left:
+        best = None
+        best_cover = set()
+        for candidate in candidates:
+            cover = {index for index in left
+                     if abs(registers[index][1] - candidate[0]) + abs(registers[index][2] - candidate[1]) <= reach}
+            if len(cover) > len(best_cover):
+                best, best_cover = candidate, cover
+        if best is None:
+            names = [registers[index][0] for index in sorted(left)[:5]]
+            print(f"eco-spares: FAIL, {len(left)} registers out of reach of every candidate, e.g. {names}", file=sys.stderr)
+            return 1
+        centres.append(best)
+        left -= best_cover
+
+    centres.sort(key=lambda centre: (-centre[1], centre[0]))
+    lines = ["# generated by flow/eco_spares.py from release 1.1's final DEF; do not edit",
+             f"# {len(registers)} registers of {' '.join(sorted(units))} within {reach:g} um of a centre",
+             "set spare_centres {"]
+    lines += [f"  {{{x:.2f} {y:.2f}}}" for x, y in centres]
+    lines.append("}")
+    Path(arguments.tcl).write_text("\n".join(lines) + "\n")
+
+    report = [f"eco-spares: {len(registers)} registers of {len(units)} units, reach {reach:g} um, "
+              f"{len(candidates)} candidate centres at a {arguments.pitch:g} um pitch, {len(centres)} islands"]
+    Path(arguments.report).write_text("\n".join(report) + "\n")
+    print("\n".join(report))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
