@@ -137,3 +137,19 @@ eco-route:  $(ECO_DIR)/route.odb
 
 eco-final: $(ECO_DIR)/final_report.rpt
 	@$(ECO_TAIL) -o $(ECO_DIR)/final_report.rpt clock-slew gds routed-picture
+
+# ----------------------------------------------------------------------------
+# Exceptions of the frozen table
+# ----------------------------------------------------------------------------
+
+# The start cells that the stage removed and the spare flip-flops, written
+# into the ECO's sign-off configuration, and held to the stage's lists
+ECO_FROZEN := signoff/mcdi_eco.frozen.toml
+ECO_FROZEN_SCRIPT = python3 scripts/eco_frozen.py --removed $(ECO_DIR)/eco_removed_cells.txt --def $(ECO_DIR)/final.def
+
+.PHONY: eco-frozen check-eco-frozen
+eco-frozen: $(ECO_DIR)/final.odb
+	$(ECO_FROZEN_SCRIPT) $(ECO_FROZEN)
+
+check-eco-frozen: $(ECO_DIR)/final.odb
+	@$(ECO_FROZEN_SCRIPT) --check $(ECO_FROZEN)

@@ -224,6 +224,10 @@ while {[llength $sweep]} {
   }
 }
 
+set channel [open $build_dir/eco_removed_cells.txt w]
+puts $channel [join [lsort -dictionary [lmap entry $removed_cells { lindex $entry 0 }]] "\n"]
+close $channel
+
 note "logic: [llength $eco_endpoints] register inputs moved, [llength $eco_logic_cells] cells copied, [llength $eco_named_cells] named cells added, [llength $removed_cells] cells and $removed_nets nets of the old logic removed"
 
 # ----------------------------------------------------------------------------

@@ -1,7 +1,8 @@
 # =============================================================================
 # mcdi_eco.toml -- sign-off configuration of the release 1.2 ECO
 # =============================================================================
-include = ["signoff/mcdi.limits.toml", "signoff/mcdi.power.toml", "signoff/mcdi.decks-$decks.toml"]
+include = ["signoff/mcdi.limits.toml", "signoff/mcdi.power.toml", "signoff/mcdi.decks-$decks.toml",
+           "signoff/mcdi_eco.frozen.toml"]
 design  = "designs/mcdi_eco.json"
 
 # The patched RTL's synthesis, and the final layout of the ECO stage
@@ -65,17 +66,25 @@ scheme = "qualified"
 from   = ["u_reg_file.access_rdata", "u_reg_file.access_err"]
 reason = "held from ack rising until req falls, and loaded by the ring node only once ack has passed its synchronizer"
 
-# Area of release 1.1: standard cells of the final netlist without fill
+# Area of release 1.2: standard cells of the final netlist without fill,
+# spares included
 [[goal]]
 figure = "cell_area_um2"
 max    = 1000000
 
-# Outline fixed at the RTL freeze of release 1.1: 2344.32 x 1674.54 um
-# (3,925,658 um2), 53% utilization on the frozen netlist at 1.4:1
+# Size of the ECO: the estimates of the Holbrook-MCDI Specification,
+# section 12.7, with their margins, and no start cell moved
 [[goal]]
-figure = "die_area_um2"
-min    = 3925200
-max    = 3926100
+figure = "cells_added"
+max    = 1150
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1330
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
 
 # Deck set: release (main rules) or full (main and extra rules), -D decks=full
 [vars]
