@@ -46,16 +46,25 @@ signoff-early: $(BUILD_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def --out $(SIGNOFF_DIR)/early
 
 # Every check of the routed block after its repair round, at the release
-# bars, then the project's own scripts
-.PHONY: signoff signoff-record
-signoff: $(BUILD_DIR)/final_report.rpt $(BUILD_DIR)/clock_slew.rpt $(BUILD_DIR)/final.gds
+# bars, then the project's own scripts: first release 1.1 as the frozen
+# design builds it, then the ECO of release 1.2 on its database
+.PHONY: signoff signoff-base signoff-eco signoff-record
+signoff: signoff-base signoff-eco
+
+signoff-base: $(BUILD_DIR)/final_report.rpt $(BUILD_DIR)/clock_slew.rpt $(BUILD_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_DIR)/mcdi
-	$(MAKE) checks
+	$(MAKE) checks check-base
+
+signoff-eco: eco-final
+	$(MAKE) check-eco-frozen
+	signoff run $(ECO_CONFIG) --release --out $(SIGNOFF_DIR)/mcdi_eco
+	$(MAKE) eco-checks
 
 # The release bars compare the figures with runs/signoff.csv and refuse to
-# write it, so a run of its own records them
-signoff-record: $(BUILD_DIR)/final_report.rpt $(BUILD_DIR)/clock_slew.rpt $(BUILD_DIR)/final.gds
+# write it, so a run of its own records them, for each configuration
+signoff-record: $(BUILD_DIR)/final_report.rpt $(BUILD_DIR)/clock_slew.rpt $(BUILD_DIR)/final.gds eco-final
 	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/record
+	signoff run $(ECO_CONFIG) --record --out $(SIGNOFF_DIR)/eco-record
 
 # DRC with the kit's extra rules on the final GDS, which the release bars
 # leave out at this size

@@ -153,3 +153,38 @@ eco-frozen: $(ECO_DIR)/final.odb
 
 check-eco-frozen: $(ECO_DIR)/final.odb
 	@$(ECO_FROZEN_SCRIPT) --check $(ECO_FROZEN)
+
+# ----------------------------------------------------------------------------
+# Rebuild of release 1.1
+# ----------------------------------------------------------------------------
+
+# The final DEF and netlist that the frozen RTL and flow give must be those
+# of release 1.1 as run R6 built them. The stream is left out, since it
+# carries the time it was written.
+BASE_CHECKSUMS  := eco/release_1.1.sha256
+BASE_CHECK_DIR  ?= $(BUILD_DIR)
+
+.PHONY: check-base
+check-base: $(BASE_CHECK_DIR)/final.odb
+	@cd $(BASE_CHECK_DIR) && sha256sum --check --strict $(abspath $(BASE_CHECKSUMS)) \
+	  && echo "check-base: PASS, $(BASE_CHECK_DIR) holds release 1.1's final DEF and netlist" \
+	  || { echo "check-base: FAIL, $(BASE_CHECK_DIR) differs from release 1.1"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Hand-off views and whole DRC of release 1.2
+# ----------------------------------------------------------------------------
+
+# The hand-off rules of the block, on the ECO's final database, its own
+# final report and extraction, into build/eco/handoff
+ECO_HANDOFF = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff \
+              -o $(ECO_DIR)/route.odb -o $(ECO_DIR)/final.odb -o $(ECO_DIR)/final_report.rpt
+
+.PHONY: eco-handoff eco-handoff-test eco-drc-full
+eco-handoff: eco-final
+	@$(ECO_HANDOFF) handoff
+
+eco-handoff-test: eco-final
+	@$(ECO_HANDOFF) handoff-test
+
+eco-drc-full: eco-final
+	signoff run $(ECO_CONFIG) --only drc -D decks=full --out $(SIGNOFF_DIR)/eco-drc-full

@@ -108,3 +108,13 @@ eco-cell-count: $(ECO_SOURCE)/applied
 	  $(ECO_UNIT_DIR)/final_cells.rpt); \
 	test -n "$$spares" || { echo "FAIL eco cell count: no spares line in $(ECO_UNIT_DIR)/final_cells.rpt"; exit 1; }; \
 	echo "spares apart: $$spares"
+
+# The project's own checks on the ECO's database, netlist and patched RTL,
+# with every scan chain held to its length in release 1.1's stitching report
+ECO_CHECK_SETTINGS = BUILD_DIR=$(ECO_DIR) CHECKS_DIR=$(ECO_DIR)/checks RTL_FILES="$(ECO_RTL_FILES)" \
+                     CHECK_CHAINS=$(BUILD_DIR)/scan_chains.rpt
+
+.PHONY: eco-checks
+eco-checks: $(ECO_SOURCE)/applied
+	@$(MAKE) --no-print-directory tracker-loop clock-check four-state xbus-latency scan-shift $(ECO_CHECK_SETTINGS)
+	@$(MAKE) --no-print-directory eco-cell-count check-eco-frozen
