@@ -604,7 +604,10 @@ def write_report(path, listing, areas, top, cells, kinds, rules, flip_flops, clo
                      f"{by_rule[(name, 'loads')]:8d} {by_rule[(name, 'shared')]:8d} {by_rule[(name, 'drivers')]:10d}")
     for name in BLOCK_CLASSES:
         lines.append(f"{'block ' + name:40s} {counts[name]:8d} {registers[name]:10d} {gates[name]:6d}")
-    lines.append(f"{'total':40s} {counted:8d} {sum(registers.values()):10d} {sum(gates.values()):6d}")
+    # The spare flip-flops stay outside the total, as their cells do
+    counted_registers = sum(registers[name] for name in UNITS + BLOCK_CLASSES)
+    counted_gates = sum(gates[name] for name in UNITS + BLOCK_CLASSES)
+    lines.append(f"{'total':40s} {counted:8d} {counted_registers:10d} {counted_gates:6d}")
 
     # Classes outside the count, with their area
     apart_area = collections.Counter()
