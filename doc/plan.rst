@@ -1218,3 +1218,420 @@ floorplan check holds the die, the aspect and that utilization (53% within
 half a point) in every CI run. From freeze on, an RTL change needs a reason
 from a report, a review or a failing test, and a change to the architecture
 is reviewed again before it is made.
+
+12 Release 1.2 ECO
+==================
+
+12.1 Change
+-----------
+
+Release 1.2 adds a read-only REVISION register at address 0x11 and places
+spare cells for later fixes. It is made as an ECO on the routed database of
+release 1.1. The RTL, testbench and flow of release 1.1 stay frozen, so make
+still rebuilds that database, and every change is applied to copies.
+
+Two reasons led to the change. Software cannot tell releases 1.0, 1.0.1 and
+1.1 apart, because all three read the same ID and have the same register map.
+The block also had no spare cells, so any later fix would have needed a new
+layout.
+
+The fields of REVISION are given in the table below.
+
+========  =====================  =============
+Bits      Field                  Release 1.2
+========  =====================  =============
+[15:8]    Major release          0x01
+[7:4]     Minor release          0x2
+[3:0]     Metal-only revision    0x0
+========  =====================  =============
+
+REVISION reads 0x0120 in release 1.2. A write to it is refused with ERR = 1
+and returns the register's value, as for the other read-only registers. ID
+stays 0x4D43, and addresses 0x12 and up stay unmapped. The register map is
+given in the Port and Register Interface, section 9.
+
+12.2 Patches
+------------
+
+The change to the RTL and the testbench is held in two patches, described in
+the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Patch
+     - Change
+   * - ``eco/rtl.patch``
+     - ``reg_file`` gains ``ADDR_REVISION`` (0x11) and ``REVISION_VALUE``
+       (0x0120). The mapped range now ends at 0x11, and the read mux gains
+       one entry. A new wrapper ``revision_tie`` (``revision_tie.sv``) holds
+       one kept tie cell for one bit, sg13g2_tiehi for a 1 and sg13g2_tielo
+       for a 0. The sixteen instances are named
+       ``u_reg_file.g_revision[k].u_tie.g_high.u_cell`` or
+       ``u_reg_file.g_revision[k].u_tie.g_low.u_cell``.
+   * - ``eco/tb.patch``
+     - The register map step of the testbench reads REVISION at 0x11 and
+       writes 0xFFFF to it, which must be refused with the register's value.
+       The check of an unmapped address moves from 0x11 to 0x12. Nothing
+       else changes.
+
+Each revision bit is a library cell instantiated in the RTL, so synthesis
+keeps it under its RTL name and the layout stage finds it by that name.
+
+make copies ``rtl/`` and ``tb/`` to ``build/eco/source`` and applies both
+patches there at fuzz 0 with ``--force``. A patch that does not apply
+exactly, or that would apply reversed, stops the build instead of asking a
+question. The frozen ``rtl/`` and ``tb/`` never change. The patched design is
+described by ``designs/mcdi_eco.json``, which lists the patched RTL under
+``build/eco/source``.
+
+12.3 ECO steps
+--------------
+
+The steps of ``eco/eco.mk`` and ``flow/eco_functional.tcl`` are given in the
+table below, in order. The figures are those that the stages report on the
+sources of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 68
+
+   * - Step
+     - Target
+     - Action
+   * - 1
+     - ``eco-synth``
+     - The patched RTL is synthesized by the frozen synthesis script and
+       settings into ``build/eco/synth``.
+   * - 2
+     - ``eco-logic``
+     - The synthesized netlists of release 1.1 and of the patched RTL are
+       compared by random simulation with 512 patterns. Every register,
+       macro, port and named-cell output is a free input whose pattern is
+       derived from its name, so both netlists see the same values wherever
+       the names match. Of 30,546 endpoints, 17 register inputs differ, the D
+       inputs of ``access_rdata[15:0]`` and ``access_err`` in
+       ``u_reg_file``. No port, clock or clock-gate input changes, and the
+       step fails if one does. The patched netlist's cones of the 17 inputs
+       (234 cells) are written out under new names ``eco_N``, joined to the
+       database by register, port and named-cell names.
+   * - 3
+     - ``eco-spares``
+     - The island centres are chosen on the final DEF of release 1.1
+       (section 12.4).
+   * - 4
+     - ``eco-route``
+     - The layout stage opens ``build/mcdi/final.odb``. It adds the 234
+       copied cells and the 16 revision cells under their RTL names, and
+       moves the 17 register inputs to the new cones.
+   * - 5
+     - ``eco-route``
+     - The old logic that then drives nothing is removed, working back from
+       the old nets (194 cells and 194 nets).
+   * - 6
+     - ``eco-route``
+     - The spare islands and the revision spare ties are added (sections
+       12.4 and 12.5).
+   * - 7
+     - ``eco-route``
+     - Each new cell is seeded at the mean position of the placed cells on
+       its nets. The legalizer then runs with every start cell locked, so it
+       moves only new cells, by at most 200 um.
+   * - 8
+     - ``eco-route``
+     - Electrical repair runs on the touched nets with every start cell held.
+       The copied logic loads three register outputs past the fanout limit
+       of 8, and repair buffers them. The new cells are legalized again with
+       the start cells and the revision pairs locked.
+   * - 9
+     - ``eco-route``
+     - Start fillers are put back under their own names, except where a new
+       cell covers them. New fillers (``ECO_FILLER_*``) fill the remaining
+       gaps.
+   * - 10
+     - ``eco-route``
+     - The wires of every touched net (each net on a new cell, and each
+       start net whose pin count changed) are destroyed and routed again
+       incrementally. Antennas are then checked, and repaired if any are
+       found.
+   * - 11
+     - ``eco-final``
+     - The frozen flow's tail runs in ``build/eco``: extraction, the repair
+       round (which passes the database through unchanged when nothing
+       misses), the final database, the stream and the picture.
+   * - 12
+     - ``eco-final``
+     - The ECO's own final report (``flow/eco_final_report.tcl``) gives the
+       sections of the block's final report. It checks that every input of
+       a spare flip-flop is tied low, and accepts those flip-flops' clock
+       pins as the only unclocked pins, since they have no clock and no
+       scan enable.
+
+Every step runs with ``FLOW_THREADS`` = 8, as the frozen flow does.
+
+The layout stage leaves the start cells as described in the table below. It
+compares each remaining start cell with its start state after repair and
+stops if one has moved or changed its placement status.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Start cells
+     - What may change
+   * - The 17 registers ``access_rdata[15:0]`` and ``access_err``
+     - The net on the D input. Cell, place and clock stay.
+   * - Drivers of the nets that the copied logic reads
+     - The net gains loads and is routed again. Three register output nets
+       gain repair buffers.
+   * - The 194 cells of the old cones
+     - Removed, and listed in the exceptions of the frozen table
+   * - Fillers under a new cell
+     - Removed
+   * - Every other start cell
+     - Nothing. Master, place, orientation and placement status stay, and
+       wires change only on a touched net.
+   * - Registers, macros, clock gates, ``dont_touch`` cells and cells named
+       in the RTL
+     - Never removed by the sweep of old logic
+   * - Clock tree, ports, pins, pin order and outline
+     - Nothing, as the frozen table holds
+
+12.4 Spares
+-----------
+
+Spare cells are placed where later fixes are likeliest. These are the
+register file, the scheduler, the stream ports (``u_tile_port``,
+``u_line_prev_port``, ``u_line_cur_port``, ``u_line_next_port`` and
+``u_out_port``), the ring node, the vertical-temporal filter and the vector
+assigner outside its two window banks (``u_prev_bank`` and ``u_next_bank``).
+Every register of these units lies within 150 um (Manhattan) of an island
+centre.
+
+The reach is derived from the wire values of the platform (``setRC.tcl``),
+given in the table below. The sign-off extraction at the slow corner adds 12%
+to the capacitance.
+
+=========  ==================  ==================  =====================
+Layer      Resistance          Capacitance         150 um
+=========  ==================  ==================  =====================
+Metal2     2.535 ohm/um        0.169 fF/um         380 ohm, 25.4 fF
+Metal3     1.543 ohm/um        0.183 fF/um         231 ohm, 27.4 fF
+=========  ==================  ==================  =====================
+
+The wire's own delay (0.5 RC) is 3 to 5 ps. The larger part is the driver's
+delay into the added 26 fF. The table below gives that part for the spare
+cells, from the slow Liberty model (1.08 V, 125 C) at 0.1 ns input slew, with
+the load raised from 5 fF to 31 fF and the worse of rise and fall.
+
+====================================================  ===============
+Driver                                                Added delay
+====================================================  ===============
+sg13g2_buf_4, sg13g2_inv_4                            33 to 36 ps
+sg13g2_buf_2, sg13g2_inv_2, sg13g2_mux2_2             62 to 80 ps
+sg13g2_nand2_2, sg13g2_nor2_2, sg13g2_sdfrbpq_1       102 to 132 ps
+sg13g2_a21oi_1, sg13g2_a22oi_1, sg13g2_o21ai_1        245 to 283 ps
+====================================================  ===============
+
+The setup slack of release 1.1 is 0.642 ns (run R6). A 150 um leg driven by
+the island's sg13g2_buf_4 costs about 35 ps, a twentieth of that slack. A
+single-drive gate costs up to 0.28 ns on the same leg, which fits within the
+slack but not on a path that is close to it. Such a gate should drive a long
+leg through the buffer.
+
+The centres are chosen by a greedy cover. Candidates lie on a 50 um grid,
+inside the core and at least 10 um clear of the SRAMs, the placement
+blockages and the through-bus regions. Each step takes the candidate that
+reaches most of the registers still uncovered. The 2,452 registers of the
+named units need 38 islands out of 887 candidates.
+
+Each island contains the cells in the table below (``flow/settings/eco.tcl``).
+The areas are the LEF widths times the row height of 3.78 um.
+
+====================  =======  ==============  ==============
+Cell                  Count    Area (um2)      Total (um2)
+====================  =======  ==============  ==============
+sg13g2_inv_2          2        7.26            14.52
+sg13g2_inv_4          1        10.89           10.89
+sg13g2_nand2_2        2        10.89           21.77
+sg13g2_nor2_2         2        10.89           21.77
+sg13g2_a21oi_1        1        9.07            9.07
+sg13g2_o21ai_1        1        9.07            9.07
+sg13g2_a22oi_1        1        10.89           10.89
+sg13g2_mux2_2         2        19.96           39.92
+sg13g2_buf_2          1        9.07            9.07
+sg13g2_buf_4          1        14.52           14.52
+sg13g2_sdfrbpq_1      1        63.50           63.50
+sg13g2_tielo          6        7.26            43.55
+sg13g2_tiehi          1        7.26            7.26
+Island                22                       275.79
+====================  =======  ==============  ==============
+
+The 15 spare gates and the flip-flop have 34 inputs, each tied low. A tie cell
+takes at most 8 of them (the fanout limit), so five tielo cells hold them.
+One tielo and one tiehi in each island are left free, to give either level to
+a later edit. The 38 islands hold 836 cells and 10,480 um2, 1.1% of the
+945,406 um2 of cell area of release 1.1.
+
+The spare flip-flop is sg13g2_sdfrbpq_1 with D, SCD, SCE, CLK and RESET_B
+tied low. It is held in reset, so its output is 0 from power-up and the
+four-state simulation sees no unknown from it. It has no clock and is on no
+scan chain, so the eight chains keep their lengths of release 1.1. The
+outputs of every spare are left open. Every island cell and every tie net of
+an island is ``dont_touch``. The cells are named ``spare_NN_CELL_K`` (for
+example ``spare_07_nand2_2_2``), and the tie cells ``spare_NN_tielo_K`` and
+``spare_NN_tiehi_1``.
+
+A metal-only change uses a spare gate as follows. The input pin is lifted off
+its tie net and wired to the signal, and the output is wired to the loads. A
+spare flip-flop also needs these connections:
+
+* CLK to a leaf net of the clock tree with fewer than 8 sinks, or through a
+  spare buffer
+* RESET_B to the synchronized reset of its domain (for ``clk``, the core's
+  reset distribution)
+* SCE to a leaf of the scan enable tree, and SCD and Q into a scan chain,
+  which changes that chain's length, and the new length is recorded
+
+The change is then signed off again on a configuration of its own, whose
+frozen table keeps ``base_layers``.
+
+12.5 Revision cells
+-------------------
+
+Each revision cell has a tie cell of the other value, ``spare_revision_k``,
+placed against its right side in the same row. The stage places each pair in
+one free stretch of a row before the other new cells are legalized, and stops
+if a spare tie is not against its revision cell. Bits 5 and 8 are tiehi cells
+with a tielo beside them, and the other fourteen are tielo cells with a tiehi
+beside them.
+
+To change bit k in a metal-only release, the bit's net is cut from the
+revision cell's output pin and joined to the output pin of
+``spare_revision_k``. The change takes a few um of Metal1, Via1 and Metal2,
+and no base layer changes. A metal-only release 1.2.1 would read 0x0121, with
+bit 0 moved to the tiehi beside it.
+
+12.6 Register read path
+-----------------------
+
+The register crossing is described in the Port and Register Interface,
+section 8. The read data register (``access_rdata`` and ``access_err``)
+loads in the READ state from the read mux, which gains the 0x11 entry. The
+mux is selected by the access address, which sits in ``ring_clk``
+flip-flops held still from before the request rises until the acknowledge
+falls (a qualified crossing). The new entry adds logic in front of the read
+data register and no register, so no cycle of the handshake changes.
+
+Reads of 0x11 and 0x12 behave around a core reset as reads of every other
+address do. While the ring side sees the core in reset, each access completes
+with ERR = 1 and undefined data. Accesses that the node executes within 3
+``ring_clk`` periods (60 ns) of the release of the internal core reset may
+still complete with ERR = 1. After that, 0x11 reads 0x0120 with ERR = 0 and
+0x12 answers ERR = 1 with data 0. REVISION comes from tie cells, not from a
+register, so it holds its value from power-up and no reset changes it. A ring
+reset alone loses a response in flight as for any address.
+
+12.7 Estimates and goals
+------------------------
+
+The size of the ECO is estimated in the table below, with the goal on each
+figure and the check that holds it. ``cells_added`` is counted as sign-off
+counts it, as cells with at least one connection, with fill left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 47 11 11 14
+
+   * - Figure
+     - Derivation
+     - Estimate
+     - Goal
+     - Held by
+   * - ``cells_added``
+     - 234 copied cells + 35 repair buffers (0.15 a copied cell, from the
+       5,691 repair buffers of release 1.1 on its 39,680 synthesized logic
+       cells, 0.143) + 16 revision cells + 38 islands x 20 connected cells
+       (760), with a margin of 10%
+     - 1,045
+     - 1,150
+     - sign-off goal
+   * - ``nets_rerouted``
+     - 741 nets that the stage routes again (the new nets of the copied
+       logic, repair buffers, revision cells and island tie nets, and the
+       start nets whose pin count changes), and half as many again for the
+       neighbours that the router also routes again, with a margin of 20%
+     - 1,110
+     - 1,330
+     - sign-off goal
+   * - ``cells_moved``
+     - Every start cell is locked
+     - 0
+     - 0
+     - sign-off goal
+   * - ``cells_resized``
+     - Every start cell is held during repair
+     - 0
+     - 0
+     - no goal set
+   * - ``cells_removed``
+     - The old cones, each listed by name in the exceptions of the frozen
+       table together with the 38 spare flip-flops, which the clock tree
+       check counts as added sinks
+     - 194
+     - 194
+     - frozen table
+   * - Cell area, spares included
+     - 945,406 + 10,480 (spares) + 232 (revision cells and their spare
+       ties) + 501 (copied cones less the removed ones) + about 290 (35
+       repair buffers)
+     - 956,900 um2
+     - 1,000,000 um2
+     - sign-off goal
+   * - Cells of the function, without fill and spares
+     - 49,559 - 194 + 234 + 35 + 16
+     - 49,650
+     - 50,000
+     - ``make eco-cell-count``
+   * - Power on the workload
+     - 47.30 mW of release 1.1 (run R6). The spares and the revision cells
+       are static and the copied logic switches only on register accesses,
+       so the new cells add little more than their leakage, a few hundred
+       pW a cell at the typical corner.
+     - 47.30 mW
+     - 47.40 mW
+     - no goal set
+
+The goals on ``cells_resized`` and on power are not yet entered in the ECO's
+sign-off configuration, so no check holds them.
+
+The free tie cells (38 tiehi and 38 tielo) and the 16 revision spare ties
+have no connection. Sign-off does not count them as added, but they are in
+the layout and in the cell area. The island cells and the revision spare
+ties are counted apart from the cells of the function.
+
+12.8 Rebuilding each release
+----------------------------
+
+Each release is rebuilt as given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Release
+     - Build
+     - Sign-off configuration
+   * - 1.1
+     - ``make flow`` from ``rtl/``, ``tb/`` and the flow into
+       ``build/mcdi``. Its final DEF, the start of the ECO, has the sha256
+       3e10ffb052d5e7941ffe48c3c0f716271e557fe7096664438191aa61f43f8132.
+     - ``signoff/mcdi.toml``
+   * - 1.2
+     - ``make eco-final`` into ``build/eco`` from ``build/mcdi/final.odb``.
+       ``make eco-frozen`` writes the exceptions of the frozen table from the
+       stage's lists, and ``make check-eco-frozen`` compares them.
+     - ``signoff/mcdi_eco.toml``, whose frozen table starts from
+       ``build/mcdi/final.def`` and keeps the ports, pins, pin order,
+       outline, placement and clock tree
