@@ -198,8 +198,74 @@ M2Fil.h to M5Fil.h), so their fill is needed across the block and not only
 at its edges. In release 1.0.1 the lowest window density was 5.2%, on
 Metal5 (run R5).
 
-9 Not run or estimated
-======================
+9 Spare cells
+=============
+
+Release 1.2 contains spare cells for metal-only fixes. The views of section 2
+are still those of release 1.1, and release 1.2 has no recorded sign-off run
+yet. The spares are placed in 38 islands named ``spare_01`` to ``spare_38``,
+whose cells are named ``spare_NN_CELL_K`` (for example
+``spare_07_nand2_2_2``). The islands cover every register of the register
+file, the scheduler, the stream ports, the ring node, the vertical-temporal
+filter and the vector assigner outside its window banks, within 150 um of an
+island centre. The table below gives where the centres lie, in the bands and
+columns of the Holbrook-MCDI Specification, section 7.3.
+
+================================================  =========
+Place                                             Islands
+================================================  =========
+Middle column, from the north to the south band   27
+Centre band, west and east of the middle column   4
+Channel of the west south pair                    4
+Channel of the east south pair                    2
+South band, west of the middle column             1
+Total                                             38
+================================================  =========
+
+Each island contains the 22 cells in the table below, 275.79 um2 in all, and
+the 38 islands hold 836 cells and 10,480 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Cells
+     - Count
+   * - sg13g2_inv_2, sg13g2_nand2_2, sg13g2_nor2_2, sg13g2_mux2_2
+     - 2 each
+   * - sg13g2_inv_4, sg13g2_a21oi_1, sg13g2_o21ai_1, sg13g2_a22oi_1,
+       sg13g2_buf_2, sg13g2_buf_4
+     - 1 each
+   * - sg13g2_sdfrbpq_1
+     - 1
+   * - sg13g2_tielo holding the inputs low
+     - 5
+   * - sg13g2_tielo and sg13g2_tiehi left free
+     - 1 each
+
+Every input of a spare is tied low, at most 8 to a tie cell, and every output
+is open. The spare flip-flop has D, SCD, SCE, CLK and RESET_B tied low, so it
+is held in reset with its output at 0 from power-up. It has no clock and is
+on no scan chain, and the chain lengths of section 7 are unchanged. The
+spares and their tie nets are ``dont_touch``.
+
+A metal-only change lifts a spare's input off its tie net, wires it to the
+signal and wires the output to the loads. A spare flip-flop also takes its
+clock from a leaf net of the clock tree with fewer than 8 sinks (or through a
+spare buffer) and its reset from the synchronized reset of its domain. SCE
+goes to a leaf of the scan enable tree, and SCD and Q into a scan chain,
+whose length then changes. The Holbrook-MCDI Specification, section 12.4, gives the details.
+
+The 16 bits of the REVISION register (0x11, reading 0x0120 in release 1.2)
+each come from a tie cell of their own in the register file. A tie cell of
+the other value, ``spare_revision_k``, stands against the right side of bit
+k's cell in the same row. A metal-only release changes bit k by moving its
+net from the one output pin to the other, a change of a few um on Metal1,
+Via1 and Metal2 with no base layer touched. Release 1.2.1 would read 0x0121.
+The Holbrook-MCDI Specification, section 12.5, describes the revision cells.
+
+10 Not run or estimated
+=======================
 
 The kit's extra DRC rules are left out at the release bars. They were run on
 the final GDS outside them, with no marker (runs D1 and R5 for release 1.0.1,
@@ -208,3 +274,4 @@ at the typical corner from a functional workload, with the SRAMs' power from
 their Liberty model. The equivalence check holds ``test_mode`` at 0, so the
 test paths are covered by the scan shift simulation alone. Glitch power is not
 counted. Fill and the density rules are left to the chip (section 8).
+Release 1.2 (section 9) has not been through a recorded sign-off run.

@@ -659,6 +659,17 @@ values. Bits not named read 0.
      - RW
      - 0
      - Any value
+   * - 0x11
+     - REVISION
+     - RO
+     - 0x0120
+     - [15:8] major release, [7:4] minor release, [3:0] metal-only
+       revision. Constant, from tie cells.
+
+REVISION was added in release 1.2, where it reads 0x0120. Releases 1.0,
+1.0.1 and 1.1 have no REVISION, and there an access to 0x11 answers ERR = 1
+with data 0, as for an unmapped address. ID reads 0x4D43 in every release.
+Addresses 0x12 to 0xFF are unmapped.
 
 FIELD_CYCLES counts ``clk`` cycles from the field launch (section 4.2) to the
 cycle of the field's last output beat, both included. FIELD_COUNT and
@@ -677,8 +688,8 @@ A response carries ERR = 1 in the cases below. The register is then unchanged.
 ==========================================  ================================
 Case                                        Response data
 ==========================================  ================================
-Read of an unmapped address                 0
-Write to an unmapped address                0
+Read of an unmapped address (0x12 and up)   0
+Write to an unmapped address (0x12 and up)  0
 Write to a read-only register               The register's value
 Write to WIDTH or LINES of a refused value  The register's unchanged value
 Access while the core is in reset           Undefined
