@@ -175,8 +175,8 @@ check-base: $(BASE_CHECK_DIR)/final.odb
 # ----------------------------------------------------------------------------
 
 # The hand-off rules of the block, on the ECO's final database, its own
-# final report and extraction, into build/eco/handoff
-ECO_HANDOFF = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff \
+# final report and extraction and the patched RTL, into build/eco/handoff
+ECO_HANDOFF = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff RTL_FILES="$(ECO_RTL_FILES)" \
               -o $(ECO_DIR)/route.odb -o $(ECO_DIR)/final.odb -o $(ECO_DIR)/final_report.rpt
 
 .PHONY: eco-handoff eco-handoff-test eco-drc-full

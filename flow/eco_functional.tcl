@@ -473,7 +473,8 @@ foreach pair $revision_spares {
 # ----------------------------------------------------------------------------
 
 # The copied logic loads some register outputs past the fanout limit. Repair
-# may buffer those nets and size the new cells, but no start cell changes.
+# may buffer the nets on new cells and size the new cells, but no start
+# cell changes.
 estimate_parasitics -placement
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 note [format "electrical: %d slew, %d capacitance, %d fanout violations at placement" \
@@ -489,7 +490,29 @@ foreach name [dict keys $start_cells] {
 foreach inst $start_insts {
   $inst setDoNotTouch 1
 }
+
+# Only the nets on a new cell may be buffered: repair would otherwise also
+# act on start nets far from the change, whose estimate at placement
+# differs from their routed state
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} continue
+  set on_new_cell 0
+  foreach iterm [$net getITerms] {
+    if {![dict exists $start_cells [[$iterm getInst] getName]]} {
+      set on_new_cell 1
+      break
+    }
+  }
+  if {!$on_new_cell} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
 repair_design
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 foreach inst $start_insts {
   if {![dict exists $start_dont_touch [$inst getName]]} {
     $inst setDoNotTouch 0
@@ -613,7 +636,14 @@ if {$antennas} {
   remove_fillers
   global_route -start_incremental
   repair_antennas $antenna_diode_cell -ratio_margin $antenna_margin
-  detailed_placement
+  lock_cells [lmap inst [$block getInsts] { $inst getName }]
+  foreach inst $locked {
+    if {[[$inst getMaster] getName] eq $antenna_diode_cell && ![dict exists $start_cells [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement -max_displacement $eco_max_displacement
+  unlock_cells
   global_route -end_incremental
   filler_placement -prefix ECO_FILLER_ $fill_cells
   global_connect

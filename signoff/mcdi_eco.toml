@@ -86,6 +86,16 @@ max    = 1330
 figure = "cells_moved"
 max    = 0
 
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# Power on the workload at the typical corner: release 1.1's 47.30 mW and
+# the leakage of the new cells
+[[goal]]
+figure = "power_mw"
+max    = 47.40
+
 # Deck set: release (main rules) or full (main and extra rules), -D decks=full
 [vars]
 decks = "release"

@@ -36,10 +36,9 @@ set spare_free_ties 1
 # Revision bits
 # ----------------------------------------------------------------------------
 
-# Cells of the revision bits, found by name, and the tie of the other value
+# Cells of the revision bits, found by name; the tie of the other value is
 # placed against each
 set revision_cells_pattern {u_reg_file.g_revision*}
-set revision_spare_pitch   1.92
 
 # ----------------------------------------------------------------------------
 # Placement
