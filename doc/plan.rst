@@ -1340,9 +1340,10 @@ sources of release 1.2.
        moves only new cells, by at most 200 um.
    * - 8
      - ``eco-route``
-     - Electrical repair runs on the touched nets with every start cell held.
-       The copied logic loads three register outputs past the fanout limit
-       of 8, and repair buffers them. The new cells are legalized again with
+     - Electrical repair runs with every start cell held and every net
+       that no new cell is on held too, so only the touched nets can gain
+       buffers. The copied logic loads three register outputs past the
+       fanout limit of 8, and repair buffers them. The new cells are legalized again with
        the start cells and the revision pairs locked.
    * - 9
      - ``eco-route``
@@ -1574,7 +1575,7 @@ counts it, as cells with at least one connection, with fill left out.
      - Every start cell is held during repair
      - 0
      - 0
-     - no goal set
+     - sign-off goal
    * - ``cells_removed``
      - The old cones, each listed by name in the exceptions of the frozen
        table together with the 38 spare flip-flops, which the clock tree
@@ -1601,10 +1602,7 @@ counts it, as cells with at least one connection, with fill left out.
        pW a cell at the typical corner.
      - 47.30 mW
      - 47.40 mW
-     - no goal set
-
-The goals on ``cells_resized`` and on power are not yet entered in the ECO's
-sign-off configuration, so no check holds them.
+     - sign-off goal
 
 The free tie cells (38 tiehi and 38 tielo) and the 16 revision spare ties
 have no connection. Sign-off does not count them as added, but they are in
