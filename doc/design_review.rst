@@ -23,7 +23,12 @@ merged by a reviewer who had only the requirements and the new subsection
 (Specification 3.4 and 3.5). Findings 16 to 24 come from the review of the
 windows and 25 to 29 from that of the table, from a reading of the text. The
 coverage named for them was run on the RTL of release 1.1 (run record R6).
-Every fix is now
+Release 1.2 is a functional ECO on the routed database of release 1.1, and
+its plan (Specification 12) was reviewed by a reviewer who had only the
+requirements and that section. Findings 30 to 45 come from that review, from
+a reading of the text. The fixes were made in the plan and the ECO stage
+before the release run, and the runs named for them are those of run record
+R7. Every fix is now
 part of the Holbrook-MCDI Specification (named Specification below) or the
 Holbrook-MCDI Port and Register Interface (named Interface below). Bench runs
 are named by their plusargs.
@@ -339,6 +344,150 @@ The findings are listed in the table below.
      - ``+test=parity`` (WIDTH writes refused and applied); ``+test=framing``
        (aborts).
 
+   * - 30
+     - The changed logic was chosen by random simulation alone. A difference
+       that only the address 0x11 shows, with a revision bit at 1, is hit by
+       few of 512 patterns, so a bit could be left on its old cone and the flaw
+       would show only at sign-off.
+     - serious
+     - Every input that a new named cell reaches through logic is taken as
+       changed whatever the patterns show, and the patterns rose to 4,096
+       (Specification 12.3). The ECO netlist is proved against the patched
+       synthesis and the patched RTL by sign-off's equiv and rtl checks.
+     - ``eco-logic`` report (17 inputs, all shown by the patterns); sign-off
+       equiv and rtl on the ECO configuration (run R7).
+
+   * - 31
+     - The frozen flow's repair round runs after the stage's start-cell check
+       and could resize or move start cells, and no goal held cells resized or
+       power.
+     - moderate
+     - Goals on cells moved and cells resized (both 0) and on workload power
+       (47.40 mW) are in the ECO's sign-off configuration, so a repair there
+       fails sign-off instead of passing unseen. The final report extracts the
+       final database, and the hand-off views use that extraction.
+     - Frozen figures and power goal of the ECO configuration (run R7).
+
+   * - 32
+     - No step removed the fillers, so no site was free for a new cell, and the
+       plan did not say how the frozen check treats fill.
+     - moderate
+     - The stage records and removes every filler first and puts back, under
+       its own name, each one that no new cell covers (Specification 12.3).
+       Sign-off's frozen check leaves fill out of its placement comparison and
+       of cells removed.
+     - Stage report (fillers restored and removed); frozen check (run R7).
+
+   * - 33
+     - The seeding rule gave no place to a cell whose nets reach only other new
+       cells, nor to the island cells and free ties.
+     - moderate
+     - Seeds are passed through the new cells in rounds and the stage stops on
+       a cell left without one; island cells start at their centre; revision
+       pairs take one free stretch near their seed (Specification 12.3).
+     - The stage's own stop; placed-island measure.
+
+   * - 34
+     - After legalization a spare could lie farther than the reach from the
+       registers that its centre covers, and nothing measured it on the final
+       layout.
+     - moderate
+     - The distance from each register of the units to the buffer of the
+       nearest placed island is measured on the final DEF, against the reach
+       plus an island's spread of 50 um (Specification 12.4).
+     - ``eco_spares_placed.rpt`` (worst 162 um, none beyond 200 um, run R7);
+       ``make eco-spares-test`` shows the measure failing at a 40 um reach.
+
+   * - 35
+     - The reach was measured straight through SRAMs, which block Metal1 to
+       Metal4.
+     - moderate
+     - The placed-island measure counts the registers whose nearest island lies
+       across an SRAM on both L-shaped paths.
+     - ``eco_spares_placed.rpt``: 0 such registers (run R7).
+
+   * - 36
+     - Antenna repair found no free site once the gaps were filled, and a later
+       metal-only change has no way to repair an antenna without a new cell.
+     - moderate
+     - On an antenna violation the stage takes the fillers out, adds diodes
+       with every other cell locked, refills and routes again; a metal-only
+       change mends an antenna by a layer change on the wire (Specification
+       12.3 and 12.4).
+     - Stage check (0 antenna violations) and sign-off antenna check (run R7).
+       A metal-only trial edit was not run.
+
+   * - 37
+     - Nothing held the rebuilt base to release 1.1 before the ECO used it.
+     - moderate
+     - ``make check-base`` compares the final DEF and netlist of ``build/mcdi``
+       with run R6's checksums, before the ECO stage and in ``make signoff``.
+     - ``make check-base`` (passes on the base, fails on the ECO's build
+       folder).
+
+   * - 38
+     - Reads of 0x11 and 0x12 just after a core reset could not be decided from
+       the subsection alone, and no reset run reads 0x11.
+     - moderate
+     - None in the plan: the core-reset outcome of every address is the
+       Interface's (sections 6.2 to 6.5) and applies to REVISION unchanged. The
+       patched bench may change only the 0x11 and 0x12 checks, so REVISION is
+       read in the ``ring_sweep`` run only.
+     - Listed as open in the README.
+
+   * - 39
+     - A revision pair could be pulled apart by later legalization after the
+       adjacency check.
+     - minor
+     - Pairs are locked from their placement on, and the ECO's final report
+       checks every pair on the final database.
+     - ECO final report (16 pairs, run R7).
+
+   * - 40
+     - The spare tie's output pin has no net, so another net's Metal2 may run
+       over it and the revision edit is larger than a few um.
+     - minor
+     - Stated in Specification 12.5; the edit still touches metal only. No
+       blockage was added.
+     - None; a trial edit was not run.
+
+   * - 41
+     - A spare flip-flop could be stitched into a chain of the other clock, and
+       the islands hold no lockup latch.
+     - minor
+     - The spare flip-flop joins a chain of its own clock (Specification 12.4).
+     - Scan shift simulation of the edited chain, in the metal-only release.
+
+   * - 42
+     - The reach cost took 26 fF and only the output leg.
+     - minor
+     - The subsection states the 12% of extraction (about 31 fF) and the input
+       leg of an inserted gate.
+     - None.
+
+   * - 43
+     - A write decode that aliased 0x11 onto another register would pass the
+       patched bench, which reads back only 0x11.
+     - minor
+     - None in the bench, which the ECO may change only at 0x11 and 0x12. An
+       alias in the layout but not in the RTL fails sign-off's equivalence.
+     - Listed as open in the README.
+
+   * - 44
+     - The subsection said both that the spare flip-flops have no clock and
+       that the clock tree check counts them as added sinks.
+     - minor
+     - Restated: the tree's cells, places and sinks are unchanged, and the
+       comparison counts every added flip-flop, so the spare flip-flops are
+       named in the frozen table's exceptions.
+     - Frozen check (run R7).
+
+   * - 45
+     - The island's gates were counted as 15.
+     - minor
+     - Corrected to 14 gates and a flip-flop.
+     - None.
+
 3 Checked and found sound
 =========================
 
@@ -357,3 +506,12 @@ bit and word counts (24 of the 32 free words), the pairing of tiles into
 words for 1, 11 and 12 columns, the slot reuse within a field for 8 and 9 tile
 rows, the handling of words left by an earlier field, and the tracker never
 being held up by the row accounting.
+
+The review of the release 1.2 ECO found sound the value 0x0120 and the
+metal-only value 0x0121, the response to reads of 0x11 and 0x12 and to a
+write of 0x11 outside a reset, the read path through the register crossing,
+the patch application at fuzz 0 (a patch that does not apply stops the
+build), the tied spare flip-flop against the chains, the tree and the
+four-state simulation, the island's tie cells, and the arithmetic of the
+island area, the wire table, the estimates of cells added and nets rerouted,
+the cell area and the power goal.

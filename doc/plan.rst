@@ -1307,10 +1307,13 @@ sources of release 1.2.
    * - 2
      - ``eco-logic``
      - The synthesized netlists of release 1.1 and of the patched RTL are
-       compared by random simulation with 512 patterns. Every register,
+       compared by random simulation with 4,096 patterns. Every register,
        macro, port and named-cell output is a free input whose pattern is
        derived from its name, so both netlists see the same values wherever
-       the names match. Of 30,546 endpoints, 17 register inputs differ, the D
+       the names match. A difference that only a rare value shows can escape
+       the patterns, so every input that a new named cell reaches through
+       logic is taken as changed too. Of 30,546 endpoints, 17 register
+       inputs differ, all of them shown by the patterns, the D
        inputs of ``access_rdata[15:0]`` and ``access_err`` in
        ``u_reg_file``. No port, clock or clock-gate input changes, and the
        step fails if one does. The patched netlist's cones of the 17 inputs
@@ -1322,7 +1325,11 @@ sources of release 1.2.
        (section 12.4).
    * - 4
      - ``eco-route``
-     - The layout stage opens ``build/mcdi/final.odb``. It adds the 234
+     - The stage first holds ``build/mcdi`` to release 1.1 (``make
+       check-base``: final DEF and netlist against run R6's checksums). The
+       layout stage opens ``build/mcdi/final.odb``, records every filler
+       with its master and place and takes all fillers out, so that the
+       rows have free sites. It adds the 234
        copied cells and the 16 revision cells under their RTL names, and
        moves the 17 register inputs to the new cones.
    * - 5
@@ -1335,9 +1342,14 @@ sources of release 1.2.
        12.4 and 12.5).
    * - 7
      - ``eco-route``
-     - Each new cell is seeded at the mean position of the placed cells on
-       its nets. The legalizer then runs with every start cell locked, so it
-       moves only new cells, by at most 200 um.
+     - Each copied and revision cell is seeded at the mean position of the
+       placed cells on its nets, in rounds, so that a cell whose nets reach
+       only other new cells takes the mean of their seeds. The stage stops
+       if a cell is left without a seed. Every island cell starts at its
+       centre. Each revision cell and its spare tie take one free stretch
+       of a row near the seed and are locked at once. The legalizer then
+       runs with every start cell locked, so it moves only new cells, by at
+       most 200 um.
    * - 8
      - ``eco-route``
      - Electrical repair runs with every start cell held and every net
@@ -1354,18 +1366,26 @@ sources of release 1.2.
      - ``eco-route``
      - The wires of every touched net (each net on a new cell, and each
        start net whose pin count changed) are destroyed and routed again
-       incrementally. Antennas are then checked, and repaired if any are
-       found.
+       incrementally. Antennas are then checked. If any are found, the
+       fillers are taken out again, diodes are added and legalized with
+       every other cell locked, the fillers go back and the touched nets
+       are routed again.
    * - 11
      - ``eco-final``
      - The frozen flow's tail runs in ``build/eco``: extraction, the repair
        round (which passes the database through unchanged when nothing
-       misses), the final database, the stream and the picture.
+       misses), the final database, the stream and the pictures. A repair
+       there would change start cells, which the sign-off goals on cells
+       moved and resized (both 0) then refuse, so a miss shows instead of
+       being mended out of sight. The placed islands are measured against
+       the reach (section 12.4).
    * - 12
      - ``eco-final``
      - The ECO's own final report (``flow/eco_final_report.tcl``) gives the
-       sections of the block's final report. It checks that every input of
-       a spare flip-flop is tied low, and accepts those flip-flops' clock
+       sections of the block's final report, on an extraction of the final
+       database that the hand-off views also use. It checks that every
+       input of a spare flip-flop is tied low and that each revision cell
+       has its spare tie against it, and accepts the spare flip-flops' clock
        pins as the only unclocked pins, since they have no clock and no
        scan enable.
 
@@ -1389,7 +1409,8 @@ stops if one has moved or changed its placement status.
    * - The 194 cells of the old cones
      - Removed, and listed in the exceptions of the frozen table
    * - Fillers under a new cell
-     - Removed
+     - Removed. Sign-off's frozen check leaves fill out of its placement
+       comparison and of ``cells_removed``.
    * - Every other start cell
      - Nothing. Master, place, orientation and placement status stay, and
        wires change only on a touched net.
@@ -1439,13 +1460,23 @@ The setup slack of release 1.1 is 0.642 ns (run R6). A 150 um leg driven by
 the island's sg13g2_buf_4 costs about 35 ps, a twentieth of that slack. A
 single-drive gate costs up to 0.28 ns on the same leg, which fits within the
 slack but not on a path that is close to it. Such a gate should drive a long
-leg through the buffer.
+leg through the buffer. With the extraction's 12% the leg carries about 31
+fF and the weak gates' figures rise by up to a fifth. A gate inserted into a
+path also adds its input leg, whose driver is a start cell that a metal-only
+change cannot resize.
 
 The centres are chosen by a greedy cover. Candidates lie on a 50 um grid,
 inside the core and at least 10 um clear of the SRAMs, the placement
 blockages and the through-bus regions. Each step takes the candidate that
 reaches most of the registers still uncovered. The 2,452 registers of the
 named units need 38 islands out of 887 candidates.
+
+The placed islands are measured on the final layout (``make eco-final``
+writes ``eco_spares_placed.rpt``): the distance from each register of the
+units to the sg13g2_buf_4 of the nearest island must stay within the reach
+and an island's spread of 50 um, 200 um in all, and the report counts the
+registers whose nearest island lies across an SRAM on both L-shaped paths,
+where a wire would have to go round the macro or over it on Metal5.
 
 Each island contains the cells in the table below (``flow/settings/eco.tcl``).
 The areas are the LEF widths times the row height of 3.78 um.
@@ -1469,7 +1500,7 @@ sg13g2_tiehi          1        7.26            7.26
 Island                22                       275.79
 ====================  =======  ==============  ==============
 
-The 15 spare gates and the flip-flop have 34 inputs, each tied low. A tie cell
+The 14 spare gates and the flip-flop have 34 inputs, each tied low. A tie cell
 takes at most 8 of them (the fanout limit), so five tielo cells hold them.
 One tielo and one tiehi in each island are left free, to give either level to
 a later edit. The 38 islands hold 836 cells and 10,480 um2, 1.1% of the
@@ -1492,11 +1523,14 @@ spare flip-flop also needs these connections:
   spare buffer
 * RESET_B to the synchronized reset of its domain (for ``clk``, the core's
   reset distribution)
-* SCE to a leaf of the scan enable tree, and SCD and Q into a scan chain,
-  which changes that chain's length, and the new length is recorded
+* SCE to a leaf of the scan enable tree, and SCD and Q into a scan chain of
+  its own clock (chains 0 to 6 for ``clk``, chain 7 for ``ring_clk``), since
+  the islands hold no lockup latch. That chain's new length is recorded.
 
-The change is then signed off again on a configuration of its own, whose
-frozen table keeps ``base_layers``.
+A wire of a metal-only change that breaks an antenna rule is mended by a
+layer change on the wire (a jumper), since a diode would be a new cell. The
+change is then signed off again on a configuration of its own, whose frozen
+table keeps ``base_layers``.
 
 12.5 Revision cells
 -------------------
@@ -1512,7 +1546,10 @@ To change bit k in a metal-only release, the bit's net is cut from the
 revision cell's output pin and joined to the output pin of
 ``spare_revision_k``. The change takes a few um of Metal1, Via1 and Metal2,
 and no base layer changes. A metal-only release 1.2.1 would read 0x0121, with
-bit 0 moved to the tiehi beside it.
+bit 0 moved to the tiehi beside it. The spare tie's output pin has no net, so
+the router may have run another net's Metal2 over it. The edit then also
+moves that wire, still on metal only. The final report checks on the final
+database that every pair is still side by side.
 
 12.6 Register read path
 -----------------------
@@ -1578,8 +1615,10 @@ counts it, as cells with at least one connection, with fill left out.
      - sign-off goal
    * - ``cells_removed``
      - The old cones, each listed by name in the exceptions of the frozen
-       table together with the 38 spare flip-flops, which the clock tree
-       check counts as added sinks
+       table. The table's one exception list also names the 38 spare
+       flip-flops: the tree's cells, places and sinks are unchanged, but
+       the clock tree comparison counts every added flip-flop, clocked or
+       not
      - 194
      - 194
      - frozen table

@@ -100,7 +100,9 @@ ifneq ($(BUILD_DIR),$(ECO_DIR))
 $(ECO_DIR)/eco_functional.sha256: $(ECO_START).odb $(ECO_DIR)/eco_logic.tcl $(ECO_DIR)/eco_spares.tcl FORCE
 	$(call stamp_inputs,$(ECO_STAGE_INPUTS),$(TOOL_VERSIONS))
 
+# The start must be release 1.1 as run R6 built it
 $(ECO_DIR)/route.odb: $(ECO_DIR)/eco_functional.sha256
+	@$(MAKE) --no-print-directory check-base
 	@mkdir -p $(ECO_DIR)/logs
 	@echo "stage eco_functional"
 	@start=$$(date +%s); \
@@ -130,13 +132,41 @@ $(ECO_DIR)/final_report.rpt: $(ECO_DIR)/final_report.sha256
 	  || { tail -20 $(ECO_DIR)/logs/final_report.log; exit 1; }
 endif
 
-.PHONY: eco-logic eco-spares eco-route eco-final
+# Reach of the placed islands from the registers of the units
+$(ECO_DIR)/eco_spares_placed.rpt: $(ECO_DIR)/final.odb
+	@$(SPARES) --report $@ --measure $(ECO_DIR)/final.def $(ECO_START).def
+
+# The measure must fail at a reach that the islands were not laid out for
+.PHONY: eco-spares-test
+eco-spares-test: $(ECO_DIR)/final.odb
+	@if $(SPARES) --reach 40 --spread 0 --report /dev/null --measure $(ECO_DIR)/final.def $(ECO_START).def \
+	    > $(ECO_DIR)/eco_spares_test.log 2>&1; then \
+	  echo "eco-spares-test: FAIL, the measure passed islands at a 40 um reach"; exit 1; \
+	elif grep -q '^eco-spares: FAIL' $(ECO_DIR)/eco_spares_test.log; then \
+	  echo "eco-spares-test: PASS, $$(grep 'registers beyond' $(ECO_DIR)/eco_spares_test.log)"; \
+	else \
+	  echo "eco-spares-test: FAIL, the measure ended without its verdict"; cat $(ECO_DIR)/eco_spares_test.log; exit 1; \
+	fi
+
+# Layout picture with the spare islands and the changed logic marked
+ECO_PICTURE := $(ECO_DIR)/$(DESIGN)_eco_spares.png
+
+$(ECO_PICTURE): $(ECO_DIR)/final.odb flow/eco_picture.py
+	@echo "picture $@"
+	@PICTURE_GDS=$(ECO_DIR)/final.gds PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_LEFS="$(STDCELL_LEF) $(SRAM_LEF)" \
+	  PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) flow/eco_picture.py \
+	  > $(ECO_DIR)/logs/eco_picture.log 2>&1 || { tail -20 $(ECO_DIR)/logs/eco_picture.log; exit 1; }
+	@test -s $@
+
+.PHONY: eco-logic eco-spares eco-route eco-final eco-picture
+eco-picture: $(ECO_PICTURE)
 eco-logic:  $(ECO_DIR)/eco_logic.tcl
 eco-spares: $(ECO_DIR)/eco_spares.tcl
 eco-route:  $(ECO_DIR)/route.odb
 
-eco-final: $(ECO_DIR)/final_report.rpt
+eco-final: $(ECO_DIR)/final_report.rpt $(ECO_DIR)/eco_spares_placed.rpt
 	@$(ECO_TAIL) -o $(ECO_DIR)/final_report.rpt clock-slew gds routed-picture
+	@$(MAKE) --no-print-directory $(ECO_PICTURE)
 
 # ----------------------------------------------------------------------------
 # Exceptions of the frozen table

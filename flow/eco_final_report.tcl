@@ -137,6 +137,34 @@ proc report_scan_enable_without_spares {} {
   }
 }
 
+# Each revision cell has the tie of the other value against its right side
+proc check_revision_pairs {} {
+  set pairs 0
+  set faults {}
+  foreach inst [$::block getInsts] {
+    if {![string match $::revision_cells_pattern [$inst getName]]} continue
+    regexp {g_revision\[(\d+)\]} [regsub -all {\\} [$inst getName] {}] -> bit
+    set spare [$::block findInst spare_revision_$bit]
+    if {$spare eq "NULL"} {
+      lappend faults "bit $bit has no spare tie"
+      continue
+    }
+    set box [$inst getBBox]
+    set spare_box [$spare getBBox]
+    set master [[$inst getMaster] getName]
+    set spare_master [[$spare getMaster] getName]
+    if {[$spare_box xMin] != [$box xMax] || [$spare_box yMin] != [$box yMin] || $master eq $spare_master} {
+      lappend faults "bit $bit: $spare_master not against $master"
+      continue
+    }
+    incr pairs
+  }
+  puts "$pairs revision cells with the tie of the other value against them"
+  if {$pairs != 16 || [llength $faults]} {
+    report_fault "revision pairs: $pairs of 16 ([join $faults {; }])"
+  }
+}
+
 start_report $build_dir/final_report.rpt
 
 section "Size" {
@@ -154,6 +182,7 @@ report_scan_enable_without_spares
 report_gate_test_section
 
 section "Checks" {
+  check_revision_pairs
   check_sram_reads
   check_constraints_with_spares
 }

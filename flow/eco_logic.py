@@ -12,7 +12,9 @@ flow/eco_functional.tcl applies to the routed database.
 Functions are compared by random simulation: every register output, macro
 output, port and named (kept) cell output is a free input whose random word
 is derived from its name, so both netlists see the same values wherever the
-names match. The ECO's equivalence check in sign-off then proves the result.
+names match. A difference that only a rare input value shows can escape the
+patterns, so every input that a new named cell reaches is taken as changed
+as well. The ECO's equivalence check in sign-off then proves the result.
 """
 
 import argparse
@@ -22,7 +24,7 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-WORD_BITS = 512
+WORD_BITS = 4096
 MASK = (1 << WORD_BITS) - 1
 
 
@@ -414,6 +416,32 @@ def main():
             raise PatchError(f"{point} is connected only in the patched netlist")
         if base_simulator.word(base_points[point]) != patched_simulator.word(net):
             changed.append(point)
+    by_simulation = len(changed)
+
+    # Inputs that a new named cell reaches through plain logic have changed,
+    # whatever the patterns showed
+    reached = set()
+    frontier = []
+    for name in added:
+        master, pins = patched.instances[name]
+        frontier += [net for pin, net in pins.items() if pin in cells[master].outputs]
+    seen = set(frontier)
+    while frontier:
+        net = frontier.pop()
+        for load, pin in patched.loads.get(net, []):
+            master, pins = patched.instances[load]
+            if cells[master].sequential or not generated(load):
+                reached.add(f"{load}/{pin}")
+                continue
+            for output_pin, output_net in pins.items():
+                if output_pin in cells[master].outputs and output_net not in seen:
+                    seen.add(output_net)
+                    frontier.append(output_net)
+        if net in patched.ports and patched.ports[net] == "output":
+            reached.add(f"port:{net}")
+    by_structure = sorted(point for point in reached if point not in changed)
+    changed = sorted(set(changed) | reached)
+
     for point in base_points:
         if point not in patched_points:
             raise PatchError(f"{point} is connected only in the base netlist")
@@ -482,7 +510,8 @@ def main():
         masters[patched.instances[name][0]] += 1
     report.append(f"eco-logic: base {len(base.instances)} cells, patched {len(patched.instances)} cells")
     report.append(f"eco-logic: {len(base_points)} endpoints compared with {WORD_BITS} random patterns")
-    report.append(f"eco-logic: {len(changed)} changed inputs: {', '.join(changed)}")
+    report.append(f"eco-logic: {len(changed)} changed inputs, {by_simulation} shown by the patterns and "
+                  f"{len(by_structure)} more reached by new named cells: {', '.join(changed)}")
     report.append(f"eco-logic: {len(added)} new named cells: {', '.join(added)}")
     report.append(f"eco-logic: {len(cone_cells)} cells copied: "
                   + ", ".join(f"{master} {count}" for master, count in sorted(masters.items())))

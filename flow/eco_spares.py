@@ -54,10 +54,14 @@ def main():
     parser.add_argument("--macro-size", nargs=2, type=float, required=True, help="SRAM width and height, um")
     parser.add_argument("--clearance", type=float, required=True, help="from SRAMs, blockages and regions, um")
     parser.add_argument("--core-margin", type=float, required=True)
-    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--tcl")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--measure", help="the ECO's final DEF, whose placed islands are measured")
+    parser.add_argument("--spread", type=float, default=50.0, help="allowed spread of an island's cells, um")
     parser.add_argument("def_file")
     arguments = parser.parse_args()
+    if arguments.measure:
+        return measure(arguments)
 
     units = set(arguments.units.split())
     skip = set(arguments.skip.split())
@@ -118,6 +122,59 @@ def main():
     Path(arguments.report).write_text("\n".join(report) + "\n")
     print("\n".join(report))
     return 0
+
+
+def measure(arguments):
+    """Distance from each register of the units to the buffer of the nearest
+    placed island, against the reach and the spread of an island"""
+    units = set(arguments.units.split())
+    skip = set(arguments.skip.split())
+    _, registers, macros, _ = read_def(arguments.def_file, units, skip)
+    text = Path(arguments.measure).read_text()
+    scale = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    anchors = [(name, int(x) / scale, int(y) / scale) for name, x, y in
+               re.findall(r"^\s*- (spare_\d+_buf_4_1) \S+ .*?\( (-?\d+) (-?\d+) \)", text, re.M)]
+    if not anchors:
+        print("eco-spares: FAIL, no placed island buffer (spare_NN_buf_4_1) in the ECO's DEF", file=sys.stderr)
+        return 1
+    width, height = arguments.macro_size
+    boxes = [(x, y, x + width, y + height) for _, x, y in macros]
+
+    def crosses(ax, ay, bx, by):
+        # Both L-shaped paths between the points run through an SRAM
+        def blocked(points):
+            for (x0, y0), (x1, y1) in zip(points, points[1:]):
+                for box in boxes:
+                    if min(x0, x1) < box[2] and box[0] < max(x0, x1) and min(y0, y1) < box[3] and box[1] < max(y0, y1):
+                        return True
+                    if x0 == x1 and box[0] < x0 < box[2] and min(y0, y1) < box[3] and box[1] < max(y0, y1):
+                        return True
+                    if y0 == y1 and box[1] < y0 < box[3] and min(x0, x1) < box[2] and box[0] < max(x0, x1):
+                        return True
+            return False
+        return blocked([(ax, ay), (bx, ay), (bx, by)]) and blocked([(ax, ay), (ax, by), (bx, by)])
+
+    worst = (0.0, "", "")
+    across = 0
+    limit = arguments.reach + arguments.spread
+    beyond = []
+    for name, x, y in registers:
+        distance, anchor, anchor_x, anchor_y = min((abs(x - ax) + abs(y - ay), an, ax, ay) for an, ax, ay in anchors)
+        if distance > worst[0]:
+            worst = (distance, name, anchor)
+        if crosses(x, y, anchor_x, anchor_y):
+            across += 1
+        if distance > limit:
+            beyond.append(name)
+    lines = [f"eco-spares: {len(anchors)} placed islands, {len(registers)} registers of {len(units)} units",
+             f"eco-spares: worst distance {worst[0]:.1f} um, from {worst[1]} to {worst[2]}",
+             f"eco-spares: {across} registers whose nearest island lies across an SRAM on both L-shaped paths",
+             f"eco-spares: {len(beyond)} registers beyond {limit:g} um (reach {arguments.reach:g} and island spread {arguments.spread:g})"]
+    verdict = "PASS" if not beyond else "FAIL"
+    lines.append(f"eco-spares: {verdict}")
+    Path(arguments.report).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 0 if not beyond else 1
 
 
 if __name__ == "__main__":

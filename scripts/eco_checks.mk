@@ -117,4 +117,4 @@ ECO_CHECK_SETTINGS = BUILD_DIR=$(ECO_DIR) CHECKS_DIR=$(ECO_DIR)/checks RTL_FILES
 .PHONY: eco-checks
 eco-checks: $(ECO_SOURCE)/applied
 	@$(MAKE) --no-print-directory tracker-loop clock-check four-state xbus-latency scan-shift $(ECO_CHECK_SETTINGS)
-	@$(MAKE) --no-print-directory eco-cell-count check-eco-frozen
+	@$(MAKE) --no-print-directory eco-cell-count check-eco-frozen eco-spares-test
