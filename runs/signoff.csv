@@ -14,16 +14,16 @@ mcdi,synth_cells,40434
 mcdi,timed_endpoints,39920
 mcdi,wire_length_um,3.70602e+06
 mcdi_eco,bench_field_cycles,1.33751e+06
-mcdi_eco,cell_area_um2,956960
+mcdi_eco,cell_area_um2,956706
 mcdi_eco,core_area_um2,3.89513e+06
 mcdi_eco,die_area_um2,3.92566e+06
 mcdi_eco,excepted_endpoints,330
 mcdi_eco,exceptions,11
-mcdi_eco,hold_slack_ns,0.086366
+mcdi_eco,hold_slack_ns,0.086372
 mcdi_eco,max_delays_ns,8.695
 mcdi_eco,period_ns,8.695
-mcdi_eco,power_mw,47.3094
+mcdi_eco,power_mw,47.3091
 mcdi_eco,setup_slack_ns,0.642033
 mcdi_eco,synth_cells,40386
 mcdi_eco,timed_endpoints,39920
-mcdi_eco,wire_length_um,3.72557e+06
+mcdi_eco,wire_length_um,3.72492e+06
