@@ -3,9 +3,10 @@
 # Picture of the ECO's layout with the spare islands marked
 # ============================================================================
 
-# Run by the layout viewer's Python. The stream is drawn with its metal
-# layers dimmed, and each spare island, and the changed logic with the
-# revision cells, get a frame on a layer of their own.
+# Run by the layout viewer's Python. Only the die, the SRAMs and the marks
+# are drawn, since the routing at this scale would cover the frames: each
+# spare island, and the changed logic with the revision cells, get a frame
+# on a layer of their own.
 
 import os
 import re
@@ -31,7 +32,12 @@ scale = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 text = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
 islands = {}
 changed = []
+srams = []
 for name, master, x, y in re.findall(r"^\s*- (\S+) (\S+) \+ .*?\( (-?\d+) (-?\d+) \)", text, re.M):
+    if master.startswith("RM_"):
+        x0, y0 = int(x) / scale, int(y) / scale
+        srams.append(db.DBox(x0, y0, x0 + sizes[master][0], y0 + sizes[master][1]))
+        continue
     island = re.match(r"spare_(\d+)_", name)
     if not (island or name.startswith(("eco_", "u_reg_file.g_revision", "spare_revision_"))):
         continue
@@ -49,6 +55,11 @@ layout.read(gds_file)
 top = layout.top_cell()
 island_layer = layout.layer(db.LayerInfo(1000, 0, "spare islands"))
 changed_layer = layout.layer(db.LayerInfo(1001, 0, "changed logic"))
+sram_layer = layout.layer(db.LayerInfo(1002, 0, "SRAMs"))
+die_layer = layout.layer(db.LayerInfo(1003, 0, "die"))
+for box in srams:
+    top.shapes(sram_layer).insert(box)
+die = top.dbbox()
 
 
 def frame(layer, boxes, margin):
@@ -65,6 +76,7 @@ def frame(layer, boxes, margin):
 for boxes in islands.values():
     frame(island_layer, boxes, 12)
 frame(changed_layer, changed, 12)
+frame(die_layer, [(die.left + 4, die.bottom + 4, die.right - 4, die.top - 4)], 0)
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -83,14 +95,15 @@ for layer_index in layout.layer_indexes():
     elif layer_index == changed_layer:
         node.fill_color = node.frame_color = 0x1040d0
         node.dither_pattern = 0
-    elif info.layer in (8, 10, 30, 50, 67, 126):
-        # Metal1 to Metal5 and TopMetal1, faint
-        node.fill_color = node.frame_color = 0xc8c8c8
-        node.dither_pattern = 1
+    elif layer_index == sram_layer:
+        node.fill_color = node.frame_color = 0xb0b0b0
+        node.dither_pattern = 0
+    elif layer_index == die_layer:
+        node.fill_color = node.frame_color = 0x606060
+        node.dither_pattern = 0
     else:
         continue
     view.insert_layer(view.end_layers(), node)
 view.zoom_fit()
-box = top.dbbox()
-view.save_image(png_file, width, int(width * box.height() / box.width()))
+view.save_image(png_file, width, int(width * die.height() / die.width()))
 print(f"eco-picture: {png_file}, {len(islands)} islands and the changed logic marked")
