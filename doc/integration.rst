@@ -18,7 +18,9 @@ run records (``runs/``) that measured them.
 ``make handoff`` builds the views below from the signed-off database (the
 routed block after its repair round) into ``build/handoff/``, and reads each
 one back. They are built from the project's sources, and none is committed.
-The views of release 1.1 are those of run R6.
+Release 1.2 ships: its views come from the ECO's final database by ``make
+eco-handoff`` into ``build/eco/handoff/`` (run R7), by the same rules. The
+views of release 1.1 are those of run R6.
 
 =====================  ============================================================
 File                   Content
@@ -201,9 +203,7 @@ Metal5 (run R5).
 9 Spare cells
 =============
 
-Release 1.2 contains spare cells for metal-only fixes. The views of section 2
-are still those of release 1.1, and release 1.2 has no recorded sign-off run
-yet. The spares are placed in 38 islands named ``spare_01`` to ``spare_38``,
+Release 1.2 contains spare cells for metal-only fixes (run R7). The spares are placed in 38 islands named ``spare_01`` to ``spare_38``,
 whose cells are named ``spare_NN_CELL_K`` (for example
 ``spare_07_nand2_2_2``). The islands cover every register of the register
 file, the scheduler, the stream ports, the ring node, the vertical-temporal
@@ -221,6 +221,12 @@ Channel of the east south pair                    2
 South band, west of the middle column             1
 Total                                             38
 ================================================  =========
+
+The picture below marks the placed islands in red and the copied logic with
+the revision cells in blue, with the SRAMs in grey (run R7).
+
+.. image:: images/mcdi_eco_spares.png
+   :width: 720
 
 Each island contains the 22 cells in the table below, 275.79 um2 in all, and
 the 38 islands hold 836 cells and 10,480 um2.

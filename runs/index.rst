@@ -26,15 +26,19 @@ R4     4b49094     2        SIGNOFF PASS, release   +1.298    0          +0.081 
 R5     eb089ab     2        SIGNOFF PASS, release   +1.298    0          +0.081    15 (adj.)   0      1.176
 S1     3b1ab95     2        sign-off, 29 passed     +0.642    0          +0.086    12 (adj.)   0      0.945
 R6     5b3b94a     2        SIGNOFF PASS, release   +0.642    0          +0.086    12 (adj.)   0      0.945
+R7     d3b7194     2        SIGNOFF PASS, release   +0.642    0          +0.086    n/m         0      0.957
 =====  ==========  =======  ======================  ========  =========  ========  ==========  =====  ============
 
 For P1, hold is the worst hold slack at the slow corner with ideal clocks
 before any hold repair, and overflow comes from a global-route estimate made
-outside the flow. For R1 to R6 and S1, hold is at the fast corner after the clock
-tree, R1's slacks come from the flow's own extraction and those of R2 to R6 and
+outside the flow. For R1 to R7 and S1, hold is at the fast corner after the clock
+tree, R1's slacks come from the flow's own extraction and those of R2 to R7 and
 S1 from the sign-off command, overflow counts tracks over the global router's adjusted
 capacity (all on edges with free real tracks), and DRC counts the router's
-markers (R1) and the kit deck's main rules (R2 to R6, S1). S1 passed every
+markers (R1) and the kit deck's main rules (R2 to R7, S1). R7 is the ECO of
+release 1.2 on R6's database, whose stage routes only the touched nets
+incrementally and reports no global-route overflow, and its area includes
+the spare cells. S1 passed every
 check but the record of release 1.0.1's figures, which its recording run
 renewed. "n/m" marks a figure that the run did not measure, and
 "n/a" a check that does not apply before routing.
@@ -80,8 +84,13 @@ S1      Sign-off of the release 1.1 freeze (s1_signoff,
 R6      Release 1.1: make signoff, make lanes, make
         handoff, make unit-size and make drc-full from a
         clean checkout (r6_release)
+R7      Release 1.2, the ECO on release 1.1's database:
+        make signoff of both configurations, lanes,
+        hand-off and the whole DRC deck from a clean
+        checkout (r7_release)
 ======  ===================================================
 
-The figures of the last whole sign-off run are kept in ``signoff.csv``. The
+The figures of the last whole sign-off run of each configuration (``mcdi``
+and ``mcdi_eco``) are kept in ``signoff.csv``. The
 release bars refuse to write it, so it is written by a recording run of the
 same build as the release run (R3).

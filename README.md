@@ -8,58 +8,67 @@ to eight candidates for every missing pixel by a five-pixel match error, and
 builds the pixel with a vertical-temporal filter. It is one flat macro on IHP
 SG13G2 at 115 MHz with eight 512x64 SRAMs, written in SystemVerilog.
 
-![Routed layout of release 1.1 (runs S1 and R6)](doc/images/mcdi_routed.png)
+![Routed layout of release 1.2 (run R7)](doc/images/mcdi_routed.png)
 
-The picture shows the routed block of release 1.1, the layout of runs S1 and R6
-(`make routed-picture`): the SRAMs in facing pairs against the west and east
+The picture shows the routed block of release 1.2, the layout of run R7
+(`make eco-final`): the SRAMs in facing pairs against the west and east
 edges, the through-bus in the centre band between its pins, and the logic in
-the middle column.
+the middle column. The spare islands are marked in
+`doc/images/mcdi_eco_spares.png`.
 
 ## Status
 
-Release 1.1 takes back area at the same function, interface, clocks and
-pixel rate: the candidate windows at two lanes prime themselves at a tile
-boundary instead of holding a shadow copy, the normalizer forms the cross
-power from squares and products of its input words, the peak vector table
-lives in free words of an SRAM, and layout shares the SRAM tie cells, clocks
-the SRAMs from the root of the tree and builds the test control trees by
-position (Holbrook-MCDI Specification, sections 2, 3.4, 3.5 and 9). Each
-change of the architecture was reviewed first (design review findings 16 to
-29).
+Release 1.2 is a functional ECO on the routed database of release 1.1
+(Holbrook-MCDI Specification, section 12). It adds the read-only REVISION
+register at 0x11, which reads 0x0120 (Holbrook-MCDI Port and Register
+Interface, section 9), each of its bits on a tie cell of its own with a tie
+of the other value against it, and 38 islands of spare cells (852 cells,
+10,596 um2, 1.1% of the cell area) within reach of the register file, the
+scheduler, the stream ports, the ring node, the filter and the assigner's
+control, for later metal-only fixes. The frozen RTL, testbench and flow are
+unchanged, so make still rebuilds release 1.1 byte for byte in
+`build/mcdi`; the RTL and testbench changes are patches in `eco/`, which
+make applies to copies, and the ECO is a scripted stage on release 1.1's
+final database with a sign-off configuration of its own
+(`signoff/mcdi_eco.toml`, with a frozen table). The plan was reviewed before
+the release run (design review findings 30 to 45).
 
-Release 1.1 is signed off. Its RTL freeze is declared on the RTL of commit
-a2a954b, and the outline derived then (2344.32 x 1674.54 um) is entered as
-fixed figures in the floorplan settings and held by a die-area goal in the
-block's sign-off configuration. On a clean checkout of the release commit
-5b3b94a with an empty `build/`, the whole sign-off command gave **SIGNOFF
-PASS** at the release bars (`--release`, 30 checks) on the final database
-after the repair round, and the project's own checks, `make lanes`, `make
-handoff`, `make handoff-test`, `make unit-size` and `make drc-full` passed
-(run R6). Nothing stands in the pending list.
+Release 1.2 is signed off. On a clean checkout of the release commit d3b7194
+with an empty `build/`, `make signoff` rebuilt release 1.1 and gave **SIGNOFF
+PASS** at the release bars on it (30 checks, final DEF and netlist equal to
+run R6's), then built the ECO and gave **SIGNOFF PASS** at the release bars
+on the ECO configuration (31 checks, the frozen comparison with release 1.1
+included: no start cell moved or resized, 194 cells of the old read logic
+removed, 1,022 cells added, 1,121 nets rerouted). The project's own checks
+passed on both, and `make lanes`, `make eco-lanes`, `make unit-size`, `make
+eco-handoff`, `make eco-handoff-test` and the whole DRC deck on the ECO's
+GDS followed (run R7). Nothing stands in the pending list.
 
-The table gives the specification's targets against the measured figures,
-with the run and commit that produced each. Run records are in `runs/`.
+The table gives the specification's targets against the measured figures of
+release 1.2, with the run and commit that produced each. Run records are in
+`runs/`.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV | 8.695 ns, setup slack >= 0 | +0.642 ns (func), +3.123 ns (shift), extracted | R6, 5b3b94a | closed |
-| Hold, fast corner | >= 0 | +0.086 ns (func and shift) | R6, 5b3b94a | closed |
-| Ring clock | 20 ns | passed in the slack check | R6, 5b3b94a | closed |
-| Tracker loop, flat timing at the slow corner | positive slack, no exception | +1.191 ns (`make tracker-loop`) | R6, 5b3b94a | closed |
-| Through-bus latency | exactly 2 cycles, pin to pin | 2 cycles on every beat, RTL bench and final netlist (`make xbus-latency`) | R6, 5b3b94a | closed |
-| 525-line field | within 1,920,000 cycles | 1,337,513 cycles at two lanes; 1,267,195 at four, 1,236,213 at eight | R6 (two lanes), L2 | closed |
-| Pixel rate at four lanes | two cycles a pixel | 1.999 in the motion runs; 2.15 to 2.18 in the unit testbench's worst case (`make assigner-load`) | L2, dbbdef1 | open in the worst case |
-| Cell area (release 1.1) | at most 1,000,000 um2 | 945,406 um2 without fill (1,176,014 in 1.0.1) | R6, 5b3b94a | closed |
-| Cells (release 1.1) | at most 50,000 without fill | 49,559 (`make cell-count`; 61,092 in 1.0.1) | R6, 5b3b94a | closed |
-| Power on the workload, typical corner | at most 52.09 mW (release 1.1) | 47.30 mW, estimate (clock tree 11.53, registers 17.60, logic 6.49, SRAMs 11.67; 52.09 in 1.0.1) | R6, 5b3b94a | closed |
-| Utilization at the floorplan | 53% | 52.95%; 55.10% routed | R6, 5b3b94a | closed |
-| Outline | 1.4:1, long side west to east, fixed at RTL freeze | 2344.32 x 1674.54 um die (1.4000), 3,925,658 um2 | R6, 5b3b94a | closed |
-| Signal layers | Metal1 to Metal5, TopMetal2 empty | routing check passed with top layer Metal5 | R6, 5b3b94a | closed |
-| Static IR drop | within 3% per rail | 0.084% (1.01 mV), estimate at the typical corner, feed points every 150 um | R6, 5b3b94a | closed |
-| DRC and LVS | no marker, no mismatch | 0 markers of the 590 main rules, LVS matched; 0 markers of all 862 rules with the extra ones (`make drc-full`) | R6, 5b3b94a | closed |
-| Coverage | 90% lines and branches | 99.69% lines, 98.96% branches | R6, 5b3b94a | closed |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 15 of 20 | R6, 5b3b94a | closed, survivors listed in F5 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, release bars), project checks passed | R6, 5b3b94a | closed |
+| Core clock, slow corner, 5% OCV | 8.695 ns, setup slack >= 0 | +0.642 ns (func), +3.258 ns (shift), extracted | R7, d3b7194 | closed |
+| Hold, fast corner | >= 0 | +0.086 ns (func and shift) | R7, d3b7194 | closed |
+| Ring clock | 20 ns | passed in the slack check | R7, d3b7194 | closed |
+| Tracker loop, flat timing at the slow corner | positive slack, no exception | +1.191 ns (`make tracker-loop` on the ECO's database) | R7, d3b7194 | closed |
+| Through-bus latency | exactly 2 cycles, pin to pin | 2 cycles on every beat, RTL bench and the ECO's netlist | R7, d3b7194 | closed |
+| 525-line field | within 1,920,000 cycles | 1,337,513 cycles at two lanes; 1,267,195 at four, 1,236,213 at eight (patched RTL) | R7 | closed |
+| Pixel rate at four lanes | two cycles a pixel | 1.999 in the motion runs; 2.15 to 2.18 in the unit testbench's worst case (`make assigner-load`) | R7, L2 | open in the worst case |
+| ECO size (release 1.2) | cells added at most 1,150, nets rerouted at most 1,330, no start cell moved or resized | 1,022 added, 1,121 rerouted, 0 moved, 0 resized, 194 removed (named) | R7, d3b7194 | closed |
+| Cell area (release 1.2) | at most 1,000,000 um2 with the spares | 956,706 um2 without fill | R7, d3b7194 | closed |
+| Cells of the function | at most 50,000 without fill | 49,627, and 852 spare cells apart (`make eco-cell-count`) | R7, d3b7194 | closed |
+| Power on the workload, typical corner | at most 47.40 mW (release 1.2) | 47.31 mW, estimate (clock tree 11.54, registers 17.60, logic 6.50, SRAMs 11.67) | R7, d3b7194 | closed |
+| Utilization at the floorplan | 53% | 52.95%; 55.39% routed with the spares | R7, d3b7194 | closed |
+| Outline | 1.4:1, long side west to east, fixed at RTL freeze | 2344.32 x 1674.54 um die (1.4000), 3,925,658 um2, unchanged by the ECO | R7, d3b7194 | closed |
+| Signal layers | Metal1 to Metal5, TopMetal2 empty | routing check passed with top layer Metal5 | R7, d3b7194 | closed |
+| Static IR drop | within 3% per rail | 0.084% (1.01 mV), estimate at the typical corner, feed points every 150 um | R7, d3b7194 | closed |
+| DRC and LVS | no marker, no mismatch | 0 markers of the 590 main rules, LVS matched; 0 markers of all 862 rules with the extra ones on the ECO's GDS (`make eco-drc-full`) | R7, d3b7194 | closed |
+| Coverage | 90% lines and branches | 99.69% lines, 98.96% branches (patched RTL) | R7, d3b7194 | closed |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 15 of 20 (patched RTL) | R7, d3b7194 | closed, survivors listed in F5 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS on release 1.1 (30 checks) and on the ECO (31 checks), project checks passed | R7, d3b7194 | closed |
 
 ## Releases
 
@@ -71,12 +80,26 @@ that rebuilt it from a clean checkout and signed it off.
 | 1.0 | 4b49094 | R4: `make signoff` (SIGNOFF PASS, 30 checks at the release bars, every project check passed) and `make handoff` |
 | 1.0.1 | eb089ab | R5: `make signoff` (SIGNOFF PASS, 30 checks at the release bars, every project check passed), `make lanes`, `make handoff`, `make drc-full` |
 | 1.1 | 5b3b94a | R6: `make signoff` (SIGNOFF PASS, 30 checks at the release bars, every project check passed), `make lanes`, `make handoff`, `make unit-size`, `make drc-full` |
+| 1.2 | d3b7194 | R7: `make signoff` (release 1.1 rebuilt byte for byte and SIGNOFF PASS; the ECO SIGNOFF PASS, 31 checks with the frozen comparison; every project check passed on both), `make lanes`, `make eco-lanes`, `make unit-size`, `make eco-handoff`, `make eco-handoff-test`, whole DRC deck on the ECO's GDS |
 
 Open or weak:
 
 - The planned size of 32,500 placed cells was wrong (section 11.1 of the
-  specification); release 1.1 has 49,559 cells without fill, section 2
-  gives each unit.
+  specification); release 1.2 has 49,627 cells without fill and spares
+  (release 1.1: 49,559), section 2 gives each unit of release 1.1.
+- REVISION is read only in the `ring_sweep` run of the patched testbench,
+  not in the reset runs, since the ECO's bench patch may change only the
+  0x11 and 0x12 checks (design review finding 38). The moved 0x12 check and
+  the read-back after the refused write to 0x11 were not seen to fail on a
+  bad input, and a write decode that aliased 0x11 onto another register
+  would pass the bench (finding 43).
+- No metal-only edit of a spare or of a revision bit has been tried. The
+  revision edit may also have to move another net's Metal2 over the spare
+  tie's pin (finding 40).
+- The changed logic is found by random simulation of the two synthesized
+  netlists and by reach from the new named cells; a change that neither
+  shows is caught only by the sign-off command's equivalence check on the
+  ECO (finding 30).
 - At four lanes a pixel takes two cycles in the motion runs, but 2.15 to 2.18
   cycles in the worst case of the vector assigner's unit testbench (eight
   distinct candidates on one word phase, seven new at every boundary), the
@@ -140,8 +163,8 @@ the release bars on the final database and then the project's own checks
 (`make checks`: tracker loop, four-state reset simulation, clock insertion
 and skew, through-bus latency, scan shift on the final netlist, and the cell
 count against 50,000).
-`make signoff-record` writes the figures to `runs/signoff.csv` in a run of
-its own. `make drc-full` runs the `drc` check with the kit's extra rules,
+`make signoff-record` writes the figures of both configurations to
+`runs/signoff.csv` in runs of their own. `make drc-full` runs the `drc` check with the kit's extra rules,
 which the release bars leave out (about 90 min). `make handoff` builds the
 views for chip integration into `build/handoff/` and reads each back, and
 `make handoff-test` shows each read-back failing on a bad input. `make
@@ -158,6 +181,27 @@ of its own, reports what it changed and the slacks before and after, and
 passes the database through unchanged when nothing is under the margins.
 The final database, its netlist, GDS and views come from its result.
 
+Release 1.2 is an ECO on release 1.1's database (Holbrook-MCDI
+Specification, section 12).
+`make signoff` runs `signoff-base` (release 1.1 in `build/mcdi`, its
+sign-off, `make checks` and `make check-base`, which holds the final DEF and
+netlist to run R6's checksums) and then `signoff-eco`: `make eco-final`
+applies the patches of `eco/` to copies of `rtl/` and `tb/`, synthesizes the
+patched RTL, finds the changed logic (`flow/eco_logic.py`) and the spare
+islands (`flow/eco_spares.py`), runs the ECO stage
+(`flow/eco_functional.tcl`) on `build/mcdi/final.odb` and the frozen flow's
+tail in `build/eco`; then `make check-eco-frozen`, the sign-off command on
+`signoff/mcdi_eco.toml` and `make eco-checks` (the project's checks on the
+ECO's database, netlist and patched RTL, with the chains at their 1.1
+lengths). `make eco-lanes`, `make eco-handoff`, `make eco-handoff-test` and
+`make eco-drc-full` are the ECO's counterparts of the block's targets; the
+views of release 1.2, which is what ships, come from `make eco-handoff` into
+`build/eco/handoff/`. `make eco-frozen` rewrites the frozen table's
+exceptions from the stage's lists. CI also runs `make eco-patch-check`
+(every patch applies at fuzz 0 and changes a file), `make eco-patch-test`
+(four bad patches refused), `make signoff-eco-function` (lock, design and the
+patched bench's twelve runs on the patched RTL) and `make eco-lanes`.
+
 ## Tools
 
 The project needs the installed sign-off command `signoff`, which is the
@@ -172,13 +216,15 @@ equivalence run on the team's tools, whose commands and versions are in
 | Path | Content |
 |---|---|
 | `doc/` | specification (`plan.rst`), port and register interface, integration notes, design review table |
-| `rtl/` | RTL, one module per file; top module `mcdi` |
+| `rtl/` | RTL of release 1.1, one module per file; top module `mcdi` |
+| `eco/` | patches of release 1.2 to the RTL and the testbench, the ECO's make rules, release 1.1's checksums |
+| `designs/` | description of the patched design and bench |
 | `tb/` | self-checking top-level testbench |
 | `tests/` | test cases the project writes (`tests/cases/`), and the unit testbenches of the normalizer and the vector assigner |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, GDS and hand-off scripts, settings by stage |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, feed points, locked limits and the pending list |
+| `signoff/` | sign-off configurations of the block and of the ECO, the frozen table's exceptions, feed points, locked limits and the pending list |
 | `runs/` | run table, run records and the recorded sign-off figures |
 | `tools/` | tool commands, synthesis script, versions |
