@@ -17,6 +17,7 @@ include scripts/lanes.mk
 include scripts/density.mk
 include eco/eco.mk
 include scripts/eco_checks.mk
+include eco/metal.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -411,13 +411,21 @@ value and every input stream returns to WAIT. The ring keeps working, and
 every ring access to a register completes with ERR = 1 while the ring side
 sees the core in reset (section 8). The through-bus is not affected.
 
+CONTROL.ENABLE returns to 0 with the other registers, so after a core reset
+no field starts until software has written CONTROL.ENABLE = 1 (section 6.6).
+Until then the input streams wait at their ports as described in section
+4.1. A stream whose first beat arrives goes to HELD, its port keeps the beat
+and ready falls once the port's buffer is full. Neither STATUS.ALIGN nor any
+other STATUS bit is set by the wait itself.
+
 6.3 Ring reset
 --------------
 
 While the internal ring reset is asserted, ``ring_in_ready`` and
 ``ring_out_valid`` are 0. The ring node loses any message it holds. The core
 keeps working, including a field in progress, and the registers keep their
-values, apart from a register access in flight (section 8).
+values, apart from a register access in flight (section 8). A ring reset alone
+therefore leaves CONTROL.ENABLE, WIDTH and LINES as they are.
 
 6.4 Minimum length
 ------------------
@@ -475,6 +483,28 @@ held.
 After ``rst_n``, the ring side learns that the core has left reset through a
 synchronizer, within 3 ``ring_clk`` periods (60 ns) of the internal release.
 A register access that the node executes before then completes with ERR = 1.
+
+6.6 Start-up sequence
+---------------------
+
+After every core reset, alone or with the ring reset, software starts the
+block by the writes below, in this order. Each write is issued once the
+response to the one before has returned with ERR = 0. A response with ERR = 1
+means that the core was still in reset or that the value was refused, and the
+write is issued again.
+
+1. WIDTH, with the luma pixels a line of the coming fields.
+2. LINES, with the lines a field of the coming fields.
+3. CONTROL = 0x0001.
+
+The first field then starts with the geometry written in steps 1 and 2,
+because both registers hold their values before the write of step 3 has
+taken effect. WIDTH or LINES may be left out where the reset value (720 and
+240) is the one wanted. A write of step 1 or 2 that the core performed
+before a core reset is lost with that reset, even when its response carried
+ERR = 0 (section 8), so the sequence starts again after every core reset.
+After a ring reset alone the registers keep their values and no write is
+needed.
 
 7 Register ring
 ===============
@@ -604,7 +634,7 @@ values. Bits not named read 0.
    * - 0x02
      - CONTROL
      - RW
-     - 0x0001
+     - 0x0000
      - [0] ENABLE. Writes to other bits are ignored.
    * - 0x03
      - WIDTH
@@ -662,14 +692,22 @@ values. Bits not named read 0.
    * - 0x11
      - REVISION
      - RO
-     - 0x0120
+     - 0x0121
      - [15:8] major release, [7:4] minor release, [3:0] metal-only
        revision. Constant, from tie cells.
 
-REVISION was added in release 1.2, where it reads 0x0120. Releases 1.0,
-1.0.1 and 1.1 have no REVISION, and there an access to 0x11 answers ERR = 1
-with data 0, as for an unmapped address. ID reads 0x4D43 in every release.
-Addresses 0x12 to 0xFF are unmapped.
+The values that differ between releases are given in the table below. ID
+reads 0x4D43 in every release, and addresses 0x12 to 0xFF are unmapped in
+every release. Where a release has no REVISION, an access to 0x11 answers
+ERR = 1 with data 0, as for an unmapped address.
+
+=======================  ==============  ======================
+Release                  REVISION        CONTROL after reset
+=======================  ==============  ======================
+1.0, 1.0.1, 1.1          Unmapped        0x0001
+1.2                      0x0120          0x0001
+1.2.1                    0x0121          0x0000
+=======================  ==============  ======================
 
 FIELD_CYCLES counts ``clk`` cycles from the field launch (section 4.2) to the
 cycle of the field's last output beat, both included. FIELD_COUNT and
