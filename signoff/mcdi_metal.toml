@@ -12,13 +12,13 @@ gds   = "build/metal/final.gds"
 
 # Start of the ECO: the final layout of release 1.2, as its own stage builds
 # it in build/eco. Every cell keeps its master, place and orientation, fill
-# included, and only the layers of the edit may change (Holbrook-MCDI
-# Specification, section 13).
+# included. The layers named here are those that the edit leaves as they
+# are; Metal1 to Metal3, Via1 and Via2 change (Holbrook-MCDI
+# Specification, section 13.4).
 [frozen]
 start  = "build/eco/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3"]
-reason = "metal-only release: the edit rewires pins of start cells and moves one revision bit to its spare tie"
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 # Modes
 [[mode]]
