@@ -81,7 +81,8 @@
       "+test=ring_sweep",
       "+test=framing",
       "+test=content",
-      "+test=xbus"
+      "+test=xbus",
+      "+test=startup"
     ]
   },
   "spec": "doc/plan.rst",
