@@ -130,3 +130,5 @@ metal-edit: $(METAL_DIR)/eco.odb
 
 metal-final: $(METAL_DIR)/final_report.rpt
 	@$(METAL_TAIL) -o $(METAL_DIR)/final_report.rpt clock-slew gds routed-picture
+
+include scripts/metal_checks.mk
