@@ -81,8 +81,7 @@
       "+test=ring_sweep",
       "+test=framing",
       "+test=content",
-      "+test=xbus",
-      "+test=startup"
+      "+test=xbus"
     ]
   },
   "spec": "doc/plan.rst",

@@ -559,7 +559,7 @@
      for (int round = 0; round < 6; round++) begin
        step = $sformatf("through-bus round %0d", round);
        random_state = next_random(random_state);
-@@ -2606,21 +2902,50 @@
+@@ -2606,21 +2902,52 @@
        random_state = next_random(random_state);
        #(random_state % 9);
        pulse_reset(1'b1, 1'b0, 160.0);
@@ -575,9 +575,11 @@
 +      restart_after_core_reset(XBUS_WIDTH, XBUS_LINES);
      end
      pulse_reset(1'b1, 1'b0, 1000.0);
--    wait_running();
-+    restart_after_core_reset(XBUS_WIDTH, XBUS_LINES);
+     wait_running();
      reg_expect(REG_ID, ID_VALUE);
++    reg_expect(REG_WIDTH, 16'd720);
++    reg_expect(REG_LINES, 16'd240);
++    field_at_625_lines();
      repeat (50) @(posedge clk);
      if (xbus_checked < 1000)
        fail($sformatf("only %0d through-bus beats checked", xbus_checked));
@@ -587,14 +589,13 @@
 +  // Geometry written before ENABLE
 +  // --------------------------------------------------------------------------
 +
-+  // A 625-line field of 96 pixels a line: both registers move from their
-+  // reset values while the first beats wait, and the field is checked
-+  // against the model at that geometry
-+  task automatic run_startup();
++  // A 625-line field of 96 pixels a line after a core reset: both registers
++  // move from their reset values while the first beats wait, and the field
++  // is checked against the model at that geometry
++  task automatic field_at_625_lines();
 +    int ci;
 +    int lanes;
 +    ci = case_index("lines_288");
-+    power_on();
 +    step = "lines_288 held for the start-up writes";
 +    check_identity(lanes);
 +    queue_field(ci, case_table[ci].field, 1'b1, 1'b0);
@@ -611,39 +612,15 @@
    // ==========================================================================
    // Main sequence
    // ==========================================================================
-@@ -2668,7 +2993,8 @@
+@@ -2668,7 +2995,7 @@
        "parity":     watchdog_ns = 6.0e6;
        "framing":    watchdog_ns = 8.0e6;
        "content":    watchdog_ns = 4.0e6;
 -      "xbus":       watchdog_ns = 2.0e5;
-+      "xbus":       watchdog_ns = 6.0e5;
-+      "startup":    watchdog_ns = 6.0e6;
++      "xbus":       watchdog_ns = 4.0e6;
        default:      watchdog_ns = 1.5e6;
      endcase
      watchdog_ns = watchdog_ns * period_ns / 8.695;
-@@ -2679,7 +3005,7 @@
-     for (int ci = 0; ci < CASES; ci++)
-       load_case(case_names[ci]);
-     if (!(test_name inside {"workload", "stalls", "parity", "motion", "reset_core", "reset_ring",
--                            "reset_both", "ring_sweep", "framing", "content", "xbus"}))
-+                            "reset_both", "ring_sweep", "framing", "content", "xbus", "startup"}))
-       fail($sformatf("unknown test %s", test_name));
-     cases_loaded = 1;
-   end
-@@ -2772,5 +3098,13 @@
-       end_run();
-     end
-   end
-+
-+  initial begin
-+    wait (cases_loaded);
-+    if (test_name == "startup") begin
-+      run_startup();
-+      end_run();
-+    end
-+  end
- 
- endmodule
 --- a/tb/mcdi_tb_pkg.sv
 +++ b/tb/mcdi_tb_pkg.sv
 @@ -24,9 +24,11 @@
