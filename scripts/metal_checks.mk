@@ -61,7 +61,7 @@ metal-mutants: $(METAL_SOURCE)/applied
 	  if [ $$status -eq 0 ]; then \
 	    echo "FAIL $$name: survived $$run"; failed=$$((failed + 1)); \
 	  elif grep -qF -- "BENCH FAIL: $$expected" $$folder/bench.log; then \
-	    echo "ok   $$name: $$run, BENCH FAIL: $$expected"; \
+	    echo "ok   $$name: $$run, $$(sed -n 's/.*\(BENCH FAIL: .*\), see .*/\1/p' $$folder/bench.log | head -1)"; \
 	  else \
 	    echo "FAIL $$name: $$run ended without 'BENCH FAIL: $$expected', see $$folder/bench.log"; \
 	    grep -m1 -E 'FAIL' $$folder/bench.log || true; \
