@@ -59,16 +59,23 @@
            peak_torn_reads++;
            $display("%s torn read of tile %0d peaks (PEAK_TILE %04h then %04h), retrying", now_text(),
                     k, tile_before, tile_after);
-@@ -1295,6 +1317,8 @@
-   // starts in the cycle after its last first beat reaches the framing logic,
-   // or after the field before has sent its last beat, and FIELD_CYCLES counts
-   // from the launch to the field's last output beat.
+@@ -1291,10 +1313,13 @@
+       peak_fields.push_back(ci);
+   endtask
+ 
 +  logic [31:0] last_field_cycles = '0;
 +
+   // FIELD_COUNT and FIELD_CYCLES of the field just completed. The field
+   // starts in the cycle after its last first beat reaches the framing logic,
+-  // or after the field before has sent its last beat, and FIELD_CYCLES counts
+-  // from the launch to the field's last output beat.
++  // or after the field before has sent its last beat. The first field after
++  // a core reset starts when ENABLE is written. FIELD_CYCLES counts from the
++  // launch to the field's last output beat.
    task automatic check_field_registers(int count, int index);
      logic [15:0] low;
      logic [15:0] high;
-@@ -1308,7 +1332,10 @@
+@@ -1308,7 +1333,10 @@
      start = last_first_reach(index) + 1;
      if (index > 0 && out_last_edges.size() >= index && out_last_edges[index - 1] + 1 > start)
        start = out_last_edges[index - 1] + 1;
@@ -79,7 +86,7 @@
      $display("field %0d: FIELD_CYCLES %0d, bench count from the launch %0d", index, cycles, bench_cycles);
      if (bench_cycles != longint'(cycles))
        fail($sformatf("FIELD_CYCLES %0d against %0d counted by the bench from the launch", cycles,
-@@ -1370,6 +1397,7 @@
+@@ -1370,6 +1398,7 @@
            @(posedge clk);
          flush_sources();
          out_flush();
@@ -87,7 +94,7 @@
          out_first_edges.delete();
          out_last_edges.delete();
          u_tile_source.first_edges.delete();
-@@ -1456,7 +1484,7 @@
+@@ -1456,7 +1485,7 @@
      if (value !== 16'h0000)
        fail($sformatf("SCRATCH reads %04h after the core reset", value));
      checks = '{'{CHECK_READ, REG_ID,              16'h0000, ID_VALUE},
@@ -96,7 +103,7 @@
                 '{CHECK_READ, REG_WIDTH,           16'h0000, 16'd720},
                 '{CHECK_READ, REG_LINES,           16'h0000, 16'd240},
                 '{CHECK_READ, REG_STATUS,          16'h0000, 16'h0000},
-@@ -1464,10 +1492,128 @@
+@@ -1464,10 +1493,128 @@
                 '{CHECK_READ, REG_FIELD_CYCLES_LO, 16'h0000, 16'h0000},
                 '{CHECK_READ, REG_FIELD_CYCLES_HI, 16'h0000, 16'h0000},
                 '{CHECK_READ, REG_PEAK_TILE,       16'h0000, 16'h0000},
@@ -226,7 +233,7 @@
    // ==========================================================================
    // Runs
    // ==========================================================================
-@@ -1484,8 +1630,8 @@
+@@ -1484,8 +1631,8 @@
      power_on();
      step = "workload field";
      check_identity(lanes);
@@ -236,7 +243,7 @@
      wait_output_fields(1);
      wait_peaks_done();
  
-@@ -1500,7 +1646,9 @@
+@@ -1500,7 +1647,9 @@
                 k / case_cols(case_table[ci]), k % case_cols(case_table[ci]), cycles,
                 peak_edge[k] - u_tile_source.tile_edge[k]);
      end
@@ -247,7 +254,7 @@
      $display("longest tile %0d cycles at LANES %0d, measured by polling every %0.0f ns", longest, lanes,
               peak_poll_ns);
      $display("FIGURE field_cycles %0d", field_cycles);
-@@ -1529,8 +1677,8 @@
+@@ -1529,8 +1678,8 @@
      power_on();
      step = "small_top with stalls";
      check_identity(lanes);
@@ -257,7 +264,7 @@
      wait_output_fields(1);
      wait_peaks_done();
      check_field_registers(1, 0);
-@@ -1787,9 +1935,9 @@
+@@ -1787,9 +1936,9 @@
      bottom = case_index("small_bottom");
      power_on();
      step = "top field then bottom field";
@@ -268,7 +275,7 @@
      wait_output_fields(1);
      check_field_registers(1, 0);
      wait_output_fields(2);
-@@ -1797,6 +1945,7 @@
+@@ -1797,6 +1946,7 @@
      check_field_registers(2, 1);
      reg_expect(REG_STATUS, 16'h0000);
      run_geometry_writes(2);
@@ -276,7 +283,7 @@
    endtask
  
    task automatic run_motion();
-@@ -1811,9 +1960,9 @@
+@@ -1811,9 +1961,9 @@
      power_on();
      step = "even then odd vertical motion";
      check_identity(lanes);
@@ -287,7 +294,7 @@
      for (int f = 0; f < 2; f++) begin
        wait_output_fields(f + 1);
        check_field_registers(f + 1, f);
-@@ -1839,9 +1988,9 @@
+@@ -1839,9 +1989,9 @@
      ci = case_index("small_top");
      power_on();
      step = "small_top up to output line 10";
@@ -298,7 +305,7 @@
      while (!(out_in_field && out_line >= 10))
        @(posedge clk);
      wait_peaks_done();
-@@ -1870,8 +2019,8 @@
+@@ -1870,8 +2020,8 @@
      check_reset_values();
  
      step = "small_top after the core reset";
@@ -308,7 +315,7 @@
      wait_output_fields(1);
      wait_peaks_done();
      check_field_registers(1, 0);
-@@ -1889,9 +2038,9 @@
+@@ -1889,9 +2039,9 @@
      ring_message_t message;
      ci = case_index("small_top");
      power_on();
@@ -319,7 +326,7 @@
      step = "small_top up to the peaks of tile 0";
      while (peak_tiles_checked < 1)
        @(posedge clk);
-@@ -1904,6 +2053,7 @@
+@@ -1904,6 +2054,7 @@
      repeat (seed % 3) @(posedge ring_clk);
      reset_with_first_access(1'b0, 1'b1);
      reg_expect(REG_SCRATCH, 16'h3C96);
@@ -327,7 +334,7 @@
  
      step = "ring reset while a write waits for its response";
      ring_message(ring_header(1'b0, 1'b1, 1'b0, 0, REG_SCRATCH), 16'hC369, 0.0, sent, header_time,
-@@ -1921,6 +2071,7 @@
+@@ -1921,6 +2072,7 @@
      reg_read(REG_SCRATCH, value);
      if (value !== 16'h3C96 && value !== 16'hC369)
        fail($sformatf("SCRATCH reads %04h after the ring reset, 3C96 or C369 expected", value));
@@ -335,7 +342,7 @@
      if (got)
        $display("%s write cut by the ring reset was answered, SCRATCH %04h", now_text(), value);
      else
-@@ -1967,8 +2118,8 @@
+@@ -1967,8 +2119,8 @@
      check_reset_values();
  
      step = "small_top after both resets";
@@ -345,7 +352,7 @@
      wait_output_fields(1);
      wait_peaks_done();
      check_field_registers(1, 0);
-@@ -2050,9 +2201,141 @@
+@@ -2050,9 +2202,141 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -487,7 +494,7 @@
    int sweep_trials = 0;
    int sweep_lost   = 0;
    int sweep_errors = 0;
-@@ -2129,6 +2412,10 @@
+@@ -2129,6 +2413,10 @@
      check_no_ring_message();
      reg_read_after_reset(REG_SCRATCH, final_value);
      sweep_trials++;
@@ -498,7 +505,7 @@
  
      // Outcome
      if (!sent && !(ring && with_reset))
-@@ -2180,7 +2467,10 @@
+@@ -2180,7 +2468,10 @@
      string mode_name[3] = '{"core", "ring", "both"};
      string op_name[2] = '{"read", "write"};
      power_on();
@@ -509,7 +516,7 @@
  
      step_ns = period_ns * 0.9;
      for (int mode = 0; mode < 3; mode++) begin
-@@ -2255,13 +2545,14 @@
+@@ -2255,13 +2546,14 @@
      tall = case_index("tall");
      power_on();
      check_ring_framing();
@@ -526,7 +533,7 @@
      while (u_tile_source.field_beats < base + 6 + 64)
        @(posedge clk);
      reg_write(REG_LINES, 16'd64);
-@@ -2573,7 +2864,6 @@
+@@ -2573,7 +2865,6 @@
      contrast = case_index("contrast");
      power_on();
      step = "edges with bursts on the previous-field stream";
@@ -534,7 +541,7 @@
  
      // Bursts of about 30 beats between gaps of up to 500 cycles, 8.5 cycles a
      // beat on average, keep the previous-field stream behind interpolation
-@@ -2581,6 +2871,7 @@
+@@ -2581,6 +2872,7 @@
      set_stream_gaps(1, 3, 500);
      queue_field(edges, case_table[edges].field, 1'b1, 1'b0);
      queue_field(contrast, case_table[contrast].field, 1'b1, 1'b0);
@@ -542,7 +549,7 @@
      wait_output_fields(1);
      check_field_registers(1, 0);
      step = "contrast";
-@@ -2594,11 +2885,16 @@
+@@ -2594,11 +2886,16 @@
    // Through-bus under resets
    // --------------------------------------------------------------------------
  
@@ -559,7 +566,7 @@
      for (int round = 0; round < 6; round++) begin
        step = $sformatf("through-bus round %0d", round);
        random_state = next_random(random_state);
-@@ -2606,21 +2902,52 @@
+@@ -2606,21 +2903,52 @@
        random_state = next_random(random_state);
        #(random_state % 9);
        pulse_reset(1'b1, 1'b0, 160.0);
@@ -612,7 +619,7 @@
    // ==========================================================================
    // Main sequence
    // ==========================================================================
-@@ -2668,7 +2995,7 @@
+@@ -2668,7 +2996,7 @@
        "parity":     watchdog_ns = 6.0e6;
        "framing":    watchdog_ns = 8.0e6;
        "content":    watchdog_ns = 4.0e6;
