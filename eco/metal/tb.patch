@@ -352,7 +352,7 @@
      wait_output_fields(1);
      wait_peaks_done();
      check_field_registers(1, 0);
-@@ -2050,9 +2202,141 @@
+@@ -2050,9 +2202,144 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -479,7 +479,10 @@
 +    set_register(REG_WIDTH, 16'd310, 16'd310);
 +    set_register(REG_LINES, 16'd241, 16'd241);
 +    set_register(REG_STATUS, 16'h0002, 16'h0080);
-+    set_register(REG_CONTROL, 16'h0001, 16'h0001);
++
++    // CONTROL ignores bit 7, which would clear STATUS or change any other
++    // writable register that the write landed in
++    set_register(REG_CONTROL, 16'h0081, 16'h0001);
 +    step = "end of the register values";
 +  endtask
 +
@@ -494,7 +497,7 @@
    int sweep_trials = 0;
    int sweep_lost   = 0;
    int sweep_errors = 0;
-@@ -2129,6 +2413,10 @@
+@@ -2129,6 +2416,10 @@
      check_no_ring_message();
      reg_read_after_reset(REG_SCRATCH, final_value);
      sweep_trials++;
@@ -505,7 +508,7 @@
  
      // Outcome
      if (!sent && !(ring && with_reset))
-@@ -2180,7 +2468,10 @@
+@@ -2180,7 +2471,10 @@
      string mode_name[3] = '{"core", "ring", "both"};
      string op_name[2] = '{"read", "write"};
      power_on();
@@ -516,7 +519,7 @@
  
      step_ns = period_ns * 0.9;
      for (int mode = 0; mode < 3; mode++) begin
-@@ -2255,13 +2546,14 @@
+@@ -2255,13 +2549,14 @@
      tall = case_index("tall");
      power_on();
      check_ring_framing();
@@ -533,7 +536,7 @@
      while (u_tile_source.field_beats < base + 6 + 64)
        @(posedge clk);
      reg_write(REG_LINES, 16'd64);
-@@ -2573,7 +2865,6 @@
+@@ -2573,7 +2868,6 @@
      contrast = case_index("contrast");
      power_on();
      step = "edges with bursts on the previous-field stream";
@@ -541,7 +544,7 @@
  
      // Bursts of about 30 beats between gaps of up to 500 cycles, 8.5 cycles a
      // beat on average, keep the previous-field stream behind interpolation
-@@ -2581,6 +2872,7 @@
+@@ -2581,6 +2875,7 @@
      set_stream_gaps(1, 3, 500);
      queue_field(edges, case_table[edges].field, 1'b1, 1'b0);
      queue_field(contrast, case_table[contrast].field, 1'b1, 1'b0);
@@ -549,7 +552,7 @@
      wait_output_fields(1);
      check_field_registers(1, 0);
      step = "contrast";
-@@ -2594,11 +2886,16 @@
+@@ -2594,11 +2889,16 @@
    // Through-bus under resets
    // --------------------------------------------------------------------------
  
@@ -566,7 +569,7 @@
      for (int round = 0; round < 6; round++) begin
        step = $sformatf("through-bus round %0d", round);
        random_state = next_random(random_state);
-@@ -2606,21 +2903,52 @@
+@@ -2606,21 +2906,52 @@
        random_state = next_random(random_state);
        #(random_state % 9);
        pulse_reset(1'b1, 1'b0, 160.0);
@@ -619,7 +622,7 @@
    // ==========================================================================
    // Main sequence
    // ==========================================================================
-@@ -2668,7 +2996,7 @@
+@@ -2668,7 +2999,7 @@
        "parity":     watchdog_ns = 6.0e6;
        "framing":    watchdog_ns = 8.0e6;
        "content":    watchdog_ns = 4.0e6;
