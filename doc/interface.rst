@@ -317,8 +317,11 @@ stream is in one of the four states below.
 A held beat stays in the port's buffer until the field launch (section 4.2)
 or until the beat is dropped. The port may already have accepted it at its
 pins, and ready falls once the buffer is full, so no beat is lost while a
-stream is held. Dropping a held beat means accepting it and discarding it.
-After either reset, every stream is in WAIT.
+stream is held. A held stream's port therefore takes exactly two beats, the
+first beat and the one behind it, and then keeps ready at 0 until the
+launch. Dropping a held beat means accepting it and discarding it. After a
+core reset every stream is in WAIT. A ring reset alone leaves the streams as
+they are (section 6.3).
 
 4.2 Field start and alignment
 -----------------------------
@@ -354,7 +357,7 @@ The senders must keep the four streams within one field of each other. Under
 that condition each stream drops at most one field before the four are
 aligned.
 
-The field start is the cycle S of rule 1. CONTROL.ENABLE, WIDTH, LINES and
+The field start is the cycle S of rule 1. WIDTH, LINES and
 ``line_cur_bottom`` are sampled for the field at the edge that ends it. At
 the ports, when the last of four aligned first beats transfers at edge P into
 a stream in WAIT or DONE and the other conditions already hold, the field
@@ -488,23 +491,36 @@ A register access that the node executes before then completes with ERR = 1.
 ---------------------
 
 After every core reset, alone or with the ring reset, software starts the
-block by the writes below, in this order. Each write is issued once the
-response to the one before has returned with ERR = 0. A response with ERR = 1
-means that the core was still in reset or that the value was refused, and the
-write is issued again.
+block by the accesses below, in this order. Each access is issued once the
+response to the one before has returned. The values written must be in range
+(section 9), so a response with ERR = 1 means that the core was in reset,
+and the sequence starts again from step 1. A response that does not return
+within the ring's round trip and the crossing (a few us) was lost to a ring
+reset, and the access is issued again, since each access of the sequence
+gives the same result when repeated.
 
-1. WIDTH, with the luma pixels a line of the coming fields.
-2. LINES, with the lines a field of the coming fields.
-3. CONTROL = 0x0001.
+1. SCRATCH, with a value other than 0 that marks the sequence.
+2. WIDTH, with the luma pixels a line of the coming fields.
+3. LINES, with the lines a field of the coming fields.
+4. Read SCRATCH, WIDTH and LINES. If one of them does not hold its written
+   value, a core reset fell between the writes, and the sequence starts
+   again from step 1.
+5. CONTROL = 0x0001.
+6. Read SCRATCH. If it reads 0, a core reset fell between step 4 and the
+   core performing step 5, so a field may have started with the reset
+   geometry (720 and 240). Software then treats that field as framed
+   wrongly and starts again from step 1.
 
-The first field then starts with the geometry written in steps 1 and 2,
-because both registers hold their values before the write of step 3 has
-taken effect. WIDTH or LINES may be left out where the reset value (720 and
-240) is the one wanted. A write of step 1 or 2 that the core performed
-before a core reset is lost with that reset, even when its response carried
-ERR = 0 (section 8), so the sequence starts again after every core reset.
-After a ring reset alone the registers keep their values and no write is
-needed.
+The first field starts with the geometry written in steps 2 and 3, because
+both registers hold their values before the write of step 5 takes effect.
+Only the interval between the reads of step 4 and the write of step 5 can
+let a core reset pass unseen until step 6. A core reset clears every write of
+the sequence, including those whose responses returned with ERR = 0 (section
+8), and leaves the block idle with its input streams held, with ready at 0
+once each port's buffer is full. The block gives no other sign of a core
+reset, so software that does not assert ``rst_n`` itself learns of one by
+reading SCRATCH at 0. After a ring reset alone the registers keep their
+values and no write is needed.
 
 7 Register ring
 ===============
