@@ -48,9 +48,10 @@ signoff-early: $(BUILD_DIR)/place.odb
 
 # Every check of the routed block after its repair round, at the release
 # bars, then the project's own scripts: first release 1.1 as the frozen
-# design builds it, then the ECO of release 1.2 on its database
-.PHONY: signoff signoff-base signoff-eco signoff-record
-signoff: signoff-base signoff-eco
+# design builds it, then the ECO of release 1.2 on its database, then the
+# metal-only ECO of release 1.2.1 on that one
+.PHONY: signoff signoff-base signoff-eco signoff-metal signoff-record
+signoff: signoff-base signoff-eco signoff-metal
 
 signoff-base: $(BUILD_DIR)/final_report.rpt $(BUILD_DIR)/clock_slew.rpt $(BUILD_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_DIR)/mcdi
@@ -61,11 +62,17 @@ signoff-eco: eco-final
 	signoff run $(ECO_CONFIG) --release --out $(SIGNOFF_DIR)/mcdi_eco
 	$(MAKE) eco-checks
 
+signoff-metal: metal-final
+	$(MAKE) check-eco-base
+	signoff run $(METAL_CONFIG) --release --out $(SIGNOFF_DIR)/mcdi_metal
+	$(MAKE) metal-checks
+
 # The release bars compare the figures with runs/signoff.csv and refuse to
 # write it, so a run of its own records them, for each configuration
-signoff-record: $(BUILD_DIR)/final_report.rpt $(BUILD_DIR)/clock_slew.rpt $(BUILD_DIR)/final.gds eco-final
+signoff-record: $(BUILD_DIR)/final_report.rpt $(BUILD_DIR)/clock_slew.rpt $(BUILD_DIR)/final.gds eco-final metal-final
 	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/record
 	signoff run $(ECO_CONFIG) --record --out $(SIGNOFF_DIR)/eco-record
+	signoff run $(METAL_CONFIG) --record --out $(SIGNOFF_DIR)/metal-record
 
 # DRC with the kit's extra rules on the final GDS, which the release bars
 # leave out at this size
@@ -87,4 +94,5 @@ worst-paths:
 .PHONY: ci
 ci: signoff-function ci-flow equiv check-floorplan check-floorplan-test check-power-points signoff-early lanes \
     normalizer-bench lanes-luma-load luma-load-checks assigner-load assigner-load-test mutant-assigner \
-    eco-patch-check eco-patch-test signoff-eco-function eco-lanes
+    eco-patch-check eco-patch-test signoff-eco-function eco-lanes \
+    metal-patch-check metal-patch-test signoff-metal-function metal-lanes metal-mutants

@@ -28,7 +28,11 @@ its plan (Specification 12) was reviewed by a reviewer who had only the
 requirements and that section. Findings 30 to 45 come from that review, from
 a reading of the text. The fixes were made in the plan and the ECO stage
 before the release run, and the runs named for them are those of run record
-R7. Every fix is now
+R7. Release 1.2.1 is a metal-only ECO on the routed database of release 1.2,
+and its plan (Specification 13, with the Interface sections that it rewrites)
+was reviewed in the same way. Findings 46 to 54 come from that review, from a
+reading of the text, and findings 55 and 56 were found while the bench of
+release 1.2.1 was written. Their runs are those of run record R8. Every fix is now
 part of the Holbrook-MCDI Specification (named Specification below) or the
 Holbrook-MCDI Port and Register Interface (named Interface below). Bench runs
 are named by their plusargs.
@@ -433,7 +437,8 @@ The findings are listed in the table below.
        Interface's (sections 6.2 to 6.5) and applies to REVISION unchanged. The
        patched bench may change only the 0x11 and 0x12 checks, so REVISION is
        read in the ``ring_sweep`` run only.
-     - Listed as open in the README.
+     - Release 1.2.1's bench reads REVISION in the reset runs
+       (``reset_core``, ``reset_ring``, ``reset_both``), run R8.
 
    * - 39
      - A revision pair could be pulled apart by later legalization after the
@@ -449,7 +454,8 @@ The findings are listed in the table below.
      - minor
      - Stated in Specification 12.5; the edit still touches metal only. No
        blockage was added.
-     - None; a trial edit was not run.
+     - Release 1.2.1 met it: ``eco_net_4_Y`` covered the pin and was routed
+       again on Metal2 and Metal3 (Specification 13.4, run R8).
 
    * - 41
      - A spare flip-flop could be stitched into a chain of the other clock, and
@@ -471,7 +477,9 @@ The findings are listed in the table below.
      - minor
      - None in the bench, which the ECO may change only at 0x11 and 0x12. An
        alias in the layout but not in the RTL fails sign-off's equivalence.
-     - Listed as open in the README.
+     - Release 1.2.1's bench reads every register at a value of its own
+       (``parity``), and the mutant ``revision_write_alias`` fails it
+       (``make metal-mutants``, run R8).
 
    * - 44
      - The subsection said both that the spare flip-flops have no clock and
@@ -486,6 +494,110 @@ The findings are listed in the table below.
      - The island's gates were counted as 15.
      - minor
      - Corrected to 14 gates and a flip-flop.
+     - None.
+
+   * - 46
+     - A core reset that falls between the writes of the start-up sequence,
+       with no access in flight, is not seen: WIDTH returns to 720 while
+       LINES and ENABLE land, and the first field is framed 720 x 288. A
+       reset after the ENABLE write leaves the block idle with its streams
+       held, and nothing tells software.
+     - serious
+     - Interface 6.6 restated: a SCRATCH marker, WIDTH and LINES, a read-back
+       before ENABLE, and a read of SCRATCH after it. A reset in the short
+       interval between the read-back and the ENABLE write is seen at the
+       last step, and that field is treated as framed wrongly. SCRATCH at 0
+       is the only sign of a core reset. Integration notes 10.
+     - Bench: start-up by Interface 6.6 after every core reset, with core
+       resets at each step of the sequence (run R8).
+
+   * - 47
+     - A refused value is reissued for ever, since ERR = 1 also answers a
+       write during a core reset.
+     - moderate
+     - Interface 6.6: only in-range values are written, so ERR = 1 means a
+       core reset and the sequence starts again.
+     - Refused writes of WIDTH and LINES in ``ring_sweep`` (run R8).
+
+   * - 48
+     - A ring reset during the sequence loses a response, and the sequence
+       waits for it for ever.
+     - moderate
+     - Interface 6.6: a response that does not return within the ring's round
+       trip is lost, and the access is issued again, which gives the same
+       result.
+     - None. No bench run asserts a ring reset during the start-up
+       sequence.
+
+   * - 49
+     - Interface 4.1 put every stream in WAIT after either reset, against
+       6.3, where a field goes on through a ring reset.
+     - moderate
+     - 4.1 restated: streams go to WAIT after a core reset only.
+     - ``reset_ring``: the field completes through both ring resets (run
+       R8).
+
+   * - 50
+     - The goals of 0 on ``cells_added`` and ``cells_removed`` cannot be met,
+       because sign-off counts a cell by its connections and the revision
+       edit connects a spare tie and frees another.
+     - moderate
+     - None in the design: the goals stay at 0 as the release asks, and are
+       open in ``signoff/pending`` with a reason of the tool's. The frozen
+       table's placement and base_layers items show no cell added, removed
+       or moved, and the stage compares every cell.
+     - Sign-off frozen and goals on ``signoff/mcdi_metal.toml`` (run R8).
+
+   * - 51
+     - The edited register keeps the name ``u_reg_file.enable$_DFFE_PP1P_``
+       while synthesis of the patched RTL names it ``$_DFFE_PP0P_``, so a
+       match by name could leave it unpaired.
+     - moderate
+     - None needed: sign-off's equivalence pairs renamed registers, and both
+       netlists hold ENABLE itself. Specification 13.7 restated. The edited
+       netlist is also compared with the patched RTL directly.
+     - Sign-off equiv and rtl on ``signoff/mcdi_metal.toml`` (run R8).
+
+   * - 52
+     - The timing table left out the scan path from the flip-flop's Q, which
+       loses 71 um of wire and gets faster at hold, and the nets routed again
+       for the revision bit. ``_33453_`` loses 64 ps, more than "a few um".
+     - moderate
+     - ``make metal-paths`` reports the driver of every routed net in both
+       modes, setup at the slow corner and hold at both. Specification 13.6
+       restated.
+     - ``make metal-paths`` (run R8): the Q net's hold at the fast corner
+       goes from 0.181 to 0.154 ns.
+
+   * - 53
+     - The stage did not enforce the mask claim. A routed net with wire on
+       Via3 or above, other than a kept wire, would change those masks and
+       be caught only at sign-off. The kept Metal4 wire carries fewer gates
+       at its etch, so its antenna ratio rises.
+     - moderate
+     - The stage stops if a routed net other than a kept wire's source has
+       wire above Metal3, and compares the routed nets' wire above Metal3
+       after the route with the start. Antennas are checked on the result.
+     - ``make metal-edit-test`` (case ``upper_wire``); frozen layers and
+       antenna check (run R8).
+
+   * - 54
+     - The power goal gave no figure.
+     - minor
+     - The figure of run R8 is given.
+     - Sign-off power (run R8).
+
+   * - 55
+     - The number of beats that a waiting port takes was only implied.
+     - minor
+     - Interface 4.1 states exactly two, then ready at 0 until the launch.
+     - Bench: two beats a port while ENABLE is 0 (run R8).
+
+   * - 56
+     - Interface 4.2 listed ENABLE among the values sampled for the field,
+       though it is a start condition.
+     - minor
+     - Restated.
      - None.
 
 3 Checked and found sound
@@ -515,3 +627,14 @@ build), the tied spare flip-flop against the chains, the tree and the
 four-state simulation, the island's tie cells, and the arithmetic of the
 island area, the wire table, the estimates of cells added and nets rerouted,
 the cell area and the power goal.
+
+The review of the release 1.2.1 edit found sound the core reset with a write
+of ENABLE in the first cycle after it (ERR = 1 until the ring side sees the
+core out of reset, then performed), ENABLE written in the cycle in which the
+other start conditions come true (the field starts in the next cycle, with
+WIDTH and LINES settled), a ring reset alone, streams waiting while ENABLE is
+0 (no beat dropped, no STATUS bit set, out-of-step field numbers resolved by
+the alignment rules once ENABLE is 1), the scan chain through the edited
+flip-flop, the four-state simulation after reset, the logic of the edit and
+the polarity at every load, the timing estimate of the D path and the
+rebuilds of releases 1.1 and 1.2.

@@ -18,9 +18,11 @@ run records (``runs/``) that measured them.
 ``make handoff`` builds the views below from the signed-off database (the
 routed block after its repair round) into ``build/handoff/``, and reads each
 one back. They are built from the project's sources, and none is committed.
-Release 1.2 ships: its views come from the ECO's final database by ``make
-eco-handoff`` into ``build/eco/handoff/`` (run R7), by the same rules. The
-views of release 1.1 are those of run R6.
+Release 1.2.1 ships: its views come from the metal-only ECO's final database
+by ``make metal-handoff`` into ``build/metal/handoff/`` (run R8), by the same
+rules. Those of release 1.2 come from ``make eco-handoff`` into
+``build/eco/handoff/`` (run R7), and those of release 1.1 are those of run
+R6.
 
 =====================  ============================================================
 File                   Content
@@ -267,17 +269,50 @@ each come from a tie cell of their own in the register file. A tie cell of
 the other value, ``spare_revision_k``, stands against the right side of bit
 k's cell in the same row. A metal-only release changes bit k by moving its
 net from the one output pin to the other, a change of a few um on Metal1,
-Via1 and Metal2 with no base layer touched. Release 1.2.1 would read 0x0121.
-The Holbrook-MCDI Specification, section 12.5, describes the revision cells.
+Via1 and Metal2 with no base layer touched. Release 1.2.1 reads 0x0121, with
+bit 0 moved this way (section 10). The Holbrook-MCDI Specification, section
+12.5, describes the revision cells.
 
-10 Not run or estimated
+10 Release 1.2.1
+================
+
+Release 1.2.1 is a metal-only change of release 1.2 (run R8). Every cell,
+fill included, keeps its master, place and orientation, so release 1.2.1 can
+be made on the base layers of release 1.2. The masks are given in the table
+below.
+
+=========================================================  ===============
+Layers                                                     Release 1.2.1
+=========================================================  ===============
+Base layers (Activ to Cont)                                Unchanged
+Metal1, Via1, Metal2, Via2, Metal3                         Changed
+Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2    Unchanged
+TopMetal2                                                  Empty, the chip's
+=========================================================  ===============
+
+Metal1 changes only by the landing pads of Via1 on cell pins. The edit
+takes the inverter ``spare_07_inv_2_1`` of island 7 and the revision spare
+tie ``spare_revision_0`` into the function, and the tielo that drove bit 0
+becomes a free tie, so 851 spare cells remain. REVISION reads 0x0121.
+
+CONTROL.ENABLE resets to 0 in release 1.2.1. After every core reset the
+input streams are held at their ports, with ready at 0 once each port's
+two-entry buffer is full, until software has run the start-up sequence of
+the Port and Register Interface, section 6.6. The frame store and the rate
+converter must accept that wait. The sequence writes a marker to SCRATCH,
+WIDTH and LINES, reads them back, then writes CONTROL = 0x0001 and reads
+SCRATCH again, and starts over whenever SCRATCH reads 0 or a write answers
+ERR = 1. The block gives no other sign of a core reset alone, so software
+that does not drive ``rst_n`` itself watches SCRATCH. A ring reset alone
+leaves every register as it is.
+
+11 Not run or estimated
 =======================
 
 The kit's extra DRC rules are left out at the release bars. They were run on
 the final GDS outside them, with no marker (runs D1 and R5 for release 1.0.1,
-R6 for release 1.1). The power and IR-drop figures are estimates
+R6 for release 1.1, R7 for release 1.2 and R8 for release 1.2.1). The power and IR-drop figures are estimates
 at the typical corner from a functional workload, with the SRAMs' power from
 their Liberty model. The equivalence check holds ``test_mode`` at 0, so the
 test paths are covered by the scan shift simulation alone. Glitch power is not
 counted. Fill and the density rules are left to the chip (section 8).
-Release 1.2 (section 9) has not been through a recorded sign-off run.

@@ -1672,3 +1672,340 @@ Each release is rebuilt as given in the table below.
      - ``signoff/mcdi_eco.toml``, whose frozen table starts from
        ``build/mcdi/final.def`` and keeps the ports, pins, pin order,
        outline, placement and clock tree
+   * - 1.2.1
+     - ``make metal-final`` into ``build/metal`` from ``build/eco/final.odb``
+       (section 13.9)
+     - ``signoff/mcdi_metal.toml``
+
+13 Release 1.2.1 metal-only ECO
+===============================
+
+13.1 Change
+-----------
+
+Release 1.2.1 changes the reset value of CONTROL.ENABLE from 1 to 0 and makes
+REVISION read 0x0121. It is made in metal and via layers only, on the routed
+database of release 1.2, whose base layers are treated as made. Every cell,
+fill included, keeps its master, place and orientation.
+
+With ENABLE at 1 after reset, a field starts as soon as the four streams are
+aligned, and WIDTH and LINES are sampled at that start with their reset
+values, 720 and 240. A frame store that starts to stream a 625-line field,
+or any geometry other than the reset one, before software's writes have
+crossed the register ring has its first field framed with the wrong geometry.
+The same happens after every core reset alone. With ENABLE at 0 after every
+core reset, no field starts until software has written WIDTH, LINES and then
+ENABLE = 1 (Port and Register Interface, section 6.6). Streams that arrive
+meanwhile wait at their ports in HELD. A ring reset alone leaves ENABLE as it
+is. Apart from that wait after each core reset, nothing in the register map,
+the streams or the ring changes.
+
+REVISION reads 0x0121, metal-only revision 1, by the edit of bit 0 that
+section 12.5 describes.
+
+13.2 Patches
+------------
+
+The RTL and testbench changes are two patches of their own, applied by make
+to copies in ``build/metal/source`` after the patches of release 1.2, each at
+fuzz 0. The patched design is described by ``designs/mcdi_metal.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Patch
+     - Change
+   * - ``eco/metal/rtl.patch``
+     - ``reg_file``: ``enable`` resets to 0, and ``REVISION_VALUE`` is
+       0x0121, so bit 0's ``revision_tie`` becomes a tiehi
+   * - ``eco/metal/tb.patch``
+     - Every run writes the start-up sequence after every core reset and
+       checks CONTROL at 0 after it, and that no field starts before ENABLE
+       is written. REVISION is read in the reset runs. Every register from
+       0x00 to 0x11 is read back at a value of its own. The through-bus run
+       writes a 96 x 288 geometry before ENABLE after its last core reset and
+       checks that field against the model.
+
+13.3 Edit
+---------
+
+In release 1.2 the register ``enable`` sits in the flip-flop
+``u_reg_file.enable$_DFFE_PP1P_`` (sg13g2_sdfrbpq_1), which holds the
+complement of ENABLE, because the kit's scan flip-flop has a reset and no
+set. Its reset value 0 gives ENABLE = 1. No spare flip-flop has a set
+either, so the reset value can only change by making the flip-flop hold
+ENABLE itself. Its reset value 0 then gives ENABLE = 0. The cells around it
+are given in the table below (release 1.2, with Q the flip-flop's output).
+
+==================  ===============  ================================================
+Cell                Type             Function in release 1.2
+==================  ===============  ================================================
+``_55870_``         sg13g2_a22oi_1   Next state, Y = ~((~W & ~Q) | (WDATA0 & W)),
+                                     where W is the write strobe of CONTROL
+``_33458_``         sg13g2_inv_1     ~Q, which is ENABLE, into ``_55870_`` A2
+``_33453_``         sg13g2_nor2_1    ~(Q | FIELD_STATE1), ENABLE into the scheduler's
+                                     start conditions
+``eco_65``          sg13g2_inv_1     ~Q into ``eco_63`` A2, the read of CONTROL
+==================  ===============  ================================================
+
+With Q = ENABLE, the loads that took Q must take ~Q, and those that took ~Q
+must take Q. The edit moves the pins given in the table below and takes one
+inverter from spare island 7, 84 um away, to invert the next state, since
+``_55870_`` gives the complement of its mux. Every other pin keeps its net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 24 34
+
+   * - Cell
+     - Pin
+     - Net cut
+     - Net joined
+   * - ``u_reg_file.enable$_DFFE_PP1P_``
+     - D
+     - ``_24796_`` (next state)
+     - ``metal_enable_next`` (new)
+   * - ``spare_07_inv_2_1``
+     - A
+     - ``spare_07_tielo_1_net``
+     - ``_24796_``
+   * - ``spare_07_inv_2_1``
+     - Y
+     - open
+     - ``metal_enable_next``
+   * - ``_55870_``
+     - A2
+     - ``_02384_`` (~Q)
+     - ``_00022_`` (Q)
+   * - ``eco_65``
+     - A
+     - ``_00022_`` (Q)
+     - ``_02384_`` (~Q)
+   * - ``_33453_``
+     - A
+     - ``_00022_`` (Q)
+     - ``_02384_`` (~Q)
+   * - ``u_reg_file.g_revision[0].u_tie.g_low.u_cell``
+     - L_LO
+     - REVISION bit 0
+     - open
+   * - ``spare_revision_0``
+     - L_HI
+     - open
+     - REVISION bit 0
+
+After the edit the flip-flop's D input is ~Y of ``_55870_``, which with A2
+on Q is W ? WDATA0 : Q, the next ENABLE. ``_33458_`` gives ~ENABLE to
+``_33453_``, whose output is ENABLE & ~FIELD_STATE1 as before, and to
+``eco_65``, whose output is ENABLE as before, so ``eco_63`` keeps its net. The
+flip-flop's Q still feeds the scan input of
+``u_scheduler.field_cycles[0]$_DFFE_PP0P_``, so the chain keeps its order
+and length.
+
+The edit takes two cells from the spares, ``spare_07_inv_2_1`` and
+``spare_revision_0``, and gives one to them, the tielo of bit 0, which is left
+with no connection and counts as a free tie from this release on. The edit
+is given by name in ``flow/settings/metal.tcl``, with each pin's net at the
+start, and the stage stops if a pin is not on that net.
+
+13.4 Wires and masks
+--------------------
+
+The nets whose pins change are routed again on Metal2 and Metal3, with every
+other net held as it is (section 13.5). In release 1.2, ``_00022_`` reached
+``eco_65`` and ``_33453_`` by a Metal4 wire of 71 um with three Via3. Both
+loads move to ``_02384_``, so that wire passes whole to ``_02384_``, with the
+Metal3, Via2, Metal2 and Via1 below it towards the two loads. ``_33458_``
+joins it at its top Via3 on Metal3, a few um away, and the rest of
+``_00022_`` is routed again. The pin of ``spare_revision_0`` lies under a
+Metal2 wire of ``eco_net_4_Y`` (section 12.5 and design review finding 40),
+which is routed again on Metal2 and Metal3 as well. The nets routed again are
+given in the table below, with the wire of run R8.
+
+=====================================================  ===============================
+Net                                                    Reason
+=====================================================  ===============================
+``_00022_``                                            Pins changed
+``_02384_``                                            Pins changed, takes the Metal4
+                                                       wire of ``_00022_``
+``_24796_``                                            Pins changed, to island 7
+``metal_enable_next``                                  New, from island 7
+``spare_07_tielo_1_net``                               Spare's input lifted
+REVISION bit 0                                         Driver changed
+``eco_net_4_Y``                                        Metal2 over the spare tie's pin
+=====================================================  ===============================
+
+The masks that change are Metal1, Via1, Metal2, Via2 and Metal3. Metal1
+changes only by the landing pads of Via1 on the cells' pins, since no wire is
+drawn on Metal1. Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and
+TopMetal2 stay as they are, which the frozen table holds, and so do the base
+layers. Fewer masks cannot serve, because every pin lies on Metal1 and is
+reached through Via1, and the wires of the edit run both ways.
+
+An antenna on an edited net is mended by a bridge to another layer on the
+wire, never by a diode. No edited net needs one in run R8.
+
+13.5 ECO stage
+--------------
+
+The stage (``make metal-edit`` and ``make metal-final``, script
+``flow/eco_metal.tcl``) runs on release 1.2's final database as its own stage
+builds it, after ``make check-eco-base`` has held that database's DEF and
+netlist to the checksums of run R7. Its steps are given in the table below.
+
+======  ==============================================================
+Step    Action
+======  ==============================================================
+1       Records every cell's master, place, orientation and status,
+        and the wire of each net named in ``metal_kept_wires``
+2       Moves the pins of section 13.3 by name, lifting dont_touch
+        for the edit alone
+3       Lists the nets whose pins changed, and every net whose Metal2
+        covers a pin that the edit joins. Stops if one of them has wire
+        above Metal3 and is not the source of a kept wire.
+4       Splits each kept wire at Via3: its upper part, and the groups
+        below that reach only pins now on the receiving net, pass to
+        that net. The via where a dropped group met it becomes a
+        terminal on Metal3 for the route alone.
+5       Destroys the wires of the listed nets and holds every other
+        net as special wires, with its own wire detached
+6       Routes the listed nets on Metal2 and Metal3, curing antennas
+        by bridges only
+7       Attaches the held wires again unchanged, adds the kept wire to
+        its net and removes the terminals
+8       Stops if a cell was added, removed, moved or resized, if the
+        routed nets' wire above Metal3 differs from the start, or if the
+        router or the antenna check finds a violation
+9       Saves the database for the frozen flow's final stage, stream
+        and pictures. No placement, legalization, repair, diode or fill
+        step runs.
+======  ==============================================================
+
+Every step runs with 8 threads. ``make metal-edit-test`` runs the stage on
+three bad edits (a pin that is not on its start net, a spare that does not
+exist, and a pin moved off a net with Metal5 wire), and each must stop it
+with its message.
+
+13.6 Timing
+-----------
+
+The edit lengthens the flip-flop's D path by the round trip to island 7. The
+estimate uses the wire values and the driver figures of section 12.4, scaled
+from 150 um to the leg's length. The next-state gate drives 86 um of wire
+and the spare's input, about 17 fF with the extraction's 12%, which adds
+0.16 to 0.19 ns. The spare inverter drives 83 um and the D input, about 40
+to 50 ps, and its own delay adds about 40 ps. The D path loses 0.24 to 0.28
+ns, against a slack of 4.57 ns in release 1.2. ``_33458_``, an sg13g2_inv_1,
+now drives the 71 um Metal4 wire to ``_33453_``, which loses about 60 ps.
+The flip-flop's Q drives 71 um less wire, so its paths, the scan path to
+``u_scheduler.field_cycles[0]$_DFFE_PP0P_`` among them, get faster and lose
+hold slack.
+
+``make metal-paths`` reports the worst path through the driver of every
+routed net on each release's own extraction, in both modes, with setup at
+the slow corner and hold at both corners. The functional mode of run R8 is
+given in the table below. ``eco_net_4_Y`` reaches the register crossing,
+whose paths have a maximum delay and no hold check, and the two tie nets
+carry constants.
+
+==========================  ============  ============  ============  ============
+Net                         Setup 1.2     Setup 1.2.1   Hold 1.2      Hold 1.2.1
+                                                        (fast)        (fast)
+==========================  ============  ============  ============  ============
+``_00022_`` (Q)             2.849 ns      2.785 ns      0.181 ns      0.154 ns
+``_02384_`` (~Q)            7.361 ns      2.785 ns      0.285 ns      0.432 ns
+``_24796_``                 4.566 ns      4.307 ns      0.285 ns      0.326 ns
+``metal_enable_next``       (new)         4.307 ns      (new)         0.326 ns
+``eco_net_4_Y``             4.660 ns      4.671 ns      no check      no check
+==========================  ============  ============  ============  ============
+
+In shift mode the hold slacks are the same and setup has 34 ns or more on
+the nets of the flip-flop. The block's worst slacks do not move.
+
+13.7 Scan, clock, simulation and equivalence
+--------------------------------------------
+
+No clock pin, scan enable or scan chain connection changes. The flip-flop
+stays in its chain between the same neighbours, and each chain keeps its
+length of release 1.1. The bit that the chain shifts through the flip-flop is
+now ENABLE instead of its complement, which the scan shift simulation does
+not see, since it shifts patterns without reading their meaning. The clock
+tree is unchanged, and the spare inverter is combinational.
+
+In the four-state simulation the flip-flop is 0 after reset, so ENABLE is 0
+and known. The spare inverter's input comes from ``_55870_``, which with W at
+0 after reset gives ~Q whatever the unreset write data holds, so D is known
+too.
+
+Equivalence compares the edited netlist with the patched RTL synthesized by
+the frozen script, and with the patched RTL itself. Synthesis of the patched
+RTL keeps ENABLE itself in the register ``u_reg_file.enable$_DFFE_PP0P_``,
+and the edited netlist holds the same value in
+``u_reg_file.enable$_DFFE_PP1P_``. Both stand for the RTL register
+``u_reg_file.enable``, which sign-off pairs. REVISION bit 0 is a tiehi in the
+synthesized netlist and the spare tiehi in the edited one, and both are
+constant 1.
+
+13.8 Estimates and goals
+------------------------
+
+The size of the edit and the goals of ``signoff/mcdi_metal.toml`` are given
+in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 48 12 10 10
+
+   * - Figure
+     - Derivation
+     - Estimate
+     - Goal
+     - Run R8
+   * - ``cells_added``, ``cells_removed``
+     - No cell is added or removed
+     - 0
+     - 0
+     - 1, 1
+   * - ``cells_moved``, ``cells_resized``
+     - No cell is moved or resized
+     - 0
+     - 0
+     - 0, 0
+   * - ``nets_rerouted``
+     - 6 nets whose pins change and 1 net over the spare tie's pin, with a
+       margin of 2 for further nets over a joined pin
+     - 7
+     - 9
+     - 7
+   * - Cell area
+     - Unchanged from release 1.2
+     - 956,706 um2
+     - 1,000,000 um2
+     - 956,706 um2
+   * - Power on the workload
+     - Release 1.2's 47.31 mW. The spare inverter switches with the write
+       strobe of CONTROL only.
+     - 47.31 mW
+     - 47.40 mW
+     - 47.30 mW
+
+Sign-off counts a cell by its connections, so the spare tie of bit 0, which
+had none in release 1.2, counts as added, and the tielo that it replaces,
+which has none now, counts as removed. Both stand where they stood, which
+the frozen table's placement and base_layers items show with 0 changes, and
+the stage compares every cell with the start. The two goals therefore stay
+at 0 and open, with a reason of the tool's (``signoff/pending``). The cells
+of the function are 49,628, with the spare inverter and the spare tie in and
+the freed tielo out, and the spares 851 (``make metal-cell-count``).
+
+13.9 Rebuilding each release
+----------------------------
+
+Release 1.1 is built by ``make flow`` in ``build/mcdi`` and held to run R6 by
+``make check-base``. Release 1.2 is built by ``make eco-final`` in
+``build/eco`` and held to run R7 by ``make check-eco-base``, with the sha256
+a49ffad9a1b19232ccff20ac4bc941abd4fcac7f465ae6d82dffcb7d4f9c691d of its final
+DEF. Release 1.2.1 is built by ``make metal-final`` in ``build/metal`` from
+``build/eco/final.odb``, and signed off by ``signoff/mcdi_metal.toml``, whose
+frozen table starts from ``build/eco/final.def``.

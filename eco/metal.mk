@@ -132,3 +132,163 @@ metal-final: $(METAL_DIR)/final_report.rpt
 	@$(METAL_TAIL) -o $(METAL_DIR)/final_report.rpt clock-slew gds routed-picture
 
 include scripts/metal_checks.mk
+
+# ----------------------------------------------------------------------------
+# Paths of the edit, before and after
+# ----------------------------------------------------------------------------
+
+# The nets that the stage routed, in both modes, on each release's own
+# extraction. Every net of the edit but the ties must be on a timed setup
+# path in release 1.2.1; in release 1.2 the spare's nets are tied. A path
+# into the register crossing has a maximum delay and no hold check.
+.PHONY: metal-paths
+metal-paths: $(METAL_DIR)/final_report.rpt $(ECO_DIR)/final_report.rpt
+	@rm -f $(METAL_DIR)/paths.rpt
+	@for release in 1.2:$(ECO_DIR) 1.2.1:$(METAL_DIR); do for mode in func shift; do \
+	  tag=$${release%%:*}_$$mode; \
+	  BUILD_DIR=$${release#*:} METAL_PATHS_RELEASE=$${release%%:*} METAL_PATHS_MODE=$$mode \
+	    METAL_PATHS_NETS=$(METAL_DIR)/eco_metal.rpt METAL_PATHS_REPORT=$(METAL_DIR)/paths_$$tag.rpt \
+	    $(PNR) scripts/metal_paths.tcl > $(METAL_DIR)/logs/metal_paths_$$tag.log 2>&1 \
+	    || { tail -20 $(METAL_DIR)/logs/metal_paths_$$tag.log; exit 1; }; \
+	  cat $(METAL_DIR)/paths_$$tag.rpt | tee -a $(METAL_DIR)/paths.rpt; \
+	done; done
+	@! awk '$$3 == "untimed" { found = 1 } END { exit !found }' $(METAL_DIR)/paths_1.2.1_func.rpt \
+	  || { echo "metal-paths: FAIL, a net of the edit has no timed setup path in 1.2.1"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Cells of the function
+# ----------------------------------------------------------------------------
+
+# The count of release 1.2 on the 1.2.1 netlist, with the spare cells that
+# the edit took counted in and the cell that it freed counted apart
+METAL_UNIT_DIR := $(METAL_DIR)/units
+
+.PHONY: metal-cell-count
+metal-cell-count: $(METAL_DIR)/final_report.rpt
+	@$(MAKE) --no-print-directory cell-count UNIT_DIR=$(METAL_UNIT_DIR) UNIT_NETLIST=$(METAL_DIR)/final.v \
+	  RTL_FILES="$(METAL_RTL_FILES)" UNIT_CELLS_OPTIONS="--spares-moved $(METAL_DIR)/metal_spares.txt"
+	@awk '$$1 == "apart" && $$2 == "spares" { print "spares apart: " $$3 " cells, " $$4 " um2" } \
+	      $$1 == "block" && $$2 == "spare" { print "spare cells in use: " $$6 }' $(METAL_UNIT_DIR)/final_cells.rpt
+	@sed 's/^/spare move: /' $(METAL_DIR)/metal_spares.txt
+
+# ----------------------------------------------------------------------------
+# Patches of release 1.2.1
+# ----------------------------------------------------------------------------
+
+METAL_CHECK_DIR      := $(METAL_DIR)/patch_check
+METAL_PATCH_FILES    := $(sort $(wildcard eco/metal/*.patch))
+METAL_PATCH_CASES    := $(sort $(wildcard tests/cases/metal_patches/*.patch))
+METAL_PATCH_TEST_DIR := $(METAL_DIR)/patch_test
+
+# The patches go onto fresh copies after release 1.2's, by the rule of
+# metal-source. Each must leave at least one file other than release 1.2's
+# copy does, which an empty patch, applied without a word, does not.
+.PHONY: metal-patch-check metal-patch-test
+metal-patch-check:
+	$(call apply_patches,$(METAL_CHECK_DIR)/release_1.2)
+	$(call apply_metal_patches,$(METAL_CHECK_DIR)/release_1.2.1,$(METAL_PATCHES))
+	@status=0; \
+	for patch_file in $(METAL_PATCHES) $(filter-out $(METAL_PATCHES),$(METAL_PATCH_FILES)); do \
+	  case " $(METAL_PATCHES) " in \
+	    *" $$patch_file "*) ;; \
+	    *) echo "FAIL $$patch_file: metal-source does not apply it"; status=1; continue;; \
+	  esac; \
+	  changed=""; \
+	  for path in $$($(call patch_paths,$$patch_file)); do \
+	    cmp -s $(METAL_CHECK_DIR)/release_1.2/$$path $(METAL_CHECK_DIR)/release_1.2.1/$$path 2>/dev/null \
+	      || changed="$$changed $$path"; \
+	  done; \
+	  if [ -n "$$changed" ]; then \
+	    echo "ok   $$patch_file: applies at fuzz 0 after release 1.2's, changes$$changed"; \
+	  else \
+	    echo "FAIL $$patch_file: changes no file"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# The first line of each bad patch names its fault and, after "Expected: ",
+# the message by which the check refuses it, as for release 1.2's patches.
+# Each stands in for the RTL patch.
+metal-patch-test:
+	@test -n "$(METAL_PATCH_CASES)" || { echo "FAIL no bad patches in tests/cases/metal_patches"; exit 1; }
+	@rm -rf $(METAL_PATCH_TEST_DIR) && mkdir -p $(METAL_PATCH_TEST_DIR)
+	@failed=0; \
+	for case in $(METAL_PATCH_CASES); do \
+	  name=$$(basename $$case .patch); \
+	  patch_file=$(METAL_PATCH_TEST_DIR)/$$name.patch; \
+	  log=$(METAL_PATCH_TEST_DIR)/$$name.log; \
+	  expected=$$(sed -n '1s/.*Expected: //p' $$case); \
+	  if [ -z "$$expected" ]; then \
+	    echo "FAIL $$case: its first line names no expected message"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  tail -n +2 $$case > $$patch_file; \
+	  if setsid -w $(MAKE) --no-print-directory metal-patch-check METAL_PATCHES="$$patch_file eco/metal/tb.patch" \
+	       METAL_PATCH_FILES= METAL_CHECK_DIR=$(METAL_PATCH_TEST_DIR)/$$name < /dev/null > $$log 2>&1; then \
+	    echo "FAIL $$case: the check passed it"; failed=$$((failed + 1)); \
+	  elif grep -qF -- "$$expected" $$log; then \
+	    echo "ok   $$case: $$(grep -m1 -F -- "$$expected" $$log)"; \
+	  else \
+	    echo "FAIL $$case: refused without '$$expected', see $$log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	total=$(words $(METAL_PATCH_CASES)); \
+	echo "metal-patch-test: $$((total - failed)) of $$total bad patches refused as expected"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Project checks, hand-off views and whole DRC of release 1.2.1
+# ----------------------------------------------------------------------------
+
+# The project's own checks on the 1.2.1 database, netlist and patched RTL,
+# with every scan chain held to its length in release 1.1's stitching report
+METAL_CHECK_SETTINGS = BUILD_DIR=$(METAL_DIR) CHECKS_DIR=$(METAL_DIR)/checks RTL_FILES="$(METAL_RTL_FILES)" \
+                       CHECK_CHAINS=$(BUILD_DIR)/scan_chains.rpt
+
+.PHONY: metal-checks
+metal-checks: $(METAL_SOURCE)/applied $(METAL_DIR)/final_report.rpt
+	@$(MAKE) --no-print-directory tracker-loop clock-check four-state xbus-latency scan-shift $(METAL_CHECK_SETTINGS)
+	@$(MAKE) --no-print-directory metal-cell-count metal-paths metal-edit-test
+
+METAL_HANDOFF = $(MAKE) --no-print-directory BUILD_DIR=$(METAL_DIR) HANDOFF_DIR=$(METAL_DIR)/handoff \
+                RTL_FILES="$(METAL_RTL_FILES)" -o $(METAL_DIR)/eco.odb -o $(METAL_DIR)/eco_report.rpt \
+                -o $(METAL_DIR)/final.odb -o $(METAL_DIR)/final_report.rpt
+
+.PHONY: metal-handoff metal-handoff-test metal-drc-full
+metal-handoff: metal-final
+	@$(METAL_HANDOFF) handoff
+
+metal-handoff-test: metal-final
+	@$(METAL_HANDOFF) handoff-test
+
+metal-drc-full: metal-final
+	signoff run $(METAL_CONFIG) --only drc -D decks=full --out $(SIGNOFF_DIR)/metal-drc-full
+
+# ----------------------------------------------------------------------------
+# Test of the stage's own checks
+# ----------------------------------------------------------------------------
+
+# Each case replaces part of the edit and must stop the stage with the
+# message that its second line names
+METAL_EDIT_CASES := $(sort $(wildcard tests/cases/metal_edit/*.tcl))
+
+.PHONY: metal-edit-test
+metal-edit-test: $(METAL_START).odb
+	@test -n "$(METAL_EDIT_CASES)" || { echo "FAIL no cases in tests/cases/metal_edit"; exit 1; }
+	@failed=0; \
+	for case in $(METAL_EDIT_CASES); do \
+	  name=$$(basename $$case .tcl); \
+	  folder=$(METAL_DIR)/edit_test/$$name; \
+	  rm -rf $$folder && mkdir -p $$folder; \
+	  expected=$$(sed -n 's/^# Expected: //p' $$case); \
+	  if [ -z "$$expected" ]; then echo "FAIL $$case: names no expected message"; failed=$$((failed + 1)); continue; fi; \
+	  if BUILD_DIR=$$folder METAL_START_ODB=$(METAL_START).odb METAL_CASE=$$case $(PNR) flow/eco_metal.tcl \
+	       > $$folder/eco_metal.log 2>&1; then \
+	    echo "FAIL $$case: the stage passed a bad edit"; failed=$$((failed + 1)); \
+	  elif grep -qF -- "$$expected" $$folder/eco_metal.log; then \
+	    echo "ok   $$case: $$(grep -m1 -F -- "$$expected" $$folder/eco_metal.log)"; \
+	  else \
+	    echo "FAIL $$case: stopped without '$$expected', see $$folder/eco_metal.log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "metal-edit-test: $$(( $(words $(METAL_EDIT_CASES)) - failed )) of $(words $(METAL_EDIT_CASES)) bad edits stopped as expected"; \
+	test $$failed -eq 0

@@ -7,6 +7,11 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/settings/route.tcl
 source $flow_dir/settings/eco.tcl
 source $flow_dir/settings/metal.tcl
+
+# A bad edit of the stage's test replaces the settings
+if {[info exists ::env(METAL_CASE)] && $::env(METAL_CASE) ne ""} {
+  source $::env(METAL_CASE)
+}
 source $flow_dir/checks.tcl
 
 # The start is another build's final database
@@ -297,6 +302,27 @@ foreach bit $metal_revision_bits {
   lappend joined_pins [move_pin $spare [[$spare_output getMTerm] getName] - $net_name]
 }
 
+# Cells taken from the spares and given to them, for the cell count
+set spare_moves [open $build_dir/metal_spares.txt w]
+foreach name [lsort -unique [lmap move $metal_pin_moves { lindex $move 0 }]] {
+  if {[string match spare_* $name]} {
+    puts $spare_moves "taken $name"
+    note "spares: $name taken"
+  }
+}
+foreach bit $metal_revision_bits {
+  puts $spare_moves "taken spare_revision_$bit"
+  note "spares: spare_revision_$bit taken"
+  foreach level {low high} {
+    set cell "u_reg_file.g_revision\[$bit\].u_tie.g_$level.u_cell"
+    if {[$block findInst $cell] ne "NULL"} {
+      puts $spare_moves "given $cell"
+      note "spares: $cell given, a free tie"
+    }
+  }
+}
+close $spare_moves
+
 # ----------------------------------------------------------------------------
 # Nets to route
 # ----------------------------------------------------------------------------
@@ -422,6 +448,40 @@ foreach iterm $lifted {
   $iterm disconnect
 }
 
+# Nothing of the routed nets above the edit's layers may change, so such a
+# net must hand its upper wire to a kept wire. The upper shapes of all
+# routed nets are compared again after the route.
+proc shape_text {item} {
+  if {[lindex $item 0] eq "via"} {
+    lassign $item kind via x y
+    return "[$via getName] $x $y"
+  }
+  lassign $item kind layer x0 y0 x1 y1
+  return "[$layer getName] $x0 $y0 $x1 $y1"
+}
+
+proc upper_shapes {names} {
+  set result {}
+  foreach name $names {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    foreach item [wire_shapes [$net getWire]] {
+      if {[is_upper $item]} {
+        lappend result [shape_text $item]
+      }
+    }
+  }
+  lsort $result
+}
+
+set kept_sources [lmap entry $metal_kept_wires { lindex $entry 0 }]
+foreach name [dict keys $routed] {
+  if {$name ni $kept_sources && [llength [upper_shapes [list $name]]]} {
+    error "metal: $name has wire above $metal_layer_top that the route would change"
+  }
+}
+set start_upper [upper_shapes [dict keys $routed]]
+
 foreach name [lsort [dict keys $routed]] {
   note "route: $name ([dict get $routed $name])"
   set net [$block findNet $name]
@@ -528,6 +588,11 @@ if {[llength $faults]} {
   error "metal: base layers changed: [join [lrange $faults 0 9] {, }]"
 }
 note "cells: [dict size $start_cells], none added, removed, moved or resized"
+
+if {[upper_shapes [dict keys $routed]] ne $start_upper} {
+  error "metal: the routed nets' wire above $metal_layer_top differs from the start"
+}
+note "upper layers: [llength $start_upper] shapes of the routed nets above $metal_layer_top, as at the start"
 
 # Length by layer of each routed net
 foreach name [lsort [dict keys $routed]] {

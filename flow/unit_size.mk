@@ -69,7 +69,7 @@ UNIT_CELLS = python3 scripts/unit_cells.py --lef $(STDCELL_LEF) $(SRAM_LEF) --li
 
 $(UNIT_DIR)/final_cells.rpt: $(UNIT_NETLIST) scripts/unit_cells.py $(RTL_FILES)
 	@mkdir -p $(@D)
-	$(UNIT_CELLS) --listing $(UNIT_DIR)/final_cells.tsv $(UNIT_NETLIST) $@
+	$(UNIT_CELLS) $(UNIT_CELLS_OPTIONS) --listing $(UNIT_DIR)/final_cells.tsv $(UNIT_NETLIST) $@
 
 # Each bad netlist must be refused, with the fault that it holds
 UNIT_CELL_CASES := $(sort $(wildcard tests/cases/unit_size/*.v))

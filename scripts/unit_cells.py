@@ -105,8 +105,9 @@ BETWEEN = "logic between units"
 SRAM = "SRAMs"
 FILL = "fill"
 SPARE = "spares"
+SPARE_IN_USE = "spare cells in use"
 
-BLOCK_CLASSES = [TIE, CLOCK_TREE, HOLD, REPAIR, PORT, ANTENNA, BETWEEN]
+BLOCK_CLASSES = [TIE, CLOCK_TREE, HOLD, REPAIR, PORT, ANTENNA, BETWEEN, SPARE_IN_USE]
 UNCOUNTED = [SRAM, FILL, SPARE]
 
 # Names that the placer's repair and tree commands give their cells. The
@@ -376,7 +377,8 @@ def port_bits(ports):
 # Classification
 # ----------------------------------------------------------------------------
 
-def classify(netlist, expected_top, directions, blocks, flip_flops, clock_gate_cells, prefixes):
+def classify(netlist, expected_top, directions, blocks, flip_flops, clock_gate_cells, prefixes, spares_moved=None):
+    spares_moved = spares_moved or {}
     top, ports, cells = Parser(netlist).module()
     if top != expected_top:
         raise NetlistError(f"the netlist's module is {top}, not {expected_top}")
@@ -406,10 +408,16 @@ def classify(netlist, expected_top, directions, blocks, flip_flops, clock_gate_c
     inferred_gates = []
     spare_islands = []
 
-    # Kind by type or name, unit by the top instance in the name
+    # Kind by type or name, unit by the top instance in the name. A metal-only
+    # change takes spare cells into the function and gives freed cells to
+    # the spares, by name.
     for index, (master, name, pins, line) in enumerate(cells):
         prefix = name.split(".", 1)[0]
-        if master in blocks:
+        if name in spares_moved.get("taken", ()):
+            kinds[index] = SPARE_IN_USE
+        elif name in spares_moved.get("given", ()):
+            kinds[index] = SPARE
+        elif master in blocks:
             kinds[index] = SRAM
         elif master.startswith(("sg13g2_fill_", "sg13g2_decap_")):
             kinds[index] = FILL
@@ -636,6 +644,7 @@ def main():
     parser.add_argument("--rtl", nargs="+", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--listing", required=True)
+    parser.add_argument("--spares-moved", help="lines 'taken NAME' and 'given NAME' of a metal-only change")
     parser.add_argument("netlist")
     parser.add_argument("report")
     args = parser.parse_args()
@@ -644,7 +653,15 @@ def main():
         directions, blocks, areas = read_lef(args.lef)
         flip_flops, clock_gate_cells = read_liberty(args.liberty)
         prefixes = read_hierarchy(args.rtl, args.top)
-        result = classify(open(args.netlist).read(), args.top, directions, blocks, flip_flops, clock_gate_cells, prefixes)
+        spares_moved = {}
+        if args.spares_moved:
+            for number, text in enumerate(open(args.spares_moved), 1):
+                fields = text.split()
+                if len(fields) != 2 or fields[0] not in ("taken", "given"):
+                    raise NetlistError(f"{args.spares_moved} line {number}: not 'taken NAME' or 'given NAME'")
+                spares_moved.setdefault(fields[0], set()).add(fields[1])
+        result = classify(open(args.netlist).read(), args.top, directions, blocks, flip_flops, clock_gate_cells, prefixes,
+                          spares_moved)
         write_report(args.report, args.listing, areas, *result)
     except (NetlistError, OSError) as error:
         print(f"unit_cells: FAIL {error}", file=sys.stderr)

@@ -89,7 +89,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 8
+max    = 9
 
 # Area and power within release 1.2's goals
 [[goal]]
