@@ -39,7 +39,9 @@ def instances(path):
             continue
         if words[0] not in supplies:
             continue
-        pins = dict(re.findall(r"\.\s*(\\\S+|\w+)\s*\(\s*([^()]*?)\s*\)", statement))
+        # Pins are read after the instance name, which may hold dots
+        connections = statement.split(None, 2)[2] if len(words) > 2 else ""
+        pins = dict(re.findall(r"\.\s*(\\\S+|\w+)\s*\(\s*([^()]*?)\s*\)", connections))
         found[words[1]] = (words[0], {pin.lstrip("\\"): net for pin, net in pins.items()})
     return found, ports
 
