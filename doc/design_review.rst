@@ -508,8 +508,10 @@ The findings are listed in the table below.
        interval between the read-back and the ENABLE write is seen at the
        last step, and that field is treated as framed wrongly. SCRATCH at 0
        is the only sign of a core reset. Integration notes 10.
-     - Bench: start-up by Interface 6.6 after every core reset, with core
-       resets at each step of the sequence (run R8).
+     - Bench: start-up by Interface 6.6 after every core reset; ``xbus``
+       resets the core after steps 2, 3, 4 and 6 and checks the next field
+       against the model; ``ring_sweep`` cuts core resets into the WIDTH and
+       CONTROL writes; mutant ``request_after_core_reset`` (run R8).
 
    * - 47
      - A refused value is reissued for ever, since ERR = 1 also answers a
@@ -526,8 +528,8 @@ The findings are listed in the table below.
      - Interface 6.6: a response that does not return within the ring's round
        trip is lost, and the access is issued again, which gives the same
        result.
-     - None. No bench run asserts a ring reset during the start-up
-       sequence.
+     - ``ring_sweep`` cuts a ring reset alone into the sequence's writes,
+       and the lost responses are reissued (run R8).
 
    * - 49
      - Interface 4.1 put every stream in WAIT after either reset, against

@@ -502,19 +502,23 @@ gives the same result when repeated.
 1. SCRATCH, with a value other than 0 that marks the sequence.
 2. WIDTH, with the luma pixels a line of the coming fields.
 3. LINES, with the lines a field of the coming fields.
-4. Read SCRATCH, WIDTH and LINES. If one of them does not hold its written
-   value, a core reset fell between the writes, and the sequence starts
-   again from step 1.
+4. Read SCRATCH, WIDTH and LINES, all three. If one of them does not hold
+   its written value, a core reset fell between the writes, and the sequence
+   starts again from step 1.
 5. CONTROL = 0x0001.
-6. Read SCRATCH. If it reads 0, a core reset fell between step 4 and the
-   core performing step 5, so a field may have started with the reset
-   geometry (720 and 240). Software then treats that field as framed
-   wrongly and starts again from step 1.
+6. Read SCRATCH. If it reads 0, a core reset fell after the reads of step
+   4, and the sequence starts again from step 1. If the reset fell before
+   the core performed step 5, a field may have started with the reset
+   geometry (720 and 240). That field runs until the frame store sends the
+   first beats of a new field, which abort it (section 10), or until it
+   ends, and software treats it as framed wrongly.
 
 The first field starts with the geometry written in steps 2 and 3, because
 both registers hold their values before the write of step 5 takes effect.
-Only the interval between the reads of step 4 and the write of step 5 can
-let a core reset pass unseen until step 6. A core reset clears every write of
+Only a core reset between the reads of step 4 and the response of step 5
+passes unseen until step 6, and only one before the core performs step 5
+can start a field with the reset geometry. While the core stays in reset,
+every access answers ERR = 1, and software repeats step 1 until it does not. A core reset clears every write of
 the sequence, including those whose responses returned with ERR = 0 (section
 8), and leaves the block idle with its input streams held, with ready at 0
 once each port's buffer is full. The block gives no other sign of a core

@@ -1720,12 +1720,17 @@ fuzz 0. The patched design is described by ``designs/mcdi_metal.json``.
      - ``reg_file``: ``enable`` resets to 0, and ``REVISION_VALUE`` is
        0x0121, so bit 0's ``revision_tie`` becomes a tiehi
    * - ``eco/metal/tb.patch``
-     - Every run writes the start-up sequence after every core reset and
-       checks CONTROL at 0 after it, and that no field starts before ENABLE
-       is written. REVISION is read in the reset runs. Every register from
-       0x00 to 0x11 is read back at a value of its own. The through-bus run
-       writes a 96 x 288 geometry before ENABLE after its last core reset and
-       checks that field against the model.
+     - Every run starts the block by the start-up sequence of the Interface,
+       section 6.6, after every core reset, and checks CONTROL and SCRATCH at
+       0 after it and that no field starts before ENABLE is written, with two
+       beats taken at each held port. REVISION is read in the reset runs. A
+       ring reset alone keeps ENABLE, WIDTH, LINES and the marker. Every
+       register from 0x00 to 0x11 is read back at a value of its own. The
+       through-bus run resets the core after steps 2, 3, 4 and 6 of the
+       sequence and checks where software sees each reset, and it writes a
+       96 x 288 geometry before ENABLE after its last core reset and checks
+       that field against the model. The reset sweep cuts core and ring
+       resets into the sequence's writes.
 
 13.3 Edit
 ---------

@@ -130,6 +130,7 @@ metal-edit: $(METAL_DIR)/eco.odb
 
 metal-final: $(METAL_DIR)/final_report.rpt
 	@$(METAL_TAIL) -o $(METAL_DIR)/final_report.rpt clock-slew gds routed-picture
+	@$(MAKE) --no-print-directory $(METAL_PICTURE)
 
 include scripts/metal_checks.mk
 
@@ -292,3 +293,22 @@ metal-edit-test: $(METAL_START).odb
 	done; \
 	echo "metal-edit-test: $$(( $(words $(METAL_EDIT_CASES)) - failed )) of $(words $(METAL_EDIT_CASES)) bad edits stopped as expected"; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Picture of the edited area
+# ----------------------------------------------------------------------------
+
+# The cells that the edit names, with the shapes that it adds and removes
+METAL_PICTURE := $(METAL_DIR)/$(DESIGN)_metal_edit.png
+METAL_PICTURE_CELLS = $(shell sed -n 's/^edit: \([^ /]*\)\/.*/\1/p' $(METAL_DIR)/eco_metal.rpt | sort -u)
+
+$(METAL_PICTURE): $(METAL_DIR)/final.odb flow/metal_picture.py
+	@echo "picture $@"
+	@PICTURE_START_GDS=$(ECO_DIR)/final.gds PICTURE_GDS=$(METAL_DIR)/final.gds PICTURE_DEF=$(METAL_DIR)/final.def \
+	  PICTURE_LEFS="$(STDCELL_LEF) $(SRAM_LEF)" PICTURE_CELLS='$(METAL_PICTURE_CELLS)' PICTURE_PNG=$@ \
+	  PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) flow/metal_picture.py \
+	  > $(METAL_DIR)/logs/metal_picture.log 2>&1 || { tail -20 $(METAL_DIR)/logs/metal_picture.log; exit 1; }
+	@tail -1 $(METAL_DIR)/logs/metal_picture.log
+
+.PHONY: metal-picture
+metal-picture: $(METAL_PICTURE)
