@@ -27,3 +27,17 @@ mcdi_eco,setup_slack_ns,0.642033
 mcdi_eco,synth_cells,40386
 mcdi_eco,timed_endpoints,39920
 mcdi_eco,wire_length_um,3.72492e+06
+mcdi_metal,bench_field_cycles,1.33751e+06
+mcdi_metal,cell_area_um2,956706
+mcdi_metal,core_area_um2,3.89513e+06
+mcdi_metal,die_area_um2,3.92566e+06
+mcdi_metal,excepted_endpoints,330
+mcdi_metal,exceptions,11
+mcdi_metal,hold_slack_ns,0.086372
+mcdi_metal,max_delays_ns,8.695
+mcdi_metal,period_ns,8.695
+mcdi_metal,power_mw,47.2973
+mcdi_metal,setup_slack_ns,0.642033
+mcdi_metal,synth_cells,40509
+mcdi_metal,timed_endpoints,39920
+mcdi_metal,wire_length_um,3.72507e+06
