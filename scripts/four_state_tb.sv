@@ -156,9 +156,13 @@ module four_state_tb;
     #40.0;
     rst_n = 1'b1;
 
+    // CONTROL.ENABLE resets to 0 from release 1.2.1 on, so the field is
+    // started by the write of the start-up sequence, which earlier releases
+    // take as a write of the value they already hold
     repeat (20) @(posedge clk);
     ring_write(8'h03, WIDTH);
     ring_write(8'h04, LINES);
+    ring_write(8'h02, 16'h0001);
     send_messages();
 
     repeat (400) @(posedge clk);
