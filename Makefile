@@ -64,13 +64,14 @@ signoff-eco: eco-final
 
 # The project's checks of release 1.2.1 run first, so that they are all
 # seen while two goals of its configuration stand open
-signoff-metal: metal-final
+signoff-metal: metal-final metal-synth
 	$(MAKE) check-eco-base metal-checks
 	signoff run $(METAL_CONFIG) --release --out $(SIGNOFF_DIR)/mcdi_metal
 
 # The release bars compare the figures with runs/signoff.csv and refuse to
 # write it, so a run of its own records them, for each configuration
-signoff-record: $(BUILD_DIR)/final_report.rpt $(BUILD_DIR)/clock_slew.rpt $(BUILD_DIR)/final.gds eco-final metal-final
+signoff-record: $(BUILD_DIR)/final_report.rpt $(BUILD_DIR)/clock_slew.rpt $(BUILD_DIR)/final.gds eco-final metal-final \
+                metal-synth
 	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/record
 	signoff run $(ECO_CONFIG) --record --out $(SIGNOFF_DIR)/eco-record
 	signoff run $(METAL_CONFIG) --record --out $(SIGNOFF_DIR)/metal-record

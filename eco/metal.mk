@@ -261,7 +261,7 @@ metal-handoff: metal-final
 metal-handoff-test: metal-final
 	@$(METAL_HANDOFF) handoff-test
 
-metal-drc-full: metal-final
+metal-drc-full: metal-final metal-synth
 	signoff run $(METAL_CONFIG) --only drc -D decks=full --out $(SIGNOFF_DIR)/metal-drc-full
 
 # ----------------------------------------------------------------------------
