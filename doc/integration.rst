@@ -284,13 +284,14 @@ below.
 =========================================================  ===============
 Layers                                                     Release 1.2.1
 =========================================================  ===============
-Base layers (Activ to Cont)                                Unchanged
-Metal1, Via1, Metal2, Via2, Metal3                         Changed
+Base layers (Activ to Cont), Metal1                        Unchanged
+Via1, Metal2, Via2, Metal3                                 Changed
 Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2    Unchanged
 TopMetal2                                                  Empty, the chip's
 =========================================================  ===============
 
-Metal1 changes only by the landing pads of Via1 on cell pins. The edit
+The streams of releases 1.2 and 1.2.1 differ in those four layers only (run
+R8). The edit
 takes the inverter ``spare_07_inv_2_1`` of island 7 and the revision spare
 tie ``spare_revision_0`` into the function, and the tielo that drove bit 0
 becomes a free tie, so 851 spare cells remain. REVISION reads 0x0121.

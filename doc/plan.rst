@@ -1841,12 +1841,15 @@ REVISION bit 0                                         Driver changed
 ``eco_net_4_Y``                                        Metal2 over the spare tie's pin
 =====================================================  ===============================
 
-The masks that change are Metal1, Via1, Metal2, Via2 and Metal3. Metal1
-changes only by the landing pads of Via1 on the cells' pins, since no wire is
-drawn on Metal1. Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and
-TopMetal2 stay as they are, which the frozen table holds, and so do the base
-layers. Fewer masks cannot serve, because every pin lies on Metal1 and is
-reached through Via1, and the wires of the edit run both ways.
+The masks that change are Via1, Metal2, Via2 and Metal3. Every Via1 of the
+edit lands inside a cell's Metal1 pin, so the drawn Metal1 does not change,
+which ``make metal-masks`` shows by comparing every layer of the two streams
+over the whole die. The DEF counts the Metal1 pad of each Via1 as a shape of
+its own, so the frozen table cannot name Metal1 among the layers that it
+keeps. Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2
+stay as they are, which the frozen table holds, and so do the base layers.
+Fewer masks cannot serve, because every pin is reached through Via1 from
+Metal2, and the wires of the edit run both ways.
 
 An antenna on an edited net is mended by a bridge to another layer on the
 wire, never by a diode. No edited net needs one in run R8.
@@ -1993,7 +1996,7 @@ in the table below.
        strobe of CONTROL only.
      - 47.31 mW
      - 47.40 mW
-     - 47.30 mW
+     - 47.29 mW
 
 Sign-off counts a cell by its connections, so the spare tie of bit 0, which
 had none in release 1.2, counts as added, and the tielo that it replaces,

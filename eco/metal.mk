@@ -248,7 +248,7 @@ METAL_CHECK_SETTINGS = BUILD_DIR=$(METAL_DIR) CHECKS_DIR=$(METAL_DIR)/checks RTL
 .PHONY: metal-checks
 metal-checks: $(METAL_SOURCE)/applied $(METAL_DIR)/final_report.rpt
 	@$(MAKE) --no-print-directory tracker-loop clock-check four-state xbus-latency scan-shift $(METAL_CHECK_SETTINGS)
-	@$(MAKE) --no-print-directory metal-cell-count metal-paths metal-edit-test
+	@$(MAKE) --no-print-directory metal-cell-count metal-paths metal-edit-test metal-masks
 
 METAL_HANDOFF = $(MAKE) --no-print-directory BUILD_DIR=$(METAL_DIR) HANDOFF_DIR=$(METAL_DIR)/handoff \
                 RTL_FILES="$(METAL_RTL_FILES)" -o $(METAL_DIR)/eco.odb -o $(METAL_DIR)/eco_report.rpt \
@@ -312,3 +312,30 @@ $(METAL_PICTURE): $(METAL_DIR)/final.odb flow/metal_picture.py
 
 .PHONY: metal-picture
 metal-picture: $(METAL_PICTURE)
+
+# ----------------------------------------------------------------------------
+# Masks of the edit
+# ----------------------------------------------------------------------------
+
+# Every layer of the two streams compared over the whole die. Only Via1,
+# Metal2, Via2 and Metal3 (stream layers 19, 10, 29 and 30) may differ
+# (Holbrook-MCDI Specification, section 13.4).
+METAL_MASK_LAYERS := 19/0 10/0 29/0 30/0
+METAL_MASKS = MASKS_ALLOWED="$(METAL_MASK_LAYERS)" MASKS_THREADS=4 $(KLAYOUT_PYTHON) flow/metal_masks.py
+
+.PHONY: metal-masks metal-masks-test
+metal-masks: metal-final
+	@MASKS_START_GDS=$(ECO_DIR)/final.gds MASKS_GDS=$(METAL_DIR)/final.gds MASKS_REPORT=$(METAL_DIR)/masks.rpt \
+	  $(METAL_MASKS) 2>&1 | tee $(METAL_DIR)/logs/metal_masks.log; test $${PIPESTATUS[0]} -eq 0
+
+# Release 1.2 against release 1.1 adds cells, so the base layers differ and
+# the comparison must fail
+metal-masks-test: eco-final
+	@if MASKS_START_GDS=$(BUILD_DIR)/final.gds MASKS_GDS=$(ECO_DIR)/final.gds MASKS_REPORT=$(METAL_DIR)/masks_test.rpt \
+	     $(METAL_MASKS) > $(METAL_DIR)/logs/metal_masks_test.log 2>&1; then \
+	  echo "metal-masks-test: FAIL, releases 1.1 and 1.2 passed as a metal-only change"; exit 1; \
+	elif grep -q "^metal-masks: FAIL, layers beyond" $(METAL_DIR)/logs/metal_masks_test.log; then \
+	  echo "metal-masks-test: PASS, $$(grep '^metal-masks: FAIL' $(METAL_DIR)/logs/metal_masks_test.log)"; \
+	else \
+	  echo "metal-masks-test: FAIL, the comparison ended without its verdict"; cat $(METAL_DIR)/logs/metal_masks_test.log; exit 1; \
+	fi

@@ -27,6 +27,7 @@ R5     eb089ab     2        SIGNOFF PASS, release   +1.298    0          +0.081 
 S1     3b1ab95     2        sign-off, 29 passed     +0.642    0          +0.086    12 (adj.)   0      0.945
 R6     5b3b94a     2        SIGNOFF PASS, release   +0.642    0          +0.086    12 (adj.)   0      0.945
 R7     d3b7194     2        SIGNOFF PASS, release   +0.642    0          +0.086    n/m         0      0.957
+R8     3ce80d6     2        sign-off, goals open    +0.642    0          +0.086    n/m         0      0.957
 =====  ==========  =======  ======================  ========  =========  ========  ==========  =====  ============
 
 For P1, hold is the worst hold slack at the slow corner with ideal clocks
@@ -38,7 +39,9 @@ capacity (all on edges with free real tracks), and DRC counts the router's
 markers (R1) and the kit deck's main rules (R2 to R7, S1). R7 is the ECO of
 release 1.2 on R6's database, whose stage routes only the touched nets
 incrementally and reports no global-route overflow, and its area includes
-the spare cells. S1 passed every
+the spare cells. R8 is the metal-only ECO of release 1.2.1 on R7's
+database; it passed every check but two goals that stand open in the pending
+list, and its area is R7's. S1 passed every
 check but the record of release 1.0.1's figures, which its recording run
 renewed. "n/m" marks a figure that the run did not measure, and
 "n/a" a check that does not apply before routing.
@@ -88,9 +91,14 @@ R7      Release 1.2, the ECO on release 1.1's database:
         make signoff of both configurations, lanes,
         hand-off and the whole DRC deck from a clean
         checkout (r7_release)
+R8      Release 1.2.1, the metal-only ECO on release
+        1.2's database: make signoff of the three
+        configurations, lanes, mutants, hand-off and the
+        whole DRC deck from a clean checkout (r8_release,
+        worst paths in r8_paths)
 ======  ===================================================
 
-The figures of the last whole sign-off run of each configuration (``mcdi``
-and ``mcdi_eco``) are kept in ``signoff.csv``. The
+The figures of the last whole sign-off run of each configuration (``mcdi``,
+``mcdi_eco`` and ``mcdi_metal``) are kept in ``signoff.csv``. The
 release bars refuse to write it, so it is written by a recording run of the
 same build as the release run (R3).

@@ -13,8 +13,9 @@ gds   = "build/metal/final.gds"
 # Start of the ECO: the final layout of release 1.2, as its own stage builds
 # it in build/eco. Every cell keeps its master, place and orientation, fill
 # included. The layers named here are those that the edit leaves as they
-# are; Metal1 to Metal3, Via1 and Via2 change (Holbrook-MCDI
-# Specification, section 13.4).
+# are. Via1, Metal2, Via2 and Metal3 change, and Metal1 only by the DEF's
+# pads of Via1 inside the cells' pins (Holbrook-MCDI Specification,
+# section 13.4).
 [frozen]
 start  = "build/eco/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]

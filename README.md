@@ -8,98 +8,114 @@ to eight candidates for every missing pixel by a five-pixel match error, and
 builds the pixel with a vertical-temporal filter. It is one flat macro on IHP
 SG13G2 at 115 MHz with eight 512x64 SRAMs, written in SystemVerilog.
 
-![Routed layout of release 1.2 (run R7)](doc/images/mcdi_routed.png)
+![Routed layout of release 1.2.1 (run R8)](doc/images/mcdi_routed.png)
 
-The picture shows the routed block of release 1.2, the layout of run R7
-(`make eco-final`): the SRAMs in facing pairs against the west and east
+The picture shows the routed block of release 1.2.1, the layout of run R8
+(`make metal-final`): the SRAMs in facing pairs against the west and east
 edges, the through-bus in the centre band between its pins, and the logic in
-the middle column. The spare islands are marked in
-`doc/images/mcdi_eco_spares.png`.
+the middle column. The spare islands of release 1.2 are marked in
+`doc/images/mcdi_eco_spares.png`, and the metal-only edit of release 1.2.1 in
+`doc/images/mcdi_metal_edit.png`.
 
 ## Status
 
-Release 1.2 is a functional ECO on the routed database of release 1.1
-(Holbrook-MCDI Specification, section 12). It adds the read-only REVISION
-register at 0x11, which reads 0x0120 (Holbrook-MCDI Port and Register
-Interface, section 9), each of its bits on a tie cell of its own with a tie
-of the other value against it, and 38 islands of spare cells (852 cells,
-10,596 um2, 1.1% of the cell area) within reach of the register file, the
-scheduler, the stream ports, the ring node, the filter and the assigner's
-control, for later metal-only fixes. The frozen RTL, testbench and flow are
-unchanged, so make still rebuilds release 1.1 byte for byte in
-`build/mcdi`; the RTL and testbench changes are patches in `eco/`, which
-make applies to copies, and the ECO is a scripted stage on release 1.1's
-final database with a sign-off configuration of its own
-(`signoff/mcdi_eco.toml`, with a frozen table). The plan was reviewed before
-the release run (design review findings 30 to 45).
+Release 1.2.1 is a metal-only ECO on the routed database of release 1.2
+(Holbrook-MCDI Specification, section 13). CONTROL.ENABLE now resets to 0 at
+every core reset, so no field starts until software has written WIDTH,
+LINES and then ENABLE (Holbrook-MCDI Port and Register Interface, sections
+6.6 and 9), and REVISION reads 0x0121. The edit changes four masks, Via1,
+Metal2, Via2 and Metal3: the ENABLE flip-flop now holds ENABLE instead of its
+complement, a spare inverter of island 7 inverts its next state, the loads
+of the complement move to the inverter that the flip-flop already drives
+(keeping their Metal4 wire), and REVISION bit 0 moves to its spare tiehi.
+Every cell, fill included, keeps its master, place and orientation, and
+the base layers, Metal1 and Via3 to TopMetal2 are unchanged as drawn. The RTL and testbench changes are patches
+in `eco/metal/` on top of release 1.2's, and the edit is a scripted stage
+on release 1.2's final database (`flow/eco_metal.tcl`) with a sign-off
+configuration of its own (`signoff/mcdi_metal.toml`, frozen table with
+`base_layers` and the unchanged metal and via layers). The plan was reviewed
+before the release run (design review findings 46 to 56).
 
-Release 1.2 is signed off. On a clean checkout of the release commit d3b7194
-with an empty `build/`, `make signoff` rebuilt release 1.1 and gave **SIGNOFF
-PASS** at the release bars on it (30 checks, final DEF and netlist equal to
-run R6's), then built the ECO and gave **SIGNOFF PASS** at the release bars
-on the ECO configuration (31 checks, the frozen comparison with release 1.1
-included: no start cell moved or resized, 194 cells of the old read logic
-removed, 1,022 cells added, 1,121 nets rerouted). The project's own checks
-passed on both, and `make lanes`, `make eco-lanes`, `make unit-size`, `make
-eco-handoff`, `make eco-handoff-test` and the whole DRC deck on the ECO's
-GDS followed (run R7). Nothing stands in the pending list.
+Release 1.2.1 is not signed off at the release bars: its sign-off ends
+**SIGNOFF OPEN**, with every check passed but two goals, `cells_added` and
+`cells_removed` (each 1, goal 0), listed in `signoff/pending` with a reason
+of the tool's. Sign-off counts a cell by its connections, so the spare tie
+that takes REVISION bit 0 counts as added and the tie it replaces as
+removed; the frozen table's placement and base_layers items show no cell
+added, removed or moved, and the stage compares every cell. Releases 1.1
+and 1.2 rebuild byte for byte from the same checkout and give **SIGNOFF
+PASS** at the release bars (run R8).
 
 The table gives the specification's targets against the measured figures of
-release 1.2, with the run and commit that produced each. Run records are in
-`runs/`.
+release 1.2.1, with the run and commit that produced each. Run records are
+in `runs/`.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV | 8.695 ns, setup slack >= 0 | +0.642 ns (func), +3.258 ns (shift), extracted | R7, d3b7194 | closed |
-| Hold, fast corner | >= 0 | +0.086 ns (func and shift) | R7, d3b7194 | closed |
-| Ring clock | 20 ns | passed in the slack check | R7, d3b7194 | closed |
-| Tracker loop, flat timing at the slow corner | positive slack, no exception | +1.191 ns (`make tracker-loop` on the ECO's database) | R7, d3b7194 | closed |
-| Through-bus latency | exactly 2 cycles, pin to pin | 2 cycles on every beat, RTL bench and the ECO's netlist | R7, d3b7194 | closed |
-| 525-line field | within 1,920,000 cycles | 1,337,513 cycles at two lanes; 1,267,195 at four, 1,236,213 at eight (patched RTL) | R7 | closed |
-| Pixel rate at four lanes | two cycles a pixel | 1.999 in the motion runs; 2.15 to 2.18 in the unit testbench's worst case (`make assigner-load`) | R7, L2 | open in the worst case |
-| ECO size (release 1.2) | cells added at most 1,150, nets rerouted at most 1,330, no start cell moved or resized | 1,022 added, 1,121 rerouted, 0 moved, 0 resized, 194 removed (named) | R7, d3b7194 | closed |
-| Cell area (release 1.2) | at most 1,000,000 um2 with the spares | 956,706 um2 without fill | R7, d3b7194 | closed |
-| Cells of the function | at most 50,000 without fill | 49,627, and 852 spare cells apart (`make eco-cell-count`) | R7, d3b7194 | closed |
-| Power on the workload, typical corner | at most 47.40 mW (release 1.2) | 47.31 mW, estimate (clock tree 11.54, registers 17.60, logic 6.50, SRAMs 11.67) | R7, d3b7194 | closed |
-| Utilization at the floorplan | 53% | 52.95%; 55.39% routed with the spares | R7, d3b7194 | closed |
-| Outline | 1.4:1, long side west to east, fixed at RTL freeze | 2344.32 x 1674.54 um die (1.4000), 3,925,658 um2, unchanged by the ECO | R7, d3b7194 | closed |
-| Signal layers | Metal1 to Metal5, TopMetal2 empty | routing check passed with top layer Metal5 | R7, d3b7194 | closed |
-| Static IR drop | within 3% per rail | 0.084% (1.01 mV), estimate at the typical corner, feed points every 150 um | R7, d3b7194 | closed |
-| DRC and LVS | no marker, no mismatch | 0 markers of the 590 main rules, LVS matched; 0 markers of all 862 rules with the extra ones on the ECO's GDS (`make eco-drc-full`) | R7, d3b7194 | closed |
-| Coverage | 90% lines and branches | 99.69% lines, 98.96% branches (patched RTL) | R7, d3b7194 | closed |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 15 of 20 (patched RTL) | R7, d3b7194 | closed, survivors listed in F5 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS on release 1.1 (30 checks) and on the ECO (31 checks), project checks passed | R7, d3b7194 | closed |
+| Core clock, slow corner, 5% OCV | 8.695 ns, setup slack >= 0 | +0.642 ns (func), +3.276 ns (shift), extracted | R8, 3ce80d6 | closed |
+| Hold, fast corner | >= 0 | +0.086 ns (func and shift) | R8, 3ce80d6 | closed |
+| Ring clock | 20 ns | passed in the slack check | R8, 3ce80d6 | closed |
+| Tracker loop, flat timing at the slow corner | positive slack, no exception | +1.191 ns (`make tracker-loop` on the 1.2.1 database) | R8, 3ce80d6 | closed |
+| Through-bus latency | exactly 2 cycles, pin to pin | 2 cycles on every beat, RTL bench and the 1.2.1 netlist | R8, 3ce80d6 | closed |
+| 525-line field | within 1,920,000 cycles | 1,337,513 cycles at two lanes; 1,267,195 at four, 1,236,213 at eight | R8 | closed |
+| Pixel rate at four lanes | two cycles a pixel | 1.999 in the motion runs; 2.15 to 2.18 in the unit testbench's worst case (`make assigner-load`) | R8, L2 | open in the worst case |
+| Metal-only edit (release 1.2.1) | no cell added, removed, moved or resized; only the plan's metal and via layers change; nets rerouted at most 9 | 0 moved, 0 resized; placement and base_layers 0 changes; Via3 to TopMetal2 0 changes; streams differ in Via1, Metal2, Via2 and Metal3 only (`make metal-masks`); 7 nets rerouted; sign-off's `cells_added` and `cells_removed` 1 and 1 (count by connections) | R8, 3ce80d6 | open (2 goals, `signoff/pending`) |
+| Cell area | at most 1,000,000 um2 with the spares | 956,706 um2 without fill, unchanged | R8, 3ce80d6 | closed |
+| Cells of the function | at most 50,000 without fill | 49,628, and 851 spare cells apart (2 taken, 1 given; `make metal-cell-count`) | R8, 3ce80d6 | closed |
+| Power on the workload, typical corner | at most 47.40 mW | 47.29 mW, estimate (clock tree 11.54, registers 17.60, logic 6.49, SRAMs 11.67) | R8, 3ce80d6 | closed |
+| Utilization at the floorplan | 53% | 52.95%; 55.39% routed with the spares | R8, 3ce80d6 | closed |
+| Outline | 1.4:1, long side west to east, fixed at RTL freeze | 2344.32 x 1674.54 um die (1.4000), 3,925,658 um2, unchanged | R8, 3ce80d6 | closed |
+| Signal layers | Metal1 to Metal5, TopMetal2 empty | routing check passed with top layer Metal5 | R8, 3ce80d6 | closed |
+| Static IR drop | within 3% per rail | 0.084% (1.01 mV), estimate at the typical corner, feed points every 150 um | R8, 3ce80d6 | closed |
+| DRC and LVS | no marker, no mismatch | 0 markers of the 590 main rules, LVS matched; whole deck with the extra rules on the 1.2.1 GDS (`make metal-drc-full`): see R8 | R8, 3ce80d6 | closed |
+| Coverage | 90% lines and branches | 99.69% lines, 98.96% branches (1.2.1 RTL) | R8, 3ce80d6 | closed |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 15 of 20 (1.2.1 RTL); `make metal-mutants` 7 of 7 caught | R8, 3ce80d6 | closed, survivors listed in F5 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS on release 1.1 (30 checks) and 1.2 (31 checks); SIGNOFF OPEN on 1.2.1 (29 checks passed, 2 goals open) | R8, 3ce80d6 | open |
 
 ## Releases
 
 Each release is a commit of main, listed in the table below with the run
 that rebuilt it from a clean checkout and signed it off.
 
-| Version | Commit | Release run |
-|---|---|---|
-| 1.0 | 4b49094 | R4: `make signoff` (SIGNOFF PASS, 30 checks at the release bars, every project check passed) and `make handoff` |
-| 1.0.1 | eb089ab | R5: `make signoff` (SIGNOFF PASS, 30 checks at the release bars, every project check passed), `make lanes`, `make handoff`, `make drc-full` |
-| 1.1 | 5b3b94a | R6: `make signoff` (SIGNOFF PASS, 30 checks at the release bars, every project check passed), `make lanes`, `make handoff`, `make unit-size`, `make drc-full` |
-| 1.2 | d3b7194 | R7: `make signoff` (release 1.1 rebuilt byte for byte and SIGNOFF PASS; the ECO SIGNOFF PASS, 31 checks with the frozen comparison; every project check passed on both), `make lanes`, `make eco-lanes`, `make unit-size`, `make eco-handoff`, `make eco-handoff-test`, whole DRC deck on the ECO's GDS |
+| Version | REVISION | Commit | Release run |
+|---|---|---|---|
+| 1.0 | unmapped | 4b49094 | R4: `make signoff` (SIGNOFF PASS, 30 checks at the release bars, every project check passed) and `make handoff` |
+| 1.0.1 | unmapped | eb089ab | R5: `make signoff` (SIGNOFF PASS, 30 checks at the release bars, every project check passed), `make lanes`, `make handoff`, `make drc-full` |
+| 1.1 | unmapped | 5b3b94a | R6: `make signoff` (SIGNOFF PASS, 30 checks at the release bars, every project check passed), `make lanes`, `make handoff`, `make unit-size`, `make drc-full` |
+| 1.2 | 0x0120 | d3b7194 | R7: `make signoff` (release 1.1 rebuilt byte for byte and SIGNOFF PASS; the ECO SIGNOFF PASS, 31 checks with the frozen comparison; every project check passed on both), `make lanes`, `make eco-lanes`, `make unit-size`, `make eco-handoff`, `make eco-handoff-test`, whole DRC deck on the ECO's GDS |
+| 1.2.1 | 0x0121 | 3ce80d6 | R8: `make signoff` (releases 1.1 and 1.2 rebuilt byte for byte, each SIGNOFF PASS; the metal-only ECO SIGNOFF OPEN, 29 checks passed and 2 goals open; every project check passed on all three), `make lanes`, `make eco-lanes`, `make metal-lanes`, `make metal-mutants`, `make metal-handoff`, `make metal-handoff-test`, whole DRC deck on the 1.2.1 GDS. Not signed off at the release bars; it is what ships. |
 
 Open or weak:
 
+- Release 1.2.1 is not signed off at the release bars: sign-off counts
+  cells by their connections, so its `cells_added` and `cells_removed` read
+  1 and 1 against goals of 0 (`signoff/pending`, reasons of the tool's);
+  the frozen table's placement and base_layers items and the stage's own
+  comparison show no cell added, removed or moved (run R8).
+- A core reset that falls between the reads of step 4 of the start-up
+  sequence and the core performing step 5 can start one field with the
+  reset geometry; software sees it only at step 6 and treats the field as
+  framed wrongly (Interface 6.6, design review finding 46). In the bench
+  that field is shown by its start, its abort and the registers read after
+  it, not by a model comparison.
+- The 1.2.1 bench places each core reset of the start-up sequence at one
+  timing, at seed 1; it bounds the first field's start between the issue
+  and the response of the ENABLE write, from the design's own `tile_ready`;
+  a refused WIDTH value that landed in CONTROL would not show, since ENABLE
+  is 1 there; and its mutant of a refused write that lands does so as the
+  request falls, after the response took the old value. The twelve runs
+  take 56 s in all, over the 40 s at which sign-off notes that gate-level
+  simulation and mutants slow down.
 - The planned size of 32,500 placed cells was wrong (section 11.1 of the
-  specification); release 1.2 has 49,627 cells without fill and spares
+  specification); release 1.2.1 has 49,628 cells without fill and spares
   (release 1.1: 49,559), section 2 gives each unit of release 1.1.
-- REVISION is read only in the `ring_sweep` run of the patched testbench,
-  not in the reset runs, since the ECO's bench patch may change only the
-  0x11 and 0x12 checks (design review finding 38). The moved 0x12 check and
-  the read-back after the refused write to 0x11 were not seen to fail on a
-  bad input, and a write decode that aliased 0x11 onto another register
-  would pass the bench (finding 43).
-- No metal-only edit of a spare or of a revision bit has been tried. The
-  revision edit may also have to move another net's Metal2 over the spare
-  tie's pin (finding 40).
-- The changed logic is found by random simulation of the two synthesized
-  netlists and by reach from the new named cells; a change that neither
-  shows is caught only by the sign-off command's equivalence check on the
-  ECO (finding 30).
+- The frozen table cannot keep Metal1, because the DEF counts the Metal1
+  pad of each new or removed Via1; the drawn Metal1 is unchanged, which the
+  project's own comparison of the two streams shows (`make metal-masks`).
+- The changed logic of release 1.2 was found by random simulation and by
+  reach from the new named cells; a change that neither shows is caught
+  only by the sign-off command's equivalence check (finding 30). The edit of
+  release 1.2.1 is given pin by pin, and equivalence is its proof.
 - At four lanes a pixel takes two cycles in the motion runs, but 2.15 to 2.18
   cycles in the worst case of the vector assigner's unit testbench (eight
   distinct candidates on one word phase, seven new at every boundary), the
@@ -155,7 +171,15 @@ packages it needs. It runs:
   unit testbench at the worst luma-read load and on milder cases at two, four
   and eight lanes, and a wrong expected winner that it must report;
 - `make mutant-assigner`: two mutant survivors of the window read path, each
-  caught by the unit testbench.
+  caught by the unit testbench;
+- for release 1.2, `make eco-patch-check`, `make eco-patch-test`, `make
+  signoff-eco-function` and `make eco-lanes` (below);
+- for release 1.2.1, `make metal-patch-check` (its patches apply at fuzz 0
+  after release 1.2's and each changes a file), `make metal-patch-test`
+  (three bad patches refused), `make signoff-metal-function` (lock, design
+  and the 1.2.1 bench's twelve runs on the 1.2.1 RTL), `make metal-lanes`
+  (every run at two, four and eight lanes) and `make metal-mutants` (seven
+  mutants of the 1.2.1 RTL, each caught by its run with its message).
 
 `make flow` builds through routing, the repair round, the final database,
 its GDS and the pictures. `make signoff` runs the whole sign-off command at
@@ -163,7 +187,7 @@ the release bars on the final database and then the project's own checks
 (`make checks`: tracker loop, four-state reset simulation, clock insertion
 and skew, through-bus latency, scan shift on the final netlist, and the cell
 count against 50,000).
-`make signoff-record` writes the figures of both configurations to
+`make signoff-record` writes the figures of the three configurations to
 `runs/signoff.csv` in runs of their own. `make drc-full` runs the `drc` check with the kit's extra rules,
 which the release bars leave out (about 90 min). `make handoff` builds the
 views for chip integration into `build/handoff/` and reads each back, and
@@ -202,6 +226,27 @@ exceptions from the stage's lists. CI also runs `make eco-patch-check`
 (four bad patches refused), `make signoff-eco-function` (lock, design and the
 patched bench's twelve runs on the patched RTL) and `make eco-lanes`.
 
+Release 1.2.1 is a metal-only ECO on release 1.2's database (Holbrook-MCDI
+Specification, section 13). `make signoff` ends with `signoff-metal`: `make
+metal-final` applies the patches of `eco/metal/` after release 1.2's,
+holds `build/eco` to run R7's checksums (`make check-eco-base`), runs the
+metal-only stage (`flow/eco_metal.tcl`, the edit of
+`flow/settings/metal.tcl`) on `build/eco/final.odb` and the frozen flow's
+final stage, stream and pictures in `build/metal`; `make metal-synth`
+synthesizes the 1.2.1 RTL for equivalence; then `make metal-checks` (the
+project's checks on the 1.2.1 database, netlist and RTL, `make
+metal-cell-count`, `make metal-paths` for the slacks of every edited net
+before and after, `make metal-edit-test`, three bad edits that must stop the
+stage, and `make metal-masks`, every drawn layer of the 1.2 and 1.2.1
+streams compared over the whole die, of which only Via1, Metal2, Via2 and
+Metal3 may differ) and the sign-off command on `signoff/mcdi_metal.toml`.
+`make metal-masks-test` shows that comparison failing on releases 1.1 and
+1.2. `make
+metal-handoff`, `make metal-handoff-test`, `make metal-drc-full` and `make
+metal-picture` are its counterparts of the block's targets; the views of
+release 1.2.1, which is what ships, come from `make metal-handoff` into
+`build/metal/handoff/`.
+
 ## Tools
 
 The project needs the installed sign-off command `signoff`, which is the
@@ -217,14 +262,14 @@ equivalence run on the team's tools, whose commands and versions are in
 |---|---|
 | `doc/` | specification (`plan.rst`), port and register interface, integration notes, design review table |
 | `rtl/` | RTL of release 1.1, one module per file; top module `mcdi` |
-| `eco/` | patches of release 1.2 to the RTL and the testbench, the ECO's make rules, release 1.1's checksums |
-| `designs/` | description of the patched design and bench |
+| `eco/` | patches of release 1.2 to the RTL and the testbench, and those of release 1.2.1 in `eco/metal/`, the ECOs' make rules, the checksums of releases 1.1 and 1.2 |
+| `designs/` | descriptions of the patched designs and benches of releases 1.2 and 1.2.1 |
 | `tb/` | self-checking top-level testbench |
 | `tests/` | test cases the project writes (`tests/cases/`), and the unit testbenches of the normalizer and the vector assigner |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, GDS and hand-off scripts, settings by stage |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations of the block and of the ECO, the frozen table's exceptions, feed points, locked limits and the pending list |
+| `signoff/` | sign-off configurations of the block and of the two ECOs, the frozen table's exceptions, feed points, locked limits and the pending list |
 | `runs/` | run table, run records and the recorded sign-off figures |
 | `tools/` | tool commands, synthesis script, versions |
