@@ -306,7 +306,15 @@ commit the supply netlist check had failed on the tielo that the edit freed,
 whose escaped name holds dots and which has no connection: the check took
 part of the name for a pin. It now reads pins after the instance name.
 
-The whole DRC deck on the 1.2.1 GDS is given in section 8.
+The ``drc`` check with the kit's extra rules (``-D decks=full``, ``make
+metal-drc-full``) ran on the 1.2.1 GDS in 1,900 s, after the other steps
+(section 8). It ran all 862 rules and found no marker:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1891 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
 
 7 Rebuilding each release
 =========================
@@ -335,7 +343,18 @@ release 1.2 by ``make eco-final`` and ``make check-eco-base``, and release
 8 Not run or open
 =================
 
-The ``drc`` check with the kit's extra rules on the 1.2.1 GDS first failed to
-start, because it was launched beside ``make metal-handoff`` on the same
-build folder and both rewrote a stage's stamp. It was run again alone on the
-same build after the other steps.
+The ``drc`` check with the kit's extra rules first failed to start, because
+it was launched beside ``make metal-handoff`` on the same build folder and
+both rewrote a stage's stamp. It was run again alone on the same build after
+the other steps, and passed. The stream comparison (section 3) ran on this
+run's build with ``flow/metal_masks.py`` as committed after the release
+commit. ``make metal-masks-test`` ran on the working build, whose releases
+1.1 and 1.2 have the same checksums, and failed the comparison of 1.1 with
+1.2 on the base layers as it must. CI passed on a clean checkout of 45b6964,
+the head after this record's first commit, in 580 s.
+
+Release 1.2.1 remains open at the release bars on its two goals of cells
+added and removed (section 1). Design review finding 46 leaves one window in
+the start-up sequence, which software sees only at its last step, and the
+field that it may start with the reset geometry is not compared with the
+model in the bench.

@@ -67,7 +67,7 @@ in `runs/`.
 | Outline | 1.4:1, long side west to east, fixed at RTL freeze | 2344.32 x 1674.54 um die (1.4000), 3,925,658 um2, unchanged | R8, 3ce80d6 | closed |
 | Signal layers | Metal1 to Metal5, TopMetal2 empty | routing check passed with top layer Metal5 | R8, 3ce80d6 | closed |
 | Static IR drop | within 3% per rail | 0.084% (1.01 mV), estimate at the typical corner, feed points every 150 um | R8, 3ce80d6 | closed |
-| DRC and LVS | no marker, no mismatch | 0 markers of the 590 main rules, LVS matched; whole deck with the extra rules on the 1.2.1 GDS (`make metal-drc-full`): see R8 | R8, 3ce80d6 | closed |
+| DRC and LVS | no marker, no mismatch | 0 markers of the 590 main rules, LVS matched; 0 markers of all 862 rules with the extra ones on the 1.2.1 GDS (`make metal-drc-full`) | R8, 3ce80d6 | closed |
 | Coverage | 90% lines and branches | 99.69% lines, 98.96% branches (1.2.1 RTL) | R8, 3ce80d6 | closed |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 15 of 20 (1.2.1 RTL); `make metal-mutants` 7 of 7 caught | R8, 3ce80d6 | closed, survivors listed in F5 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS on release 1.1 (30 checks) and 1.2 (31 checks); SIGNOFF OPEN on 1.2.1 (29 checks passed, 2 goals open) | R8, 3ce80d6 | open |
