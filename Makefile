@@ -15,9 +15,7 @@ include flow/unit_size.mk
 include scripts/checks.mk
 include scripts/lanes.mk
 include scripts/density.mk
-include eco/eco.mk
-include scripts/eco_checks.mk
-include eco/metal.mk
+include scripts/register_mutants.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -47,34 +45,16 @@ signoff-early: $(BUILD_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def --out $(SIGNOFF_DIR)/early
 
 # Every check of the routed block after its repair round, at the release
-# bars, then the project's own scripts: first release 1.1 as the frozen
-# design builds it, then the ECO of release 1.2 on its database, then the
-# metal-only ECO of release 1.2.1 on that one
-.PHONY: signoff signoff-base signoff-eco signoff-metal signoff-record
-signoff: signoff-base signoff-eco signoff-metal
-
-signoff-base: $(BUILD_DIR)/final_report.rpt $(BUILD_DIR)/clock_slew.rpt $(BUILD_DIR)/final.gds
+# bars, then the project's own scripts
+.PHONY: signoff signoff-record
+signoff: $(BUILD_DIR)/final_report.rpt $(BUILD_DIR)/clock_slew.rpt $(BUILD_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_DIR)/mcdi
-	$(MAKE) checks check-base
-
-signoff-eco: eco-final
-	$(MAKE) check-eco-frozen
-	signoff run $(ECO_CONFIG) --release --out $(SIGNOFF_DIR)/mcdi_eco
-	$(MAKE) eco-checks
-
-# The project's checks of release 1.2.1 run first, so that they are all
-# seen while two goals of its configuration stand open
-signoff-metal: metal-final metal-synth
-	$(MAKE) check-eco-base metal-checks
-	signoff run $(METAL_CONFIG) --release --out $(SIGNOFF_DIR)/mcdi_metal
+	$(MAKE) checks
 
 # The release bars compare the figures with runs/signoff.csv and refuse to
-# write it, so a run of its own records them, for each configuration
-signoff-record: $(BUILD_DIR)/final_report.rpt $(BUILD_DIR)/clock_slew.rpt $(BUILD_DIR)/final.gds eco-final metal-final \
-                metal-synth
+# write it, so a run of its own records them
+signoff-record: $(BUILD_DIR)/final_report.rpt $(BUILD_DIR)/clock_slew.rpt $(BUILD_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/record
-	signoff run $(ECO_CONFIG) --record --out $(SIGNOFF_DIR)/eco-record
-	signoff run $(METAL_CONFIG) --record --out $(SIGNOFF_DIR)/metal-record
 
 # DRC with the kit's extra rules on the final GDS, which the release bars
 # leave out at this size
@@ -95,6 +75,4 @@ worst-paths:
 
 .PHONY: ci
 ci: signoff-function ci-flow equiv check-floorplan check-floorplan-test check-power-points signoff-early lanes \
-    normalizer-bench lanes-luma-load luma-load-checks assigner-load assigner-load-test mutant-assigner \
-    eco-patch-check eco-patch-test signoff-eco-function eco-lanes \
-    metal-patch-check metal-patch-test signoff-metal-function metal-lanes metal-mutants
+    normalizer-bench lanes-luma-load luma-load-checks assigner-load assigner-load-test mutant-assigner register-mutants

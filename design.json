@@ -15,6 +15,7 @@
     "rtl/normalizer.sv",
     "rtl/peak_tracker.sv",
     "rtl/reg_file.sv",
+    "rtl/revision_tie.sv",
     "rtl/ring_node.sv",
     "rtl/scheduler.sv",
     "rtl/sram_512x64.sv",

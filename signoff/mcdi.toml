@@ -58,12 +58,18 @@ scheme = "qualified"
 from   = ["u_reg_file.access_rdata", "u_reg_file.access_err"]
 reason = "held from ack rising until req falls, and loaded by the ring node only once ack has passed its synchronizer"
 
-# Area of release 1.1: standard cells of the final netlist without fill
+# Cell area, spare cells included, without fill
 [[goal]]
 figure = "cell_area_um2"
 max    = 1000000
 
-# Outline fixed at the RTL freeze of release 1.1: 2344.32 x 1674.54 um
+# Workload power of release 1.3, 15% below release 1.2.1's 47.29 mW
+[[goal]]
+figure = "power_mw"
+max    = 40.00
+
+# Outline fixed at the RTL freeze of release 1.1: 2344.32 x 1674.54 um,
+# kept by every later release
 # (3,925,658 um2), 53% utilization on the frozen netlist at 1.4:1
 [[goal]]
 figure = "die_area_um2"
