@@ -4,10 +4,12 @@
 include = ["signoff/mcdi.limits.toml", "signoff/mcdi.power.toml", "signoff/mcdi.decks-$decks.toml"]
 design  = "design.json"
 
+# The layout is the final stage's unless -D stage=cts (or place) names an
+# earlier one, whose power is judged before routing
 [files]
-synth = "build/mcdi/synth/mcdi.v"
-def   = "build/mcdi/final.def"
-gds   = "build/mcdi/final.gds"
+synth = "$build/synth/mcdi.v"
+def   = "$build/$stage.def"
+gds   = "$build/final.gds"
 
 # Modes
 [[mode]]
@@ -79,3 +81,5 @@ max    = 3926100
 # Deck set: release (main rules) or full (main and extra rules), -D decks=full
 [vars]
 decks = "release"
+build = "build/mcdi"
+stage = "final"
