@@ -294,3 +294,32 @@ handoff-test: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/flat_slow.slacks $(HANDOFF_WORK)/
 	    echo "FAIL $$case: the $$check read-back failed without naming '$$expected'"; tail -20 $$log; exit 1; \
 	  fi; \
 	done
+
+# ----------------------------------------------------------------------------
+# Pins against release 1.2.1
+# ----------------------------------------------------------------------------
+
+# Release 1.3 keeps release 1.2.1's outline and every pin. The reference is
+# the table that flow/handoff/pin_table.py wrote from 1.2.1's hand-off LEF
+# (run R8, commit 3ce80d6). check-pins writes the table of this build's
+# abstract and compares it with the reference, and the die area and PINS
+# section of the final DEF, which sign-off reads, too: PASS only when the
+# outline and every pin shape are the same.
+PIN_REFERENCE := tests/cases/pins/release_1.2.1.tsv
+PIN_DIR       := $(HANDOFF_WORK)/pins
+PIN_TABLE     := $(PIN_DIR)/$(DESIGN).tsv
+PIN_CASE_DIR  := $(PIN_DIR)/cases
+FINAL_DEF     := $(BUILD_DIR)/final.def
+
+# The DEF comes with the final database
+$(FINAL_DEF): $(FINAL_DB)
+
+$(PIN_TABLE): $(HANDOFF_LEF) flow/handoff/pin_table.py
+	@mkdir -p $(PIN_DIR)
+	@rm -f $@
+	@python3 flow/handoff/pin_table.py $(HANDOFF_LEF) $@ --macro $(DESIGN) --note "this build's hand-off LEF"
+
+.PHONY: check-pins
+
+check-pins: $(PIN_TABLE) $(FINAL_DEF)
+	@python3 flow/handoff/check_pins.py $(PIN_REFERENCE) --table $(PIN_TABLE) --def $(FINAL_DEF)
