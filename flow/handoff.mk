@@ -319,7 +319,42 @@ $(PIN_TABLE): $(HANDOFF_LEF) flow/handoff/pin_table.py
 	@rm -f $@
 	@python3 flow/handoff/pin_table.py $(HANDOFF_LEF) $@ --macro $(DESIGN) --note "this build's hand-off LEF"
 
-.PHONY: check-pins
+.PHONY: check-pins check-pins-test
 
 check-pins: $(PIN_TABLE) $(FINAL_DEF)
 	@python3 flow/handoff/check_pins.py $(PIN_REFERENCE) --table $(PIN_TABLE) --def $(FINAL_DEF)
+
+# Copies of this build's abstract and DEF with one fault each
+# (flow/handoff/pin_cases.py), which the comparison must fail naming that
+# fault and no other; the unchanged copy must pass
+PIN_CASES := unchanged moved removed layer outline missing truncated def-moved
+
+check-pins-test: $(HANDOFF_LEF) $(FINAL_DEF)
+	@mkdir -p $(PIN_CASE_DIR)
+	@for case in $(PIN_CASES); do \
+	  case $$case in \
+	    def-*) source=$(FINAL_DEF); bad=$(PIN_CASE_DIR)/$$case.def ;; \
+	    *)     source=$(HANDOFF_LEF); bad=$(PIN_CASE_DIR)/$$case.lef ;; \
+	  esac; \
+	  log=$(PIN_CASE_DIR)/$$case.log; want=$(PIN_CASE_DIR)/$$case.expected; \
+	  rm -f $$bad $$bad.tsv; \
+	  python3 flow/handoff/pin_cases.py $$case $(PIN_REFERENCE) $(TECH_LEF) $$source $$bad 2> $$log | sed -n 's/^expected: //p' > $$want \
+	    && test -s $$want || { echo "FAIL $$case: the bad input was not written"; cat $$log; exit 1; }; \
+	  status=0; \
+	  case $$case in \
+	    def-*) python3 flow/handoff/check_pins.py $(PIN_REFERENCE) --def $$bad ;; \
+	    *)     python3 flow/handoff/pin_table.py $$bad $$bad.tsv --macro $(DESIGN) \
+	           && python3 flow/handoff/check_pins.py $(PIN_REFERENCE) --table $$bad.tsv ;; \
+	  esac > $$log 2>&1 || status=$$?; \
+	  if [ $$case = unchanged ] && [ $$status -ne 0 ]; then \
+	    echo "FAIL $$case: the comparison failed the unchanged copy"; tail -20 $$log; exit 1; \
+	  elif [ $$case != unchanged ] && [ $$status -eq 0 ]; then \
+	    echo "FAIL $$case: the comparison passed a bad input"; tail -20 $$log; exit 1; \
+	  fi; \
+	  while IFS= read -r expected; do \
+	    grep -q -F -- "$$expected" $$log \
+	      || { echo "FAIL $$case: the comparison did not print '$$expected'"; tail -20 $$log; exit 1; }; \
+	  done < $$want; \
+	  echo "ok   $$case: $$(grep -m1 -F -- "$$(head -1 $$want)" $$log)"; \
+	done
+	@echo "check-pins-test: PASS, $(words $(PIN_CASES)) cases"
