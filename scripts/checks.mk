@@ -67,7 +67,10 @@ xbus-latency:
 scan-shift:
 	@python3 scripts/simulate.py scan-shift $(SIMULATION_OPTIONS)
 
-checks: tracker-loop clock-check four-state xbus-latency scan-shift cell-count
+# check-pins (flow/handoff.mk) holds the outline and every pin of the final
+# DEF and abstract to release 1.2.1's; its test, check-pins-test, runs on its
+# own like the other tests of a check
+checks: tracker-loop clock-check four-state xbus-latency scan-shift cell-count check-pins
 
 # The normalizer alone, bin by bin against the reference model
 .PHONY: normalizer-bench

@@ -185,8 +185,14 @@ packages it needs. It runs:
 its GDS and the pictures. `make signoff` runs the whole sign-off command at
 the release bars on the final database and then the project's own checks
 (`make checks`: tracker loop, four-state reset simulation, clock insertion
-and skew, through-bus latency, scan shift on the final netlist, and the cell
-count against 50,000).
+and skew, through-bus latency, scan shift on the final netlist, the cell
+count against 50,000, and `make check-pins`: the outline and every pin shape
+of the hand-off abstract and of the final DEF equal to release 1.2.1's, whose
+table `tests/cases/pins/release_1.2.1.tsv` came from run R8's abstract
+through `flow/handoff/pin_table.py`).
+`make check-pins-test` shows that comparison failing on a pin moved by one
+track, a pin removed, a pin on another layer, a taller outline, a missing or
+truncated abstract and a moved DEF pin, and passing on an unchanged copy.
 `make signoff-record` writes the figures of the three configurations to
 `runs/signoff.csv` in runs of their own. `make drc-full` runs the `drc` check with the kit's extra rules,
 which the release bars leave out (about 90 min). `make handoff` builds the
