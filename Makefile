@@ -13,6 +13,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include flow/unit_size.mk
 include scripts/checks.mk
+include scripts/power.mk
 include scripts/lanes.mk
 include scripts/density.mk
 include scripts/register_mutants.mk
