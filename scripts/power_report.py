@@ -12,6 +12,9 @@ import pathlib
 import re
 import sys
 
+# The listing's classes and the netlist parser come from unit_cells.py. The
+# import must not leave a bytecode folder in the checkout.
+sys.dont_write_bytecode = True
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from unit_cells import BLOCK_CLASSES, UNCOUNTED, UNITS, FILL, NetlistError, Parser
 
