@@ -105,6 +105,7 @@ set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 # ----------------------------------------------------------------------------
 
 source $flow_dir/gate_test_enable.tcl
+source $flow_dir/gate_merge.tcl
 
 # The swap goes ahead of the regions, which hold the new cells, and ahead of
 # the supply grid, which a scan swap must not follow on this kit.

@@ -114,7 +114,7 @@ $(SYNTH_NETLIST): $(BUILD_DIR)/synth.sha256
 # Floorplan, with SRAMs, pins, regions, scan swap and grid
 # ----------------------------------------------------------------------------
 
-FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/gate_test_enable.tcl flow/scan_swap.tcl flow/pdn.tcl \
+FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/gate_test_enable.tcl flow/gate_merge.tcl flow/scan_swap.tcl flow/pdn.tcl \
                     flow/settings/floorplan.tcl flow/settings/scan.tcl
 
 $(BUILD_DIR)/floorplan.sha256: $(SYNTH_NETLIST) FORCE

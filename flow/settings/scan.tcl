@@ -20,6 +20,12 @@ set scan_output_pin Q
 set test_mode_port      test_mode
 set clock_gate_test_pin SCE
 
+# Gates that synthesis infers, by name, and the pins by which they merge
+set inferred_gate_pattern  {clockgate$_*}
+set clock_gate_enable_pin  GATE
+set clock_gate_clock_pin   CLK
+set clock_gate_output_pin  GCLK
+
 # Chains by clock; chains of one clock share its flip-flops evenly
 set scan_chains {
   clk      {0 1 2 3 4 5 6}
