@@ -2017,3 +2017,223 @@ a49ffad9a1b19232ccff20ac4bc941abd4fcac7f465ae6d82dffcb7d4f9c691d of its final
 DEF. Release 1.2.1 is built by ``make metal-final`` in ``build/metal`` from
 ``build/eco/final.odb``, and signed off by ``signoff/mcdi_metal.toml``, whose
 frozen table starts from ``build/eco/final.def``.
+
+14 Release 1.3 power recovery
+=============================
+
+14.1 Change
+-----------
+
+Release 1.3 is a new full-layer implementation of the function of release
+1.2.1. It keeps the outline, every pin, the port budgets and the register
+map, and reads REVISION 0x0130 (section 12.5). Its goal is at most 40.0 mW on
+the workload, 15% below the 47.29 mW of release 1.2.1 (run R8), with every
+other target as before. The clock stays at 115 MHz. The workload, its
+window (the whole run), the corner (typical, 1.20 V and 25 C) and the source
+of the activity (sign-off's simulation of the final netlist on the
+``test=workload`` run) stay as in release 1.2.1.
+
+The RTL of release 1.3 starts from the sources of release 1.2.1, with both
+ECO patches applied. Only registers that load in a cycle where the value is
+either unchanged or unused get an enable or a clock gate, so every port
+shows the same value in every cycle as in release 1.2.1.
+
+14.2 Power of release 1.2.1
+---------------------------
+
+The power of release 1.2.1 by group is given in the table below (run R8,
+``runs/r8_power.txt``, written by ``make power-report``). A register is
+free-running when its clock pin toggles at the full clock rate.
+
+==========================  =======  ========
+Group                       Cells    mW
+==========================  =======  ========
+Clock tree                  2,347    11.536
+Registers, free-running     2,112    11.360
+Registers, gated            6,418    6.237
+Logic                       169,276  6.494
+SRAMs                       8        11.668
+Total                                47.294
+==========================  =======  ========
+
+The units that carry most of it are given in the table below, in mW.
+
+==================  ==========  ========  =========  =====  =====
+Unit                Clock tree  Reg free  Reg gated  Logic  Total
+==================  ==========  ========  =========  =====  =====
+vector_assigner     0.958       4.143     1.040      0.858  6.998
+fft_engine          0.130       0          3.534     1.507  5.172
+xbus_stages         0           2.864     0          0      2.864
+top (SRAM wrappers) 0.127       2.297     0.200      0.059  2.683
+vt_filter           0.131       0.897     0.174      0.104  1.306
+normalizer          0           0         0.993      0.306  1.299
+==================  ==========  ========  =========  =====  =====
+
+Three facts set the plan. First, synthesis splits each register enable into
+clock gates of at most eight registers, the kit's fanout limit, so release
+1.2.1 has 822 gates for 178 enables. Every gate hangs on the free-running
+tree, and its clock pin costs about 2 uW plus about 2.8 uW of the tree above
+it, even when its enable is low, which it is in 739 of them for more than
+90% of the cycles. Second, 1,136 registers sit behind the interpolation gate,
+which is open for 99.9% of the workload, and 976 more on the clock itself.
+A free-running register costs about 3.9 uW for its clock pin alone. Third,
+the two spectrum SRAMs take 11.2 of the 11.7 mW of the SRAMs with one read
+and one write in almost every cycle of a transform, which the function
+fixes.
+
+14.3 Recoveries
+---------------
+
+The recoveries are ranked by their estimate in the table below. The
+estimates are taken from the figures of run R8. The cost in slack is the
+worst change seen on the flow's own timing of the routed block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 22 24
+
+   * - #
+     - Recovery
+     - Estimate
+     - Cost in cells
+     - Cost in slack
+   * - 1
+     - One inferred gate for each enable and clock. The floorplan merges the
+       gates that synthesis infers with one enable into the first of them,
+       and the tree builder puts a gated subtree behind it. 644 gates and
+       their share of the free-running tree go.
+     - 2.8 mW
+     - 644 gates fewer, about 400 subtree buffers more
+     - none seen
+   * - 2
+     - SRAM read registers clocked only in the cycle after a read, through a
+       gate of their own in each wrapper (488 registers)
+     - 2.3 mW
+     - 8 registers and 8 gates
+     - read path gains the gate's delay at the capture end
+   * - 3
+     - Enables on the match lanes, the winner tree, the filter stages and
+       the geometry registers (495 registers)
+     - 1.2 mW
+     - about 100 cells
+     - enables come from stage valids
+   * - 4
+     - Clock gates for the normalizer and the peak tracker, behind the
+       correlation gate, enabled while the unit's pipeline holds a sample
+     - 0.9 mW
+     - 4 registers, 2 gates
+     - none expected, the enables are registers
+   * - 5
+     - Enables on the butterfly's two stages (248 registers)
+     - 0.2 mW
+     - a few cells
+     - none expected
+   * - 6
+     - SRAM chip enable only on an access
+     - 0 mW
+     - none
+     - none
+
+Recovery 6 brings nothing. The SRAM's Liberty model gives no internal power
+in a cycle with the chip enable high and neither read nor write enabled,
+and the wrappers already raise the chip enable only on an access. Operand
+isolation of the normalizer's products comes with recovery 4, since the
+unit's registers hold their values while its gate is shut. The clock tree's
+buffers and clustering change with recovery 1: the free-running tree
+drives 176 gates in place of 820.
+
+The estimates add up to 7.4 mW, which would take the 46.62 mW that the
+folded RTL of release 1.2.1 measures in the new flow (no spare islands yet,
+section 14.6) to about 39.2 mW.
+
+14.4 Gating rules
+-----------------
+
+Every clock gate of release 1.3 follows these rules.
+
+* Its enable comes from a register of the gate's clock domain, so that it
+  settles early in the cycle. Inferred gates take the enable that synthesis
+  finds, which the flow's timing covers.
+* Its enable is high while the core reset is asserted, so that a register
+  behind it sees clock edges while its clear is asserted. A two-state
+  simulator needs them to apply a reset that is already low at time zero.
+* Its test enable is ``test_mode``, so every gate is open in scan shift and
+  capture.
+* The tracker's one-cycle update and the through-bus stages are never
+  gated. The through-bus keeps exactly two cycles from pin to pin.
+* No logic is placed between an SRAM output and its read register. The read
+  register's gate sits in its clock path.
+
+14.5 Registers whose next state changes
+---------------------------------------
+
+The registers whose next-state function differs from release 1.2.1 are
+given in the table below, with the reason that no output changes. The
+equivalence check of the two RTL versions (``make equiv-release``) lists
+them and fails on any other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Registers
+     - Enable
+     - Reason no output changes
+   * - ``rdata`` of every SRAM wrapper
+     - ``read_done``, a register of ``cs & ~we``, 1 in reset
+     - The macro's output changes only on a read, so the register would
+       reload its own value
+   * - ``u_lane.held``, ``held_scored``, ``held_index``, ``held_payload``
+     - ``scoring``
+     - Unused until the next load, since ``key`` and ``payload`` load only
+       one cycle after scoring
+   * - ``u_lane.key``, ``u_lane.payload``
+     - ``flag_valid[0]``
+     - Unused until the next load, since the tree reads them only with
+       ``tree_valid[0]``
+   * - ``tree[k+1]`` of the winner tree
+     - ``tree_valid[k]``
+     - Unused until the next load
+   * - Filter stages 0, 1 and 2 (``stage_*``, ``*_current``, ``*_moved``)
+     - ``issue``, ``stage_valid[0]``, ``stage_valid[1]``
+     - Unused until the next load, since each stage is read only with its
+       own valid
+   * - Geometry copies of the filter and the assigner (``lines_last``,
+       ``cols_last``, ``pixel_last`` and others)
+     - ``first_beat || !running``, ``setup_state == SETUP_IDLE``
+     - They reload their own value, since the field settings change only at
+       a field start or in reset
+   * - Every register of ``u_normalizer``
+     - Unit gate, ``norm_clock_en``
+     - Held while no sample is in the pipeline, which has then settled
+   * - Every register of ``u_peak_tracker``
+     - Unit gate, ``tracker_clock_en``
+     - They load only with ``pt_start`` or ``pt_valid``, which the enable
+       covers
+   * - Butterfly stages (``half_*``, ``difference_*``, ``twiddle_*``,
+       ``product_*``, ``low_*``)
+     - ``butterfly_valid``, ``stage_valid[0]``
+     - Unused until the next load
+
+After a core reset shorter than six correlation clock edges, the
+normalizer's data stages may stop before they settle. The FFT engine reads
+its result only with ``nr_valid``, which is then low, so that value is
+unused.
+
+14.6 Spares and revision cells
+------------------------------
+
+The base flow places the spare islands of section 12.4 and the revision
+pairs of section 12.5 itself, with every pin connected. Section 12.9 gives
+the stage and the trial edit.
+
+14.7 Judging a change
+---------------------
+
+Sign-off's power is the figure that counts. It needs extracted wires, so
+it refuses a database before routing (the extraction finds no routed net on
+the clock-tree stage). Each change is therefore judged on the routed
+database of its build, which the router adds in under a minute, with the
+power by unit and group of ``make power-report`` beside the total. Timing
+and the clock tree are read at the clock-tree stage and again after
+routing.
