@@ -14,6 +14,7 @@ switch $::stage {
   floorplan    { check_run power_grid }
   global_place { check_run clocked }
   scan         { check_run {clocked timed} }
+  spares       { check_run {clocked timed} }
   check_mode   { check_run {clocked timed} }
   place        { check_run {placement power_grid clocked timed} }
   report       { check_run {clocked timed} }
