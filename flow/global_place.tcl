@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/settings/place.tcl
+source $flow_dir/settings/spares.tcl
 
 open_stage floorplan
 read_constraints
@@ -92,6 +93,29 @@ if {!$tie_groups} {
   error "global place: no tied SRAM pin found"
 }
 puts "global place: $tied_pins tied SRAM pins on $tie_groups tie cells"
+
+# ----------------------------------------------------------------------------
+# Revision cells
+# ----------------------------------------------------------------------------
+
+# Tie repair below gives every load a tie cell of its own and drops the
+# synthesized one. Each revision bit must keep its cell under its RTL name,
+# so that a metal-only change finds it, so the cells and their nets are held.
+set revision_cells 0
+foreach inst [$block getInsts] {
+  if {![string match $revision_cells_pattern [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+  incr revision_cells
+}
+if {$revision_cells != $revision_bits} {
+  error "global place: $revision_cells revision cells found, not $revision_bits"
+}
+puts "global place: $revision_cells revision cells held"
 
 # ----------------------------------------------------------------------------
 # Placement
