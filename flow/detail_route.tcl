@@ -29,6 +29,7 @@ global_connect
 check_placement
 check_supplies
 check_sram_reads
+check_spares
 
 save_stage route
 

@@ -117,3 +117,4 @@ check_placement
 check_macros
 check_supplies
 check_sram_reads
+check_spares

@@ -16,6 +16,7 @@ check_placement
 check_macros
 check_supplies
 check_sram_reads
+check_spares
 
 save_stage final
 

@@ -42,6 +42,7 @@ report_gate_test_section
 
 section "Checks" {
   check_sram_reads
+  check_spares
   check_constraints
 }
 

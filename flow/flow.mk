@@ -78,7 +78,7 @@ define run_stage
 	echo "stage $(1): $$(( $$(date +%s) - start )) s" | tee $(BUILD_DIR)/logs/$(1).time
 endef
 
-FLOW_COMMON := flow/common.tcl flow/checks.tcl flow/settings/common.tcl $(STAGE_HOOK) $(KIT_FILES) $(SDC_FILES)
+FLOW_COMMON := flow/common.tcl flow/checks.tcl flow/settings/common.tcl flow/settings/spares.tcl $(STAGE_HOOK) $(KIT_FILES) $(SDC_FILES)
 
 .PHONY: FORCE
 FORCE:
@@ -130,7 +130,7 @@ $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.sha256
 PLACE_SETTINGS := flow/settings/place.tcl
 
 $(BUILD_DIR)/global_place.sha256: $(BUILD_DIR)/floorplan.odb FORCE
-	$(call stamp_inputs,$(BUILD_DIR)/floorplan.odb $(FLOW_COMMON) flow/global_place.tcl $(PLACE_SETTINGS),$(TOOL_VERSIONS))
+	$(call stamp_inputs,$(BUILD_DIR)/floorplan.odb $(FLOW_COMMON) flow/global_place.tcl $(PLACE_SETTINGS) flow/settings/spares.tcl,$(TOOL_VERSIONS))
 
 $(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/global_place.sha256
 	$(call run_stage,global_place)
@@ -158,11 +158,52 @@ $(BUILD_DIR)/check_%.done: $(BUILD_DIR)/check_%.sha256
 	@tail -2 $(BUILD_DIR)/logs/check_$*.log | tee $@
 
 # ----------------------------------------------------------------------------
+# Spare islands and revision spare ties
+# ----------------------------------------------------------------------------
+
+# Units where later fixes are likeliest, and the reach from each of their
+# registers to an island (Holbrook-MCDI Specification, section 12.4)
+SPARE_UNITS     := u_reg_file u_scheduler u_tile_port u_line_prev_port u_line_cur_port u_line_next_port \
+                   u_out_port u_ring_node u_vt_filter u_vector_assigner
+SPARE_SKIP      := u_prev_bank u_next_bank
+SPARE_REACH     := 150
+SPARE_PITCH     := 50
+SPARE_CLEARANCE := 10
+
+# Width and height of the SRAM, um, from its abstract
+SRAM_SIZE = $(shell sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;.*/\1 \2/p' $(SRAM_LEF) | head -1)
+
+SPARE_CENTRES = python3 flow/spare_centres.py --units "$(SPARE_UNITS)" --skip "$(SPARE_SKIP)" --reach $(SPARE_REACH) \
+                --pitch $(SPARE_PITCH) --macro-size $(SRAM_SIZE) --clearance $(SPARE_CLEARANCE) --core-margin 3.84
+
+$(BUILD_DIR)/spare_centres.sha256: $(BUILD_DIR)/scan.odb FORCE
+	$(call stamp_inputs,$(BUILD_DIR)/scan.def flow/spare_centres.py $(SRAM_LEF),$(SPARE_UNITS) $(SPARE_SKIP) $(SPARE_REACH) $(SPARE_PITCH) $(SPARE_CLEARANCE))
+
+# The cover is chosen on the registers' places after global placement
+$(BUILD_DIR)/spare_centres.tcl: $(BUILD_DIR)/spare_centres.sha256
+	@echo "stage spare_centres"
+	@$(SPARE_CENTRES) --tcl $@ --report $(BUILD_DIR)/spare_centres.rpt $(BUILD_DIR)/scan.def
+
+SPARE_SETTINGS := flow/settings/spares.tcl
+
+$(BUILD_DIR)/spares.sha256: $(BUILD_DIR)/scan.odb $(BUILD_DIR)/spare_centres.tcl FORCE
+	$(call stamp_inputs,$(BUILD_DIR)/scan.odb $(BUILD_DIR)/spare_centres.tcl $(FLOW_COMMON) flow/spares.tcl $(PLACE_SETTINGS) $(SPARE_SETTINGS),$(TOOL_VERSIONS))
+
+$(BUILD_DIR)/spares.odb: $(BUILD_DIR)/spares.sha256
+	$(call run_stage,spares)
+	@head -1 $(BUILD_DIR)/spares.rpt
+
+# The placed islands on the routed block, against the reach and an
+# island's spread
+$(BUILD_DIR)/spares_placed.rpt: $(BUILD_DIR)/final.odb
+	@$(SPARE_CENTRES) --report $@ --measure $(BUILD_DIR)/final.def $(BUILD_DIR)/final.def
+
+# ----------------------------------------------------------------------------
 # Repair and detailed placement
 # ----------------------------------------------------------------------------
 
-$(BUILD_DIR)/place.sha256: $(BUILD_DIR)/scan.odb FORCE
-	$(call stamp_inputs,$(BUILD_DIR)/scan.odb $(FLOW_COMMON) flow/place.tcl $(PLACE_SETTINGS),$(TOOL_VERSIONS))
+$(BUILD_DIR)/place.sha256: $(BUILD_DIR)/spares.odb FORCE
+	$(call stamp_inputs,$(BUILD_DIR)/spares.odb $(FLOW_COMMON) flow/place.tcl $(PLACE_SETTINGS) $(SPARE_SETTINGS),$(TOOL_VERSIONS))
 
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.sha256
 	$(call run_stage,place)
@@ -371,7 +412,7 @@ equiv: $(BUILD_DIR)/scan.odb
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan global_place scan mode-checks place report picture cts clock-report \
+.PHONY: synth floorplan global_place scan mode-checks spares spares-placed place report picture cts clock-report \
         global-route route final final-report clock-slew gds routed-picture eco flow \
         ci-flow equiv check-floorplan check-floorplan-test outline clean-flow
 
@@ -380,6 +421,8 @@ floorplan:      $(BUILD_DIR)/floorplan.odb
 global_place:   $(BUILD_DIR)/global_place.odb
 scan:           $(BUILD_DIR)/scan.odb
 mode-checks:    $(MODE_CHECKS)
+spares:         $(BUILD_DIR)/spares.odb
+spares-placed:  $(BUILD_DIR)/spares_placed.rpt
 place:          $(BUILD_DIR)/place.odb
 report:         $(BUILD_DIR)/place_report.rpt
 picture:        $(PICTURE)
@@ -394,7 +437,7 @@ gds:            $(BUILD_DIR)/final.gds
 routed-picture: $(ROUTED_PICTURE)
 eco:            $(BUILD_DIR)/eco_report.rpt
 
-flow: report picture clock-report final-report clock-slew gds routed-picture
+flow: report picture clock-report final-report clock-slew gds routed-picture spares-placed
 
 ci-flow: scan mode-checks
 

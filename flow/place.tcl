@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/settings/place.tcl
 source $flow_dir/checks.tcl
 
-open_stage scan
+open_stage spares
 read_constraints
 
 set_dont_use $repair_dont_use
@@ -180,6 +180,7 @@ check_placement
 check_macros
 check_supplies
 check_sram_reads
+check_spares
 
 save_stage place
 

@@ -201,13 +201,14 @@ proc report_scan_enable_section {} {
       }
       set widest [expr {max($widest, $loads)}]
     }
+    # Spare flip-flops have their scan enable tied low
     set flops 0
     foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getName] in [dict values $::scan_twins]} {
+      if {[[$inst getMaster] getName] in [dict values $::scan_twins] && ![regexp {^spare_\d+_} [$inst getName]]} {
         incr flops
       }
     }
-    puts [format "nets %d, depth %d cells, largest fanout %d, scan enable pins %d of %d scan flip-flops" \
+    puts [format "nets %d, depth %d cells, largest fanout %d, scan enable pins %d of %d chained scan flip-flops" \
       $count $deepest $widest $leaves $flops]
     if {$widest > $::fanout_limit || $leaves != $flops} {
       report_fault "scan enable tree: largest fanout $widest, $leaves of $flops scan flip-flops reached"

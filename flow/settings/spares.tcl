@@ -1,6 +1,6 @@
 # ============================================================================
-# eco.tcl
-# Settings of the functional ECO on a routed database
+# spares.tcl
+# Spare islands and revision spare ties
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -8,7 +8,7 @@
 # ----------------------------------------------------------------------------
 
 # Cells of one island, with their counts. The centres come from
-# flow/eco_spares.py.
+# flow/spare_centres.py.
 set spare_island {
   sg13g2_inv_2     2
   sg13g2_inv_4     1
@@ -39,10 +39,4 @@ set spare_free_ties 1
 # Cells of the revision bits, found by name; the tie of the other value is
 # placed against each
 set revision_cells_pattern {u_reg_file.g_revision*}
-
-# ----------------------------------------------------------------------------
-# Placement
-# ----------------------------------------------------------------------------
-
-# How far the legalizer may carry a new cell from its seed, um
-set eco_max_displacement 200
+set revision_bits 16
