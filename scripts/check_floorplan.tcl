@@ -542,11 +542,48 @@ proc scan_loads {net} {
   return $found
 }
 
+proc output_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Spare flip-flops have every input on a tie-low cell and stand outside the
+# chains
+proc is_spare {inst} {
+  regexp {^spare_\d+_} [$inst getName]
+}
+
+set spare_count 0
+set spare_faults {}
+foreach inst [$block getInsts] {
+  if {![is_flop $inst] || ![is_spare $inst]} continue
+  incr spare_count
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [output_driver $net]}]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne [lindex $tie_low_pin 0]} {
+      lappend spare_faults "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  set output [[$inst findITerm $scan_output_pin] getNet]
+  if {$output ne "NULL" && [llength [scan_loads $output]]} {
+    lappend spare_faults "[$inst getName] drives a scan path"
+  }
+}
+result [expr {![llength $spare_faults]}] "spare flip-flops" \
+  [expr {[llength $spare_faults] ? "[llength $spare_faults] faults, such as [join [lrange $spare_faults 0 2] {, }]" \
+    : "$spare_count held with every input tied low, none on a scan path"}]
+
 set flop_clock [dict create]
 set flop_count 0
 set unenabled 0
 foreach inst [$block getInsts] {
-  if {![is_flop $inst]} continue
+  if {![is_flop $inst] || [is_spare $inst]} continue
   incr flop_count
   lassign [source_of [[$inst findITerm CLK] getNet]] kind clock
   dict set flop_clock $inst $clock
@@ -584,15 +621,6 @@ proc cone_sources {net} {
     }
   }
   return $sources
-}
-
-proc output_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
 }
 
 # Data inputs of registers that a net reaches through buffers
