@@ -10,6 +10,7 @@ SHELL       := bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/trial.mk
 include flow/handoff.mk
 include flow/unit_size.mk
 include scripts/checks.mk
