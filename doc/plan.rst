@@ -1469,10 +1469,12 @@ The centres are chosen by a greedy cover. Candidates lie on a 50 um grid,
 inside the core and at least 10 um clear of the SRAMs, the placement
 blockages and the through-bus regions. Each step takes the candidate that
 reaches most of the registers still uncovered. The 2,452 registers of the
-named units need 38 islands out of 887 candidates.
+named units need 38 islands out of 887 candidates on the final layout of
+release 1.1. Release 1.3 computes the cover on the registers' places after
+global placement, where the same 2,452 registers need 34 islands (run R9).
 
-The placed islands are measured on the final layout (``make eco-final``
-writes ``eco_spares_placed.rpt``): the distance from each register of the
+The placed islands are measured on the final layout (``make flow`` writes
+``spares_placed.rpt``): the distance from each register of the
 units to the sg13g2_buf_4 of the nearest island must stay within the reach
 and an island's spread of 50 um, 200 um in all, and the report counts the
 registers whose nearest island lies across an SRAM on both L-shaped paths,
@@ -1509,11 +1511,54 @@ a later edit. The 38 islands hold 836 cells and 10,480 um2, 1.1% of the
 The spare flip-flop is sg13g2_sdfrbpq_1 with D, SCD, SCE, CLK and RESET_B
 tied low. It is held in reset, so its output is 0 from power-up and the
 four-state simulation sees no unknown from it. It has no clock and is on no
-scan chain, so the eight chains keep their lengths of release 1.1. The
-outputs of every spare are left open. Every island cell and every tie net of
-an island is ``dont_touch``. The cells are named ``spare_NN_CELL_K`` (for
-example ``spare_07_nand2_2_2``), and the tie cells ``spare_NN_tielo_K`` and
-``spare_NN_tiehi_1``.
+scan chain, so the chains keep the lengths that stitching gives them. The
+cells are named ``spare_NN_CELL_K`` (for example ``spare_07_nand2_2_2``), and
+the tie cells ``spare_NN_tielo_K`` and ``spare_NN_tiehi_1``.
+
+In release 1.2 the ECO stage placed the islands on the routed database and
+left every spare output and free tie open. From release 1.3 the base flow
+places them, in a stage of its own between scan stitching and repair
+(``flow/spares.tcl``). Each island starts at its centre and is legalized
+with the rest of the block, so repair and the tree builder work around the
+spares from the start. Every pin of a spare is connected from then on, as
+given in the table below.
+
+=========================  ================================================
+Pin                        Net
+=========================  ================================================
+Gate and flip-flop inputs  A tielo of the island, at most 8 pins a tie
+Gate output                A net of its own, ``spare_NN_CELL_K_Y``
+                           (``_X`` for a buffer, ``_Q`` for the flip-flop)
+Free tielo and tiehi       A net of its own, ``spare_NN_tielo_6_net`` and
+                           ``spare_NN_tiehi_1_net``
+=========================  ================================================
+
+Sign-off counts a cell as added or removed by its connections (section
+13.8). With every pin connected, a later metal-only use moves pins between
+nets and changes no cell's count of connections. A net with one pin gets no
+wire from the router and is listed in the DEF with its pin. Sign-off's
+routing, antenna and LVS checks accept the 594 such nets of run R9 (0 of
+51,685 signal nets open, 0 antenna violations, LVS clean). Every island
+cell but the flip-flop and every spare net is ``dont_touch``, so repair
+leaves them. The flip-flop is not, because the tree builder stops on a
+``dont_touch`` flip-flop, and its nets hold it instead. Every stage from
+repair on checks that each island is whole and that each spare pin is on
+its net, and the constraint check accepts the spare flip-flops' clock pins
+as the only unclocked pins.
+
+The spares of release 1.3 are given in the table below (run R9).
+
+===========================================  ================
+Figure                                       Release 1.3
+===========================================  ================
+Islands                                      34
+Island cells                                 748
+Revision spare ties                          16
+Spare cells and area                         764, 9,493 um2
+Worst register to island buffer              151.2 um
+Registers beyond 200 um                      0
+Registers with an SRAM on both L paths       0
+===========================================  ================
 
 A metal-only change uses a spare gate as follows. The input pin is lifted off
 its tie net and wired to the signal, and the output is wired to the loads. A
@@ -1536,20 +1581,31 @@ table keeps ``base_layers``.
 -------------------
 
 Each revision cell has a tie cell of the other value, ``spare_revision_k``,
-placed against its right side in the same row. The stage places each pair in
-one free stretch of a row before the other new cells are legalized, and stops
-if a spare tie is not against its revision cell. Bits 5 and 8 are tiehi cells
-with a tielo beside them, and the other fourteen are tielo cells with a tiehi
-beside them.
+placed against its right side in the same row. In release 1.2 the ECO stage
+placed each pair in one free stretch of a row before the other new cells
+were legalized. Bits 5 and 8 are tiehi cells with a tielo beside them, and
+the other fourteen are tielo cells with a tiehi beside them.
+
+From release 1.3 the revision cells come from the RTL, and REVISION reads
+0x0130, so bits 4, 5 and 8 are tiehi cells. Global placement holds each
+revision cell and its net as ``dont_touch``, because its tie repair gives
+every load a tie cell of its own and had dropped all sixteen cells from the
+layout. The spares stage places each pair in the free stretch of a row
+nearest to the revision cell's global place and locks both cells, so no
+later legalization parts them. Each spare tie drives a net of its own,
+``spare_revision_k_net``. Every stage from repair on stops if a spare tie is
+not against its revision cell.
 
 To change bit k in a metal-only release, the bit's net is cut from the
 revision cell's output pin and joined to the output pin of
 ``spare_revision_k``. The change takes a few um of Metal1, Via1 and Metal2,
 and no base layer changes. A metal-only release 1.2.1 would read 0x0121, with
-bit 0 moved to the tiehi beside it. The spare tie's output pin has no net, so
-the router may have run another net's Metal2 over it. The edit then also
+bit 0 moved to the tiehi beside it. The spare tie's output pin has no wire,
+so the router may have run another net's Metal2 over it. The edit then also
 moves that wire, still on metal only. The final report checks on the final
-database that every pair is still side by side.
+database that every pair is still side by side. From release 1.3 the
+revision cell takes the spare tie's own net in the same edit, so both cells
+keep one connection each (section 12.9).
 
 12.6 Register read path
 -----------------------
@@ -1676,6 +1732,63 @@ Each release is rebuilt as given in the table below.
      - ``make metal-final`` into ``build/metal`` from ``build/eco/final.odb``
        (section 13.9)
      - ``signoff/mcdi_metal.toml``
+
+12.9 Trial edit
+---------------
+
+A trial edit shows on the routed database of release 1.3 that a revision bit
+can move in metal alone with no cell counted as added or removed. It is a
+test, not a release, and its DEF and stream stay in ``build/trial``. ``make
+trial-edit`` (``flow/trial_edit.tcl``, settings in ``flow/settings/trial.tcl``)
+opens a scratch session from ``build/mcdi/final.def`` and moves bit 4, which
+reads 1 from a tiehi, to ``spare_revision_4``, the tielo beside it. The
+tiehi then drives ``spare_revision_4_net``, the spare's own net, so both cells
+keep exactly one connection. Every other net is held as special wires, only
+the nets whose pins changed are routed, on Metal2 and Metal3, and the held
+wires are attached again unchanged, as the stage of section 13.5 does. The
+stage stops if a cell is added, removed, moved or resized, if a cell's count
+of connections changes, if a routed net has wire above Metal3, or if the
+router or the antenna check finds a violation.
+
+The edit of run R9 is given in the table below.
+
+=====================================================  ==========================================
+Item                                                   Run R9
+=====================================================  ==========================================
+``u_reg_file.g_revision[4].u_tie.g_high.u_cell`` L_HI  ``_25156_`` (bit 4) to
+                                                       ``spare_revision_4_net``
+``spare_revision_4`` L_LO                              ``spare_revision_4_net`` to ``_25156_``
+``_25156_``                                            Metal2 1.76 um, Metal3 4.18 um, two Via1
+                                                       and two Via2
+``spare_revision_4_net``                               One pin, no wire
+Nets held                                              51,066
+Router and antenna violations                          0 and 0
+Stage time                                             9 s with 4 threads
+=====================================================  ==========================================
+
+``make signoff-trial`` runs ``signoff/mcdi_trial.toml``, which includes the
+block's limits and has a frozen table that starts from
+``build/mcdi/final.def`` and keeps the ports, pins, pin order, outline,
+placement, base layers and clock tree, and every layer from Via3 up. It runs
+the frozen check, the placement and the bench (whose figures the limits'
+goals on die area and field cycles need) and the goals, with
+``--only frozen,placement,bench,goals``. The sign-off figures are given in
+the table below.
+
+==================  ======  ======
+Figure              Goal    Run R9
+==================  ======  ======
+``cells_added``     0       0
+``cells_removed``   0       0
+``cells_moved``     0       0
+``cells_resized``   0       0
+``nets_rerouted``   none    1
+==================  ======  ======
+
+The frozen check passed all 15 items with 0 changes and the goals all 7, so
+the run ended SIGNOFF PARTIAL. Timing, DRC, LVS, equivalence and the other
+checks were not run on the trial, and no RTL patch reads REVISION as 0x0120,
+so the bench passed on the unchanged RTL and says nothing of the edited bit.
 
 13 Release 1.2.1 metal-only ECO
 ===============================

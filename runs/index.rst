@@ -28,6 +28,7 @@ S1     3b1ab95     2        sign-off, 29 passed     +0.642    0          +0.086 
 R6     5b3b94a     2        SIGNOFF PASS, release   +0.642    0          +0.086    12 (adj.)   0      0.945
 R7     d3b7194     2        SIGNOFF PASS, release   +0.642    0          +0.086    n/m         0      0.957
 R8     3ce80d6     2        sign-off, goals open    +0.642    0          +0.086    n/m         0      0.957
+R9     8b66065     2        routed, layout checks   +0.437    0          +0.087    n/m         n/m    0.954
 =====  ==========  =======  ======================  ========  =========  ========  ==========  =====  ============
 
 For P1, hold is the worst hold slack at the slow corner with ideal clocks
@@ -41,7 +42,10 @@ release 1.2 on R6's database, whose stage routes only the touched nets
 incrementally and reports no global-route overflow, and its area includes
 the spare cells. R8 is the metal-only ECO of release 1.2.1 on R7's
 database; it passed every check but two goals that stand open in the pending
-list, and its area is R7's. S1 passed every
+list, and its area is R7's. R9 is release 1.3 with the spares placed by
+the base flow and the trial edit; its slacks are the flow's own, it ran
+sign-off's routing, antenna and LVS checks only, and its area includes the
+spare cells. S1 passed every
 check but the record of release 1.0.1's figures, which its recording run
 renewed. "n/m" marks a figure that the run did not measure, and
 "n/a" a check that does not apply before routing.
@@ -96,6 +100,8 @@ R8      Release 1.2.1, the metal-only ECO on release
         configurations, lanes, mutants, hand-off and the
         whole DRC deck from a clean checkout (r8_release,
         worst paths in r8_paths)
+R9      Spares in the base flow of release 1.3 and a trial
+        metal-only edit of a revision bit (r9_spares)
 ======  ===================================================
 
 The figures of the last whole sign-off run of each configuration (``mcdi``,

@@ -87,6 +87,13 @@ that rebuilt it from a clean checkout and signed it off.
 
 Open or weak:
 
+- With the spares in the base flow (run R9), the cells of the function are
+  50,097, over the project's 50,000 (`signoff/pending`): the clock tree's
+  latency rose from 1.62 to 2.40 ns at the slow corner, and the tree and
+  repair added about 1,270 cells. Probes with the revision pairs alone and
+  with islands that hold no flip-flop did not settle whether the islands
+  cause it or the tree builder varies this much with placement.
+
 - Release 1.2.1 is not signed off at the release bars: sign-off counts
   cells by their connections, so its `cells_added` and `cells_removed` read
   1 and 1 against goals of 0 (`signoff/pending`, reasons of the tool's);
@@ -193,6 +200,15 @@ through `flow/handoff/pin_table.py`).
 `make check-pins-test` shows that comparison failing on a pin moved by one
 track, a pin removed, a pin on another layer, a taller outline, a missing or
 truncated abstract and a moved DEF pin, and passing on an unchanged copy.
+From release 1.3 `make flow` also places the spare islands and the
+revision spare ties after scan stitching (`flow/spares.tcl`, centres from
+`flow/spare_centres.py`), with every spare pin connected, and measures the
+placed islands against their reach (Holbrook-MCDI Specification, sections
+12.4 and 12.5). `make trial-edit` moves REVISION bit 4 to its spare tie in
+metal alone on a copy of the final DEF in `build/trial/`, and `make
+signoff-trial` signs that trial off on `signoff/mcdi_trial.toml` with the
+frozen table and goals of no cell added, removed, moved or resized
+(section 12.9, run R9).
 `make signoff-record` writes the figures of the three configurations to
 `runs/signoff.csv` in runs of their own. `make drc-full` runs the `drc` check with the kit's extra rules,
 which the release bars leave out (about 90 min). `make handoff` builds the
@@ -218,7 +234,7 @@ sign-off, `make checks` and `make check-base`, which holds the final DEF and
 netlist to run R6's checksums) and then `signoff-eco`: `make eco-final`
 applies the patches of `eco/` to copies of `rtl/` and `tb/`, synthesizes the
 patched RTL, finds the changed logic (`flow/eco_logic.py`) and the spare
-islands (`flow/eco_spares.py`), runs the ECO stage
+islands (`flow/eco_spares.py` of that commit), runs the ECO stage
 (`flow/eco_functional.tcl`) on `build/mcdi/final.odb` and the frozen flow's
 tail in `build/eco`; then `make check-eco-frozen`, the sign-off command on
 `signoff/mcdi_eco.toml` and `make eco-checks` (the project's checks on the
