@@ -7,14 +7,19 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/settings/spares.tcl
 source $flow_dir/settings/trial.tcl
 
-# A scratch session from the final DEF: the router's special-wire hold
-# crashed on a session read from the database
+# A scratch session from the final DEF, so the block's own database is
+# never written
 read_lef $::env(TECH_LEF)
 read_lef $::env(STDCELL_LEF)
 read_lef $::env(SRAM_LEF)
 read_timing_libraries
 read_def $::env(TRIAL_START_DEF)
 read_constraints_on_tree
+
+# A bad edit of the stage's test replaces settings or spoils the start
+if {[info exists ::env(TRIAL_CASE)] && $::env(TRIAL_CASE) ne ""} {
+  source $::env(TRIAL_CASE)
+}
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
