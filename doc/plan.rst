@@ -1748,7 +1748,10 @@ the nets whose pins changed are routed, on Metal2 and Metal3, and the held
 wires are attached again unchanged, as the stage of section 13.5 does. The
 stage stops if a cell is added, removed, moved or resized, if a cell's count
 of connections changes, if a routed net has wire above Metal3, or if the
-router or the antenna check finds a violation.
+router or the antenna check finds a violation. ``make trial-edit-test`` runs
+the stage on three bad edits (a bit that the register lacks, a spare tie
+already on the bit's net, and a net with Metal3 wire routed on Metal2
+alone), each of which must stop it with its message.
 
 The edit of run R9 is given in the table below.
 

@@ -4,7 +4,8 @@ R9: spares in the base flow and trial edit
 
 R9 is the first build of release 1.3 with the spare islands and the revision
 spare ties placed by the base flow (Specification, sections 12.4 and 12.5),
-on commit 8b66065 for the block and 2e430b3 for the trial edit. ``make flow``
+on commit 8b66065 for the block and 2e430b3 for the trial edit (a5cab62
+adds the trial's bad cases and gives the same trial DEF). ``make flow``
 ran with ``FLOW_THREADS=4`` into ``build/mcdi``, then ``make checks``,
 ``make check-floorplan``, ``make check-floorplan-test``, the sign-off
 command with ``--only routing,antenna,lvs`` on the block, ``make
@@ -116,10 +117,25 @@ with ``cells_added`` 0, ``cells_removed`` 0, ``cells_moved`` 0,
 ``cells_resized`` 0 and ``nets_rerouted`` 1. Timing, DRC, LVS and
 equivalence were not run on the trial.
 
-6 Not run
+``make trial-edit-test`` stopped the stage on each of its three bad edits
+(a bit that the register lacks, a spare tie put on the bit's net, and bit
+0's net, which has Metal3, routed on Metal2 alone), each with its message.
+The stage's comparison of cells and connections after the route has not
+been seen to fail on a bad input.
+
+6 CI checks
+===========
+
+``make signoff-early`` on ``build/mcdi/place.def`` passed ``exceptions``,
+``constrained`` and ``sdc`` (39,920 timed endpoints), so the spare
+flip-flops add no unconstrained endpoint. ``make equiv`` proved the stitched
+netlist, which now holds the 16 revision cells, equal to the RTL
+(``equiv: PASS``). Sign-off's ``structure`` check on the final netlist
+passed all 6 items, with no unlisted undriven net or pin.
+
+7 Not run
 =========
 
-The whole sign-off of the block, DRC, timing at sign-off, equivalence
-(``make equiv``), the early check and the hand-off views were not run on
-R9. The figures above are the flow's own, not sign-off's, except where a
-sign-off line is quoted.
+The whole sign-off of the block, DRC, timing at sign-off and the hand-off
+views were not run on R9, nor was the rest of CI. The figures above are the
+flow's own, not sign-off's, except where a sign-off line is quoted.
