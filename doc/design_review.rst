@@ -32,7 +32,11 @@ R7. Release 1.2.1 is a metal-only ECO on the routed database of release 1.2,
 and its plan (Specification 13, with the Interface sections that it rewrites)
 was reviewed in the same way. Findings 46 to 54 come from that review, from a
 reading of the text, and findings 55 and 56 were found while the bench of
-release 1.2.1 was written. Their runs are those of run record R8. Every fix is now
+release 1.2.1 was written. Their runs are those of run record R8. Release
+1.3 is a new full-layer implementation that recovers power, and its plan
+(Specification 14) was reviewed by a reviewer who had only the requirements
+and that section. Findings 57 to 71 come from that review, from a reading of
+the text, and the runs named for them are those of run record R10. Every fix is now
 part of the Holbrook-MCDI Specification (named Specification below) or the
 Holbrook-MCDI Port and Register Interface (named Interface below). Bench runs
 are named by their plusargs.
@@ -602,6 +606,126 @@ The findings are listed in the table below.
      - Restated.
      - None.
 
+   * - 57
+     - A unit gate whose enable is a register of "a sample is in the pipeline"
+       is shut at the edge that takes the first sample, which is then lost,
+       and a register inside the gated unit could never wake it again.
+     - serious
+     - The normalizer's and the tracker's enables are registers of the FFT
+       engine, set a cycle ahead from its issue and tracking terms
+       (Specification 14.4).
+     - Bench, every run compares each tile's peaks with the model; make
+       release-lockstep compares every port with release 1.2.1 in every cycle
+       (run R10).
+
+   * - 58
+     - The section said the tracker update is never gated while gating every
+       tracker register, and the spectrum read register's gate delays the
+       launch of the tracker loop.
+     - serious
+     - Rules restated: the tracker's entries were gated in release 1.2.1
+       already, the loop stays one cycle with no exception, and its slack is
+       reported (Specification 14.4).
+     - make tracker-loop at the slow corner (run R10).
+
+   * - 59
+     - The SRAM read register recovery was estimated at 2.3 mW, above the
+       1.83 mW that its clock pins can give, with the spectrum SRAMs read in a
+       quarter of the cycles.
+     - serious
+     - Estimate corrected to 1.7 mW and the sum to 6.8 mW, with its margin
+       (Specification 14.3).
+     - Sign-off power and make power-report on each build (runs P5 and R10).
+
+   * - 60
+     - The slack costs named no corner or mode, and a gated read register or
+       a merged gate's subtree changes hold in shift and capture.
+     - moderate
+     - Costs name their corner and mode, and hold is repaired at both corners
+       in both modes.
+     - Sign-off slack, hold at the fast corner in func and shift, and make scan-shift on the final netlist (run R10).
+
+   * - 61
+     - An enable register that a synchronous reset sets would be unknown in
+       the first cycle of a core reset.
+     - moderate
+     - The enable registers are set asynchronously by the core reset
+       (Specification 14.4).
+     - Bench reset runs at minimum length from a random start; make release-lockstep (run R10).
+
+   * - 62
+     - An unknown enable hides itself in the RTL but gives an unknown clock
+       in the netlist.
+     - moderate
+     - The four-state check runs on the final netlist (Specification 14.4).
+     - make four-state on the final netlist (run R10).
+
+   * - 63
+     - An abort in mid-tile would lose a synchronous clear of a gated unit.
+     - moderate
+     - None needed. The tracker has no clear but its reset and pt_start, which
+       its enable covers, and the normalizer drains through its linger count.
+     - Bench runs with field aborts against the model; make release-lockstep (run R10).
+
+   * - 64
+     - A ring write of WIDTH or LINES in mid-field could reach a gated copy
+       of the field settings later than in release 1.2.1.
+     - moderate
+     - None needed. Both releases sample the settings at the field start
+       (Interface 4.2), and the crossing's synchronizers and handshake
+       registers are never gated (Specification 14.4 and 14.5).
+     - +test=parity writes the geometry in mid-field; make release-lockstep (run R10).
+
+   * - 65
+     - The register-by-register equivalence shows which registers changed but
+       not that no port did.
+     - moderate
+     - A lockstep run of release 1.2.1's RTL beside release 1.3's through every
+       testbench run (Specification 14.5).
+     - make release-lockstep and make release-lockstep-test (run R10).
+
+   * - 66
+     - Merging gates by enable alone could move registers behind another
+       clock.
+     - moderate
+     - Gates merge only with the same enable, clock and test enable
+       (Specification 14.4).
+     - make equiv on the stitched netlist (CI).
+
+   * - 67
+     - A merged gate's clock pin is earlier by its subtree, which takes slack
+       from an enable that comes from a port.
+     - moderate
+     - Sign-off's clock-gating setup check covers every gate with its subtree
+       (Specification 14.4).
+     - Sign-off slack, gating checks (run R10).
+
+   * - 68
+     - The section said every port shows the same value, but REVISION reads
+       0x0130.
+     - minor
+     - Exception stated (Specification 14.1).
+     - make release-lockstep with REVISION set alike.
+
+   * - 69
+     - The group table's cell count reads as the block's, though it holds the
+       fill.
+     - moderate
+     - Fill stated, and the block's count given (Specification 14.2).
+     - None.
+
+   * - 70
+     - Gate counts of 820 and 822 were mixed.
+     - minor
+     - Counts named by run (run record P5).
+     - None.
+
+   * - 71
+     - The chains and their lengths were not stated.
+     - minor
+     - Chains and lengths given (Specification 14.4).
+     - make scan-shift and the floorplan check (run R10).
+
 3 Checked and found sound
 =========================
 
@@ -640,3 +764,10 @@ the alignment rules once ENABLE is 1), the scan chain through the edited
 flip-flop, the four-state simulation after reset, the logic of the edit and
 the polarity at every load, the timing estimate of the D path and the
 rebuilds of releases 1.1 and 1.2.
+
+The review of release 1.3 found sound the enables that come true with the
+data they qualify (stage valids and inferred enables), the first cycle after
+a core reset, scan shift and capture with every gate open, the through-bus,
+the read register that loads only after a read (data in the register two
+cycles after the read, back to back as well), and the static IR drop when
+the groups wake together, which falls with the average power.

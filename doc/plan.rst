@@ -2152,7 +2152,8 @@ of the activity (sign-off's simulation of the final netlist on the
 The RTL of release 1.3 starts from the sources of release 1.2.1, with both
 ECO patches applied. Only registers that load in a cycle where the value is
 either unchanged or unused get an enable or a clock gate, so every port
-shows the same value in every cycle as in release 1.2.1.
+shows the same value in every cycle as in release 1.2.1, except the data of
+a REVISION read.
 
 14.2 Power of release 1.2.1
 ---------------------------
@@ -2167,10 +2168,14 @@ Group                       Cells    mW
 Clock tree                  2,347    11.536
 Registers, free-running     2,112    11.360
 Registers, gated            6,418    6.237
-Logic                       169,276  6.494
+Logic, fill included        169,276  6.494
 SRAMs                       8        11.668
-Total                                47.294
+Total                       180,199  47.294
 ==========================  =======  ========
+
+The logic row counts every instance of the layout that sign-off's power
+lists, 129,712 fill cells among them, so the total is not the block's cell
+count (49,628 cells of the function and 851 spares in release 1.2.1).
 
 The units that carry most of it are given in the table below, in mW.
 
@@ -2220,13 +2225,14 @@ worst change seen on the flow's own timing of the routed block.
        their share of the free-running tree go.
      - 2.8 mW
      - 644 gates fewer, about 400 subtree buffers more
-     - none seen
+     - flow setup +0.46 to +0.71 ns, slow corner, func
    * - 2
      - SRAM read registers clocked only in the cycle after a read, through a
        gate of their own in each wrapper (488 registers)
-     - 2.3 mW
+     - 1.7 mW
      - 8 registers and 8 gates
-     - read path gains the gate's delay at the capture end
+     - read path gains the gate's delay at the capture end; paths from the
+       read register lose it
    * - 3
      - Enables on the match lanes, the winner tree, the filter stages and
        the geometry registers (495 registers)
@@ -2235,7 +2241,8 @@ worst change seen on the flow's own timing of the routed block.
      - enables come from stage valids
    * - 4
      - Clock gates for the normalizer and the peak tracker, behind the
-       correlation gate, enabled while the unit's pipeline holds a sample
+       correlation gate. Their enables are registers of the FFT engine,
+       set a cycle ahead from the engine's own issue and tracking terms
      - 0.9 mW
      - 4 registers, 2 gates
      - none expected, the enables are registers
@@ -2258,27 +2265,55 @@ unit's registers hold their values while its gate is shut. The clock tree's
 buffers and clustering change with recovery 1: the free-running tree
 drives 176 gates in place of 820.
 
-The estimates add up to 7.4 mW, which would take the 46.62 mW that the
-folded RTL of release 1.2.1 measures in the new flow (no spare islands yet,
-section 14.6) to about 39.2 mW.
+Recovery 2 is bounded by the clock pins of the 488 read registers (1.90
+mW) less its own 8 gates and registers (0.07 mW). Each spectrum SRAM is read
+in about a quarter of the workload's cycles and the line SRAMs in under a
+tenth, so about 1.7 mW is expected, with about 0.3 mW of the tree more. The
+estimates add up to 6.8 mW. From the 46.62 mW that the folded RTL of release
+1.2.1 measures in the new flow without spare islands, that gives about 39.8
+mW, a margin of 0.2 mW. The spare islands are static and add leakage only.
+The builds of run record P5 measure each step.
 
 14.4 Gating rules
 -----------------
 
 Every clock gate of release 1.3 follows these rules.
 
-* Its enable comes from a register of the gate's clock domain, so that it
-  settles early in the cycle. Inferred gates take the enable that synthesis
-  finds, which the flow's timing covers.
+* An explicit gate takes its enable from a register, set one cycle ahead by
+  the unit upstream, so that the gate is open at the edge that takes the
+  first sample (the FFT engine sets the normalizer's enable on its issue
+  and the tracker's on the next state of ``pt_start`` or ``pt_valid``).
+  Inferred gates take the enable that synthesis finds. Sign-off's
+  clock-gating setup check covers both, with the subtree behind a merged
+  gate in its latency.
+* Inferred gates merge only with gates of the same enable, the same clock
+  and the same test enable, so no register moves behind another gate's
+  clock.
 * Its enable is high while the core reset is asserted, so that a register
   behind it sees clock edges while its clear is asserted. A two-state
   simulator needs them to apply a reset that is already low at time zero.
+  The enable registers (``read_done``, ``norm_clock_en``,
+  ``tracker_clock_en``) are set asynchronously by the core reset.
 * Its test enable is ``test_mode``, so every gate is open in scan shift and
   capture.
-* The tracker's one-cycle update and the through-bus stages are never
-  gated. The through-bus keeps exactly two cycles from pin to pin.
+* The through-bus stages are never gated, and keep exactly two cycles from
+  pin to pin. Neither are the synchronizers and the request and acknowledge
+  registers of the register crossing.
+* The tracker's update stays within one cycle with no exception. Its entries
+  were behind inferred gates in release 1.2.1 already, and its unit gate
+  is open in every cycle of the last inverse pass. The loop runs from the
+  spectrum read register, whose gate now delays its launch, to the entries,
+  whose gates delay their capture, and ``make tracker-loop`` reports its
+  slack at the slow corner.
 * No logic is placed between an SRAM output and its read register. The read
   register's gate sits in its clock path.
+* The four-state check runs on the final netlist with the kit's cell models,
+  where an unknown enable would give an unknown clock (``make four-state``).
+* The chains keep their clocks. Release 1.3 adds 13 ``clk`` registers (the
+  eight ``read_done`` registers, the normalizer's linger count and the two
+  unit enables), so chains 0 to 6 hold 1,207 to 1,209 registers each, 8,457
+  in all, against 1,206 to 1,207 and 8,444 in release 1.2.1, and chain 7
+  keeps its 86.
 
 14.5 Registers whose next state changes
 ---------------------------------------
@@ -2334,7 +2369,16 @@ them and fails on any other.
 After a core reset shorter than six correlation clock edges, the
 normalizer's data stages may stop before they settle. The FFT engine reads
 its result only with ``nr_valid``, which is then low, so that value is
-unused.
+unused. The field settings that the filter and the assigner copy change only
+at a field start, since the register file's WIDTH and LINES are sampled
+there (Interface 4.2), so a ring write in mid-field reaches neither copy in
+either release.
+
+The equivalence check compares next-state functions, so it shows which
+registers changed but not that the ports did not. A lockstep run
+(``make release-lockstep``) therefore simulates the RTL of release 1.2.1,
+with its REVISION set to 0x0130, beside that of release 1.3 through every
+testbench run and compares every output in every cycle after both resets.
 
 14.6 Spares and revision cells
 ------------------------------
