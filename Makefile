@@ -46,12 +46,14 @@ check-power-points: $(BUILD_DIR)/floorplan.odb
 signoff-early: $(BUILD_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def --out $(SIGNOFF_DIR)/early
 
-# Every check of the routed block after its repair round, at the release
-# bars, then the project's own scripts
+# The project's own checks of the routed block, every check of sign-off at
+# the release bars, then the power by unit and group of that run and the
+# trial metal-only edit on the same database
 .PHONY: signoff signoff-record
 signoff: $(BUILD_DIR)/final_report.rpt $(BUILD_DIR)/clock_slew.rpt $(BUILD_DIR)/final.gds
+	$(MAKE) checks unit-cells
 	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_DIR)/mcdi
-	$(MAKE) checks
+	$(MAKE) power-report power-report-test signoff-trial
 
 # The release bars compare the figures with runs/signoff.csv and refuse to
 # write it, so a run of its own records them
@@ -77,4 +79,5 @@ worst-paths:
 
 .PHONY: ci
 ci: signoff-function ci-flow equiv check-floorplan check-floorplan-test check-power-points signoff-early lanes \
-    normalizer-bench lanes-luma-load luma-load-checks assigner-load assigner-load-test mutant-assigner register-mutants
+    normalizer-bench lanes-luma-load luma-load-checks assigner-load assigner-load-test mutant-assigner register-mutants \
+    check-pins-test trial-edit-test
