@@ -19,7 +19,14 @@ source [file join [file dirname [info script]] synth_settings.tcl]
 # Design
 # ----------------------------------------------------------------------------
 
-read_rtl -top $top -parameter LANES=$lanes $rtl_files
+# For the release comparison undefined values are fixed as the text is
+# read, so that the words file and the netlist give them the same value
+set words [expr {[info exists env(SYNTH_WORDS)] && $env(SYNTH_WORDS) ne "0"}]
+if {$words} {
+  read_rtl -top $top -parameter LANES=$lanes -undefined fixed $rtl_files
+} else {
+  read_rtl -top $top -parameter LANES=$lanes $rtl_files
+}
 link_design $top
 
 set clock_gates [instantiated_clock_gates]
@@ -40,7 +47,11 @@ set clock_gating [set_block_clock_gating]
 # Build
 # ----------------------------------------------------------------------------
 
-synthesize -stages $stage_dir
+if {$words} {
+  synthesize -stages $stage_dir -words $out_dir/words.v -removed $out_dir/removed.tsv
+} else {
+  synthesize -stages $stage_dir
+}
 if {$clock_gating} {
   write_hints $out_dir/hints
 }

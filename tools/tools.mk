@@ -50,6 +50,12 @@ CHECK_EQUIVALENCE   = bash $(EQUIVALENCE_SCRIPT)
 MUTANT_EQUIVALENCE_SCRIPT := tools/mutant_equiv.sh
 CHECK_MUTANT_EQUIVALENCE   = bash $(MUTANT_EQUIVALENCE_SCRIPT)
 
+# Two releases of the RTL, register by register, the earlier one as the
+# reference
+RELEASE_EQUIVALENCE_SCRIPT := tools/release_equiv.sh
+RELEASE_EQUIVALENCE_BUDGET := 1800
+CHECK_RELEASE_EQUIVALENCE   = bash $(RELEASE_EQUIVALENCE_SCRIPT)
+
 # ----------------------------------------------------------------------------
 # Versions
 # ----------------------------------------------------------------------------
