@@ -18,6 +18,7 @@ include scripts/power.mk
 include scripts/lanes.mk
 include scripts/density.mk
 include scripts/register_mutants.mk
+include scripts/release.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -80,4 +81,4 @@ worst-paths:
 .PHONY: ci
 ci: signoff-function ci-flow equiv check-floorplan check-floorplan-test check-power-points signoff-early lanes \
     normalizer-bench lanes-luma-load luma-load-checks assigner-load assigner-load-test mutant-assigner register-mutants \
-    check-pins-test trial-edit-test
+    check-pins-test trial-edit-test equiv-release equiv-release-test

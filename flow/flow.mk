@@ -49,6 +49,10 @@ CLOCK_GATING    ?= 1
 CLOCK_GATE_CELL := sg13g2_slgcp_1
 CLOCK_GATE_BITS ?= 8 8
 
+# A run for the release comparison also writes the RTL as read, with the
+# netlist's flip-flops in place, and fixes undefined values as it reads them
+SYNTH_WORDS ?= 0
+
 OPENROAD ?= openroad
 
 export DESIGN BUILD_DIR FLOW_THREADS PLATFORM_DIR STAGE_HOOK
@@ -95,7 +99,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 export SYNTH_NETLIST
 
 $(BUILD_DIR)/synth.sha256: FORCE
-	$(call stamp_inputs,$(RTL_FILES) $(SDC_FILES) $(SYNTHESIS_INPUTS) $(KIT_FILES),$(LANES) $(SYNTH_DONT_USE) $(CLOCK_GATING) $(CLOCK_GATE_CELL) $(CLOCK_GATE_BITS) $(TOOL_VERSIONS))
+	$(call stamp_inputs,$(RTL_FILES) $(SDC_FILES) $(SYNTHESIS_INPUTS) $(KIT_FILES),$(LANES) $(SYNTH_DONT_USE) $(CLOCK_GATING) $(CLOCK_GATE_CELL) $(CLOCK_GATE_BITS) $(SYNTH_WORDS) $(TOOL_VERSIONS))
 
 $(SYNTH_NETLIST): $(BUILD_DIR)/synth.sha256
 	@mkdir -p $(SYNTH_DIR) $(BUILD_DIR)/logs
@@ -105,7 +109,7 @@ $(SYNTH_NETLIST): $(BUILD_DIR)/synth.sha256
 	DESIGN_TOP=$(DESIGN) SYNTH_DIR=$(SYNTH_DIR) SYNTH_STAGES=$(SYNTH_DIR)/stages SYNTH_SDC=$(SDC_FUNC) \
 	RTL_FILES="$(RTL_FILES)" DESIGN_LANES=$(LANES) SYNTH_THREADS=$(FLOW_THREADS) \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATING=$(CLOCK_GATING) \
-	SYNTH_CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) SYNTH_CLOCK_GATE_BITS="$(CLOCK_GATE_BITS)" \
+	SYNTH_CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) SYNTH_CLOCK_GATE_BITS="$(CLOCK_GATE_BITS)" SYNTH_WORDS=$(SYNTH_WORDS) \
 	$(SYNTHESIZE) > $(BUILD_DIR)/logs/synth.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/synth.log; exit 1; }; \
 	echo "stage synth: $$(( $$(date +%s) - start )) s" | tee $(BUILD_DIR)/logs/synth.time
 	@cat $(SYNTH_DIR)/cell_count.rpt

@@ -1,0 +1,89 @@
+# ============================================================================
+# release.mk
+# Register-by-register comparison with release 1.2.1
+# ============================================================================
+
+# Included after tools/tools.mk and flow/flow.mk, whose kit paths, RTL list
+# and synthesis rule it uses
+
+# ----------------------------------------------------------------------------
+# Reference and candidate
+# ----------------------------------------------------------------------------
+
+# Release 1.2.1 is release 1.1's RTL with two patches, applied in this order
+RELEASE_COMMIT  := 3ce80d6
+RELEASE_PATCHES := eco/rtl.patch eco/metal/rtl.patch
+
+RELEASE_BUILD     := build/equiv_release
+RELEASE_REFERENCE := $(RELEASE_BUILD)/reference
+
+# A folder of SystemVerilog files compared with the release, and the build
+# folder and list of expected differences of that comparison
+RELEASE_CANDIDATE ?= rtl
+RELEASE_RUN       ?= $(RELEASE_BUILD)/head
+RELEASE_EXPECTED  ?= tests/cases/equiv_release/expected.tsv
+RELEASE_THREADS   ?= 4
+
+# Both sides are synthesized without inferred clock gates, so that every
+# register keeps its own name and clock
+RELEASE_SYNTH = CLOCK_GATING=0 SYNTH_WORDS=1 FLOW_THREADS=$(RELEASE_THREADS)
+
+# The revision constant is the one intended difference, so the reference
+# copy takes the candidate's value
+REVISION_LINE := localparam logic \[15:0\] REVISION_VALUE *= *16'h[0-9A-Fa-f]*;
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: equiv-release-source equiv-release equiv-release-test
+
+equiv-release-source:
+	@git cat-file -e $(RELEASE_COMMIT)^{commit} 2>/dev/null \
+	  || { echo "equiv-release: commit $(RELEASE_COMMIT) of release 1.2.1 is not in this clone; fetch the full history (git fetch --unshallow)"; exit 1; }
+	@rm -rf $(RELEASE_REFERENCE)/source
+	@mkdir -p $(RELEASE_REFERENCE)/source
+	@git archive $(RELEASE_COMMIT) rtl eco | tar -x -C $(RELEASE_REFERENCE)/source
+	@for patch_file in $(RELEASE_PATCHES); do \
+	  patch -p1 -d $(RELEASE_REFERENCE)/source --force --fuzz=0 --no-backup-if-mismatch --reject-file=- -s \
+	    < $(RELEASE_REFERENCE)/source/$$patch_file \
+	    || { echo "equiv-release: $$patch_file of $(RELEASE_COMMIT) does not apply"; exit 1; }; \
+	done
+	@value=$$(grep -ho "$(REVISION_LINE)" $(RELEASE_CANDIDATE)/reg_file.sv | grep -o "16'h[0-9A-Fa-f]*"); \
+	if [ $$(echo "$$value" | grep -c .) -ne 1 ]; then \
+	  echo "equiv-release: no single REVISION_VALUE in $(RELEASE_CANDIDATE)/reg_file.sv"; exit 1; \
+	fi; \
+	target=$(RELEASE_REFERENCE)/source/rtl/reg_file.sv; \
+	if [ $$(grep -c "$(REVISION_LINE)" $$target) -ne 1 ]; then \
+	  echo "equiv-release: no single REVISION_VALUE in release 1.2.1's reg_file.sv"; exit 1; \
+	fi; \
+	sed -i "s/\(REVISION_VALUE *= *\)16'h[0-9A-Fa-f]*;/\1$$value;/" $$target; \
+	echo "equiv-release: release 1.2.1 rebuilt from $(RELEASE_COMMIT), REVISION_VALUE set to $$value"
+
+equiv-release: equiv-release-source
+	@files=$$(ls $(RELEASE_REFERENCE)/source/rtl/*.sv | LC_ALL=C sort | tr '\n' ' '); \
+	$(MAKE) --no-print-directory synth BUILD_DIR=$(RELEASE_REFERENCE) RTL_FILES="$$files" $(RELEASE_SYNTH) > /dev/null
+	@$(MAKE) --no-print-directory synth BUILD_DIR=$(RELEASE_RUN) \
+	  RTL_FILES="$(sort $(wildcard $(RELEASE_CANDIDATE)/*.sv))" $(RELEASE_SYNTH) > /dev/null
+	@status=0; \
+	RELEASE_DIR=$(realpath $(RELEASE_RUN))/compare \
+	  REFERENCE_WORDS=$(realpath $(RELEASE_REFERENCE))/synth/words.v \
+	  REFERENCE_REMOVED=$(realpath $(RELEASE_REFERENCE))/synth/removed.tsv \
+	  CANDIDATE_NETLIST=$(realpath $(RELEASE_RUN))/synth/$(DESIGN).v \
+	  CANDIDATE_REMOVED=$(realpath $(RELEASE_RUN))/synth/removed.tsv \
+	  DESIGN_TOP=$(DESIGN) SRAM_NAME=$(SRAM_NAME) EQUIV_THREADS=$(RELEASE_THREADS) \
+	  EQUIVALENCE_BUDGET=$(RELEASE_EQUIVALENCE_BUDGET) \
+	  $(CHECK_RELEASE_EQUIVALENCE) || status=$$?; \
+	compare=$(RELEASE_RUN)/compare; \
+	if [ ! -s $$compare/points.tsv ]; then echo "equiv-release: FAIL, no compare points"; exit 1; fi; \
+	[ -s $$compare/proof.txt ] || echo "not run" > $$compare/proof.txt; \
+	python3 scripts/release_diff.py --points $$compare/points.tsv --expected $(RELEASE_EXPECTED) \
+	  --proof $$compare/proof.txt | tee $$compare/result.txt; \
+	exit $$status
+
+# Each case is a patch on a copy of the RTL, or none, with its own list of
+# expected differences, and must pass or fail naming the given point
+RELEASE_CASES := tests/cases/equiv_release/cases.tsv
+
+equiv-release-test:
+	@python3 scripts/release_cases.py --cases $(RELEASE_CASES) --build $(CHECKS_DIR)/equiv_release

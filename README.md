@@ -179,6 +179,11 @@ packages it needs. It runs:
   and eight lanes, and a wrong expected winner that it must report;
 - `make mutant-assigner`: two mutant survivors of the window read path, each
   caught by the unit testbench;
+- `make equiv-release`: the head's RTL against release 1.2.1's, register by
+  register, with the expected differences of
+  `tests/cases/equiv_release/expected.tsv`, and `make equiv-release-test`:
+  eight cases of it, four of which must fail naming their register, clock
+  gate, port or list row (below);
 - for release 1.2, `make eco-patch-check`, `make eco-patch-test`, `make
   signoff-eco-function` and `make eco-lanes` (below);
 - for release 1.2.1, `make metal-patch-check` (its patches apply at fuzz 0
@@ -268,6 +273,23 @@ metal-handoff`, `make metal-handoff-test`, `make metal-drc-full` and `make
 metal-picture` are its counterparts of the block's targets; the views of
 release 1.2.1, which is what ships, come from `make metal-handoff` into
 `build/metal/handoff/`.
+
+Release 1.3 keeps the function of release 1.2.1 at every port in every
+cycle, REVISION aside. `make equiv-release` rebuilds release 1.2.1's RTL
+from commit 3ce80d6 (its `rtl/` and `eco/`, both patches at fuzz 0), gives
+that copy the head's REVISION_VALUE and compares the head's RTL with it
+register by register, registers paired by name. Every output port and SRAM
+pin must be equal, and every register or clock gate whose next state
+changes, or that only one release has, must match a row of
+`tests/cases/equiv_release/expected.tsv` with the reason that no output
+changes. Rows that match nothing fail too. `RELEASE_CANDIDATE` names another
+folder of RTL and `RELEASE_RUN` its build folder. The target stops with a
+message when commit 3ce80d6 is not in the clone (a shallow clone must fetch
+its history). `make equiv-release-test` runs the cases of
+`tests/cases/equiv_release/cases.tsv`: the head, a stale list row, an
+enable on a through-bus register, an output port change, and SRAM read
+registers loaded or clocked only after a read, each without and with its
+list. The method and its limits are in `tools/README.rst`, section 5.
 
 ## Tools
 
