@@ -69,8 +69,13 @@ def main():
             fail(f"unparsed sweep result: {detail}")
         if int(found.group(2)):
             fail(f"{found.group(2)} compare points not decided")
-        differing = [entry.get("candidate") or entry["golden"] for entry in report["diagnosis"]["failing"]]
-        if len(differing) != int(found.group(1)) or report["diagnosis"]["failing_found"] != len(differing):
+        # The reason names every point; the diagnosis details only some
+        objects = report["reasons"][0]["objects"]
+        for entry in objects:
+            if not entry.startswith("differs "):
+                fail(f"unparsed compare point {entry}")
+        differing = [entry[len("differs "):] for entry in objects]
+        if len(differing) != int(found.group(1)) or report["reasons"][0]["objects_count"] != len(differing):
             fail(f"{found.group(1)} points differ, but the report names {len(differing)}")
     else:
         fail(f"the sweep ended with {arguments.status}: {report.get('why', '')}")
