@@ -81,4 +81,4 @@ worst-paths:
 .PHONY: ci
 ci: signoff-function ci-flow equiv check-floorplan check-floorplan-test check-power-points signoff-early lanes \
     normalizer-bench lanes-luma-load luma-load-checks assigner-load assigner-load-test mutant-assigner register-mutants \
-    check-pins-test trial-edit-test equiv-release equiv-release-test
+    check-pins-test trial-edit-test equiv-release equiv-release-test release-lockstep release-lockstep-test

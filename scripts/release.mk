@@ -66,11 +66,11 @@ equiv-release: equiv-release-source
 	@$(MAKE) --no-print-directory synth BUILD_DIR=$(RELEASE_RUN) \
 	  RTL_FILES="$(sort $(wildcard $(RELEASE_CANDIDATE)/*.sv))" $(RELEASE_SYNTH) > /dev/null
 	@status=0; \
-	RELEASE_DIR=$(realpath $(RELEASE_RUN))/compare \
-	  REFERENCE_WORDS=$(realpath $(RELEASE_REFERENCE))/synth/words.v \
-	  REFERENCE_REMOVED=$(realpath $(RELEASE_REFERENCE))/synth/removed.tsv \
-	  CANDIDATE_NETLIST=$(realpath $(RELEASE_RUN))/synth/$(DESIGN).v \
-	  CANDIDATE_REMOVED=$(realpath $(RELEASE_RUN))/synth/removed.tsv \
+	RELEASE_DIR=$$(realpath $(RELEASE_RUN))/compare \
+	  REFERENCE_WORDS=$$(realpath $(RELEASE_REFERENCE))/synth/words.v \
+	  REFERENCE_REMOVED=$$(realpath $(RELEASE_REFERENCE))/synth/removed.tsv \
+	  CANDIDATE_NETLIST=$$(realpath $(RELEASE_RUN))/synth/$(DESIGN).v \
+	  CANDIDATE_REMOVED=$$(realpath $(RELEASE_RUN))/synth/removed.tsv \
 	  DESIGN_TOP=$(DESIGN) SRAM_NAME=$(SRAM_NAME) EQUIV_THREADS=$(RELEASE_THREADS) \
 	  EQUIVALENCE_BUDGET=$(RELEASE_EQUIVALENCE_BUDGET) \
 	  $(CHECK_RELEASE_EQUIVALENCE) || status=$$?; \
@@ -87,3 +87,38 @@ RELEASE_CASES := tests/cases/equiv_release/cases.tsv
 
 equiv-release-test:
 	@python3 scripts/release_cases.py --cases $(RELEASE_CASES) --build $(CHECKS_DIR)/equiv_release
+
+# ----------------------------------------------------------------------------
+# Lockstep with release 1.2.1
+# ----------------------------------------------------------------------------
+
+# Release 1.2.1's RTL, its modules renamed with the suffix _mutant, runs
+# beside the head's block through every testbench run, and every output is
+# compared in every cycle once both resets have been applied. The register
+# comparison above shows which registers changed, this shows that no port
+# did. The test leaves release 1.2.1's REVISION at its own value, which
+# every read of REVISION must show.
+RELEASE_LOCKSTEP_DIR := $(RELEASE_BUILD)/lockstep
+
+define release_lockstep
+rm -rf $(1) && mkdir -p $(1)/source && cp -r $(RELEASE_REFERENCE)/source/rtl $(1)/source/; \
+$(2) \
+sed -E -i 's/\b($(MUTANT_MODULES))\b/\1_mutant/g' $(1)/source/rtl/*.sv; \
+CHECKS_DIR=$(1) python3 scripts/simulate.py mutant-lockstep $(SIMULATION_OPTIONS) \
+  --mutant-rtl "$$(ls $(1)/source/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')"
+endef
+
+.PHONY: release-lockstep release-lockstep-test
+
+release-lockstep: equiv-release-source
+	@$(call release_lockstep,$(RELEASE_LOCKSTEP_DIR),)
+
+release-lockstep-test: equiv-release-source
+	@status=0; \
+	( $(call release_lockstep,$(RELEASE_LOCKSTEP_DIR)_test,sed -i "s/\(REVISION_VALUE *= *\)16'h[0-9A-Fa-f]*;/\116'h0121;/" $(RELEASE_LOCKSTEP_DIR)_test/source/rtl/reg_file.sv;) ) \
+	  > $(RELEASE_BUILD)/lockstep_test.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -Eq "compared, [1-9][0-9]* differed" $(RELEASE_BUILD)/lockstep_test.log; then \
+	  echo "ok   REVISION 0x0121 beside 0x0130: $$(grep -Ec "compared, [1-9][0-9]* differed" $(RELEASE_BUILD)/lockstep_test.log) of the runs differed"; \
+	else \
+	  echo "FAIL REVISION 0x0121 beside 0x0130: the lockstep run found no difference, see $(RELEASE_BUILD)/lockstep_test.log"; exit 1; \
+	fi
