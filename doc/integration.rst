@@ -18,11 +18,8 @@ run records (``runs/``) that measured them.
 ``make handoff`` builds the views below from the signed-off database (the
 routed block after its repair round) into ``build/handoff/``, and reads each
 one back. They are built from the project's sources, and none is committed.
-Release 1.2.1 ships: its views come from the metal-only ECO's final database
-by ``make metal-handoff`` into ``build/metal/handoff/`` (run R8), by the same
-rules. Those of release 1.2 come from ``make eco-handoff`` into
-``build/eco/handoff/`` (run R7), and those of release 1.1 are those of run
-R6.
+The views of release 1.3 are those of run R10. Those of releases 1.2.1, 1.2
+and 1.1 come from their own commits (runs R8, R7 and R6).
 
 =====================  ============================================================
 File                   Content
@@ -57,9 +54,9 @@ SPEF                   OpenROAD, every loaded net annotated
 =====================  ============================================================
 
 The Liberty models are compared with flat timing of the routed block at each
-corner, port by port, with the same port delays on both. In run R6 the
-largest difference was 9.7 ps at the slow corner (``line_prev_field[1]``) and
-4.0 ps at the fast corner (``line_next_data[28]``), against a bound of 20 ps.
+corner, port by port, with the same port delays on both. In run R10 the
+largest difference was XXSLOW at the slow corner and XXFAST at the fast
+corner, against a bound of 20 ps.
 
 The corner parasitics scale the capacitance of one extraction with the
 platform's nominal rules by 1.12 and 0.88, as the sign-off command does for
@@ -104,11 +101,11 @@ centred at x = 79.44 + 75.6 k um for k = 0 to 29, and VSS straps at x = 41.64
 The block's IR-drop figure assumes that the chip's TopMetal2 rails run west to
 east every 150 um and feed each strap where they cross it, through TopVia2.
 These 330 VDD and 341 VSS feed points are listed in the sign-off
-configuration. From them the block's static drop was 0.084% of the supply
-(1.01 mV) per rail in run R6, against the specification's 3%. Because the
+configuration. From them the block's static drop was 0.058% of the supply
+(0.70 mV) per rail in run R10, against the specification's 3%. Because the
 drops of the two levels add, the chip's own drop down to the feed points may
-take the remaining 2.91% of the supply. The figure rests on the workload's
-power at the typical corner (47.3 mW in run R6, 11.7 mW of it in the SRAMs,
+take the remaining 2.94% of the supply. The figure rests on the workload's
+power at the typical corner (37.3 mW in run R10, 11.7 mW of it in the SRAMs,
 from the SRAM's typical Liberty model), so it is an estimate.
 
 5 Clocks and resets
@@ -123,16 +120,16 @@ zero transition at the pin, rising edge, latest and earliest.
 ===========  ===============  ===============
 Corner       ``clk`` (ns)     ``ring_clk`` (ns)
 ===========  ===============  ===============
-Slow         2.277 / 0.531    0.364 / 0.346
-Fast         0.911 / 0.221    0.165 / 0.155
+Slow         XXLIBSLOW
+Fast         XXLIBFAST
 ===========  ===============  ===============
 
 The earliest ``clk`` figures are those of the SRAM clock pins, which branch
 off at the root of the block's tree (Specification, section 9).
 
-The sign-off run R6 measured a mean arrival at the registers of 2.246 ns
-(``clk``) and 0.506 ns (``ring_clk``) at the slow corner, and 0.959 ns and
-0.217 ns at the fast corner. The SRAMs are clocked from the root of the tree,
+The sign-off run R10 measured a mean arrival at the registers of 2.155 ns
+(``clk``) and 0.413 ns (``ring_clk``) at the slow corner, and 0.885 ns and
+0.172 ns at the fast corner. The SRAMs are clocked from the root of the tree,
 about 1.2 to 1.4 ns ahead of the registers at the slow corner.
 
 Each reset pin may be asserted and released at any time. It is synchronized
@@ -160,8 +157,9 @@ ends of chain i, whose lengths are given in the table below.
 =============  ============  =========
 Chains         Clock         Length
 =============  ============  =========
-0 and 3        ``clk``       1,207
-1, 2, 4 to 6   ``clk``       1,206
+0 and 1        ``clk``       1,209
+2              ``clk``       1,207
+3 to 6         ``clk``       1,208
 7              ``ring_clk``  86
 =============  ============  =========
 
@@ -307,12 +305,40 @@ ERR = 1. The block gives no other sign of a core reset alone, so software
 that does not drive ``rst_n`` itself watches SCRATCH. A ring reset alone
 leaves every register as it is.
 
-11 Not run or estimated
+11 Release 1.3
+==============
+
+Release 1.3 is a new layout of the function of release 1.2.1 (run R10) and
+replaces it without a change at the chip's level beyond the clock balance
+below. The outline, every pin shape, the port budgets, the register map and
+the start-up sequence are those of release 1.2.1, and the abstract's pins
+equal release 1.2.1's table (``make check-pins``). REVISION reads 0x0130.
+Every mask is new, and the differences are given in the table below.
+
+=================================  ===============  ===============
+Figure                             Release 1.2.1    Release 1.3
+=================================  ===============  ===============
+Workload power, typical corner     47.29 mW         37.26 mW
+Static IR drop per rail            0.084%           0.058%
+Mean ``clk`` arrival, slow corner  2.246 ns         2.155 ns
+Mean ``clk`` arrival, fast corner  0.959 ns         0.885 ns
+Spare cells                        851              830
+=================================  ===============  ===============
+
+The chip's clock tree balances the block's clock pin against the insertion
+delay of the Liberty models, which release 1.3 changes (section 5). The
+power falls because registers that hold their value are no longer clocked
+(Specification, section 14), so the block's current steps when its groups
+wake together at a field start. Only the static drop is specified and
+checked.
+
+12 Not run or estimated
 =======================
 
 The kit's extra DRC rules are left out at the release bars. They were run on
 the final GDS outside them, with no marker (runs D1 and R5 for release 1.0.1,
-R6 for release 1.1, R7 for release 1.2 and R8 for release 1.2.1). The power and IR-drop figures are estimates
+R6 for release 1.1, R7 for release 1.2, R8 for release 1.2.1 and R10 for
+release 1.3). The power and IR-drop figures are estimates
 at the typical corner from a functional workload, with the SRAMs' power from
 their Liberty model. The equivalence check holds ``test_mode`` at 0, so the
 test paths are covered by the scan shift simulation alone. Glitch power is not

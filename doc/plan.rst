@@ -2126,7 +2126,10 @@ the freed tielo out, and the spares 851 (``make metal-cell-count``).
 13.9 Rebuilding each release
 ----------------------------
 
-Release 1.1 is built by ``make flow`` in ``build/mcdi`` and held to run R6 by
+From release 1.3 on, the head builds release 1.3 alone, and each earlier
+release is rebuilt from its own commit (5b3b94a for 1.1, d3b7194 for 1.2,
+3ce80d6 for 1.2.1), where the targets below are found. Run R8 last rebuilt
+all three. Release 1.1 is built by ``make flow`` in ``build/mcdi`` and held to run R6 by
 ``make check-base``. Release 1.2 is built by ``make eco-final`` in
 ``build/eco`` and held to run R7 by ``make check-eco-base``, with the sha256
 a49ffad9a1b19232ccff20ac4bc941abd4fcac7f465ae6d82dffcb7d4f9c691d of its final
@@ -2179,16 +2182,16 @@ count (49,628 cells of the function and 851 spares in release 1.2.1).
 
 The units that carry most of it are given in the table below, in mW.
 
-==================  ==========  ========  =========  =====  =====
-Unit                Clock tree  Reg free  Reg gated  Logic  Total
-==================  ==========  ========  =========  =====  =====
-vector_assigner     0.958       4.143     1.040      0.858  6.998
-fft_engine          0.130       0          3.534     1.507  5.172
-xbus_stages         0           2.864     0          0      2.864
-top (SRAM wrappers) 0.127       2.297     0.200      0.059  2.683
-vt_filter           0.131       0.897     0.174      0.104  1.306
-normalizer          0           0         0.993      0.306  1.299
-==================  ==========  ========  =========  =====  =====
+===============  ==========  ========  =========  =====  =====
+Unit             Clock tree  Reg free  Reg gated  Logic  Total
+===============  ==========  ========  =========  =====  =====
+vector_assigner  0.958       4.143     1.040      0.858  6.998
+fft_engine       0.130       0         3.534      1.507  5.172
+xbus_stages      0           2.864     0          0      2.864
+SRAM wrappers    0.127       2.297     0.200      0.059  2.683
+vt_filter        0.131       0.897     0.174      0.104  1.306
+normalizer       0           0         0.993      0.306  1.299
+===============  ==========  ========  =========  =====  =====
 
 Three facts set the plan. First, synthesis splits each register enable into
 clock gates of at most eight registers, the kit's fanout limit, so release

@@ -29,6 +29,10 @@ R6     5b3b94a     2        SIGNOFF PASS, release   +0.642    0          +0.086 
 R7     d3b7194     2        SIGNOFF PASS, release   +0.642    0          +0.086    n/m         0      0.957
 R8     3ce80d6     2        sign-off, goals open    +0.642    0          +0.086    n/m         0      0.957
 R9     8b66065     2        routed, layout checks   +0.437    0          +0.087    n/m         n/m    0.954
+P5-1   2db87af     2        routed, power           +0.46     0          +0.05     n/m         n/m    n/m
+P5-2   c72ab44     2        routed, power           +0.71     0          +0.09     n/m         n/m    0.923
+P5-3   26d4163     2        routed, power           +0.28     0          +0.08     n/m         n/m    n/m
+R10    488528a     2        SIGNOFF PASS, release   +0.634    0          +0.090    n/m         0      0.929
 =====  ==========  =======  ======================  ========  =========  ========  ==========  =====  ============
 
 For P1, hold is the worst hold slack at the slow corner with ideal clocks
@@ -45,7 +49,11 @@ database; it passed every check but two goals that stand open in the pending
 list, and its area is R7's. R9 is release 1.3 with the spares placed by
 the base flow and the trial edit; its slacks are the flow's own, it ran
 sign-off's routing, antenna and LVS checks only, and its area includes the
-spare cells. S1 passed every
+spare cells. P5-1 to P5-3 are the builds of record P5 (the folded RTL of
+release 1.2.1, the gate merge, and the RTL recoveries with it, all without
+the spares); their slacks are the flow's own and their figure is
+sign-off's power. R10 is release 1.3 from a clean checkout, with slacks,
+DRC and area from the sign-off command. S1 passed every
 check but the record of release 1.0.1's figures, which its recording run
 renewed. "n/m" marks a figure that the run did not measure, and
 "n/a" a check that does not apply before routing.
@@ -102,9 +110,16 @@ R8      Release 1.2.1, the metal-only ECO on release
         worst paths in r8_paths)
 R9      Spares in the base flow of release 1.3 and a trial
         metal-only edit of a revision bit (r9_spares)
+P5      Power recoveries of release 1.3, each judged by
+        sign-off's power on its routed build (p5_power)
+R10     Release 1.3: make signoff with the trial edit, lanes,
+        the comparisons with release 1.2.1, hand-off and
+        the whole DRC deck from a clean checkout
+        (r10_release, worst paths in r10_paths, power in
+        r10_power)
 ======  ===================================================
 
-The figures of the last whole sign-off run of each configuration (``mcdi``,
-``mcdi_eco`` and ``mcdi_metal``) are kept in ``signoff.csv``. The
+The figures of the last whole sign-off run of the block (``mcdi``) are kept
+in ``signoff.csv``, recorded for release 1.3 before run R10. The
 release bars refuse to write it, so it is written by a recording run of the
 same build as the release run (R3).

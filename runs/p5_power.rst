@@ -14,19 +14,19 @@ source are those of release 1.2.1.
 
 The builds and their power are given in the table below, in mW.
 
-==========  ==========================================  ==========  =========  =====  =====  ======
-Build       Content                                     Clock tree  Registers  Logic  SRAMs  Total
-==========  ==========================================  ==========  =========  =====  =====  ======
-R8          Release 1.2.1 (3ce80d6)                     11.536      17.597     6.494  11.668 47.294
-fold        Release 1.2.1's RTL folded (2db87af), no    10.931      17.493     6.527  11.668 46.618
-            spares
-merge       fold and the gate merge (c72ab44)           7.064       17.547     6.656  11.668 42.936
-merge+RTL   merge and the RTL recoveries 1 to 4         6.060       13.781     5.876  11.668 37.385
-            (26d4163), no spares
-==========  ==========================================  ==========  =========  =====  =====  ======
+=========  ========================================  ==========  =========  =====  ======  ======
+Build      Content                                   Clock tree  Registers  Logic  SRAMs   Total
+=========  ========================================  ==========  =========  =====  ======  ======
+R8         Release 1.2.1 (3ce80d6)                   11.536      17.597     6.494  11.668  47.294
+fold       Folded RTL of 1.2.1 (2db87af), no spares  10.931      17.493     6.527  11.668  46.618
+merge      Fold and the gate merge (c72ab44)         7.064       17.547     6.656  11.668  42.936
+merge+RTL  Merge and the RTL recoveries (26d4163)    6.060       13.781     5.876  11.668  37.385
+=========  ========================================  ==========  =========  =====  ======  ======
 
-The fold lost 0.68 mW against R8 because it has no ECO round's cones and no
-spare islands on the tree's leaves. None of the builds changed the SRAMs'
+The fold reads 0.68 mW below R8. It has no spare islands and a layout of
+its own, and the difference was not taken apart further. The merge+RTL
+build ran the RTL of the recovery commits before they were rebased onto the
+gate merge (6c67700), with the merge applied, the same content as 26d4163. None of the builds changed the SRAMs'
 11.668 mW, which the spectrum memories set with one read and one write in
 almost every cycle of a transform.
 
