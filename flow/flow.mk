@@ -360,7 +360,7 @@ $(ROUTED_PICTURE): $(BUILD_DIR)/routed_picture.sha256
 CHECK_FLOORPLAN = $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 
 check-floorplan: $(BUILD_DIR)/place.odb $(BUILD_DIR)/floorplan.odb
-	@CHECK_FLOORPLAN_DEF=$(BUILD_DIR)/floorplan.def CHECK_PLACED_DEF=$(BUILD_DIR)/place.def \
+	@CHECK_FLOORPLAN_DEF=$(BUILD_DIR)/floorplan.def CHECK_PLACED_DEF=$(BUILD_DIR)/place.def CHECK_SYNTH_NETLIST=$(SYNTH_NETLIST) \
 	  CHECK_REPORT=$(BUILD_DIR)/check_floorplan.rpt $(CHECK_FLOORPLAN) > $(BUILD_DIR)/logs/check_floorplan.log 2>&1 \
 	  || { cat $(BUILD_DIR)/logs/check_floorplan.log; exit 1; }
 	@cat $(BUILD_DIR)/check_floorplan.rpt
@@ -371,7 +371,7 @@ FLOORPLAN_CASES := $(sort $(wildcard tests/cases/check_floorplan/*.tcl))
 check-floorplan-test: $(BUILD_DIR)/place.odb $(BUILD_DIR)/floorplan.odb
 	@for case in $(FLOORPLAN_CASES); do \
 	  expected=$$(sed -n 's/^# Expected: //p' $$case); \
-	  if CHECK_FLOORPLAN_DEF=$(BUILD_DIR)/floorplan.def CHECK_PLACED_DEF=$(BUILD_DIR)/place.def \
+	  if CHECK_FLOORPLAN_DEF=$(BUILD_DIR)/floorplan.def CHECK_PLACED_DEF=$(BUILD_DIR)/place.def CHECK_SYNTH_NETLIST=$(SYNTH_NETLIST) \
 	     CHECK_CASE=$$case CHECK_REPORT=/dev/null $(CHECK_FLOORPLAN) > $(BUILD_DIR)/logs/check_case.log 2>&1; then \
 	    echo "FAIL $$case: the check passed a bad input"; exit 1; \
 	  elif grep -q "$$expected" $(BUILD_DIR)/logs/check_case.log; then \

@@ -180,7 +180,28 @@ set floorplan_block [[$floorplan_db getChip] getBlock]
 if {[info procs spoil_floorplan] ne ""} {
   spoil_floorplan $floorplan_block
 }
-set floorplan_utilization [expr {[design_area $floorplan_block] / [core_area $floorplan_block]}]
+# Utilization is taken on the synthesized netlist, as the floorplan's
+# initialization takes it. The floorplan stage merges the inferred clock
+# gates of one enable after that, so the gates that it removed are counted
+# back from the synthesized netlist.
+set synth_gates 0
+set netlist [open $::env(CHECK_SYNTH_NETLIST)]
+while {[gets $netlist line] >= 0} {
+  if {[regexp "^\\s*$clock_gate_cell\\s" $line]} {
+    incr synth_gates
+  }
+}
+close $netlist
+set floorplan_gates 0
+foreach inst [$floorplan_block getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+    incr floorplan_gates
+  }
+}
+set gate_master [$floorplan_db findMaster $clock_gate_cell]
+set merged_area [expr {($synth_gates - $floorplan_gates) * [um [$gate_master getWidth]] * [um [$gate_master getHeight]]}]
+note "merged clock gates" "[expr {$synth_gates - $floorplan_gates}] of $synth_gates in the synthesized netlist"
+set floorplan_utilization [expr {([design_area $floorplan_block] + $merged_area) / [core_area $floorplan_block]}]
 result [expr {abs($floorplan_utilization - $target_utilization) <= $utilization_tolerance}] "floorplan utilization" \
   [format "%.4f, target %.2f within %.3f" $floorplan_utilization $target_utilization $utilization_tolerance]
 
