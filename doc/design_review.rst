@@ -658,7 +658,7 @@ The findings are listed in the table below.
        in the netlist.
      - moderate
      - The four-state check runs on the final netlist (Specification 14.4).
-     - make four-state on the final netlist (run R10).
+     - make four-state-netlist on the final netlist (run R10).
 
    * - 63
      - An abort in mid-tile would lose a synchronous clear of a gated unit.

@@ -2311,7 +2311,10 @@ Every clock gate of release 1.3 follows these rules.
 * No logic is placed between an SRAM output and its read register. The read
   register's gate sits in its clock path.
 * The four-state check runs on the final netlist with the kit's cell models,
-  where an unknown enable would give an unknown clock (``make four-state``).
+  where an unknown enable would give an unknown clock (``make four-state-netlist``,
+  beside ``make four-state`` on the RTL). There ``scan_out`` carries the last
+  register of each chain, which holds data in functional mode, so it is
+  left out.
 * The chains keep their clocks. Release 1.3 adds 13 ``clk`` registers (the
   eight ``read_done`` registers, the normalizer's linger count and the two
   unit enables), so chains 0 to 6 hold 1,207 to 1,209 registers each, 8,457

@@ -50,7 +50,7 @@ SIMULATION_OPTIONS = --timeout $(CHECK_TIMEOUT) $(if $(CHECK_RTL),--rtl "$(CHECK
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: tracker-loop clock-check four-state xbus-latency scan-shift checks
+.PHONY: tracker-loop clock-check four-state four-state-netlist xbus-latency scan-shift checks
 
 tracker-loop:
 	$(call run_timing_check,tracker_loop)
@@ -61,6 +61,11 @@ clock-check:
 four-state:
 	@python3 scripts/simulate.py four-state $(SIMULATION_OPTIONS)
 
+# The same simulation on the final netlist, where an unknown clock gate
+# enable gives an unknown clock instead of a held register
+four-state-netlist:
+	@python3 scripts/simulate.py four-state-netlist $(SIMULATION_OPTIONS)
+
 xbus-latency:
 	@python3 scripts/simulate.py xbus-latency $(SIMULATION_OPTIONS)
 
@@ -70,7 +75,7 @@ scan-shift:
 # check-pins (flow/handoff.mk) holds the outline and every pin of the final
 # DEF and abstract to release 1.2.1's; its test, check-pins-test, runs on its
 # own like the other tests of a check
-checks: tracker-loop clock-check four-state xbus-latency scan-shift cell-count check-pins
+checks: tracker-loop clock-check four-state four-state-netlist xbus-latency scan-shift cell-count check-pins
 
 # The normalizer alone, bin by bin against the reference model
 .PHONY: normalizer-bench

@@ -295,6 +295,10 @@ module four_state_tb;
   // clock from the one after the second rising edge, when the synchronized
   // reset has cleared the domain. out_data, ring_out_data and xbus_out_data
   // must be known while their valid is high.
+  // In a stitched netlist scan_out is the last register of each chain,
+  // which holds data in functional mode and is left out (+stitched)
+  bit stitched = $test$plusargs("stitched");
+
   int errors         = 0;
   int core_checks    = 0;
   int ring_checks    = 0;
@@ -324,7 +328,9 @@ module four_state_tb;
       expect_known("out_valid",       out_valid,       1, "clk");
       expect_known("out_first",       out_first,       1, "clk");
       expect_known("xbus_out_valid",  xbus_out_valid,  1, "clk");
-      expect_known("scan_out",        scan_out,        8, "clk");
+      if (!stitched) begin
+        expect_known("scan_out",      scan_out,        8, "clk");
+      end
       if (out_valid === 1'b1) begin
         out_beats++;
         expect_known("out_data", out_data, 40, "clk");

@@ -122,8 +122,8 @@ def run_logged(command, log, timeout, extra_env=None):
     return result.returncode, time.monotonic() - start
 
 
-def simulate(name, pattern, top, files, plusargs, checks_dir, timeout):
-    stem = name.replace("-", "_")
+def simulate(name, pattern, top, files, plusargs, checks_dir, timeout, stem=None):
+    stem = stem or name.replace("-", "_")
     file_list = checks_dir / f"{stem}.f"
     file_list.write_text("\n".join(files) + "\n")
     text = pattern.format(top=top, files=file_list, plusargs=" ".join(plusargs))
@@ -155,6 +155,13 @@ def four_state(arguments, checks_dir):
     files.append(str(SCRIPTS / "four_state_tb.sv"))
     say(f"four-state: RTL of {len(rtl)} files from {Path(rtl[0]).parent}")
     simulate("four-state", environment("SIMULATE_RTL"), "four_state_tb", files, [], checks_dir, arguments.timeout)
+
+
+def four_state_netlist(arguments, checks_dir):
+    files = netlist_files(arguments, checks_dir, "four-state-netlist")
+    files.append(str(SCRIPTS / "four_state_tb.sv"))
+    simulate("four-state", environment("SIMULATE_NETLIST"), "four_state_tb", files, ["+stitched"], checks_dir,
+             arguments.timeout, stem="four_state_netlist")
 
 
 def netlist_files(arguments, checks_dir, name):
@@ -225,7 +232,8 @@ def mutant_lockstep(arguments, checks_dir):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("check", choices=["four-state", "xbus-latency", "scan-shift", "mutant-lockstep"])
+    parser.add_argument("check", choices=["four-state", "four-state-netlist", "xbus-latency", "scan-shift",
+                                                "mutant-lockstep"])
     parser.add_argument("--mutant-rtl", help="mutated RTL, its modules renamed with the suffix _mutant")
     parser.add_argument("--rtl", help="RTL files in place of RTL_FILES")
     parser.add_argument("--netlist", help="netlist in place of the newest one of the build")
@@ -233,7 +241,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=300)
     arguments = parser.parse_args()
 
-    check = {"four-state": four_state, "xbus-latency": xbus_latency, "scan-shift": scan_shift,
+    check = {"four-state": four_state, "four-state-netlist": four_state_netlist, "xbus-latency": xbus_latency, "scan-shift": scan_shift,
              "mutant-lockstep": mutant_lockstep}[arguments.check]
     if not os.environ.get("CHECKS_DIR"):
         say(f"{arguments.check}: FAIL, CHECKS_DIR is not set")

@@ -174,7 +174,7 @@ own, reports what it changed and the slacks before and after, and passes
 the database through unchanged when nothing is under the margins.
 
 `make signoff` runs the project's own checks (`make checks`: tracker loop,
-four-state reset simulation on the final netlist, clock insertion and skew,
+four-state reset simulation on the RTL and on the final netlist, clock insertion and skew,
 through-bus latency, scan shift on the final netlist, the cell count against
 50,000, and `make check-pins`: the outline and every pin shape of the
 hand-off abstract and of the final DEF equal to release 1.2.1's, whose table
