@@ -3,7 +3,7 @@
 # Edit of bit 0, whose net has Metal3, routed on Metal2 alone
 # ============================================================================
 
-# Expected: trial: _25081_ has wire above Metal2 that the route would change
+# Expected: has wire above Metal2 that the route would change
 
 set trial_revision_bits {0}
 set trial_layer_top     Metal2
