@@ -55,8 +55,9 @@ SPEF                   OpenROAD, every loaded net annotated
 
 The Liberty models are compared with flat timing of the routed block at each
 corner, port by port, with the same port delays on both. In run R10 the
-largest difference was XXSLOW at the slow corner and XXFAST at the fast
-corner, against a bound of 20 ps.
+largest difference was 9.0 ps at the slow corner (``line_prev_field[0]``)
+and 4.0 ps at the fast corner (``ring_out_valid``), against a bound of 20
+ps.
 
 The corner parasitics scale the capacitance of one extraction with the
 platform's nominal rules by 1.12 and 0.88, as the sign-off command does for
@@ -120,8 +121,8 @@ zero transition at the pin, rising edge, latest and earliest.
 ===========  ===============  ===============
 Corner       ``clk`` (ns)     ``ring_clk`` (ns)
 ===========  ===============  ===============
-Slow         XXLIBSLOW
-Fast         XXLIBFAST
+Slow         2.181 / 0.527    0.237 / 0.222
+Fast         0.869 / 0.226    0.111 / 0.103
 ===========  ===============  ===============
 
 The earliest ``clk`` figures are those of the SRAM clock pins, which branch
@@ -322,6 +323,8 @@ Workload power, typical corner     47.29 mW         37.26 mW
 Static IR drop per rail            0.084%           0.058%
 Mean ``clk`` arrival, slow corner  2.246 ns         2.155 ns
 Mean ``clk`` arrival, fast corner  0.959 ns         0.885 ns
+``clk`` insertion, slow, latest    2.277 ns         2.181 ns
+``ring_clk`` insertion, slow       0.364 ns         0.237 ns
 Spare cells                        851              830
 =================================  ===============  ===============
 
