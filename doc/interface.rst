@@ -712,7 +712,7 @@ values. Bits not named read 0.
    * - 0x11
      - REVISION
      - RO
-     - 0x0121
+     - 0x0130
      - [15:8] major release, [7:4] minor release, [3:0] metal-only
        revision. Constant, from tie cells.
 
@@ -727,6 +727,7 @@ Release                  REVISION        CONTROL after reset
 1.0, 1.0.1, 1.1          Unmapped        0x0001
 1.2                      0x0120          0x0001
 1.2.1                    0x0121          0x0000
+1.3                      0x0130          0x0000
 =======================  ==============  ======================
 
 FIELD_CYCLES counts ``clk`` cycles from the field launch (section 4.2) to the
