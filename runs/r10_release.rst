@@ -246,5 +246,10 @@ GDS in 1,969 s:
 The lockstep comparison ran at two lanes only. The trial-edit test case
 ``upper_wire`` named a net of an earlier netlist in its expected message and
 failed in CI on commit c3acc6e; its message no longer names the net
-(commit after c3acc6e), and the three bad edits stop on this build. The trial edit ran no
+(commit 039a1c9), and the three bad edits stop on this build. Two cases of
+``make equiv-release-test`` patched the SRAM wrapper of the folded RTL, and
+no longer applied to release 1.3's, which holds the read gate already; they
+were replaced by cases that leave the read registers' rows out of the
+expected list (commit a753393). None of these three changes touch the
+layout. The trial edit ran no
 timing, DRC or LVS. Power and IR drop are estimates at the typical corner.
