@@ -133,6 +133,9 @@ Open or weak:
   compared with sign-off's.
 - `make power-report-test` needs a sign-off run folder and runs in `make
   signoff`, not in CI.
+- CI took 1,355 s on a clean clone of a753393, over its aim of 20 minutes;
+  the comparisons with release 1.2.1 and their tests take about 9 minutes
+  of it.
 
 ## Building and testing
 
