@@ -35,8 +35,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.695,
-      "target_ns": 8.695
+      "period_ns": 7.692,
+      "target_ns": 7.692
     },
     {
       "port": "ring_clk",

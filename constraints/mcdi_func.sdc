@@ -7,7 +7,7 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk      -period 8.695 [get_ports clk]
+create_clock -name clk      -period 7.692 [get_ports clk]
 create_clock -name ring_clk -period 20.0  [get_ports ring_clk]
 
 set_clock_uncertainty -setup 0.26 [get_clocks clk]
@@ -74,7 +74,7 @@ set_port_budget $ring_edge 3.9 {ring_rst_n}
 # enable through the test bypass, and synthesis then keeps an enable
 # multiplexer in place of each clock gate.
 set reset_capture [get_cells {u_core_reset.capture* u_ring_reset.capture*}]
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to $reset_capture
+set_max_delay 7.692 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to $reset_capture
 
 # A reset pin may change at any phase of its clock, so its path into the
 # synchronizer has no hold relation.

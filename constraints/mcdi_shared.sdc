@@ -28,11 +28,11 @@ set_timing_derate -late  1.05 -net_delay
 # The two clocks are asynchronous, and every crossing passes a two-flop
 # synchronizer or the register handshake. Each direction keeps a bound of
 # one core period in place of a timed relation.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 7.692 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # The ring side's request and its held address and data reach clk under the
 # same bound.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 7.692 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # A synchronizer samples at any phase of the other clock, so a crossing into
 # ring_clk has no hold relation.

@@ -11,7 +11,7 @@ module four_state_tb;
   // Clocks and resets
   // ==========================================================================
 
-  localparam real CORE_PERIOD = 8.695;
+  localparam real CORE_PERIOD = 7.692;
   localparam real RING_PERIOD = 20.0;
 
   // Minimum length of either reset pin

@@ -15,12 +15,16 @@ LANES_DIR     := build/lanes
 #   make lanes LANES_LIST=4 LANES_CASES=tests/cases/lanes
 LANES_CASES ?=
 
+# Bench clock in ns, the design's first clock when empty; the release runs
+# the bench at the core clock of each speed grade (make lanes LANES_PERIOD=8.695)
+LANES_PERIOD ?=
+
 export BUILD_BENCH
 
 .PHONY: lanes
 lanes:
 	@python3 scripts/lanes.py --lanes "$(LANES_LIST)" --threads $(LANES_THREADS) --timeout $(LANES_TIMEOUT) \
-	  --out $(LANES_DIR) $(if $(LANES_CASES),--cases $(LANES_CASES))
+	  --out $(LANES_DIR) $(if $(LANES_CASES),--cases $(LANES_CASES)) $(if $(LANES_PERIOD),--period $(LANES_PERIOD))
 
 # ----------------------------------------------------------------------------
 # Luma read load

@@ -272,6 +272,7 @@ def main():
     parser.add_argument("--out", default="build/lanes")
     parser.add_argument("--cases", help="folder of case files that replace those of the same name")
     parser.add_argument("--only", help="names of the bench runs to run (test=motion), every run if not given")
+    parser.add_argument("--period", type=float, help="bench clock in ns, the design's first clock if not given")
     arguments = parser.parse_args()
 
     out_dir = Path(arguments.out)
@@ -292,7 +293,8 @@ def check(arguments, out_dir):
         raise CheckFailure("no LANES values given")
     design = read_design(arguments.design)
     say(f"design {arguments.design}")
-    period_ns = design["clocks"][0]["period_ns"]
+    period_ns = arguments.period or design["clocks"][0]["period_ns"]
+    say(f"bench clock {period_ns} ns")
     replacement = None
     if arguments.cases:
         replacement = (ROOT / arguments.cases).resolve()

@@ -11,7 +11,7 @@ module xbus_latency_tb;
   // Clocks and resets
   // ==========================================================================
 
-  localparam real CORE_PERIOD  = 8.695;
+  localparam real CORE_PERIOD  = 7.692;
   localparam real RING_PERIOD  = 20.0;
   localparam real RESET_LENGTH = 160.0;
 

@@ -65,11 +65,6 @@ reason = "held from ack rising until req falls, and loaded by the ring node only
 figure = "cell_area_um2"
 max    = 1000000
 
-# Workload power of release 1.3, 15% below release 1.2.1's 47.29 mW
-[[goal]]
-figure = "power_mw"
-max    = 40.00
-
 # Outline fixed at the RTL freeze of release 1.1: 2344.32 x 1674.54 um,
 # kept by every later release
 # (3,925,658 um2), 53% utilization on the frozen netlist at 1.4:1

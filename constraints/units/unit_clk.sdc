@@ -7,7 +7,7 @@
 # Clock
 # ----------------------------------------------------------------------------
 
-create_clock -name clk -period 8.695 [get_ports clk]
+create_clock -name clk -period 7.692 [get_ports clk]
 
 set_clock_uncertainty -setup 0.26 [get_clocks clk]
 set_clock_uncertainty -hold  0.05 [get_clocks clk]

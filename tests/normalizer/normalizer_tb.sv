@@ -7,7 +7,7 @@
 
 module normalizer_tb;
 
-  localparam real PERIOD   = 8.695;
+  localparam real PERIOD   = 7.692;
   localparam int  CAPACITY = 1 << 16;
 
   logic clk   = 1'b0;

@@ -9,7 +9,7 @@ module vector_assigner_tb #(
   parameter int LANES = 4
 );
 
-  localparam real PERIOD     = 8.695;
+  localparam real PERIOD     = 7.692;
   localparam int  PAIR_LIMIT = 1 << 17;
   localparam int  SEGMENTS   = 512 * 16;
   localparam int  QUIET      = 50000;
