@@ -28,5 +28,6 @@ switch $::stage {
   extract      { check_run -allow STA-1556 {clocked timed} }
   eco          { check_run -allow STA-1556 {placement power_grid routed route_violations antennas clocked timed} }
   eco_report   { check_run -allow STA-1556 {clocked timed} }
+  path_groups  { check_run -allow STA-1556 clocked }
   default      { error "stage_end: no checks for stage $::stage" }
 }
