@@ -383,6 +383,27 @@ check-floorplan-test: $(BUILD_DIR)/place.odb $(BUILD_DIR)/floorplan.odb
 	@test -n "$(FLOORPLAN_CASES)" || { echo "FAIL no floorplan check cases"; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Path groups by stage
+# ----------------------------------------------------------------------------
+
+# Worst slack and failing endpoints of each group at placement, the tree and
+# global route, for a run record:
+#   make path-groups PATHS_RUN=B1
+PATHS_STAGES ?= place cts global_route
+PATHS_RUN    ?= B1
+PATHS_DIR     = $(BUILD_DIR)/paths
+
+path-groups: $(foreach stage,$(PATHS_STAGES),$(BUILD_DIR)/$(stage).odb)
+	@mkdir -p $(PATHS_DIR) $(BUILD_DIR)/logs
+	@for stage in $(PATHS_STAGES); do \
+	  PATHS_STAGE=$$stage PATHS_OUTPUT=$(PATHS_DIR)/$$stage.tsv $(PNR) flow/path_groups.tcl \
+	    > $(BUILD_DIR)/logs/path_groups_$$stage.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/path_groups_$$stage.log; exit 1; }; \
+	  tail -1 $(BUILD_DIR)/logs/path_groups_$$stage.log; \
+	done
+	python3 scripts/path_groups.py $(PATHS_RUN) runs/$(shell echo $(PATHS_RUN) | tr A-Z a-z)_groups.rst \
+	  $(foreach stage,$(PATHS_STAGES),$(stage)=$(PATHS_DIR)/$(stage).tsv)
+
+# ----------------------------------------------------------------------------
 # Outline of a netlist
 # ----------------------------------------------------------------------------
 
@@ -418,7 +439,7 @@ equiv: $(BUILD_DIR)/scan.odb
 
 .PHONY: synth floorplan global_place scan mode-checks spares spares-placed place report picture cts clock-report \
         global-route route final final-report clock-slew gds routed-picture eco flow \
-        ci-flow equiv check-floorplan check-floorplan-test outline clean-flow
+        ci-flow equiv check-floorplan check-floorplan-test outline path-groups clean-flow
 
 synth:          $(SYNTH_NETLIST)
 floorplan:      $(BUILD_DIR)/floorplan.odb
