@@ -13,9 +13,10 @@ set tree_cluster_size $fanout_limit
 # Skew bound on the whole tree, so that the builder spends none on data
 # paths, and the slew aimed at register clock pins at the slow corner. The
 # bound on clock pins holds at the typical corner, where an aim of 0.30 ns
-# read up to 0.19 ns and one of 0.20 ns up to 0.157 ns.
+# read up to 0.19 ns, one of 0.20 ns up to 0.157 ns, and one of 0.18 ns
+# up to 0.151 ns on six pins at 7.692 ns.
 set tree_max_skew 0.15
-set tree_max_slew 0.18
+set tree_max_slew 0.16
 set clock_pin_slew_typical 0.15
 
 # SRAM clock pin, taken off the tree while it is built and then driven from
