@@ -2403,3 +2403,201 @@ database of its build, which the router adds in under a minute, with the
 power by unit and group of ``make power-report`` beside the total. Timing
 and the clock tree are read at the clock-tree stage and again after
 routing.
+
+15 Release 1.4 speed grade
+==========================
+
+15.1 Change
+-----------
+
+Release 1.4 is the 130 MHz speed grade of release 1.3. The core clock is
+7.692 ns at the slow corner, with 5% OCV and 0.26 ns setup uncertainty, and
+hold is met at the fast corner with 0.05 ns. The function, the outline,
+every pin, the port budgets in ns, the register map and the 50 MHz ring clock
+are those of release 1.3, so the block fits a 115 MHz or a 130 MHz socket.
+REVISION reads 0x0140 (section 12.5). The crossings and the reset inputs keep
+a bound of one core period, now 7.692 ns. Scan shift stays at 25 MHz. The
+power goal is 45.0 mW on the workload at 130 MHz, which is the 40.0 mW of
+release 1.3 at 115 MHz for the same work per cycle.
+
+The RTL of release 1.4 is that of release 1.3 with the REVISION constant
+changed. No pipeline stage is added, so every field takes the cycles of
+release 1.3 (section 11.1). The flow is that of release 1.3, synthesized for
+the new period, with one setting changed (section 15.4).
+
+15.2 SRAM read
+--------------
+
+The 512-word SRAM gives its data 6.42 to 6.73 ns after A_CLK at the slow
+corner, over the input slews and output loads of its Liberty table, and 2.35
+to 2.48 ns at the fast corner. With the late derate of 1.05 that is 6.74 to
+7.06 ns. The read register (a scan flip-flop) needs about 0.35 ns of setup,
+and the uncertainty takes 0.26 ns, so 7.08 ns of the 7.692 ns period are
+left for the access. An SRAM clocked together with its read registers would
+keep 0.02 to 0.34 ns for the wire, the skew and the OCV of the two clock
+branches, which at 2.5 ns of insertion delay can take 0.25 ns. The SRAM
+read alone therefore sets a period of about 7.7 ns, as the Specification
+states for 115 MHz with its larger margin.
+
+Since release 1.1 each SRAM clock pin is driven from the root of the tree
+(section 9), ahead of its read registers. The table below gives that lead at
+the clock-tree stage of run B2, the earliest SRAM clock arrival against the
+latest read register arrival.
+
+==============================  ==============  ==============
+SRAMs                           Lead, slow      Lead, fast
+==============================  ==============  ==============
+``spec_ram0``, ``spec_ram1``    1.91 ns         0.85 ns
+``line_prev_y``, ``_c``         1.84 ns         0.80 ns
+``line_cur_y``, ``_c``          1.67 ns         0.64 ns
+``line_next_y``, ``_c``         1.59 ns         0.57 ns
+==============================  ==============  ==============
+
+The lead moves 1.6 to 1.9 ns of the period from the SRAM inputs to the read,
+so the read keeps about 1.6 ns (+1.651 ns at global route in run B1). Hold
+at a read register is the fast access less the lead and the register's hold
+time, at least 2.35 x 0.95 - 0.86 - 0.05 = 1.32 ns. The SRAM inputs lose
+the lead. They are launched by registers at the tree's full insertion delay
+and must meet the SRAM's setup at its early clock, which left +0.884 ns at
+global route in run B1 (``A_MEN``). With the lead in place the SRAM read does
+not set the clock at 130 MHz.
+
+15.3 Baseline
+-------------
+
+Run B1 took the RTL, floorplan and flow of release 1.3 with the new clock
+through placement, the clock tree and global route. Synthesis then maps for
+7.692 ns, which is most of the change. No path group fails at any stage. The
+table below gives the named groups (runs/b1_groups.rst has every group, with
+its worst endpoint).
+
+=====================================  =========  =========  ============
+Group (setup, slow corner)             Placement  Tree       Global route
+=====================================  =========  =========  ============
+Every path (normalizer)                +0.265     +0.274     +0.305
+Tracker loop                           +0.609     +0.492     +0.505
+SRAM read to read register             +0.328     +1.640     +1.651
+Into an SRAM                           +1.064     +0.533     +0.884
+Ports to clock-gate enables            +1.855     +0.853     +1.016
+Crossing ``ring_clk`` to ``clk``       +2.081     +1.618     +1.965
+Reset pins to their synchronizers      +3.108     +0.590     +0.580
+Asynchronous clears (recovery)         +1.376     +1.171     +1.420
+Through-bus, west pins to first stage  +2.507     +1.747     +1.587
+=====================================  =========  =========  ============
+
+The placement column has ideal clocks, so the SRAM lead of section 15.2 is
+not yet there. Sign-off's timing on the routed B1 layout gave +0.315 ns of
+setup and +0.065 ns of hold in functional mode.
+
+15.4 Changes by group
+---------------------
+
+No group needs a change of logic, so none is made. The table below gives for
+each path that the release review named the margin at global route, the
+lever that would be taken first if routing lost it, and what that lever
+would cost. The levers are ranked by the ns they can give.
+
+=========================  ========  ===========================================  ==========================
+Path                       Margin    First lever if it fails                      Cost
+=========================  ========  ===========================================  ==========================
+Normalizer arithmetic      +0.305    a register in the CORDIC iterations          one cycle of 1,024 reads
+Tracker loop               +0.505    compare tree of the two samples and the      cells only, one cycle kept
+                                     three entries in parallel, one mux level
+SRAM read                  +1.651    none needed (lead of section 15.2)           none
+Into an SRAM               +0.884    smaller lead at ``line_next``                hold at the read registers
+Ports to gate enables      +1.016    register the enable (section 15.5)           one cycle at each port
+=========================  ========  ===========================================  ==========================
+
+A register in the normalizer adds one cycle to the 1,024 normalization reads
+of a tile, 96 cycles a 525-line field, since it lies on a pipeline and no
+loop or exception crosses it. The tracker loop may not take a register
+(Specification, Known risks), so its only levers are the structure of its
+compare and placement against the spectrum SRAMs. The spectrum read
+register's clock passes its own gate (section 14.3), which adds a cell delay
+to the launch of the tracker loop, and the tree balances it against the
+tracker's entries within its skew bound of 0.15 ns.
+
+One setting changes. At 7.692 ns the tree's slew aim of 0.18 ns at the slow
+corner left six register clock pins at 0.151 ns at the typical corner,
+above the bound of 0.15 ns. The aim is 0.16 ns, which read 0.104 ns at most
+in run B2.
+
+15.5 Ports, crossings and resets
+--------------------------------
+
+The frame-store valid inputs and ``out_ready`` drive clock-gate enables of
+their port registers directly. Their budget is the Specification's 3.9 ns
+(3.5 ns for ``out_ready``) of input delay from the mean clock arrival, so
+3.79 ns (4.19 ns) of the period are left to the gate's enable setup. The table below
+gives the margin of these paths from sign-off's timing of run B2, the worst
+gate of each port.
+
+=====================  =============  ============
+Input                  Setup, slow    Hold, fast
+=====================  =============  ============
+``tile_valid``         +1.286 ns      +0.216 ns
+``line_prev_valid``    +1.428 ns      +0.255 ns
+``line_cur_valid``     +1.352 ns      +0.321 ns
+``line_next_valid``    +1.720 ns      +0.310 ns
+``out_ready``          +1.726 ns      +0.358 ns
+=====================  =============  ============
+
+The paths are kept as they are, because a register on the enable would take
+the transfer one cycle later and change the ports' timing against release
+1.3. The chip's input delay would have to grow by 1.28 ns beyond the
+Specification's budget before the gating of the port registers failed.
+
+The through-bus keeps exactly two cycles, with 4.3 ns at each end. Its west
+segment had +1.587 ns at global route in run B1 and its east segment
++1.922 ns.
+
+The ring clock stays at 20 ns, so the ratio of the two clocks goes from 2.30
+to 2.60. Every crossing passes a two-flop synchronizer or the register
+handshake, whose cycle counts do not depend on the ratio. The steps of each
+reset's minimum length (Interface 6.4) are counted in periods of each clock,
+and at 7.692 ns they add up to 126.2 ns for ``rst_n`` and 150.8 ns for
+``ring_rst_n``, so the minimum of 160 ns holds at both speed grades. The
+testbench runs at both core clocks (section 15.9).
+
+15.6 Clock gates open for most of the workload
+----------------------------------------------
+
+Two gates of release 1.3 are open in 99.9% of the workload's cycles (run
+R10): the vector assigner's window gate (609 flip-flops) and the
+scheduler's field counter (32). Both close only between fields. The workload runs one field
+after another, so it does not show the saving. In a 525-line field period at
+130 MHz (2.17 M cycles at 59.94 fields a second) the block works for about
+1.34 M cycles, so the gates are closed for about 38% of the time. They stay,
+because each costs one cell and the tree balances its insertion delay like
+that of any other gate.
+
+15.7 Power and IR drop
+----------------------
+
+Dynamic power scales with the clock, and the SRAMs' power with their
+accesses per second, so release 1.3's 37.26 mW (run R10) gives about
+42.1 mW at 130 MHz for the same netlist, under the goal of 45.0 mW. The static
+drop scales the same way, from 0.058% to about 0.07%, within the 3% of the
+Specification. Both are typical-corner estimates, as in release 1.3, and
+sign-off's figures for release 1.4 replace them.
+
+15.8 Rebuilding each release
+----------------------------
+
+Each release is rebuilt from its own commit (section 13.9). The sign-off
+limits file is a copy that is committed with each release, and sign-off's
+lock check compares it with the project's locked limits of the day, which
+now give the 130 MHz clock. A rebuild of release 1.3 or earlier therefore
+fails the lock check alone. Every other check reads the limits committed with
+that release (8.695 ns), so the earlier release's own figures come back from
+``make signoff-record`` or ``signoff run`` with every check but the lock
+named in ``--only``.
+
+15.9 Verification
+-----------------
+
+The locked testbench runs with the first clock of the design description,
+now 7.692 ns, in sign-off and in CI. ``make lanes`` runs every bench run at 2,
+4 and 8 lanes at 7.692 ns, and ``make lanes LANES_PERIOD=8.695`` at the
+clock of release 1.3. The register comparison and the lockstep run of
+section 14.5 now take release 1.3 as the reference.
