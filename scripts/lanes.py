@@ -192,6 +192,49 @@ class Run:
         self.problems = []
         self.figures = []
         self.seconds = 0.0
+        self.miss = None
+
+
+# Runs that fail at a given bench clock for a reason outside the design, each
+# with the message that its failure must carry
+MISSES = ROOT / "tests" / "bench_misses.tsv"
+
+
+def read_misses(path=MISSES):
+    misses = {}
+    if not path.is_file():
+        raise CheckFailure(f"no list of bench misses {path}")
+    lines = path.read_text().splitlines()
+    if not lines or lines[0].split("\t") != ["run", "period_ns", "message", "reason"]:
+        raise CheckFailure(f"{path} has no header line")
+    for number, line in enumerate(lines[1:], 2):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 4 or not all(field.strip() for field in fields):
+            raise CheckFailure(f"{path}:{number}: a row needs a run, a period, a message and a reason")
+        try:
+            period = float(fields[1])
+        except ValueError:
+            raise CheckFailure(f"{path}:{number}: period '{fields[1]}' is no number")
+        misses[(fields[0], round(period, 3))] = (fields[2], fields[3])
+    return misses
+
+
+def judge_miss(run, period_ns, misses):
+    listed = misses.get((run.name, round(period_ns, 3)))
+    if not listed:
+        return
+    message, reason = listed
+    if not run.problems:
+        run.problems.append(f"listed as a miss at {period_ns} ns in {MISSES.name}, but passed: remove its row")
+    elif any(message in problem for problem in run.problems) and \
+            all(message in problem or problem.startswith("the simulation ended with status")
+                for problem in run.problems):
+        run.miss = f"listed miss, {'; '.join(run.problems)} ({reason})"
+        run.problems = []
+    else:
+        run.problems.append(f"listed as a miss with '{message}', but failed otherwise")
 
 
 def judge_bench(run, lines, status):
@@ -243,7 +286,7 @@ def read_motion(run, lines):
                                    f"{match.group(3)} pixels), FIELD_CYCLES {field_cycles[index]}"))
 
 
-def simulate(run, executable, folder, period_ns, timeout):
+def simulate(run, executable, folder, period_ns, timeout, misses):
     log = folder / f"{file_stem(run.name)}.log"
     command = [str(executable)] + shlex.split(run.plusargs) + [f"+period_ns={period_ns}"]
     start = time.monotonic()
@@ -256,6 +299,7 @@ def simulate(run, executable, folder, period_ns, timeout):
         read_workload(run, lines)
     elif run.name == MOTION_RUN:
         read_motion(run, lines)
+    judge_miss(run, period_ns, misses)
     return run
 
 
@@ -309,6 +353,8 @@ def check(arguments, out_dir):
             raise CheckFailure(f"no bench run named {' '.join(unknown)}")
         plusargs = [entry for entry in plusargs if run_name(entry) in wanted]
 
+    misses = read_misses()
+
     start = time.monotonic()
     with ThreadPoolExecutor(max_workers=arguments.threads) as pool:
         builds = {lanes: pool.submit(build, design, lanes, out_dir, replacement, arguments.timeout)
@@ -323,10 +369,11 @@ def check(arguments, out_dir):
                 continue
             folder, executable, _, _ = built[lanes]
             runs[lanes] = [pool.submit(simulate, Run(lanes, entry), executable, folder, period_ns,
-                                       arguments.timeout) for entry in plusargs]
+                                       arguments.timeout, misses) for entry in plusargs]
 
     failed = 0
     total = 0
+    missed = 0
     for lanes in values:
         say(f"LANES {lanes}")
         if isinstance(built[lanes], CheckFailure):
@@ -344,11 +391,14 @@ def check(arguments, out_dir):
                 say(f"  {run.name:14s} {label:14s} {value}")
         for run in results:
             total += 1
-            verdict = "PASS" if not run.problems else "FAIL"
+            verdict = "FAIL" if run.problems else "MISS" if run.miss else "PASS"
             failed += bool(run.problems)
+            missed += bool(run.miss)
             detail = f"{run.seconds:5.0f} s"
             if run.problems:
                 detail += ", " + "; ".join(run.problems) + f", see {run.log}"
+            elif run.miss:
+                detail += ", " + run.miss + f", see {run.log}"
             say(f"  {verdict}  {run.name:55s} {detail}")
 
     if arguments.only:
@@ -357,7 +407,13 @@ def check(arguments, out_dir):
     if failed:
         say(f"lanes: FAIL, {failed} of {total} runs failed, {wall:.0f} s")
         return 1
-    say(f"lanes: PASS, {total} runs at LANES {' '.join(map(str, values))}, {wall:.0f} s")
+    if missed:
+        say(f"lanes: PASS but for listed misses, {total - missed} of {total} runs passed at LANES "
+            f"{' '.join(map(str, values))} with the bench clock at {period_ns} ns, {missed} ended as listed in "
+            f"{MISSES.relative_to(ROOT)}, {wall:.0f} s")
+        return 0
+    say(f"lanes: PASS, {total} runs at LANES {' '.join(map(str, values))} with the bench clock at {period_ns} ns, "
+        f"{wall:.0f} s")
     return 0
 
 

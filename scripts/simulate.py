@@ -13,6 +13,8 @@ import sys
 import time
 from pathlib import Path
 
+import lanes
+
 SCRIPTS = Path(__file__).resolve().parent
 
 # Layout stages, oldest first, that leave a netlist with scan
@@ -209,6 +211,10 @@ def mutant_lockstep(arguments, checks_dir):
     file_list.write_text("\n".join(files) + "\n")
     period = design["clocks"][0]["period_ns"]
     say(f"mutant-lockstep: mutated RTL of {len(mutant)} files from {Path(mutant[0]).parent}")
+    try:
+        misses = lanes.read_misses()
+    except lanes.CheckFailure as failure:
+        raise CheckFailure(str(failure))
 
     failed = []
     for index, plusargs in enumerate(design["bench"]["plusargs"]):
@@ -221,7 +227,20 @@ def mutant_lockstep(arguments, checks_dir):
         summary = [line for line in lines if line.startswith("LOCKSTEP ") and "samples compared" in line]
         passed = status == 0 and "BENCH PASS" in lines and not any("BENCH FAIL" in line for line in lines)
         same = bool(summary) and summary[-1].endswith(" 0 differed") and not summary[-1].startswith("LOCKSTEP 0 ")
-        say(f"  {name}: {'bench passed' if passed else 'bench FAILED'}, "
+        verdict = "bench passed" if passed else "bench FAILED"
+
+        # A listed miss compares up to the failure that the list names
+        listed = misses.get((name, round(period, 3)))
+        if listed:
+            message, reason = listed
+            failures = [line for line in lines if line.startswith("BENCH FAIL")]
+            if passed:
+                verdict = f"bench passed, but listed as a miss in {lanes.MISSES.name}: remove its row"
+                passed = False
+            elif failures and message in failures[0]:
+                verdict = f"listed miss, {failures[0]} ({reason})"
+                passed = True
+        say(f"  {name}: {verdict}, "
             f"{summary[-1][len('LOCKSTEP '):] if summary else 'no comparison'}, {seconds:.0f} s, log {log}")
         if not (passed and same):
             failed.append(name)
