@@ -434,9 +434,9 @@ therefore leaves CONTROL.ENABLE, WIDTH and LINES as they are.
 ------------------
 
 Each reset pin must stay low for at least 160 ns, which is 8 ``ring_clk``
-periods and 18.4 ``clk`` periods. The same minimum holds when both resets are
-asserted together. The tables below add up the worst case of every step that
-a reset must cover. A step that passes a two-flop synchronizer is counted as
+periods, 18.4 ``clk`` periods at 115 MHz and 20.8 at 130 MHz. The same
+minimum holds when both resets are asserted together. The tables below add up
+the worst case of every step that a reset must cover, at each core clock. A step that passes a two-flop synchronizer is counted as
 three periods of the receiving clock, one for the alignment of an asynchronous
 edge and two for the flip-flops.
 
@@ -445,31 +445,31 @@ any pending request, and the core must see the request low before it leaves
 reset. Otherwise the core would perform a request that was already answered
 with ERR = 1.
 
-===============================================  =====================
-Step (``rst_n``)                                 Worst case
-===============================================  =====================
-Pin to internal core reset                       3 ``clk``, 26.1 ns
-Core reset flag to the ring side                 3 ``ring_clk``, 60 ns
-Ring side drops a pending request                1 ``ring_clk``, 20 ns
-Request low to the core side                     3 ``clk``, 26.1 ns
-Total                                            132.2 ns
-===============================================  =====================
+==================================  ===============  =========  =========
+Step (``rst_n``)                    Periods          115 MHz    130 MHz
+==================================  ===============  =========  =========
+Pin to internal core reset          3 ``clk``        26.1 ns    23.1 ns
+Core reset flag to the ring side    3 ``ring_clk``   60 ns      60 ns
+Ring side drops a pending request   1 ``ring_clk``   20 ns      20 ns
+Request low to the core side        3 ``clk``        26.1 ns    23.1 ns
+Total                                                132.2 ns   126.2 ns
+==================================  ===============  =========  =========
 
 For ``ring_rst_n``, the ring reset must assert and clear the request, and the
 core must complete its side of a transfer in flight and drop its acknowledge,
 so that the ring side leaves reset with the handshake idle.
 
-===============================================  =====================
-Step (``ring_rst_n``)                            Worst case
-===============================================  =====================
-Pin to internal ring reset                       3 ``ring_clk``, 60 ns
-Request low to the core side                     3 ``clk``, 26.1 ns
-Core drops the acknowledge                       1 ``clk``, 8.7 ns
-Acknowledge low to the ring side                 3 ``ring_clk``, 60 ns
-Total                                            154.8 ns
-===============================================  =====================
+==================================  ===============  =========  =========
+Step (``ring_rst_n``)               Periods          115 MHz    130 MHz
+==================================  ===============  =========  =========
+Pin to internal ring reset          3 ``ring_clk``   60 ns      60 ns
+Request low to the core side        3 ``clk``        26.1 ns    23.1 ns
+Core drops the acknowledge          1 ``clk``        8.7 ns     7.7 ns
+Acknowledge low to the ring side    3 ``ring_clk``   60 ns      60 ns
+Total                                                154.8 ns   150.8 ns
+==================================  ===============  =========  =========
 
-The minimum of 160 ns covers both totals. The two edges by which the
+The minimum of 160 ns covers both totals at both core clocks. The two edges by which the
 synchronizer delays the release give a further 2 clock periods of margin.
 
 6.5 First access after reset
@@ -712,7 +712,7 @@ values. Bits not named read 0.
    * - 0x11
      - REVISION
      - RO
-     - 0x0130
+     - 0x0140
      - [15:8] major release, [7:4] minor release, [3:0] metal-only
        revision. Constant, from tie cells.
 
@@ -728,6 +728,7 @@ Release                  REVISION        CONTROL after reset
 1.2                      0x0120          0x0001
 1.2.1                    0x0121          0x0000
 1.3                      0x0130          0x0000
+1.4                      0x0140          0x0000
 =======================  ==============  ======================
 
 FIELD_CYCLES counts ``clk`` cycles from the field launch (section 4.2) to the
@@ -855,8 +856,9 @@ the table below.
    * - Read of a PEAK register in the cycle the PEAK registers update
      - Each register returns wholly its old or wholly its new value. A set of
        peaks is consistent if PEAK_TILE reads the same before and after the
-       other six registers. Tiles complete more than 100 us apart, far longer
-       than the seven reads take.
+       other six registers. Tiles complete at least 12,500 ``clk`` cycles
+       apart (96 us at 130 MHz, 109 us at 115 MHz), far longer than the seven
+       reads take.
    * - Read of FIELD_CYCLES_LO and FIELD_CYCLES_HI across a field end
      - The two halves may come from different fields. The pair is consistent
        if FIELD_COUNT reads the same before and after both halves.

@@ -15,7 +15,8 @@ vertical-temporal filter builds the pixel from the current field's lines and
 the motion-compensated samples of the previous and next fields.
 
 The block is one flat macro on IHP SG13G2 with a single sign-off level, and
-its top module is ``mcdi``. Its clock target is 115 MHz at the slow corner.
+its top module is ``mcdi``. Its clock target is 115 MHz at the slow corner,
+and 130 MHz in the speed grade of release 1.4 (section 15).
 It was planned at about 32,500 placed cells, a figure corrected to about
 71,400 at the first synthesis and to 61,092 cells without fill in release
 1.0 once clock gating was added. Release 1.1 has 49,559 cells without fill
@@ -809,6 +810,7 @@ table below.
 Clock           Period      Setup uncertainty  Hold uncertainty  Scan shift
 ==============  ==========  =================  ================  ===============
 ``clk``         8.695 ns    260 ps             50 ps             40 ns
+``clk``, 1.4    7.692 ns    260 ps             50 ps             40 ns
 ``ring_clk``    20 ns       600 ps             50 ps             40 ns
 ==============  ==========  =================  ================  ===============
 
@@ -818,8 +820,8 @@ acknowledge and reset flag pass through two-flop ``sync_bit`` synchronizers.
 The address, write data and read data are held steady until the handshake
 signal that qualifies them has passed a synchronizer, so they are stable for
 at least two cycles of the sampling clock. Paths between the domains are
-therefore bounded by a maximum delay of one ``clk`` period (8.695 ns) rather
-than timed as synchronous paths.
+therefore bounded by a maximum delay of one ``clk`` period (8.695 ns, and
+7.692 ns in release 1.4) rather than timed as synchronous paths.
 
 6.2 Resets
 ----------
@@ -1021,8 +1023,9 @@ and the SRAM lead are measured by a project script (see the run records).
 10.1 Core paths
 ---------------
 
-The slow corner is 1.08 V and 125 C with 5% OCV on cells and nets. The paths
-that set the clock are given in the table below, with 0.3 ns allowed for the
+The slow corner is 1.08 V and 125 C with 5% OCV on cells and nets. The
+budgets of this section are those of 115 MHz, and section 15.1 gives them at
+130 MHz. The paths that set the clock are given in the table below, with 0.3 ns allowed for the
 setup and for the clock-to-output of a scan flip-flop.
 
 .. list-table::
@@ -2417,8 +2420,24 @@ every pin, the port budgets in ns, the register map and the 50 MHz ring clock
 are those of release 1.3, so the block fits a 115 MHz or a 130 MHz socket.
 REVISION reads 0x0140 (section 12.5). The crossings and the reset inputs keep
 a bound of one core period, now 7.692 ns. Scan shift stays at 25 MHz. The
-power goal is 45.0 mW on the workload at 130 MHz, which is the 40.0 mW of
-release 1.3 at 115 MHz for the same work per cycle.
+power goal is 45.0 mW on the workload at 130 MHz, 0.5% under the 40.0 mW
+of release 1.3 scaled to 130 MHz (45.22 mW).
+
+The budgets of section 10 at 7.692 ns are given in the table below, with
+the same allowances for setup and clock-to-output.
+
+=====================================  ===========  ===========
+Budget                                 115 MHz      130 MHz
+=====================================  ===========  ===========
+Tracker loop, logic                    7.8 ns       6.83 ns
+Tile and line streams, input           4.2 ns       3.23 ns
+Tile and line streams, output          4.5 ns       3.53 ns
+Output stream, input                   4.6 ns       3.63 ns
+Output stream, output                  4.9 ns       3.93 ns
+Through-bus, west pin to first stage   3.8 ns       2.83 ns
+Through-bus, first to second stage     8.1 ns       7.13 ns
+Through-bus, second stage to east pin  4.1 ns       3.13 ns
+=====================================  ===========  ===========
 
 The RTL of release 1.4 is that of release 1.3 with the REVISION constant
 changed. No pipeline stage is added, so every field takes the cycles of
@@ -2428,39 +2447,42 @@ the new period, with one setting changed (section 15.4).
 15.2 SRAM read
 --------------
 
-The 512-word SRAM gives its data 6.42 to 6.73 ns after A_CLK at the slow
-corner, over the input slews and output loads of its Liberty table, and 2.35
-to 2.48 ns at the fast corner. With the late derate of 1.05 that is 6.74 to
+The 512-word SRAM gives its data 6.31 to 6.73 ns after A_CLK at the slow
+corner, over the input slews and output loads of its Liberty table, and 2.32
+to 2.48 ns at the fast corner. With the late derate of 1.05 that is 6.62 to
 7.06 ns. The read register (a scan flip-flop) needs about 0.35 ns of setup,
 and the uncertainty takes 0.26 ns, so 7.08 ns of the 7.692 ns period are
 left for the access. An SRAM clocked together with its read registers would
-keep 0.02 to 0.34 ns for the wire, the skew and the OCV of the two clock
+keep 0.02 to 0.46 ns for the wire, the skew and the OCV of the two clock
 branches, which at 2.5 ns of insertion delay can take 0.25 ns. The SRAM
-read alone therefore sets a period of about 7.7 ns, as the Specification
-states for 115 MHz with its larger margin.
+read alone therefore fails at 130 MHz, as the Specification's statement
+that the SRAMs set the clock implies.
 
 Since release 1.1 each SRAM clock pin is driven from the root of the tree
 (section 9), ahead of its read registers. The table below gives that lead at
-the clock-tree stage of run B2, the earliest SRAM clock arrival against the
-latest read register arrival.
+the clock-tree stage of run B2: the earliest read register's clock arrival
+less the SRAM's, which the read's setup gains, and the latest read register's
+less the SRAM's, which its hold loses.
 
-==============================  ==============  ==============
-SRAMs                           Lead, slow      Lead, fast
-==============================  ==============  ==============
-``spec_ram0``, ``spec_ram1``    1.91 ns         0.85 ns
-``line_prev_y``, ``_c``         1.84 ns         0.80 ns
-``line_cur_y``, ``_c``          1.67 ns         0.64 ns
-``line_next_y``, ``_c``         1.59 ns         0.57 ns
-==============================  ==============  ==============
+==============================  ===========  ===========  ===========
+SRAMs                           Setup, slow  Hold, slow   Hold, fast
+==============================  ===========  ===========  ===========
+``spec_ram0``, ``spec_ram1``    1.91 ns      1.93 ns      0.86 ns
+``line_prev_y``, ``_c``         1.84 ns      1.86 ns      0.81 ns
+``line_cur_y``, ``_c``          1.68 ns      1.69 ns      0.65 ns
+``line_next_y``, ``_c``         1.59 ns      1.62 ns      0.60 ns
+==============================  ===========  ===========  ===========
 
 The lead moves 1.6 to 1.9 ns of the period from the SRAM inputs to the read,
 so the read keeps about 1.6 ns (+1.651 ns at global route in run B1). Hold
-at a read register is the fast access less the lead and the register's hold
-time, at least 2.35 x 0.95 - 0.86 - 0.05 = 1.32 ns. The SRAM inputs lose
-the lead. They are launched by registers at the tree's full insertion delay
-and must meet the SRAM's setup at its early clock, which left +0.884 ns at
-global route in run B1 (``A_MEN``). With the lead in place the SRAM read does
-not set the clock at 130 MHz.
+at a read register is the fast access less the lead, the hold uncertainty
+and the register's hold time, at least 2.32 x 0.95 - 0.86 - 0.05 - 0.04 =
+1.25 ns (+1.356 ns in sign-off's timing of run B2). The SRAM inputs lose the
+lead. They are launched by registers at the tree's full insertion delay and
+must meet the SRAM's setup at its early clock, which left +0.884 ns at
+global route in run B1 (``line_cur_c``, ``A_MEN``). Their hold at the fast
+corner gains the fast lead, and was +0.336 ns at least in run B2. With the
+lead in place the SRAM read does not set the clock at 130 MHz.
 
 15.3 Baseline
 -------------
@@ -2493,29 +2515,59 @@ setup and +0.065 ns of hold in functional mode.
 ---------------------
 
 No group needs a change of logic, so none is made. The table below gives for
-each path that the release review named the margin at global route, the
-lever that would be taken first if routing lost it, and what that lever
-would cost. The levers are ranked by the ns they can give.
+each path that the release review named the margin at global route in run
+B1, the lever that would be taken first if routing lost it, and what that
+lever would cost. The levers are ranked by the ns they can give.
 
-=========================  ========  ===========================================  ==========================
-Path                       Margin    First lever if it fails                      Cost
-=========================  ========  ===========================================  ==========================
-Normalizer arithmetic      +0.305    a register in the CORDIC iterations          one cycle of 1,024 reads
-Tracker loop               +0.505    compare tree of the two samples and the      cells only, one cycle kept
-                                     three entries in parallel, one mux level
-SRAM read                  +1.651    none needed (lead of section 15.2)           none
-Into an SRAM               +0.884    smaller lead at ``line_next``                hold at the read registers
-Ports to gate enables      +1.016    register the enable (section 15.5)           one cycle at each port
-=========================  ========  ===========================================  ==========================
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 40 30
 
-A register in the normalizer adds one cycle to the 1,024 normalization reads
-of a tile, 96 cycles a 525-line field, since it lies on a pipeline and no
-loop or exception crosses it. The tracker loop may not take a register
-(Specification, Known risks), so its only levers are the structure of its
-compare and placement against the spectrum SRAMs. The spectrum read
-register's clock passes its own gate (section 14.3), which adds a cell delay
-to the launch of the tracker loop, and the tree balances it against the
-tracker's entries within its skew bound of 0.15 ns.
+   * - Path
+     - Margin
+     - First lever if it fails
+     - Cost
+   * - Normalizer arithmetic
+     - +0.305
+     - Retime the CORDIC iterations within the six stages of the normalizer
+     - Cells only, latency kept
+   * - Tracker loop
+     - +0.505
+     - Place sample B for each outcome of sample A (discarded, or taken at
+       entry 0, 1 or 2) beside A, and select by A's result
+     - Cells only, one cycle kept
+   * - Reset pins to their synchronizers
+     - +0.580
+     - Place the capture flip-flops and the input buffers at the pins
+     - None
+   * - Into an SRAM
+     - +0.884
+     - A smaller lead at ``line_cur_y`` and ``line_cur_c``
+     - Read setup, and hold at the SRAM inputs at the fast corner
+   * - Ports to gate enables
+     - +1.016
+     - Drive each port's gate from a short branch at the pins
+     - None
+   * - SRAM read
+     - +1.651
+     - None needed (lead of section 15.2)
+     - None
+
+The compare of the tracker loop already runs the two samples against the
+three entries in parallel (section 5.5), and the tracker already lies in the
+channel of the spectrum SRAMs (section 7.2), so its remaining serial part is
+the placement of sample A and then of sample B. The tracker loop may not
+take a register (Specification, Known risks). A seventh normalizer stage is
+held back as a last resort. It would add one cycle to every tile, 96 cycles
+to a 525-line field, and move every output beat and peak update against
+release 1.3, which would then be compared as streams rather than in lockstep
+(section 14.5).
+
+The reset pins' bound counts from the mean clock arrival at the registers on
+the launch side and from no clock on the capture side, so its margin falls
+with every ps of insertion delay (+3.108 ns at placement, +0.580 ns once the
+tree is built, +0.563 ns in sign-off's timing of run B2, where it is the
+worst setup path of functional mode).
 
 One setting changes. At 7.692 ns the tree's slew aim of 0.18 ns at the slow
 corner left six register clock pins at 0.151 ns at the typical corner,
@@ -2528,9 +2580,10 @@ in run B2.
 The frame-store valid inputs and ``out_ready`` drive clock-gate enables of
 their port registers directly. Their budget is the Specification's 3.9 ns
 (3.5 ns for ``out_ready``) of input delay from the mean clock arrival, so
-3.79 ns (4.19 ns) of the period are left to the gate's enable setup. The table below
-gives the margin of these paths from sign-off's timing of run B2, the worst
-gate of each port.
+after the uncertainty and the gate's clock, which arrives about 1.0 ns ahead
+of the mean, about 2.53 ns (2.93 ns) of the period are left to the gate's
+enable setup. The table below gives the margin of these paths from
+sign-off's timing of run B2, the worst gate of each port.
 
 =====================  =============  ============
 Input                  Setup, slow    Hold, fast
