@@ -23,16 +23,29 @@ def pattern_to_regex(pattern):
     return re.compile("^" + ".*".join(re.escape(part) for part in pattern.split("*")) + "$")
 
 
+HEADER = ["pattern", "kind", "reason"]
+
+
 def read_expected(path):
     rows = []
     problems = []
-    for number, line in enumerate(open(path), 1):
-        line = line.rstrip("\n")
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        sys.exit(f"release diff: cannot read the expected differences: {error}")
+
+    # An empty list still has its header, so a truncated file is not taken
+    # for a list without differences
+    header = False
+    for number, line in enumerate(lines, 1):
         if not line.strip() or line.startswith("#"):
             continue
         fields = line.split("\t")
-        if fields[0] == "pattern":
-            continue
+        if not header:
+            header = True
+            if [field.strip() for field in fields] == HEADER:
+                continue
+            problems.append(f"{path}:{number}: the first line is not the header pattern, kind, reason")
         if len(fields) != 3 or not all(field.strip() for field in fields):
             problems.append(f"{path}:{number}: a row needs a pattern, a kind and a reason, tab-separated")
             continue
@@ -42,6 +55,8 @@ def read_expected(path):
             continue
         rows.append({"line": number, "pattern": pattern, "regex": pattern_to_regex(pattern),
                      "kind": kind, "reason": reason, "matched": 0})
+    if not header:
+        problems.append(f"{path} has no header line")
     return rows, problems
 
 
