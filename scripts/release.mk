@@ -1,6 +1,6 @@
 # ============================================================================
 # release.mk
-# Register-by-register comparison with release 1.2.1
+# Register-by-register comparison with release 1.3
 # ============================================================================
 
 # Included after tools/tools.mk and flow/flow.mk, whose kit paths, RTL list
@@ -10,9 +10,10 @@
 # Reference and candidate
 # ----------------------------------------------------------------------------
 
-# Release 1.2.1 is release 1.1's RTL with two patches, applied in this order
-RELEASE_COMMIT  := 3ce80d6
-RELEASE_PATCHES := eco/rtl.patch eco/metal/rtl.patch
+# Release 1.3 holds its RTL as released, so no patch applies. A release
+# rebuilt from patches lists them here, in the order they apply.
+RELEASE_COMMIT  := 488528a
+RELEASE_PATCHES :=
 
 RELEASE_BUILD     := build/equiv_release
 RELEASE_REFERENCE := $(RELEASE_BUILD)/reference
@@ -40,10 +41,10 @@ REVISION_LINE := localparam logic \[15:0\] REVISION_VALUE *= *16'h[0-9A-Fa-f]*;
 
 equiv-release-source:
 	@git cat-file -e $(RELEASE_COMMIT)^{commit} 2>/dev/null \
-	  || { echo "equiv-release: commit $(RELEASE_COMMIT) of release 1.2.1 is not in this clone; fetch the full history (git fetch --unshallow)"; exit 1; }
+	  || { echo "equiv-release: commit $(RELEASE_COMMIT) of release 1.3 is not in this clone; fetch the full history (git fetch --unshallow)"; exit 1; }
 	@rm -rf $(RELEASE_REFERENCE)/source
 	@mkdir -p $(RELEASE_REFERENCE)/source
-	@git archive $(RELEASE_COMMIT) rtl eco | tar -x -C $(RELEASE_REFERENCE)/source
+	@git archive $(RELEASE_COMMIT) rtl $(RELEASE_PATCHES) | tar -x -C $(RELEASE_REFERENCE)/source
 	@for patch_file in $(RELEASE_PATCHES); do \
 	  patch -p1 -d $(RELEASE_REFERENCE)/source --force --fuzz=0 --no-backup-if-mismatch --reject-file=- -s \
 	    < $(RELEASE_REFERENCE)/source/$$patch_file \
@@ -55,10 +56,10 @@ equiv-release-source:
 	fi; \
 	target=$(RELEASE_REFERENCE)/source/rtl/reg_file.sv; \
 	if [ $$(grep -c "$(REVISION_LINE)" $$target) -ne 1 ]; then \
-	  echo "equiv-release: no single REVISION_VALUE in release 1.2.1's reg_file.sv"; exit 1; \
+	  echo "equiv-release: no single REVISION_VALUE in release 1.3's reg_file.sv"; exit 1; \
 	fi; \
 	sed -i "s/\(REVISION_VALUE *= *\)16'h[0-9A-Fa-f]*;/\1$$value;/" $$target; \
-	echo "equiv-release: release 1.2.1 rebuilt from $(RELEASE_COMMIT), REVISION_VALUE set to $$value"
+	echo "equiv-release: release 1.3 rebuilt from $(RELEASE_COMMIT), REVISION_VALUE set to $$value"
 
 equiv-release: equiv-release-source
 	@files=$$(ls $(RELEASE_REFERENCE)/source/rtl/*.sv | LC_ALL=C sort | tr '\n' ' '); \
@@ -89,16 +90,17 @@ equiv-release-test:
 	@python3 scripts/release_cases.py --cases $(RELEASE_CASES) --build $(CHECKS_DIR)/equiv_release
 
 # ----------------------------------------------------------------------------
-# Lockstep with release 1.2.1
+# Lockstep with release 1.3
 # ----------------------------------------------------------------------------
 
-# Release 1.2.1's RTL, its modules renamed with the suffix _mutant, runs
+# Release 1.3's RTL, its modules renamed with the suffix _mutant, runs
 # beside the head's block through every testbench run, and every output is
 # compared in every cycle once both resets have been applied. The register
 # comparison above shows which registers changed, this shows that no port
-# did. The test leaves release 1.2.1's REVISION at its own value, which
+# did. The test leaves release 1.3's REVISION at its own value, which
 # every read of REVISION must show.
 RELEASE_LOCKSTEP_DIR := $(RELEASE_BUILD)/lockstep
+RELEASE_OWN_REVISION := 0130
 
 define release_lockstep
 rm -rf $(1) && mkdir -p $(1)/source && cp -r $(RELEASE_REFERENCE)/source/rtl $(1)/source/; \
@@ -115,10 +117,11 @@ release-lockstep: equiv-release-source
 
 release-lockstep-test: equiv-release-source
 	@status=0; \
-	( $(call release_lockstep,$(RELEASE_LOCKSTEP_DIR)_test,sed -i "s/\(REVISION_VALUE *= *\)16'h[0-9A-Fa-f]*;/\116'h0121;/" $(RELEASE_LOCKSTEP_DIR)_test/source/rtl/reg_file.sv;) ) \
+	( $(call release_lockstep,$(RELEASE_LOCKSTEP_DIR)_test,sed -i "s/\(REVISION_VALUE *= *\)16'h[0-9A-Fa-f]*;/\116'h$(RELEASE_OWN_REVISION);/" $(RELEASE_LOCKSTEP_DIR)_test/source/rtl/reg_file.sv;) ) \
 	  > $(RELEASE_BUILD)/lockstep_test.log 2>&1 || status=$$?; \
+	head=0x$$(grep -ho "$(REVISION_LINE)" rtl/reg_file.sv | grep -o "16'h[0-9A-Fa-f]*" | cut -c5-); \
 	if [ $$status -ne 0 ] && grep -Eq "compared, [1-9][0-9]* differed" $(RELEASE_BUILD)/lockstep_test.log; then \
-	  echo "ok   REVISION 0x0121 beside 0x0130: $$(grep -Ec "compared, [1-9][0-9]* differed" $(RELEASE_BUILD)/lockstep_test.log) of the runs differed"; \
+	  echo "ok   REVISION 0x$(RELEASE_OWN_REVISION) beside $$head: $$(grep -Ec "compared, [1-9][0-9]* differed" $(RELEASE_BUILD)/lockstep_test.log) of the runs differed"; \
 	else \
-	  echo "FAIL REVISION 0x0121 beside 0x0130: the lockstep run found no difference, see $(RELEASE_BUILD)/lockstep_test.log"; exit 1; \
+	  echo "FAIL REVISION 0x$(RELEASE_OWN_REVISION) beside $$head: the lockstep run found no difference, see $(RELEASE_BUILD)/lockstep_test.log"; exit 1; \
 	fi
