@@ -36,7 +36,13 @@ release 1.2.1 was written. Their runs are those of run record R8. Release
 1.3 is a new full-layer implementation that recovers power, and its plan
 (Specification 14) was reviewed by a reviewer who had only the requirements
 and that section. Findings 57 to 71 come from that review, from a reading of
-the text, and the runs named for them are those of run record R10. Every fix is now
+the text, and the runs named for them are those of run record R10. Release
+1.4 is the 130 MHz speed grade of release 1.3, and its plan (Specification
+15) was reviewed by a reviewer who had only the requirements and that
+section, with the RTL, constraints, Liberty files and the baseline table to
+recompute its figures. Findings 72 to 81 come from that review, from a
+reading of the text. Finding 82 was found when the testbench first ran at
+7.692 ns. Every fix is now
 part of the Holbrook-MCDI Specification (named Specification below) or the
 Holbrook-MCDI Port and Register Interface (named Interface below). Bench runs
 are named by their plusargs.
@@ -726,6 +732,111 @@ The findings are listed in the table below.
      - Chains and lengths given (Specification 14.4).
      - make scan-shift and the floorplan check (run R10).
 
+   * - 72
+     - The tracker loop keeps 0.97 ns less logic budget at 7.692 ns (6.83 ns),
+       and the lever first named for it, a parallel compare of both samples
+       with the three entries, is already the RTL, so no lever was left if
+       routing took the +0.505 ns of global route.
+     - moderate
+     - Lever restated: sample B placed for each outcome of sample A beside A
+       and selected by A's result, one cycle kept (Specification 15.4).
+     - make tracker-loop on the routed block (run R11).
+
+   * - 73
+     - A seventh normalizer stage, the lever first named for the worst group,
+       moves every peak update and output beat by cycles against release 1.3,
+       so the lockstep comparison and equiv-release of section 14.5 would fail.
+     - moderate
+     - Retiming within the six stages named first, the seventh stage held back
+       with its comparison as streams stated (Specification 15.4).
+     - make release-lockstep and make equiv-release (run R11).
+
+   * - 74
+     - The lever for paths into the SRAMs named the wrong SRAM (line_next,
+       while line_cur_c's A_MEN is worst at global route) and the wrong cost
+       (hold at the read registers rises with a smaller lead).
+     - moderate
+     - Lever at line_cur, cost given as read setup and hold at the SRAM inputs,
+       which were +0.336 ns at least in run B2 (Specification 15.2 and 15.4).
+     - Sign-off hold at the fast corner (runs B2 and R11).
+
+   * - 75
+     - The reset pins' bound counts from the mean clock arrival on the launch
+       side only, so its margin falls with insertion delay, from +3.108 ns at
+       placement to +0.580 ns after the tree, and no lever was listed.
+     - moderate
+     - Margin and lever listed, B2 sign-off figure +0.563 ns given
+       (Specification 15.4).
+     - Sign-off slack, reset pins' group (runs B2 and R11); make path-groups.
+
+   * - 76
+     - The window left to a port's gate enable was given as 3.79 ns, leaving
+       out the uncertainty and the gate's clock, which arrives about 1.0 ns
+       ahead of the mean; the lever named for it was the change that 15.5 rules
+       out.
+     - minor
+     - Window restated at 2.53 ns, lever a short branch at the pins
+       (Specification 15.4 and 15.5).
+     - Sign-off setup and hold of each gate's enable (runs B2 and R11).
+
+   * - 77
+     - Interface 9 kept REVISION 0x0130 with no 1.4 row, Interface 6.4 kept the
+       115 MHz step times, and Specification 1, 6.1 and 10 kept the 8.695 ns
+       figures without naming the new grade.
+     - moderate
+     - Interface 6.4 at both clocks, 9 with 0x0140 and a 1.4 row, Specification
+       1, 6.1, 10 and a budget table in 15.1.
+     - Testbench REVISION read (package value 0x0140); the reset runs at both
+       clocks (make lanes).
+
+   * - 78
+     - Interface 11 promised tiles more than 100 us apart; a tile of 12,538
+       cycles takes 96.4 us at 130 MHz, so software polling at 100 us misses
+       tiles.
+     - minor
+     - Interval stated in cycles, 12,500 cycles, 96 us at 130 MHz (Interface
+       11).
+     - None: the testbench reads the peak registers as the interface states,
+       with no interval.
+
+   * - 79
+     - Figures of section 15.2 did not match the Liberty tables: the slow
+       access starts at 6.31 ns, the fast at 2.32 ns, and the read-register
+       hold left out the register's own hold time; the lead used for setup was
+       the hold one.
+     - minor
+     - Figures corrected, both leads given (Specification 15.2).
+     - Clock report of each build; sign-off hold at the read registers.
+
+   * - 80
+     - The power estimate scaled release 1.3's netlist, though synthesis and
+       the tree are new, and the goal was called 1.3's budget per cycle (45.22
+       mW), not 45.0 mW.
+     - minor
+     - Sign-off power on routed B2 (43.71 mW) replaces the estimate; the goal
+       is stated against 45.22 mW (Specification 15.1 and 15.7).
+     - Sign-off power goal (runs B2 and R11).
+
+   * - 81
+     - The lead table, the port table and the routed B1 sign-off figures rested
+       on runs without a record.
+     - minor
+     - Run record B1 gives them (runs B1 and B2).
+     - Run record B1.
+
+   * - 82
+     - Found by running the testbench at 7.692 ns, not by the review: the
+       testbench scales its watchdog by the core period (1,326,970 ns at 7.692
+       ns), while ring_sweep's reset sweep is paced by the ring clock and takes
+       more trials at a shorter core period, so the run needs 1,561,686 ns and
+       fails at every LANES.
+     - serious
+     - None in the design; the testbench is locked. Listed in signoff/pending
+       and tests/bench_misses.tsv, with the function checks also run at 8.695
+       ns (make signoff-function-115).
+     - make lanes at 7.692 ns (listed miss) and at 8.695 ns; make signoff-
+       function-115 (run R11).
+
 3 Checked and found sound
 =========================
 
@@ -771,3 +882,12 @@ a core reset, scan shift and capture with every gate open, the through-bus,
 the read register that loads only after a read (data in the register two
 cycles after the read, back to back as well), and the static IR drop when
 the groups wake together, which falls with the average power.
+
+The review of release 1.4 found sound the clock ratio of 2.60, the SRAM read
+without the lead (0.02 ns left at the worst table point, so the lead is
+needed) and with it (+1.651 ns at global route), the through-bus segments at
+7.692 ns (2.81, about 6.6 and 3.13 ns) with exactly two unreset stages, the
+register crossing, whose cycle counts do not depend on the ratio, the reset
+minimum of 160 ns against 126.2 and 150.8 ns, the start-up sequence, scan at
+25 MHz, field cycles under 1.92 M with any of the listed levers, and the
+static IR drop of about 0.066%.
