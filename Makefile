@@ -69,10 +69,10 @@ signoff-early: $(BUILD_DIR)/place.odb
 # verdict, which the target's status then gives.
 .PHONY: signoff signoff-record
 signoff: $(BUILD_DIR)/final_report.rpt $(BUILD_DIR)/clock_slew.rpt $(BUILD_DIR)/final.gds
-	$(MAKE) checks unit-cells
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_DIR)/mcdi || status=$$?; \
-	$(MAKE) power-report power-report-test signoff-trial signoff-function-115 || status=1; \
+	$(MAKE) -k checks unit-cells || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_DIR)/mcdi || status=1; \
+	$(MAKE) -k power-report power-report-test signoff-trial signoff-function-115 || status=1; \
 	exit $$status
 
 # The release bars compare the figures with runs/signoff.csv and refuse to
