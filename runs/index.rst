@@ -33,6 +33,9 @@ P5-1   2db87af     2        routed, power           +0.46     0          +0.05  
 P5-2   c72ab44     2        routed, power           +0.71     0          +0.09     n/m         n/m    0.923
 P5-3   26d4163     2        routed, power           +0.28     0          +0.08     n/m         n/m    n/m
 R10    488528a     2        SIGNOFF PASS, release   +0.634    0          +0.090    n/m         0      0.929
+B1     3e4f341     2        routed, timing          +0.315    0          +0.065    n/m         n/m    n/m
+B2     9e57164     2        sign-off, 25 passed     +0.563    0          +0.075    n/m         0      0.957
+B3     f5b7755     2        SIGNOFF OPEN            +0.517    0          +0.075    n/m         0      0.952
 =====  ==========  =======  ======================  ========  =========  ========  ==========  =====  ============
 
 For P1, hold is the worst hold slack at the slow corner with ideal clocks
@@ -56,7 +59,12 @@ sign-off's power. R10 is release 1.3 from a clean checkout, with slacks,
 DRC and area from the sign-off command. S1 passed every
 check but the record of release 1.0.1's figures, which its recording run
 renewed. "n/m" marks a figure that the run did not measure, and
-"n/a" a check that does not apply before routing.
+"n/a" a check that does not apply before routing. B1 to B3 are release 1.3
+at 7.692 ns and the builds of release 1.4. B1's slacks are sign-off's from
+its ``slack`` check alone. B2 and B3 ran the whole command, which stopped on
+the testbench's ``ring_sweep`` watchdog in four checks (B2 before the pending
+list named them, B3 with them listed), and their area includes the spare
+cells.
 
 2 Records
 =========
@@ -117,9 +125,13 @@ R10     Release 1.3: make signoff with the trial edit, lanes,
         the whole DRC deck from a clean checkout
         (r10_release, worst paths in r10_paths, power in
         r10_power)
+B1-B3   Release 1.3 at 7.692 ns and the builds of release
+        1.4 before its release run (b1_baseline, path groups
+        of B1 in b1_groups)
 ======  ===================================================
 
 The figures of the last whole sign-off run of the block (``mcdi``) are kept
-in ``signoff.csv``, recorded for release 1.3 before run R10. The
+in ``signoff.csv``, recorded for release 1.4 by the recording run of build
+B3. The
 release bars refuse to write it, so it is written by a recording run of the
 same build as the release run (R3).
