@@ -2442,7 +2442,7 @@ Through-bus, second stage to east pin  4.1 ns       3.13 ns
 The RTL of release 1.4 is that of release 1.3 with the REVISION constant
 changed. No pipeline stage is added, so every field takes the cycles of
 release 1.3 (section 11.1). The flow is that of release 1.3, synthesized for
-the new period, with one setting changed (section 15.4).
+the new period, with the same settings (section 15.4).
 
 15.2 SRAM read
 --------------
@@ -2569,10 +2569,14 @@ with every ps of insertion delay (+3.108 ns at placement, +0.580 ns once the
 tree is built, +0.563 ns in sign-off's timing of run B2, where it is the
 worst setup path of functional mode).
 
-One setting changes. At 7.692 ns the tree's slew aim of 0.18 ns at the slow
-corner left six register clock pins at 0.151 ns at the typical corner,
-above the bound of 0.15 ns. The aim is 0.16 ns, which read 0.104 ns at most
-in run B2.
+The tree's settings stay as they were. In run B1 the slew aim of 0.18 ns at
+the slow corner left six register clock pins at 0.151 ns at the typical
+corner, above the bound of 0.15 ns. An aim of 0.16 ns (run B2) read 0.104 ns
+at most, but made the tree two levels deeper, 0.18 ns later and with 640
+more hold cells, and took the same 0.18 ns from the reset pins' bound. With
+the aim of 0.18 ns on the netlist of release 1.4 (run B3) the worst clock
+pin reads 0.118 ns, and the flow's own check stops any build that exceeds
+0.15 ns.
 
 15.5 Ports, crossings and resets
 --------------------------------

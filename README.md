@@ -6,7 +6,8 @@ fields on 32x32 tiles of decimated luma with a 1,024-point FFT, keeps the
 three strongest correlation peaks of each tile as candidate vectors, scores up
 to eight candidates for every missing pixel by a five-pixel match error, and
 builds the pixel with a vertical-temporal filter. It is one flat macro on IHP
-SG13G2 at 115 MHz with eight 512x64 SRAMs, written in SystemVerilog.
+SG13G2 with eight 512x64 SRAMs, written in SystemVerilog, at 130 MHz in
+release 1.4 and 115 MHz in releases 1.0 to 1.3.
 
 ![Routed layout of release 1.3 (run R10)](doc/images/mcdi_routed.png)
 
@@ -16,6 +17,33 @@ the through-bus in the centre band between its pins, and the logic in the
 middle column.
 
 ## Status
+
+Release 1.4 is the 130 MHz speed grade of release 1.3 (Holbrook-MCDI
+Specification, section 15): the core clock is 7.692 ns at the slow corner,
+with release 1.3's function, outline, pins, port budgets in ns, register
+map and 50 MHz ring clock, so that it drops into a 115 MHz or a 130 MHz
+socket. REVISION reads 0x0140. The RTL is release 1.3's with the REVISION
+constant changed, and the flow is release 1.3's, synthesized for the new
+period. Release 1.3's layout at 7.692 ns already met setup and hold (run
+B1, +0.315 ns and +0.065 ns), since synthesis maps for the shorter period,
+so no logic changed. The SRAM reads keep their margin because the SRAMs are
+clocked from the root of the tree, 1.6 to 1.9 ns ahead of their read
+registers (section 15.2). The plan was reviewed before the release run
+(design review findings 72 to 82).
+
+Release 1.4 is not signed off. The locked testbench's `ring_sweep` run ends
+at its watchdog at 7.692 ns: the watchdog scales with the core period
+(1,326,970 ns), while the run's reset sweep is paced by the 20 ns ring
+clock and needs 1,561,686 ns. Sign-off's bench, coverage, mutants and
+gatesim checks stop on it and stand in `signoff/pending`, with every other
+check passed (build B3: SIGNOFF OPEN, 25 checks passed). `make
+signoff-function-115` runs those four checks with the bench at release
+1.3's 8.695 ns, where they pass, and `make lanes` and the lockstep runs
+report `ring_sweep` at 7.692 ns as a listed miss (`tests/bench_misses.tsv`).
+The cells without fill and spares, 50,935, also exceed the 50,000 set in
+release 1.1 (`make cell-count`, in `signoff/pending`), while the cell area
+with spares, 951,620 um2, is within 1,000,000. The release run follows on a
+commit on which `.ci/run` has passed.
 
 Release 1.3 is a new full-layer implementation of the function of release
 1.2.1 that cuts the workload power from 47.29 mW to 37.26 mW (Holbrook-MCDI
@@ -33,42 +61,53 @@ The plan was reviewed before the release run (design review findings 57 to
 71).
 
 Release 1.3 is signed off: `make signoff` from a clean checkout of commit
-488528a gave **SIGNOFF PASS** at the release bars (30 checks) and every
-project check passed (run R10). The pending list is empty. Two project
-checks changed after the release commit without changing the layout: the
-floorplan check, which CI runs, took utilization after the gate merge and
-read 0.5245 against 53% within 0.5 point, and now counts it on the
-synthesized netlist as the floorplan does (0.5302, commit c3acc6e), and
-`make four-state-netlist` adds the four-state check on the final netlist,
-run on the same netlist as R10 (commit a9a465c).
+488528a gave **SIGNOFF PASS** at the release bars (30 checks, run R10).
+Every project check that `make signoff` ran passed. `make check-floorplan`,
+which CI runs and `make signoff` does not, failed on the release commit: it
+took utilization after the gate merge and read 0.5245 against 53% within 0.5
+point. It now counts utilization on the synthesized netlist as the
+floorplan does (0.5302, commit c3acc6e), with no change to the layout. `make
+four-state-netlist` adds the four-state check on the final netlist, run on
+the same netlist as R10 (commit a9a465c). CI did not run on the release
+commit before R10. From release 1.4 on, the release run starts only on a
+commit on which `.ci/run` has passed, and the README names that CI run.
+
+Each release is rebuilt from its own commit, with the limits file that was
+committed with it. Sign-off's lock check compares that file with the
+project's locked limits of the day, which now give the 130 MHz clock, so a
+rebuild of release 1.3 or earlier fails the lock check alone (seen on a
+clean checkout of 488528a). Every other check reads the committed limits,
+so the older release's own figures come back from `make flow` and
+`signoff run signoff/mcdi.toml --only` with every check but `lock`.
 
 The table gives the specification's targets against the measured figures of
-release 1.3, with the run and commit that produced each. Run records are in
-`runs/`.
+release 1.4, with the run and commit that produced each. B3 is the build of
+release 1.4's layout before its release run (run record B1 to B3); run
+records are in `runs/`.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV | 8.695 ns, setup slack >= 0 | +0.634 ns (func), +3.425 ns (shift), extracted | R10, 488528a | closed |
-| Hold, fast corner | >= 0 | +0.090 ns (func and shift) | R10, 488528a | closed |
-| Ring clock | 20 ns | passed in the slack check | R10, 488528a | closed |
-| Tracker loop, flat timing at the slow corner | positive slack, no exception | +0.867 ns (`make tracker-loop`) | R10, 488528a | closed |
-| Through-bus latency | exactly 2 cycles, pin to pin | 2 cycles on every beat, RTL bench and the final netlist | R10, 488528a | closed |
-| 525-line field | within 1,920,000 cycles | 1,337,513 cycles at two lanes; 1,267,195 at four, 1,236,213 at eight, each equal to release 1.2.1's | R10, 488528a | closed |
-| Function of release 1.2.1 | every port in every cycle, REVISION aside | `make release-lockstep`: 1.2.1's RTL beside 1.3's through the twelve bench runs, 5.6 M samples, 0 differed; `make equiv-release`: 14 outputs and 128 SRAM pins equal, 743 register bits, 13 new registers and 10 new gates listed with their reasons | R10, 488528a | closed |
-| Power on the workload, typical corner | at most 40.00 mW | 37.26 mW, estimate (clock tree 5.88, registers 13.74, logic 5.97, SRAMs 11.67), against 47.29 in release 1.2.1 | R10, 488528a | closed |
-| Pixel rate at four lanes | two cycles a pixel | 1.999 in the motion runs; 2.15 to 2.18 in the unit testbench's worst case (`make assigner-load`) | R10, L2 | open in the worst case |
-| Outline and pins | equal to release 1.2.1's | `make check-pins`: outline and 576 pins (635 shapes) of the abstract and the final DEF equal to 1.2.1's table | R10, 488528a | closed |
-| Trial metal-only edit | no cell added, removed, moved or resized | `make signoff-trial` on REVISION bit 4: 0, 0, 0, 0, one net rerouted | R10, 488528a | closed |
-| Cell area | at most 1,000,000 um2 with the spares | 928,519 um2 without fill | R10, 488528a | closed |
-| Cells of the function | at most 50,000 without fill | 48,582, and 830 spare cells apart | R10, 488528a | closed |
-| Utilization at the floorplan | 53% | 54.67% routed with the spares | R10, 488528a | closed |
-| Outline | 1.4:1, long side west to east, fixed at RTL freeze | 2344.32 x 1674.54 um die (1.4000), 3,925,658 um2, unchanged | R10, 488528a | closed |
-| Signal layers | Metal1 to Metal5, TopMetal2 empty | routing check passed with top layer Metal5 | R10, 488528a | closed |
-| Static IR drop | within 3% per rail | 0.058% (0.70 mV), estimate at the typical corner, feed points every 150 um | R10, 488528a | closed |
-| DRC and LVS | no marker, no mismatch | 0 markers of the main rules, LVS matched; 0 markers of all 862 rules with the extra ones on the 1.3 GDS (`make drc-full`, 1,969 s) | R10, 488528a | closed |
-| Coverage | 90% lines and branches | 99.69% lines, 98.99% branches | R10, 488528a | closed |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 15 of 20; `make register-mutants` 7 of 7 caught | R10, 488528a | closed, survivors listed in F5 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks at the release bars | R10, 488528a | closed |
+| Core clock, slow corner, 5% OCV | 7.692 ns, setup slack >= 0 | +0.517 ns (func), +2.198 ns (shift), extracted | B3, f5b7755 | closed |
+| Hold, fast corner | >= 0 | +0.075 ns (func and shift) | B3, f5b7755 | closed |
+| Ring clock | 20 ns | passed in the slack check | B3, f5b7755 | closed |
+| Tracker loop, flat timing at the slow corner | positive slack, no exception | +0.668 ns (`make tracker-loop`), +0.804 ns in sign-off's timing | B3, f5b7755 | closed |
+| Through-bus latency | exactly 2 cycles, pin to pin | 2 cycles on every beat, RTL bench and the final netlist | B3, f5b7755 | closed |
+| 525-line field | within 1,920,000 cycles | 1,337,513 cycles at two lanes, equal to release 1.3's | B3, f5b7755 | closed |
+| Testbench at 7.692 ns | every run passes | 11 of 12 runs; `ring_sweep` ends at the testbench's watchdog (1,326,970 ns, needs 1,561,686 ns); all 12 pass at 8.695 ns | B3, f5b7755 | open (testbench) |
+| Function of release 1.3 | every port in every cycle, REVISION aside | `make equiv-release`: 8,543 registers, 14 outputs and 128 SRAM pins equal, no difference listed; `make release-lockstep`: 12 runs, 0 outputs differed (`ring_sweep` up to its watchdog) | head | closed |
+| Power on the workload, typical corner | at most 45.00 mW at 130 MHz | 43.35 mW, estimate (clock tree 7.52, registers 15.53, logic 7.12, SRAMs 13.19) | B3, f5b7755 | closed |
+| Cell area | at most 1,000,000 um2 with the spares | 951,620 um2 without fill | B3, f5b7755 | closed |
+| Cells of the function | at most 50,000 without fill (release 1.1) | 50,935, and 764 spare cells apart | B3, f5b7755 | open |
+| Outline and pins | equal to release 1.3's | `make check-pins`: outline and 576 pins (635 shapes) of the abstract and the final DEF equal to the table of release 1.2.1, which release 1.3 kept | B3, f5b7755 | closed |
+| Outline | 1.4:1, long side west to east, fixed at RTL freeze | 2344.32 x 1674.54 um die (1.4000), 3,925,658 um2, unchanged | B3, f5b7755 | closed |
+| Utilization at the floorplan | 53% | 55.26% routed with the spares | B3, f5b7755 | closed |
+| Signal layers | Metal1 to Metal5, TopMetal2 empty | routing check passed with top layer Metal5 | B3, f5b7755 | closed |
+| Static IR drop | within 3% per rail | 0.090% (1.08 mV), estimate at the typical corner, feed points every 150 um | B3, f5b7755 | closed |
+| DRC and LVS | no marker, no mismatch | 0 markers of the main rules, LVS matched | B3, f5b7755 | closed |
+| Coverage | 90% lines and branches | at 7.692 ns stopped by `ring_sweep`; at 8.695 ns 99.69% lines, 98.99% branches | B3 and `make signoff-function-115` | open at 7.692 ns |
+| Mutants | 26 of 30, 14 of 20 control | at 7.692 ns stopped by `ring_sweep`; at 8.695 ns 28 of 30, 15 of 20, the seven survivors of release 1.3 | B3 and `make signoff-function-115` | open at 7.692 ns |
+| Pixel rate at four lanes | two cycles a pixel | 1.999 in the motion runs of release 1.3; 2.15 to 2.18 in the unit testbench's worst case (`make assigner-load`) | R10, L2 | open in the worst case |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed, bench, coverage, mutants and gatesim pending on `ring_sweep` | B3, f5b7755 | open |
 
 ## Releases
 
@@ -88,18 +127,30 @@ their configurations are on commits d3b7194 and 3ce80d6, not on the head.
 
 Open or weak:
 
+- The locked testbench's `ring_sweep` run ends at its watchdog at 7.692 ns
+  (design review finding 82), so release 1.4's function is checked at
+  7.692 ns by eleven of the twelve runs and by `ring_sweep` up to 1,326,970
+  ns, and in full at 8.695 ns only. Sign-off's coverage, mutants and gatesim
+  figures come from the bench at 8.695 ns (`make signoff-function-115`).
+- The cells without fill and spares (50,935) exceed release 1.1's 50,000,
+  because synthesis for 7.692 ns and its repair add about 1,500 cells and
+  the deeper clock tree about 700 with its hold cells (run record B1 to
+  B3).
 - Power and IR drop are estimates at the typical corner, with the SRAMs
   from their Liberty model and the activity from a simulation without cell
   delays, so glitch power is left out. Sign-off's power needs routed wires,
-  so each recovery was judged on the routed database of its build rather
-  than at placement (run record P5).
-- The register-by-register comparison with release 1.2.1 compares next-state
-  functions; the reasons given for the 743 changed register bits are
-  arguments, and the lockstep run shows the ports equal on the twelve bench
-  runs at two lanes only. The SRAM read registers rest on the kit's model,
-  in which the macro's output changes only on a read.
-- The tracker loop's slack fell from +1.191 ns (release 1.2.1) to +0.867 ns,
-  since the spectrum read register's gate delays its launch.
+  so changes are judged on the routed database of their build rather than
+  at placement (run record P5).
+- The register-by-register comparison with release 1.3 compares next-state
+  functions, and the lockstep run shows the ports equal on the twelve bench
+  runs at two lanes only, with the reference's REVISION set to the head's.
+  A register that nothing reads leaves synthesis without a record, so the
+  comparison does not see it (`tools/README.rst`, section 5). The SRAM read
+  registers rest on the kit's model, in which the macro's output changes
+  only on a read.
+- The mean clock arrival at the registers is 2.42 ns at the slow corner,
+  0.27 ns later than release 1.3's, and the reset pins' bound loses what the
+  tree adds (+0.601 ns).
 - At four lanes a pixel takes two cycles in the motion runs, but 2.15 to 2.18
   cycles in the worst case of the vector assigner's unit testbench (eight
   distinct candidates on one word phase, seven new at every boundary), the
@@ -114,13 +165,13 @@ Open or weak:
   places each core reset of the start-up sequence at one timing, at seed 1.
   The twelve bench runs take about 40 s in all.
 - The planned size of 32,500 placed cells was wrong (section 11.1 of the
-  specification); release 1.3 has 48,582 cells without fill and spares.
+  specification); release 1.4 has 50,935 cells without fill and spares.
 - The block is delivered without fill, and the kit's density rules are left
   to the chip (integration notes, section 8).
 - Equivalence holds `test_mode` at 0; the test paths rest on the scan shift
   simulation.
 - Mutants that survive are listed with their answers in run record F5: the
-  same seven as in release 1.2.1. Two survivors of the window read path are
+  same seven as in releases 1.2.1 and 1.3, with the bench at 8.695 ns. Two survivors of the window read path are
   caught only by the assigner's unit testbench (`make mutant-assigner`), and
   the interpolation clock linger survivor stays undecided (run record F4).
 - The vector table's rule that no read goes out while its own write is
@@ -133,9 +184,9 @@ Open or weak:
   compared with sign-off's.
 - `make power-report-test` needs a sign-off run folder and runs in `make
   signoff`, not in CI.
-- CI took 1,355 s on a clean clone of a753393, over its aim of 20 minutes;
-  the comparisons with release 1.2.1 and their tests take about 9 minutes
-  of it.
+- CI takes over its aim of 20 minutes (1,355 s on a753393 before release
+  1.4, which adds the function checks at 8.695 ns); the comparisons with
+  the previous release and their tests take several minutes of it.
 
 ## Building and testing
 
@@ -143,7 +194,10 @@ The test command is `make ci`, which `.ci/run` calls after installing the
 packages it needs. It runs:
 
 - `signoff run signoff/mcdi.toml --only lock,design,bench,coverage,mutants`
-  (the bench's twelve runs on the RTL, coverage and mutants);
+  (the bench's twelve runs on the RTL at 7.692 ns, coverage and mutants),
+  whose `ring_sweep` items stand in `signoff/pending`, and the same checks
+  with the bench at 8.695 ns (`make signoff-function-115-ci`, the design
+  description written by `scripts/bench_clock.py`);
 - the flow through synthesis, floorplan, global placement, scan stitching and
   detailed placement, which stops on an unconstrained endpoint, a constraint
   that matches nothing, an illegal macro or an unconnected supply;
@@ -153,7 +207,11 @@ packages it needs. It runs:
 - a check that the committed supply feed points match the floorplan;
 - `signoff run --early` on the placed DEF, in both modes;
 - `make lanes`: every bench run at `LANES` = 4 and 8, with the field cycles
-  and the pixel rate of each;
+  and the pixel rate of each, at the design's clock of 7.692 ns (`make lanes
+  LANES_PERIOD=8.695` runs them at release 1.3's); a run listed in
+  `tests/bench_misses.tsv` for that clock must fail with the listed message
+  and is reported as a miss, and it fails the target if it passes or fails
+  otherwise;
 - `make normalizer-bench`: the normalizer alone against the reference model,
   bin by bin;
 - `make lanes-luma-load` and `make luma-load-checks`: the motion run with the
@@ -186,7 +244,8 @@ the database through unchanged when nothing is under the margins.
 four-state reset simulation on the RTL and on the final netlist, clock insertion and skew,
 through-bus latency, scan shift on the final netlist, the cell count against
 50,000, and `make check-pins`: the outline and every pin shape of the
-hand-off abstract and of the final DEF equal to release 1.2.1's, whose table
+hand-off abstract and of the final DEF equal to release 1.2.1's, and so to
+release 1.3's, whose table
 `tests/cases/pins/release_1.2.1.tsv` came from run R8's abstract through
 `flow/handoff/pin_table.py`), then the whole sign-off command at the release
 bars on the final database, then `make power-report` (the run's power by
@@ -198,24 +257,28 @@ frozen table keeps the base layers and whose goals allow no cell added,
 removed, moved or resized (section 12.9). `make check-pins-test` shows the
 pin comparison failing on a moved, removed or relayered pin, a taller
 outline, a missing or truncated abstract and a moved DEF pin, and `make
-trial-edit-test` the trial stage stopping on three bad edits.
+trial-edit-test` the trial stage stopping on three bad edits. Last, `make
+signoff` runs `make signoff-function-115`. Every step runs whatever the
+verdict of the steps before it, and the target fails if any did.
 
-Release 1.3 keeps the function of release 1.2.1 at every port in every
-cycle, REVISION aside. `make equiv-release` rebuilds release 1.2.1's RTL
-from commit 3ce80d6 (its `rtl/` and `eco/`, both patches at fuzz 0), gives
-that copy the head's REVISION_VALUE and compares the head's RTL with it
-register by register, registers paired by name. Every output port and SRAM
+Release 1.4 keeps the function of release 1.3 at every port in every
+cycle, REVISION aside. `make equiv-release` rebuilds release 1.3's RTL from
+commit 488528a, gives that copy the head's REVISION_VALUE and compares the
+head's RTL with it register by register, registers paired by name. Every output port and SRAM
 pin must be equal, and every register or clock gate whose next state
 changes, or that only one release has, must match a row of
 `tests/cases/equiv_release/expected.tsv` with the reason that no output
 changes; rows that match nothing fail too. The target stops with a message
-when commit 3ce80d6 is not in the clone. `make equiv-release-test` runs the
+when commit 488528a is not in the clone. `make equiv-release-test` runs the
 cases of `tests/cases/equiv_release/cases.tsv`. `make release-lockstep`
-simulates the same copy of release 1.2.1 beside the head through every
-bench run and compares every output in every cycle once both resets have
-acted; `make release-lockstep-test` leaves 1.2.1's REVISION at 0x0121, which
-must show. The method and its limits are in `tools/README.rst`, section 5.
+simulates the same copy of release 1.3 beside the head through every bench
+run and compares every output in every cycle once both resets have acted;
+`make release-lockstep-test` leaves 1.3's REVISION at 0x0130, which must
+show. The method and its limits are in `tools/README.rst`, section 5.
 
+`make path-groups` writes the worst setup slack and the failing endpoints
+of each path group at placement, the clock tree and global route, from the
+flow's own timing, for a run record (`runs/b1_groups.rst`).
 `make signoff-record` writes the sign-off figures to `runs/signoff.csv` in
 a run of its own, since the release bars compare with them and refuse to
 write them. `make drc-full` runs the `drc` check with the kit's extra rules,
@@ -243,7 +306,7 @@ equivalence run on the team's tools, whose commands and versions are in
 | Path | Content |
 |---|---|
 | `doc/` | specification (`plan.rst`), port and register interface, integration notes, design review table |
-| `rtl/` | RTL of release 1.3, one module per file; top module `mcdi` |
+| `rtl/` | RTL of release 1.4, one module per file; top module `mcdi` |
 | `tb/` | self-checking top-level testbench |
 | `tests/` | test cases the project writes (`tests/cases/`), and the unit testbenches of the normalizer and the vector assigner |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
