@@ -112,7 +112,8 @@ from the SRAM's typical Liberty model), so it is an estimate.
 5 Clocks and resets
 ===================
 
-``clk`` (8.695 ns) and ``ring_clk`` (20 ns) are asynchronous. The block's port
+``clk`` (7.692 ns in release 1.4, 8.695 ns in releases 1.0 to 1.3) and
+``ring_clk`` (20 ns) are asynchronous. The block's port
 budgets count from the mean clock arrival at its port registers, so the chip's
 clock tree balances the block's clock pins against that insertion delay. The
 table below gives the insertion delay of each clock in the Liberty models, at
