@@ -234,7 +234,7 @@ def judge_miss(run, period_ns, misses):
         run.miss = f"listed miss, {'; '.join(run.problems)} ({reason})"
         run.problems = []
     else:
-        run.problems.append(f"listed as a miss with '{message}', but failed otherwise")
+        run.problems.append(f"listed as a miss at {period_ns} ns, but failed with another message")
 
 
 def judge_bench(run, lines, status):

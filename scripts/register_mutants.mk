@@ -75,11 +75,15 @@ register-mutants:
 	runs=$$(echo $$runs | tr ' ' '\n' | sort -u | tr '\n' ' '); \
 	status=0; \
 	$(call register_bench,$(REGISTER_MUTANT_DIR)/design.json,$$runs,$(REGISTER_MUTANT_DIR)/unmutated) > $(REGISTER_MUTANT_DIR)/unmutated.log 2>&1 || status=$$?; \
-	if [ $$status -eq 0 ] && tail -1 $(REGISTER_MUTANT_DIR)/unmutated.log | grep -q '^lanes: PASS'; then \
+	unmutated="passes"; \
+	if [ $$status -eq 0 ] && tail -1 $(REGISTER_MUTANT_DIR)/unmutated.log | grep -q '^lanes: PASS but for listed misses'; then \
+	  unmutated="passes but for the listed misses of tests/bench_misses.tsv"; \
+	  echo "ok   unmutated: $$runs passed but for the listed misses: $$(grep -o 'MISS  [^ ]*' $(REGISTER_MUTANT_DIR)/unmutated.log | cut -c7- | tr '\n' ' ')"; \
+	elif [ $$status -eq 0 ] && tail -1 $(REGISTER_MUTANT_DIR)/unmutated.log | grep -q '^lanes: PASS'; then \
 	  echo "ok   unmutated: $$runs passed"; \
 	else \
 	  echo "FAIL unmutated: $$runs did not all pass, see $(REGISTER_MUTANT_DIR)/unmutated.log"; failed=$$((failed + 1)); \
 	fi; \
 	total=$(words $(REGISTER_MUTANT_CASES)); \
 	if [ $$failed -ne 0 ]; then echo "register-mutants: FAIL, $$failed failures among $$total mutants and the unmutated runs"; exit 1; fi; \
-	echo "register-mutants: PASS, $$total mutants caught with their messages, the unmutated source passes"
+	echo "register-mutants: PASS, $$total mutants caught with their messages, the unmutated source $$unmutated"
