@@ -2658,3 +2658,15 @@ now 7.692 ns, in sign-off and in CI. ``make lanes`` runs every bench run at 2,
 4 and 8 lanes at 7.692 ns, and ``make lanes LANES_PERIOD=8.695`` at the
 clock of release 1.3. The register comparison and the lockstep run of
 section 14.5 now take release 1.3 as the reference.
+
+The testbench's ``ring_sweep`` run cannot finish at 7.692 ns. Its watchdog
+of 1.5 ms is scaled by the core period to 1,326,970 ns, but the run's reset
+sweep steps each reset by 0.9 core periods across a register transfer that
+the 20 ns ring clock paces, so it makes 336 trials at 7.692 ns against 300
+at 8.695 ns and needs 1,561,686 ns. The run is listed as a miss at 7.692 ns
+(``tests/bench_misses.tsv``): ``make lanes`` and the lockstep run accept it
+only when it fails with that watchdog message and report it as a miss, and
+the lockstep compares every output up to the watchdog. Sign-off's bench,
+coverage, mutants and gatesim checks stop on it and stand in the pending
+list, and ``make signoff-function-115`` runs them with the bench at 8.695 ns
+as their stand-in until the testbench is changed.
