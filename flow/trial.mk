@@ -57,6 +57,7 @@ trial-edit-test: $(BUILD_DIR)/final.odb
 	test $$failed -eq 0
 
 # The frozen table, which gives the cell figures, and the checks that give
-# the limits' die area and field cycles, so that every goal has its figure
+# the limits' die area, field cycles and workload power, so that every goal
+# has its figure
 signoff-trial: trial-edit
-	signoff run $(TRIAL_CONFIG) --only frozen,placement,bench,goals --out $(SIGNOFF_DIR)/trial
+	signoff run $(TRIAL_CONFIG) --only frozen,placement,bench,power,goals --out $(SIGNOFF_DIR)/trial
