@@ -122,17 +122,19 @@ zero transition at the pin, rising edge, latest and earliest.
 ===========  ===============  ===============
 Corner       ``clk`` (ns)     ``ring_clk`` (ns)
 ===========  ===============  ===============
-Slow         2.181 / 0.527    0.237 / 0.222
-Fast         0.869 / 0.226    0.111 / 0.103
+Slow         2.500 / 0.730    0.356 / 0.333
+Fast         1.062 / 0.300    0.158 / 0.150
 ===========  ===============  ===============
 
 The earliest ``clk`` figures are those of the SRAM clock pins, which branch
 off at the root of the block's tree (Specification, section 9).
 
-The sign-off run R10 measured a mean arrival at the registers of 2.155 ns
-(``clk``) and 0.413 ns (``ring_clk``) at the slow corner, and 0.885 ns and
-0.172 ns at the fast corner. The SRAMs are clocked from the root of the tree,
-about 1.2 to 1.4 ns ahead of the registers at the slow corner.
+These are the views of release 1.4 (run R11), and section 11 gives release
+1.3's. The sign-off run R11 measured a mean arrival at the registers of
+2.422 ns (``clk``) and 0.497 ns (``ring_clk``) at the slow corner, and
+1.037 ns and 0.210 ns at the fast corner. The SRAMs are clocked from the root
+of the tree, 1.6 to 1.9 ns ahead of their read registers at the slow
+corner.
 
 Each reset pin may be asserted and released at any time. It is synchronized
 for both edges inside the block, must stay low for at least 160 ns, and
@@ -336,13 +338,45 @@ power falls because registers that hold their value are no longer clocked
 wake together at a field start. Only the static drop is specified and
 checked.
 
-12 Not run or estimated
+12 Release 1.4
+==============
+
+Release 1.4 is the 130 MHz speed grade of release 1.3 (run R11). Its
+outline, every pin shape, the port budgets in ns, the register map and the
+start-up sequence are those of release 1.3, and the abstract's pins equal
+release 1.3's (``make check-pins``), so it drops into a socket of either
+clock. REVISION reads 0x0140. Every mask is new. The figures that differ
+are given in the table below.
+
+=================================  ===============  ===============
+Figure                             Release 1.3      Release 1.4
+=================================  ===============  ===============
+Core clock, slow corner            8.695 ns         7.692 ns
+Workload power, typical corner     37.26 mW         43.35 mW
+Static IR drop per rail            0.058%           0.090%
+Mean ``clk`` arrival, slow corner  2.155 ns         2.422 ns
+Mean ``clk`` arrival, fast corner  0.885 ns         1.037 ns
+``clk`` insertion, slow, latest    2.181 ns         2.500 ns
+``ring_clk`` insertion, slow       0.237 ns         0.356 ns
+Spare cells                        830              764
+=================================  ===============  ===============
+
+The power is that of the workload run at 130 MHz. At 115 MHz the same
+netlist takes about 43.35 x 115 / 130 = 38.3 mW, a little more than release
+1.3, because synthesis for 7.692 ns adds logic and the clock tree is deeper.
+The chip's clock tree balances the block's clock pin against the later
+insertion delay of the Liberty models (section 5) at either clock. Two of
+the block's own checks stay open, as the README gives them: the testbench's
+``ring_sweep`` run, which outlasts its watchdog at 7.692 ns and passes at
+8.695 ns, and the cell count against the 50,000 set in release 1.1.
+
+13 Not run or estimated
 =======================
 
 The kit's extra DRC rules are left out at the release bars. They were run on
 the final GDS outside them, with no marker (runs D1 and R5 for release 1.0.1,
-R6 for release 1.1, R7 for release 1.2, R8 for release 1.2.1 and R10 for
-release 1.3). The power and IR-drop figures are estimates
+R6 for release 1.1, R7 for release 1.2, R8 for release 1.2.1, R10 for
+release 1.3 and R11 for release 1.4). The power and IR-drop figures are estimates
 at the typical corner from a functional workload, with the SRAMs' power from
 their Liberty model. The equivalence check holds ``test_mode`` at 0, so the
 test paths are covered by the scan shift simulation alone. Glitch power is not

@@ -36,6 +36,7 @@ R10    488528a     2        SIGNOFF PASS, release   +0.634    0          +0.090 
 B1     3e4f341     2        routed, timing          +0.315    0          +0.065    n/m         n/m    n/m
 B2     9e57164     2        sign-off, 25 passed     +0.563    0          +0.075    n/m         0      0.957
 B3     f5b7755     2        SIGNOFF OPEN            +0.517    0          +0.075    n/m         0      0.952
+R11    68aa93c     2        SIGNOFF FAIL, release   +0.517    0          +0.075    n/m         0      0.952
 =====  ==========  =======  ======================  ========  =========  ========  ==========  =====  ============
 
 For P1, hold is the worst hold slack at the slow corner with ideal clocks
@@ -64,7 +65,9 @@ at 7.692 ns and the builds of release 1.4. B1's slacks are sign-off's from
 its ``slack`` check alone. B2 and B3 ran the whole command, which stopped on
 the testbench's ``ring_sweep`` watchdog in four checks (B2 before the pending
 list named them, B3 with them listed), and their area includes the spare
-cells.
+cells. R11 is release 1.4 from clean checkouts, with the same layout as B3;
+its release bars take no open item, so the four listed checks give SIGNOFF
+FAIL there.
 
 2 Records
 =========
@@ -128,6 +131,11 @@ R10     Release 1.3: make signoff with the trial edit, lanes,
 B1-B3   Release 1.3 at 7.692 ns and the builds of release
         1.4 before its release run (b1_baseline, path groups
         of B1 in b1_groups)
+R11     Release 1.4: make signoff with the trial edit and the
+        function checks at 8.695 ns, lanes at both clocks,
+        the comparisons with release 1.3, hand-off and the
+        whole DRC deck from clean checkouts (r11_release,
+        worst paths in r11_paths, power in r11_power)
 ======  ===================================================
 
 The figures of the last whole sign-off run of the block (``mcdi``) are kept

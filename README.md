@@ -9,9 +9,9 @@ builds the pixel with a vertical-temporal filter. It is one flat macro on IHP
 SG13G2 with eight 512x64 SRAMs, written in SystemVerilog, at 130 MHz in
 release 1.4 and 115 MHz in releases 1.0 to 1.3.
 
-![Routed layout of release 1.3 (run R10)](doc/images/mcdi_routed.png)
+![Routed layout of release 1.4 (run R11)](doc/images/mcdi_routed.png)
 
-The picture shows the routed block of release 1.3, the layout of run R10
+The picture shows the routed block of release 1.4, the layout of run R11
 (`make flow`): the SRAMs in facing pairs against the west and east edges,
 the through-bus in the centre band between its pins, and the logic in the
 middle column.
@@ -31,19 +31,25 @@ clocked from the root of the tree, 1.6 to 1.9 ns ahead of their read
 registers (section 15.2). The plan was reviewed before the release run
 (design review findings 72 to 82).
 
-Release 1.4 is not signed off. The locked testbench's `ring_sweep` run ends
+Release 1.4 is commit 68aa93c, built and checked from clean checkouts in
+run R11 after `.ci/run` had passed on a clean clone of that commit (1,249
+s). It is not signed off. The locked testbench's `ring_sweep` run ends
 at its watchdog at 7.692 ns: the watchdog scales with the core period
 (1,326,970 ns), while the run's reset sweep is paced by the 20 ns ring
 clock and needs 1,561,686 ns. Sign-off's bench, coverage, mutants and
 gatesim checks stop on it and stand in `signoff/pending`, with every other
-check passed (build B3: SIGNOFF OPEN, 25 checks passed). `make
+check passed: R11 gave SIGNOFF FAIL at the release bars, which take no open
+item, with 26 checks passed, the recorded figures among them. `make
 signoff-function-115` runs those four checks with the bench at release
 1.3's 8.695 ns, where they pass, and `make lanes` and the lockstep runs
 report `ring_sweep` at 7.692 ns as a listed miss (`tests/bench_misses.tsv`).
 The cells without fill and spares, 50,935, also exceed the 50,000 set in
 release 1.1 (`make cell-count`, in `signoff/pending`), while the cell area
-with spares, 951,620 um2, is within 1,000,000. The release run follows on a
-commit on which `.ci/run` has passed.
+with spares, 951,622 um2, is within 1,000,000. The trial metal-only edit
+of REVISION bit 4 added, removed, moved and resized no cell, but its
+sign-off stopped on the power goal that the limits of release 1.4 add,
+which it did not measure. Commit a142ce5 adds the power check to it, and
+with that check on R11's trial database its goals passed.
 
 Release 1.3 is a new full-layer implementation of the function of release
 1.2.1 that cuts the workload power from 47.29 mW to 37.26 mW (Holbrook-MCDI
@@ -81,40 +87,42 @@ so the older release's own figures come back from `make flow` and
 `signoff run signoff/mcdi.toml --only` with every check but `lock`.
 
 The table gives the specification's targets against the measured figures of
-release 1.4, with the run and commit that produced each. B3 is the build of
-release 1.4's layout before its release run (run record B1 to B3); run
-records are in `runs/`.
+release 1.4, with the run and commit that produced each. Run records are in
+`runs/`.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV | 7.692 ns, setup slack >= 0 | +0.517 ns (func), +2.198 ns (shift), extracted | B3, f5b7755 | closed |
-| Hold, fast corner | >= 0 | +0.075 ns (func and shift) | B3, f5b7755 | closed |
-| Ring clock | 20 ns | passed in the slack check | B3, f5b7755 | closed |
-| Tracker loop, flat timing at the slow corner | positive slack, no exception | +0.668 ns (`make tracker-loop`), +0.804 ns in sign-off's timing | B3, f5b7755 | closed |
-| Through-bus latency | exactly 2 cycles, pin to pin | 2 cycles on every beat, RTL bench and the final netlist | B3, f5b7755 | closed |
-| 525-line field | within 1,920,000 cycles | 1,337,513 cycles at two lanes, equal to release 1.3's | B3, f5b7755 | closed |
-| Testbench at 7.692 ns | every run passes | 11 of 12 runs; `ring_sweep` ends at the testbench's watchdog (1,326,970 ns, needs 1,561,686 ns); all 12 pass at 8.695 ns | B3, f5b7755 | open (testbench) |
-| Function of release 1.3 | every port in every cycle, REVISION aside | `make equiv-release`: 8,543 registers, 14 outputs and 128 SRAM pins equal, no difference listed; `make release-lockstep`: 12 runs, 0 outputs differed (`ring_sweep` up to its watchdog) | head | closed |
-| Power on the workload, typical corner | at most 45.00 mW at 130 MHz | 43.35 mW, estimate (clock tree 7.52, registers 15.53, logic 7.12, SRAMs 13.19) | B3, f5b7755 | closed |
-| Cell area | at most 1,000,000 um2 with the spares | 951,620 um2 without fill | B3, f5b7755 | closed |
-| Cells of the function | at most 50,000 without fill (release 1.1) | 50,935, and 764 spare cells apart | B3, f5b7755 | open |
-| Outline and pins | equal to release 1.3's | `make check-pins`: outline and 576 pins (635 shapes) of the abstract and the final DEF equal to the table of release 1.2.1, which release 1.3 kept | B3, f5b7755 | closed |
-| Outline | 1.4:1, long side west to east, fixed at RTL freeze | 2344.32 x 1674.54 um die (1.4000), 3,925,658 um2, unchanged | B3, f5b7755 | closed |
-| Utilization at the floorplan | 53% | 55.26% routed with the spares | B3, f5b7755 | closed |
-| Signal layers | Metal1 to Metal5, TopMetal2 empty | routing check passed with top layer Metal5 | B3, f5b7755 | closed |
-| Static IR drop | within 3% per rail | 0.090% (1.08 mV), estimate at the typical corner, feed points every 150 um | B3, f5b7755 | closed |
-| DRC and LVS | no marker, no mismatch | 0 markers of the main rules, LVS matched | B3, f5b7755 | closed |
-| Coverage | 90% lines and branches | at 7.692 ns stopped by `ring_sweep`; at 8.695 ns 99.69% lines, 98.99% branches | B3 and `make signoff-function-115` | open at 7.692 ns |
-| Mutants | 26 of 30, 14 of 20 control | at 7.692 ns stopped by `ring_sweep`; at 8.695 ns 28 of 30, 15 of 20, the seven survivors of release 1.3 | B3 and `make signoff-function-115` | open at 7.692 ns |
+| Core clock, slow corner, 5% OCV | 7.692 ns, setup slack >= 0 | +0.517 ns (func), +2.198 ns (shift), extracted | R11, 68aa93c | closed |
+| Hold, fast corner | >= 0 | +0.075 ns (func and shift) | R11, 68aa93c | closed |
+| Ring clock | 20 ns | passed in the slack check | R11, 68aa93c | closed |
+| Tracker loop, flat timing at the slow corner | positive slack, no exception | +0.668 ns (`make tracker-loop`), +0.804 ns in sign-off's timing | R11, 68aa93c | closed |
+| Through-bus latency | exactly 2 cycles, pin to pin | 2 cycles on every beat, RTL bench and the final netlist | R11, 68aa93c | closed |
+| 525-line field | within 1,920,000 cycles | 1,337,513 cycles at two lanes; 1,267,195 at four, 1,236,213 at eight, each equal to release 1.3's, at 7.692 ns and at 8.695 ns | R11, 68aa93c | closed |
+| Testbench at 7.692 ns | every run passes | 11 of 12 runs; `ring_sweep` ends at the testbench's watchdog (1,326,970 ns, needs 1,561,686 ns); all 12 pass at 8.695 ns | R11, 68aa93c | open (testbench) |
+| Function of release 1.3 | every port in every cycle, REVISION aside | `make equiv-release`: 8,543 registers, 14 outputs and 128 SRAM pins equal, no difference listed; `make release-lockstep`: 12 runs, 5,438,289 samples, 0 differed (`ring_sweep` up to its watchdog) | R11, 68aa93c | closed |
+| Power on the workload, typical corner | at most 45.00 mW at 130 MHz | 43.35 mW, estimate (clock tree 7.52, registers 15.53, logic 7.12, SRAMs 13.19) | R11, 68aa93c | closed |
+| Cell area | at most 1,000,000 um2 with the spares | 951,622 um2 without fill | R11, 68aa93c | closed |
+| Cells of the function | at most 50,000 without fill (release 1.1) | 50,935, and 764 spare cells apart | R11, 68aa93c | open |
+| Outline and pins | equal to release 1.3's | `make check-pins`: outline and 576 pins (635 shapes) of the abstract and the final DEF equal to the table of release 1.2.1, which release 1.3 kept | R11, 68aa93c | closed |
+| Outline | 1.4:1, long side west to east, fixed at RTL freeze | 2344.32 x 1674.54 um die (1.4000), 3,925,658 um2, unchanged | R11, 68aa93c | closed |
+| Utilization at the floorplan | 53% | 55.26% routed with the spares | R11, 68aa93c | closed |
+| Signal layers | Metal1 to Metal5, TopMetal2 empty | routing check passed with top layer Metal5 | R11, 68aa93c | closed |
+| Static IR drop | within 3% per rail | 0.090% (1.08 mV), estimate at the typical corner, feed points every 150 um | R11, 68aa93c | closed |
+| DRC and LVS | no marker, no mismatch | 0 markers of the main rules, LVS matched; 0 markers of all 862 rules with the extra ones on the 1.4 GDS (`make drc-full`, 2,332 s) | R11, 68aa93c | closed |
+| Coverage | 90% lines and branches | at 7.692 ns stopped by `ring_sweep`; at 8.695 ns 99.69% lines, 98.99% branches | R11, 68aa93c, and `make signoff-function-115` | open at 7.692 ns |
+| Mutants | 26 of 30, 14 of 20 control | at 7.692 ns stopped by `ring_sweep`; at 8.695 ns 28 of 30, 15 of 20, the seven survivors of release 1.3 | R11, 68aa93c, and `make signoff-function-115` | open at 7.692 ns |
 | Pixel rate at four lanes | two cycles a pixel | 1.999 in the motion runs of release 1.3; 2.15 to 2.18 in the unit testbench's worst case (`make assigner-load`) | R10, L2 | open in the worst case |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed, bench, coverage, mutants and gatesim pending on `ring_sweep` | B3, f5b7755 | open |
+| Trial metal-only edit | no cell added, removed, moved or resized | REVISION bit 4: 0, 0, 0, 0, one net rerouted; the trial's goals stopped on the power goal it did not measure, and passed with the power check of a142ce5 on R11's trial database | R11, 68aa93c | closed |
+| Hand-off views | read back and tested | 10 views at 7.692 ns, models within 8.5/4.0 ps of flat timing, `make handoff-test` 17 of 17 | R11, 68aa93c | closed |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL at the release bars, 26 checks passed, bench, coverage, mutants and gatesim stopped by `ring_sweep` (pending) | R11, 68aa93c | open |
 
 ## Releases
 
 Each release is a commit of main, listed in the table below with the run
-that rebuilt it from a clean checkout and signed it off. Each release is
+that rebuilt it from a clean checkout and judged it. Each release is
 rebuilt from its own commit: the ECO stages of releases 1.2 and 1.2.1 and
 their configurations are on commits d3b7194 and 3ce80d6, not on the head.
+Such a rebuild now fails sign-off's lock check alone (Status, above).
 
 | Version | REVISION | Commit | Release run |
 |---|---|---|---|
@@ -123,7 +131,8 @@ their configurations are on commits d3b7194 and 3ce80d6, not on the head.
 | 1.1 | unmapped | 5b3b94a | R6: `make signoff` (SIGNOFF PASS, 30 checks at the release bars, every project check passed), `make lanes`, `make handoff`, `make unit-size`, `make drc-full`; last rebuilt byte for byte in R8 |
 | 1.2 | 0x0120 | d3b7194 | R7: `make signoff` (release 1.1 rebuilt byte for byte and SIGNOFF PASS; the ECO SIGNOFF PASS, 31 checks with the frozen comparison; every project check passed on both), `make lanes`, `make eco-lanes`, `make unit-size`, `make eco-handoff`, `make eco-handoff-test`, whole DRC deck on the ECO's GDS; last rebuilt byte for byte in R8 |
 | 1.2.1 | 0x0121 | 3ce80d6 | R8: `make signoff` (releases 1.1 and 1.2 rebuilt byte for byte, each SIGNOFF PASS; the metal-only ECO SIGNOFF OPEN, 29 checks passed and 2 goals open, cells counted by their connections), `make lanes`, `make eco-lanes`, `make metal-lanes`, `make metal-mutants`, `make metal-handoff`, `make metal-handoff-test`, whole DRC deck on the 1.2.1 GDS. Not signed off at the release bars. |
-| 1.3 | 0x0130 | 488528a | R10: `make signoff` (SIGNOFF PASS, 30 checks at the release bars, every project check passed, the trial metal-only edit signed off with no cell added, removed, moved or resized), `make lanes`, `make release-lockstep`, `make equiv-release`, `make register-mutants`, `make handoff`, `make handoff-test`, `make drc-full` |
+| 1.3 | 0x0130 | 488528a | R10: `make signoff` (SIGNOFF PASS, 30 checks at the release bars, every project check that it runs passed, the trial metal-only edit signed off with no cell added, removed, moved or resized), `make lanes`, `make release-lockstep`, `make equiv-release`, `make register-mutants`, `make handoff`, `make handoff-test`, `make drc-full`; `make check-floorplan`, which CI runs, failed on this commit and was mended in c3acc6e with no layout change; CI did not run on this commit |
+| 1.4 | 0x0140 | 68aa93c | R11, after `.ci/run` passed on a clean clone of 68aa93c (1,249 s): `make signoff` (SIGNOFF FAIL at the release bars, 26 checks passed, bench, coverage, mutants and gatesim stopped by the testbench's `ring_sweep` watchdog at 7.692 ns and passed at 8.695 ns; every project check passed but the cell count, 50,935 against 50,000; the trial edit with no cell added, removed, moved or resized, its goals stopped on the unmeasured power goal), `make lanes` at 7.692 and 8.695 ns, `make release-lockstep`, `make equiv-release` and their tests, `make register-mutants`, `make handoff`, `make handoff-test`, `make drc-full`. Not signed off. |
 
 Open or weak:
 
@@ -184,9 +193,9 @@ Open or weak:
   compared with sign-off's.
 - `make power-report-test` needs a sign-off run folder and runs in `make
   signoff`, not in CI.
-- CI takes over its aim of 20 minutes (1,355 s on a753393 before release
-  1.4, which adds the function checks at 8.695 ns); the comparisons with
-  the previous release and their tests take several minutes of it.
+- CI took 1,249 s on a clean clone of release 1.4's commit 68aa93c, over
+  its aim of 20 minutes; the comparisons with release 1.3 and their tests,
+  and the function checks at 8.695 ns, take several minutes of it.
 
 ## Building and testing
 
