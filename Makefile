@@ -32,25 +32,6 @@ SIGNOFF_DIR    := build/signoff
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
 
-# The locked testbench's ring_sweep run outlasts its watchdog at 7.692 ns
-# (signoff/pending), and coverage, mutants and the netlist runs stop on it.
-# They are also taken with the bench at release 1.3's clock of 8.695 ns,
-# which stands in for their figures until the testbench is changed. The
-# configuration is the block's under a name of its own, mcdi_115, so that
-# the pending rows of mcdi do not apply to it.
-FUNCTION_115_DESIGN := build/design_115.json
-FUNCTION_115_CONFIG := build/mcdi_115.toml
-FUNCTION_115_CHECKS ?= design,bench,coverage,mutants,gatesim
-
-.PHONY: signoff-function-115
-signoff-function-115:
-	@mkdir -p $(dir $(FUNCTION_115_DESIGN))
-	python3 scripts/bench_clock.py design.json 8.695 $(FUNCTION_115_DESIGN)
-	sed 's|^design = "design.json"$$|design = "$(FUNCTION_115_DESIGN)"|' $(SIGNOFF_CONFIG) > $(FUNCTION_115_CONFIG)
-	@grep -qx 'design = "$(FUNCTION_115_DESIGN)"' $(FUNCTION_115_CONFIG) \
-	  || { echo "signoff-function-115: FAIL, no design variable in $(SIGNOFF_CONFIG)"; exit 1; }
-	signoff run $(FUNCTION_115_CONFIG) --only $(FUNCTION_115_CHECKS) --out $(SIGNOFF_DIR)/function_115
-
 # Feed points of the supply grid, from the floorplan's straps
 POWER_POINTS := signoff/mcdi.power.toml
 
@@ -67,16 +48,15 @@ signoff-early: $(BUILD_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def --out $(SIGNOFF_DIR)/early
 
 # The project's own checks of the routed block, every check of sign-off at
-# the release bars, then the power by unit and group of that run, the trial
-# metal-only edit on the same database and the function checks at release
-# 1.3's bench clock. The steps after the release bars run whatever their
-# verdict, which the target's status then gives.
+# the release bars, then the power by unit and group of that run and the
+# trial metal-only edit on the same database. The steps after the release
+# bars run whatever their verdict, which the target's status then gives.
 .PHONY: signoff signoff-record
 signoff: $(BUILD_DIR)/final_report.rpt $(BUILD_DIR)/clock_slew.rpt $(BUILD_DIR)/final.gds
 	@status=0; \
 	$(MAKE) -k checks unit-cells || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_DIR)/mcdi || status=1; \
-	$(MAKE) -k power-report power-report-test signoff-trial signoff-function-115 || status=1; \
+	$(MAKE) -k power-report power-report-test signoff-trial || status=1; \
 	exit $$status
 
 # The release bars compare the figures with runs/signoff.csv and refuse to
@@ -102,12 +82,6 @@ worst-paths:
 # ----------------------------------------------------------------------------
 
 .PHONY: ci
-ci: signoff-function signoff-function-115-ci ci-flow equiv check-floorplan check-floorplan-test check-power-points signoff-early lanes \
+ci: signoff-function watchdog-test ci-flow equiv check-floorplan check-floorplan-test check-power-points signoff-early lanes lanes-115 \
     normalizer-bench lanes-luma-load luma-load-checks assigner-load assigner-load-test mutant-assigner register-mutants \
     check-pins-test trial-edit-test equiv-release equiv-release-test release-lockstep release-lockstep-test
-
-# The stand-in at release 1.3's bench clock without the netlist runs, which
-# need the routed block
-.PHONY: signoff-function-115-ci
-signoff-function-115-ci:
-	$(MAKE) signoff-function-115 FUNCTION_115_CHECKS=design,bench,coverage,mutants

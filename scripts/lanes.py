@@ -28,6 +28,8 @@ FIELD_CYCLES = re.compile(r"^FIGURE field_cycles (\d+)$")
 WORKLOAD_LANES = re.compile(r"^longest tile \d+ cycles at LANES (\d+),")
 MOTION_RATE = re.compile(r"^(\w+): (\d+) output cycles for (\d+) pixels, (\d+\.\d+) cycles per pixel at LANES (\d+)$")
 MOTION_FIELD_CYCLES = re.compile(r"^field (\d+): FIELD_CYCLES (\d+),")
+WATCHDOG = re.compile(r"^test \S+, seed \d+, .*, watchdog (\d+) ns$")
+RUN_END = re.compile(r"^\s*(\d+\.\d+) ns \d+ output lines, ")
 
 
 class CheckFailure(Exception):
@@ -193,6 +195,8 @@ class Run:
         self.figures = []
         self.seconds = 0.0
         self.miss = None
+        self.watchdog_ns = None
+        self.end_ns = None
 
 
 # Runs that fail at a given bench clock for a reason outside the design, each
@@ -286,6 +290,29 @@ def read_motion(run, lines):
                                    f"{match.group(3)} pixels), FIELD_CYCLES {field_cycles[index]}"))
 
 
+# Simulated time of a run against its watchdog, which a passing run must print
+def read_duration(run, lines):
+    watchdogs = [float(match.group(1)) for match in map(WATCHDOG.match, lines) if match]
+    ends = [float(match.group(1)) for match in map(RUN_END.match, lines) if match]
+    if watchdogs:
+        run.watchdog_ns = watchdogs[0]
+    if ends:
+        run.end_ns = ends[-1]
+    if run.problems:
+        return
+    if len(watchdogs) != 1:
+        run.problems.append(f"{len(watchdogs)} watchdog figures in the settings line, one expected")
+    if not ends:
+        run.problems.append("no closing line with the run's time")
+
+
+def duration_text(run):
+    if run.watchdog_ns is None or run.end_ns is None:
+        return ""
+    margin = (run.watchdog_ns / run.end_ns - 1.0) * 100.0
+    return f"{run.end_ns:12,.0f} ns of {run.watchdog_ns:12,.0f} ns, margin {margin:5.1f}%"
+
+
 def simulate(run, executable, folder, period_ns, timeout, misses):
     log = folder / f"{file_stem(run.name)}.log"
     command = [str(executable)] + shlex.split(run.plusargs) + [f"+period_ns={period_ns}"]
@@ -295,6 +322,7 @@ def simulate(run, executable, folder, period_ns, timeout, misses):
     run.log = log
     lines = [line.rstrip() for line in log.read_text(errors="replace").splitlines()]
     judge_bench(run, lines, status)
+    read_duration(run, lines)
     if run.name == WORKLOAD_RUN:
         read_workload(run, lines)
     elif run.name == MOTION_RUN:
@@ -394,7 +422,7 @@ def check(arguments, out_dir):
             verdict = "FAIL" if run.problems else "MISS" if run.miss else "PASS"
             failed += bool(run.problems)
             missed += bool(run.miss)
-            detail = f"{run.seconds:5.0f} s"
+            detail = f"{duration_text(run):46s} {run.seconds:5.0f} s"
             if run.problems:
                 detail += ", " + "; ".join(run.problems) + f", see {run.log}"
             elif run.miss:

@@ -2,7 +2,7 @@
 # mcdi.toml -- sign-off configuration of the mcdi block
 # =============================================================================
 include = ["signoff/mcdi.limits.toml", "signoff/mcdi.power.toml", "signoff/mcdi.decks-$decks.toml"]
-design  = "$design"
+design  = "design.json"
 
 # The layout is the final stage's unless -D stage=cts (or place) names an
 # earlier one, whose power is judged before routing
@@ -75,7 +75,6 @@ max    = 3926100
 
 # Deck set: release (main rules) or full (main and extra rules), -D decks=full
 [vars]
-design = "design.json"
 decks = "release"
 build = "build/mcdi"
 stage = "final"
