@@ -76,9 +76,10 @@ UNIT_CELL_CASES := $(sort $(wildcard tests/cases/unit_size/*.v))
 
 .PHONY: unit-size unit-synthesis unit-cells unit-cells-test cell-count
 
-# Cells of the final netlist without fill, counted as runs U1 and R5 count
-# them, against the count that release 1.1 aims at
-CELL_COUNT_MAX ?= 50000
+# Cells of the final netlist without fill and spares, counted as runs U1
+# and R5 count them, against the planned size of the 130 MHz grade. The
+# 115 MHz grade was planned at 50,000.
+CELL_COUNT_MAX ?= 51000
 
 cell-count: $(UNIT_DIR)/final_cells.rpt
 	@total=$$(awk '$$1 == "total" && NF >= 2 { print $$2 }' $<); \
