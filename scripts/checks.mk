@@ -75,7 +75,37 @@ scan-shift:
 # check-pins (flow/handoff.mk) holds the outline and every pin of the final
 # DEF and abstract to release 1.2.1's; its test, check-pins-test, runs on its
 # own like the other tests of a check
-checks: tracker-loop clock-check four-state four-state-netlist xbus-latency scan-shift cell-count check-pins
+checks: tracker-loop clock-check four-state four-state-netlist xbus-latency scan-shift cell-count check-pins check-layout
+
+# Final DEF, netlist and stream against those of release 1.4 (run R11). The
+# stream holds the time at which it was written, in its library and
+# structure records, so it is compared with those times set to zero.
+LAYOUT_BUILD     ?= $(BUILD_DIR)
+LAYOUT_REFERENCE ?= tests/cases/layout/release_1.4.sha256
+
+.PHONY: check-layout
+check-layout:
+	@for file in final.def final.v final.gds; do \
+	  test -f $(LAYOUT_BUILD)/$$file || { echo "check-layout: FAIL, no $(LAYOUT_BUILD)/$$file"; exit 1; }; \
+	done
+	@failed=0; \
+	for file in final.def final.v final.gds; do \
+	  expected=$$(awk -v name=$$file '$$2 == name { print $$1 }' $(LAYOUT_REFERENCE)); \
+	  test -n "$$expected" || { echo "check-layout: FAIL, $(LAYOUT_REFERENCE) has no $$file"; exit 1; }; \
+	  if [ $$file = final.gds ]; then \
+	    line=$$(python3 scripts/gds_digest.py $(LAYOUT_BUILD)/$$file) || { echo "$$line"; exit 1; }; \
+	    measured=$$(echo "$$line" | awk '{ print $$2 }'); \
+	    echo "  $$file  $$(echo "$$line" | awk '{ print $$1 }')  with write times zeroed $$measured"; \
+	  else \
+	    measured=$$(sha256sum $(LAYOUT_BUILD)/$$file | cut -d' ' -f1); \
+	    echo "  $$file  $$measured"; \
+	  fi; \
+	  if [ "$$measured" != "$$expected" ]; then \
+	    echo "  $$file differs from $(LAYOUT_REFERENCE)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "check-layout: FAIL, $$failed of 3 files differ from release 1.4"; exit 1; fi; \
+	echo "check-layout: PASS, final DEF, netlist and stream equal to release 1.4"
 
 # The normalizer alone, bin by bin against the reference model
 .PHONY: normalizer-bench
