@@ -222,3 +222,34 @@ mutant-lockstep-test:
 	else \
 	  echo "FAIL $(firstword $(MUTANT_BAD)): the lockstep run found no difference"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Clock tree depth
+# ----------------------------------------------------------------------------
+
+# Depth of every register's clock path by gate and unit, from the tree
+# stage's DEF and the builder's log, and the hold cells of the final DEF by
+# endpoint. TREE_BUILD names another build folder.
+TREE_BUILD ?= $(BUILD_DIR)
+TREE_DIR   := $(CHECKS_DIR)/tree
+
+.PHONY: tree-depth tree-trial
+tree-depth:
+	@mkdir -p $(TREE_DIR)
+	python3 scripts/clock_tree_depth.py $(TREE_BUILD) | tee $(TREE_DIR)/depth.rpt
+	python3 scripts/hold_cells.py $(TREE_BUILD) | tee $(TREE_DIR)/hold_cells.rpt
+
+# The tree stage again on a copy of the placed database, with the clock
+# constraints of TREE_SDC, and with every clock gate first moved to the
+# centre of its registers when TREE_MOVES=1
+TREE_SDC   ?= constraints/mcdi_func.sdc
+TREE_MOVES ?= 0
+
+tree-trial:
+	@mkdir -p $(TREE_DIR)
+	cp $(TREE_BUILD)/place.odb $(TREE_DIR)/place.odb
+	$(if $(filter 1,$(TREE_MOVES)),python3 scripts/gate_moves.py $(TREE_BUILD) $(TREE_DIR)/gate_moves.tcl)
+	PLACE_DB=$(TREE_DIR)/place.odb SDC=$(TREE_SDC) OUT_DEF=$(TREE_DIR)/cts.def \
+	  $(if $(filter 1,$(TREE_MOVES)),GATE_MOVES=$(TREE_DIR)/gate_moves.tcl) \
+	  $(PNR) scripts/tree_trial.tcl > $(TREE_DIR)/tree_trial.log 2>&1
+	grep -E 'CTS-00(10|18|19|20|21|23|24|25)|CTS-0995' $(TREE_DIR)/tree_trial.log || true
