@@ -831,11 +831,11 @@ The findings are listed in the table below.
        more trials at a shorter core period, so the run needs 1,561,686 ns and
        fails at every LANES.
      - serious
-     - None in the design; the testbench is locked. Listed in signoff/pending
-       and tests/bench_misses.tsv, with the function checks also run at 8.695
-       ns (make signoff-function-115).
-     - make lanes at 7.692 ns (listed miss) and at 8.695 ns; make signoff-
-       function-115 (run R11).
+     - None in the design. Release 1.4 listed the run as a miss and ran the
+       function checks at 8.695 ns as well. Release 1.4.1 sets each run's
+       watchdog from the clocks that pace it (Specification, section 16.2).
+     - make lanes and make lanes-115 (run W1), make watchdog-test, sign-off's
+       bench, coverage, mutants and gatesim at 7.692 ns (run R12).
 
 3 Checked and found sound
 =========================

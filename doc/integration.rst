@@ -365,10 +365,15 @@ The power is that of the workload run at 130 MHz. At 115 MHz the same
 netlist takes about 43.35 x 115 / 130 = 38.3 mW, a little more than release
 1.3, because synthesis for 7.692 ns adds logic and the clock tree is deeper.
 The chip's clock tree balances the block's clock pin against the later
-insertion delay of the Liberty models (section 5) at either clock. Two of
-the block's own checks stay open, as the README gives them: the testbench's
-``ring_sweep`` run, which outlasts its watchdog at 7.692 ns and passes at
-8.695 ns, and the cell count against the 50,000 set in release 1.1.
+insertion delay of the Liberty models (section 5) at either clock.
+
+Release 1.4.1 is release 1.4 signed off (run R12). The two releases share
+one layout: the final DEF and netlist are byte for byte those of run R11,
+and the GDS differs only in the write times of its library and structure
+records (``make check-layout``). Every hand-off view and figure above
+therefore holds for both, and REVISION reads 0x0140 in both. Release 1.4.1
+changes only how the testbench sets each run's watchdog, and the planned
+cell count of the 130 MHz grade (Specification, section 16).
 
 13 Not run or estimated
 =======================
@@ -376,7 +381,7 @@ the block's own checks stay open, as the README gives them: the testbench's
 The kit's extra DRC rules are left out at the release bars. They were run on
 the final GDS outside them, with no marker (runs D1 and R5 for release 1.0.1,
 R6 for release 1.1, R7 for release 1.2, R8 for release 1.2.1, R10 for
-release 1.3 and R11 for release 1.4). The power and IR-drop figures are estimates
+release 1.3, R11 for release 1.4 and R12 for release 1.4.1). The power and IR-drop figures are estimates
 at the typical corner from a functional workload, with the SRAMs' power from
 their Liberty model. The equivalence check holds ``test_mode`` at 0, so the
 test paths are covered by the scan shift simulation alone. Glitch power is not

@@ -728,8 +728,12 @@ Release                  REVISION        CONTROL after reset
 1.2                      0x0120          0x0001
 1.2.1                    0x0121          0x0000
 1.3                      0x0130          0x0000
-1.4                      0x0140          0x0000
+1.4, 1.4.1               0x0140          0x0000
 =======================  ==============  ======================
+
+Releases 1.4 and 1.4.1 share one layout, so they read the same REVISION.
+Release 1.4.1 changes only the testbench's watchdogs (Specification,
+section 16).
 
 FIELD_CYCLES counts ``clk`` cycles from the field launch (section 4.2) to the
 cycle of the field's last output beat, both included. FIELD_COUNT and

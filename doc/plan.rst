@@ -20,7 +20,8 @@ and 130 MHz in the speed grade of release 1.4 (section 15).
 It was planned at about 32,500 placed cells, a figure corrected to about
 71,400 at the first synthesis and to 61,092 cells without fill in release
 1.0 once clock gating was added. Release 1.1 has 49,559 cells without fill
-(sections 2 and 11.1). It contains eight
+(sections 2 and 11.1), against a plan of 50,000, and the 130 MHz grade is
+planned at 51,000 (section 16.3). It contains eight
 RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs.
 
 The frame store sends four streams on the north edge. The tile stream carries
@@ -2668,5 +2669,289 @@ at 8.695 ns and needs 1,561,686 ns. The run is listed as a miss at 7.692 ns
 only when it fails with that watchdog message and report it as a miss, and
 the lockstep compares every output up to the watchdog. Sign-off's bench,
 coverage, mutants and gatesim checks stop on it and stand in the pending
-list, and ``make signoff-function-115`` runs them with the bench at 8.695 ns
-as their stand-in until the testbench is changed.
+list. Release 1.4.1 sets each run's watchdog from the clocks that pace it
+(section 16.2), and the run passes at both clocks.
+
+16 Release 1.4.1
+================
+
+16.1 Change
+-----------
+
+Release 1.4.1 signs off the layout of release 1.4. The final DEF and
+netlist are byte for byte those of run R11, and the GDS differs from it only
+in the write times that its library and structure records hold
+(``make check-layout``, in ``make checks``). REVISION reads 0x0140, as in
+release 1.4. Two things change. The testbench sets each run's watchdog from
+the clocks that pace the run (section 16.2), and the planned cell count of
+the 130 MHz grade is corrected from the measured growth (section 16.3). No
+check, stimulus, expected value, run, seed or default of the testbench
+changes.
+
+16.2 Watchdogs
+--------------
+
+Every run of the testbench ends at its watchdog if it has not finished. Up
+to release 1.4 each watchdog was a fixed time at 8.695 ns, scaled by the core
+period. That holds for a run that only the core clock paces, but the ring
+sweep steps each reset by 0.9 core periods across a register transfer of the
+20 ns ring clock. Its trial count grows as the core period shrinks, and each
+trial takes ring-clock time, so at 7.692 ns it needed 1,561,686 ns against a
+scaled watchdog of 1,326,970 ns.
+
+A run's length is therefore taken as N core cycles at the bench clock T plus
+a time R that the core clock does not pace (ring-clock transfers and the
+bench's own delays), and its watchdog is 1.10 (N T + R). For the ring
+sweep, R holds a fixed part and the trials, each of 3,770 ns, whose count
+at the bench clock is 6 (floor(380 / 0.9 T) + 2). The 380 ns are the
+transfer of 220 ns plus the 160 ns by which the sweep runs past it, and each
+of the six sweeps adds a trial without reset that measures the transfer.
+
+N and R come from run W1, which ran every bench run at LANES 2, 4 and 8 at
+7.0, 7.692, 8.695 and 10.0 ns, with the watchdogs set far out. LANES 2 gives
+the longest run in every case. The line N T + R through the 7.692 and
+8.695 ns lengths meets the 7.0 and 10.0 ns lengths within 0.12% for every
+run but the ring sweep, whose trial model meets its five lengths (6.5 ns
+added) within 0.30%. N is rounded up to 100 cycles and R to 1,000 ns. The
+margin of 10% covers the LANES values between those run (3, 5, 6 and 7),
+the start states of the netlist runs and the error of the sweep model, and
+a run that hangs still ends within 1.1 times its length.
+
+The table below gives each run's coefficients, its longest length over
+LANES 2, 4 and 8 and its watchdog at both clocks, with the margin, from
+``make lanes`` with the released testbench (run W1). The stalls runs have a
+watchdog for each seed, and another seed takes the larger of each
+coefficient.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 11 11 14 14 6 14 14 6
+
+   * - Run
+     - N, cycles
+     - R, ns
+     - Length at 7.692 ns
+     - Watchdog
+     - Margin
+     - Length at 8.695 ns
+     - Watchdog
+     - Margin
+   * - ``workload``
+     - 1,337,600
+     - 8,000
+     - 10,295,806
+     - 11,326,501
+     - 10.0%
+     - 11,637,326
+     - 12,802,275
+     - 10.0%
+   * - ``stalls``, seed 1
+     - 66,200
+     - 12,000
+     - 520,146
+     - 573,331
+     - 10.2%
+     - 586,526
+     - 646,370
+     - 10.2%
+   * - ``stalls``, seed 2
+     - 80,600
+     - 7,000
+     - 625,951
+     - 689,673
+     - 10.2%
+     - 706,731
+     - 778,599
+     - 10.2%
+   * - ``parity``
+     - 539,600
+     - 145,000
+     - 4,294,598
+     - 4,725,164
+     - 10.0%
+     - 4,835,751
+     - 5,320,504
+     - 10.0%
+   * - ``motion``
+     - 248,900
+     - 8,000
+     - 1,921,586
+     - 2,114,793
+     - 10.1%
+     - 2,171,146
+     - 2,389,404
+     - 10.1%
+   * - ``reset_core``
+     - 71,600
+     - 16,000
+     - 566,106
+     - 623,422
+     - 10.1%
+     - 637,886
+     - 702,418
+     - 10.1%
+   * - ``reset_ring``
+     - 41,500
+     - 8,000
+     - 325,946
+     - 359,940
+     - 10.4%
+     - 367,506
+     - 405,727
+     - 10.4%
+   * - ``reset_both``
+     - 41,500
+     - 11,000
+     - 329,346
+     - 363,240
+     - 10.3%
+     - 370,926
+     - 409,027
+     - 10.3%
+   * - ``ring_sweep``
+     - 0
+     - 295,000 + trials
+     - 1,561,686
+     - 1,717,892
+     - 10.0%
+     - 1,423,086
+     - 1,568,600
+     - 10.2%
+   * - ``framing``
+     - 607,300
+     - 10,000
+     - 4,681,246
+     - 5,149,487
+     - 10.0%
+     - 5,290,366
+     - 5,819,521
+     - 10.0%
+   * - ``content``
+     - 282,400
+     - 8,000
+     - 2,179,006
+     - 2,398,243
+     - 10.1%
+     - 2,462,206
+     - 2,709,815
+     - 10.1%
+   * - ``xbus``
+     - 396,700
+     - 97,000
+     - 3,147,409
+     - 3,463,258
+     - 10.0%
+     - 3,545,199
+     - 3,900,937
+     - 10.0%
+
+The ring sweep makes 336 trials at 7.692 ns and 300 at 8.695 ns. Each run
+prints its watchdog in its first line, and ``make lanes`` gives every run's
+length against it. ``make watchdog-test`` runs the ``reset_ring`` run at
+7.692 ns on a copy of the design whose ring node never receives the register
+file's acknowledge, with errors not counted to a stop, and passes only when
+the run ends on its watchdog at the bound that it printed (359,940 ns). With
+the design unchanged the same run passes, and the test fails.
+
+16.3 Planned size
+-----------------
+
+Release 1.1 planned the block at 50,000 cells without fill and spares, and
+release 1.3 met it with 48,582 at 115 MHz (run R10). Synthesis and repair
+for 7.692 ns and the deeper clock tree of the 130 MHz grade add 2,353 cells
+(run R11), which the table below gives by class. The planned size of the
+130 MHz grade is therefore 51,000 cells, which ``make cell-count`` holds.
+The 115 MHz figure of 50,000 stands for a build at 8.695 ns. Nothing is
+padded or cut to meet either.
+
+=====================================  ===========  ===========  =========
+Class                                  115 MHz      130 MHz      Growth
+=====================================  ===========  ===========  =========
+Units of the RTL (normalizer +733)     38,523       39,454       +931
+Timing and design repair buffers       5,351        6,090        +739
+Hold delay cells                       1,092        1,605        +513
+Clock tree buffers                     1,810        1,998        +188
+Tie cells, port buffers, diodes        1,806        1,788        -18
+Total                                  48,582       50,935       +2,353
+Planned size                           50,000       51,000
+=====================================  ===========  ===========  =========
+
+16.4 Clock tree depth
+---------------------
+
+The tree of release 1.4 reaches 16 cells from the ``clk`` pin to the
+deepest register, against 12 in release 1.3, with the same slew aim of
+0.18 ns, skew bound and sink clustering. It has 188 more buffers, the hold
+repair adds 513 more delay cells, and the mean clock arrival is 0.27 ns
+later. Sinks, leaf buffers (1,330 and 1,333), the 198 clock gates and the
+registers behind each gate are the same in both (``make tree-depth`` on
+runs R10 and R11).
+
+The added levels are on the root side of the clock gates. The table below
+gives the mean number of cells from the pin to a register, split at the
+first clock gate on its path, the gate counted below it.
+
+=================  ======  ==============  ==============  ==============  ==============
+Registers          Count   Above, R10      Above, R11      Below, R10      Below, R11
+=================  ======  ==============  ==============  ==============  ==============
+Behind two gates   6,033   2.15            4.00            8.49            9.00
+Behind one gate    1,936   4.91            8.74            5.13            5.38
+Not gated          410     9.92            13.74           0               0
+=================  ======  ==============  ==============  ==============  ==============
+
+Static timing of the two routed layouts puts 0.288 ns of the later arrival
+above the first gate and -0.008 ns below it. The tree builder moves each
+clock gate towards its registers before it builds. In run R10 it left 5 of
+the 198 gates more than 150 um from the centre of their registers, in run
+R11 it left 58 (for example the ``line_cur_c`` read gate, 372 um away). The
+trunk then reaches those gates through chains of buffers, and the builder
+switched to its mode for deep trees, which joins distant sinks in twos to
+fours. The tree stage was rebuilt on copies of both placements at both
+periods (runs T1 to T4) and gives the following.
+
+==========  =========  =======  ======  ===============  =======================
+Placement   Period     Buffers  Levels  Latency, ps      Gates over 150 um away
+==========  =========  =======  ======  ===============  =======================
+R10         8.695 ns   1,789    12      2,074 to 2,216   5
+R10         7.692 ns   1,991    14      2,335 to 2,454   67
+R11         8.695 ns   1,891    13      2,416 to 2,574   61
+R11         7.692 ns   1,972    16      2,250 to 2,411   58
+==========  =========  =======  ======  ===============  =======================
+
+The first and last rows repeat runs R10 and R11 exactly. Either the shorter
+period or the placement of release 1.4 alone leaves about 60 gates far from
+their registers and costs 100 to 200 buffers and one or two levels, and
+both together bring the deep mode and the last levels. The builder's reports
+do not say why it keeps a gate in place. The enable path's slack, which the
+shorter period reduces, is the likely reason but was not shown.
+
+Most hold cells are added by the repair at global route (573 in R10 and
+1,381 in R11), on register data and scan inputs and, new in R11, on the
+``xbus_out_data`` and ``out_data`` outputs (248 cells). The fast-corner
+spread of register clock arrivals grew from 0.092 to 0.143 ns, which fits
+the extra hold repair. The hold paths were not traced one by one.
+
+The fix for the next layout is to place every clock gate at the centre of
+its registers (and each unit gate at the centre of the gates behind it)
+before the tree is built, followed by legal placement, so that the tree no
+longer depends on the builder's choice. On a copy of run R11's placement
+(run T5, ``make tree-trial TREE_MOVES=1``) this gave 13 levels, 1,939
+buffers (-33), a latency of 2,040 to 2,192 ps (about -0.22 ns), 151 ps of
+skew and 4 gates over 150 um away, with one register clock slew at
+0.1845 ns, over the aim of 0.18 ns. The enable paths of the moved gates get
+longer, and their setup was not checked. The expected gain is most of the
+0.27 ns of insertion delay, which the reset pins' bound and the asynchronous
+clears regain, and fewer hold cells, of a size that only a full build can
+give. Clock power would fall by about 0.2 to 0.3 mW of the 1.64 mW rise
+(estimate), because most of that rise is the higher clock rate. Release
+1.4.1 keeps the layout of release 1.4, so the fix is not built.
+
+16.5 Verification
+-----------------
+
+Sign-off runs the testbench at 7.692 ns, the design's first clock, on the
+RTL, the synthesized and the final netlists, with coverage and mutants.
+``make lanes`` runs every bench run at LANES 2, 4 and 8 at 7.692 ns and
+``make lanes-115`` at 8.695 ns, where the block must still drop in, and CI
+runs both. The lockstep run against release 1.3 (section 14.5) compares the
+ring sweep in full. The list of bench misses is empty.

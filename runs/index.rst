@@ -136,6 +136,11 @@ R11     Release 1.4: make signoff with the trial edit and the
         the comparisons with release 1.3, hand-off and the
         whole DRC deck from clean checkouts (r11_release,
         worst paths in r11_paths, power in r11_power)
+W1      Lengths of every bench run at four core clocks and
+        the watchdogs of release 1.4.1 (w1_watchdog)
+T1-T5   Tree stage again on the placements of R10 and R11 at
+        both clocks, and with the clock gates moved
+        (t1_tree)
 ======  ===================================================
 
 The figures of the last whole sign-off run of the block (``mcdi``) are kept

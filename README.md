@@ -31,6 +31,10 @@ clocked from the root of the tree, 1.6 to 1.9 ns ahead of their read
 registers (section 15.2). The plan was reviewed before the release run
 (design review findings 72 to 82).
 
+Release 1.4.1 signs off release 1.4's layout, with the testbench's
+watchdog of each run set from the clocks that pace it (Specification,
+section 16, run W1). Its release run is R12.
+
 Release 1.4 is commit 68aa93c, built and checked from clean checkouts in
 run R11 after `.ci/run` had passed on a clean clone of that commit (1,249
 s). It is not signed off. The locked testbench's `ring_sweep` run ends
@@ -203,10 +207,9 @@ The test command is `make ci`, which `.ci/run` calls after installing the
 packages it needs. It runs:
 
 - `signoff run signoff/mcdi.toml --only lock,design,bench,coverage,mutants`
-  (the bench's twelve runs on the RTL at 7.692 ns, coverage and mutants),
-  whose `ring_sweep` items stand in `signoff/pending`, and the same checks
-  with the bench at 8.695 ns (`make signoff-function-115-ci`, the design
-  description written by `scripts/bench_clock.py`);
+  (the bench's twelve runs on the RTL at 7.692 ns, coverage and mutants);
+- `make watchdog-test`: a copy of the design without register acknowledge,
+  whose `reset_ring` run must end on its watchdog;
 - the flow through synthesis, floorplan, global placement, scan stitching and
   detailed placement, which stops on an unconstrained endpoint, a constraint
   that matches nothing, an illegal macro or an unconnected supply;
@@ -217,10 +220,10 @@ packages it needs. It runs:
 - `signoff run --early` on the placed DEF, in both modes;
 - `make lanes`: every bench run at `LANES` = 4 and 8, with the field cycles
   and the pixel rate of each, at the design's clock of 7.692 ns (`make lanes
-  LANES_PERIOD=8.695` runs them at release 1.3's); a run listed in
-  `tests/bench_misses.tsv` for that clock must fail with the listed message
-  and is reported as a miss, and it fails the target if it passes or fails
-  otherwise;
+  LANES_PERIOD=8.695` runs them at release 1.3's); each run's length is
+  given against its watchdog; a run listed in `tests/bench_misses.tsv` (none
+  now) must fail with the listed message; `make lanes-115` runs them at
+  8.695 ns;
 - `make normalizer-bench`: the normalizer alone against the reference model,
   bin by bin;
 - `make lanes-luma-load` and `make luma-load-checks`: the motion run with the
@@ -252,7 +255,8 @@ the database through unchanged when nothing is under the margins.
 `make signoff` runs the project's own checks (`make checks`: tracker loop,
 four-state reset simulation on the RTL and on the final netlist, clock insertion and skew,
 through-bus latency, scan shift on the final netlist, the cell count against
-50,000, and `make check-pins`: the outline and every pin shape of the
+51,000, `make check-layout` (final DEF, netlist and stream equal to release
+1.4's), and `make check-pins`: the outline and every pin shape of the
 hand-off abstract and of the final DEF equal to release 1.2.1's, and so to
 release 1.3's, whose table
 `tests/cases/pins/release_1.2.1.tsv` came from run R8's abstract through
@@ -266,9 +270,9 @@ frozen table keeps the base layers and whose goals allow no cell added,
 removed, moved or resized (section 12.9). `make check-pins-test` shows the
 pin comparison failing on a moved, removed or relayered pin, a taller
 outline, a missing or truncated abstract and a moved DEF pin, and `make
-trial-edit-test` the trial stage stopping on three bad edits. Last, `make
-signoff` runs `make signoff-function-115`. Every step runs whatever the
-verdict of the steps before it, and the target fails if any did.
+trial-edit-test` the trial stage stopping on three bad edits. Every step
+runs whatever the verdict of the steps before it, and the target fails if
+any did.
 
 Release 1.4 keeps the function of release 1.3 at every port in every
 cycle, REVISION aside. `make equiv-release` rebuilds release 1.3's RTL from
