@@ -2721,7 +2721,9 @@ The table below gives each run's coefficients, its longest length over
 LANES 2, 4 and 8 and its watchdog at both clocks, with the margin, from
 ``make lanes`` with the released testbench (run W1). The stalls runs have a
 watchdog for each seed, and another seed takes the larger of each
-coefficient.
+coefficient. The motion run is also given the luma-load fields
+(``make lanes-luma-load``), which load the luma reads most and make it a
+third longer at LANES 2, so its watchdog is set by them.
 
 .. list-table::
    :header-rows: 1
@@ -2773,14 +2775,23 @@ coefficient.
      - 5,320,504
      - 10.0%
    * - ``motion``
-     - 248,900
+     - 331,700
      - 8,000
      - 1,921,586
-     - 2,114,793
-     - 10.1%
+     - 2,815,380
+     - 46.5%
      - 2,171,146
-     - 2,389,404
-     - 10.1%
+     - 3,181,345
+     - 46.5%
+   * - ``motion``, luma-load fields
+     - 331,700
+     - 8,000
+     - 2,558,286
+     - 2,815,380
+     - 10.0%
+     - 2,890,886
+     - 3,181,345
+     - 10.0%
    * - ``reset_core``
      - 71,600
      - 16,000

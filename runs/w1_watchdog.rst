@@ -62,7 +62,8 @@ watchdog to 1.10 times N T + R, with N rounded up to 100 cycles and R to
 1,000 ns, and the ring sweep's to 1.10 times 295,000 ns plus 3,770 ns per
 trial. ``make lanes`` and ``make lanes-115`` with it passed all 36 runs at
 each clock, with field cycles 1,337,513, 1,267,195 and 1,236,213 at LANES
-2, 4 and 8, and every margin between 10.0% and 10.4%. The table of
+2, 4 and 8, and every margin at LANES 2 between 10.0% and 10.4% but the
+motion run's (below). The table of
 section 16.2 of the Specification holds the figures. Lines of the report at
 7.692 ns:
 
@@ -75,6 +76,21 @@ section 16.2 of the Specification holds the figures. Lines of the report at
 
 The first setting gave both stalls runs seed 2's coefficients, which left
 seed 1 a margin of 33.6%. Each seed now has its own (e17faf0).
+
+CI on commit 0908215 stopped at ``make lanes-luma-load``. The motion run on
+the luma-load fields of ``tests/cases/luma_load`` takes 4.02 cycles a pixel
+at LANES 2 and ended at the watchdog that the released fields had set:
+
+.. code-block:: text
+
+   FAIL  test=motion   4 s, BENCH FAIL: watchdog after 2114793 ns in step 'even then odd vertical motion'
+
+Those fields were measured at the four clocks in the same way (2,328,826,
+2,558,286, 2,890,886 and 3,323,726 ns at LANES 2, N = 331,605 cycles, R =
+7,580 ns, within 0.003%), and the motion run's watchdog now comes from them,
+which leaves the released fields a margin of 46.5%. The lanes case of
+``tests/cases/lanes`` still fails the motion run on its own bound (``3.363
+cycles per pixel at four lanes, two expected``), not on the watchdog.
 
 ``make watchdog-test`` ran ``reset_ring`` at 7.692 ns on a copy of the
 design whose ring node never receives the register file's acknowledge, with
