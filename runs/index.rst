@@ -37,6 +37,7 @@ B1     3e4f341     2        routed, timing          +0.315    0          +0.065 
 B2     9e57164     2        sign-off, 25 passed     +0.563    0          +0.075    n/m         0      0.957
 B3     f5b7755     2        SIGNOFF OPEN            +0.517    0          +0.075    n/m         0      0.952
 R11    68aa93c     2        SIGNOFF FAIL, release   +0.517    0          +0.075    n/m         0      0.952
+R12    81715ad     2        SIGNOFF PASS, release   +0.517    0          +0.075    n/m         0      0.952
 =====  ==========  =======  ======================  ========  =========  ========  ==========  =====  ============
 
 For P1, hold is the worst hold slack at the slow corner with ideal clocks
@@ -141,6 +142,11 @@ W1      Lengths of every bench run at four core clocks and
 T1-T5   Tree stage again on the placements of R10 and R11 at
         both clocks, and with the clock gates moved
         (t1_tree)
+R12     Release 1.4.1: make signoff with the trial edit,
+        check-layout on two checkouts, lanes at both clocks,
+        the comparisons with release 1.3, hand-off, tree depth
+        and the whole DRC deck from clean checkouts
+        (r12_release)
 ======  ===================================================
 
 The figures of the last whole sign-off run of the block (``mcdi``) are kept
