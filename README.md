@@ -105,10 +105,10 @@ day.
 - Equivalence holds `test_mode` at 0. The test paths rest on the scan shift
   simulation.
 - The block is delivered without fill (integration notes, section 8).
-- CI took 1,504 s on a clean clone of commit 2c761fe on a newly started
-  machine, and 1,059 s on the release commit, against its aim of 20
-  minutes. The comparisons with release 1.3 and their tests take several
-  minutes of it.
+- CI took 1,059 s on a clean clone of the release commit and 1,079 s on
+  commit d59373f, but 1,504 s on commit 2c761fe on a newly started machine,
+  over its aim of 20 minutes. The comparisons with release 1.3 and their
+  tests take several minutes of it.
 
 ## Building and testing
 
