@@ -7,8 +7,8 @@
 # Edit
 # ----------------------------------------------------------------------------
 
-# Bit 4 reads 0 in 0x0140 from a tielo. The edit moves it to the tiehi
-# beside it, and the tielo takes over the spare's own net, so both cells
+# Bit 4 reads 1 in 0x0150 from a tiehi. The edit moves it to the tielo
+# beside it, and the tiehi takes over the spare's own net, so both cells
 # keep exactly one connection.
 set trial_revision_bits {4}
 
