@@ -17,6 +17,7 @@ switch $::stage {
   spares       { check_run {clocked timed} }
   check_mode   { check_run {clocked timed} }
   place        { check_run {placement power_grid clocked timed} }
+  gate_place   { check_run {placement power_grid clocked timed} }
   report       { check_run {clocked timed} }
   cts          { check_run -allow STA-1556 {placement power_grid clocked timed} }
   clock_report { check_run -allow STA-1556 {clocked timed} }
