@@ -31,6 +31,17 @@ PNR_ALLOW  := DRT-9890
 PNR         = $(PNR_TOOL) --no-guess --allow $(PNR_ALLOW) -exit
 STAGE_HOOK := tools/stage_end.tcl
 
+# Options of the hold repair that only this placer has, sourced by every
+# stage that repairs
+REPAIR_OPTIONS := tools/repair_options.tcl
+
+# Reports that time both corners in one session, where STA-1556 (a command
+# that names no corner takes the first) is let pass as in the stage hook
+PNR_TWO_CORNERS = $(PNR_TOOL) --no-guess --allow $(PNR_ALLOW),STA-1556 -exit
+
+# Fails a tree stage whose builder entered its mode for deep trees
+CHECK_TREE_MODE = bash tools/tree_mode.sh
+
 # Timing models leave out exceptions with -through or -to, which LPN-0006
 # reports. The reset pins' bound into their synchronizers is of that kind,
 # so the model sessions let it pass. The model then times those two pins as
