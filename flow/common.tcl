@@ -11,6 +11,12 @@ set_thread_count $::env(FLOW_THREADS)
 
 source $flow_dir/settings/common.tcl
 
+# Repair options that belong to the tool that runs the flow
+set hold_repair_options {}
+if {[info exists ::env(REPAIR_OPTIONS)] && $::env(REPAIR_OPTIONS) ne ""} {
+  source $::env(REPAIR_OPTIONS)
+}
+
 # ----------------------------------------------------------------------------
 # Opening a design
 # ----------------------------------------------------------------------------

@@ -9,7 +9,7 @@ source $flow_dir/settings/place.tcl
 source $flow_dir/settings/cts.tcl
 source $flow_dir/checks.tcl
 
-open_stage_corners place
+open_stage_corners gate_place
 read_constraints
 
 set_dont_use $repair_dont_use
@@ -167,12 +167,14 @@ set_sram_hold_uncertainty
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Repair at both corners
+# Repair at the slow corner
 # ----------------------------------------------------------------------------
 
+# Hold waits for the global routes. On placement estimates the SRAM inputs
+# read up to 0.2 ns shorter than extracted, and cells added for them here
+# were not needed in the routed block.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement
 global_connect

@@ -29,7 +29,7 @@ global_route -start_incremental
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 
 lassign [layout_state] cells_after nets_after

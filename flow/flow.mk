@@ -55,7 +55,7 @@ SYNTH_WORDS ?= 0
 
 OPENROAD ?= openroad
 
-export DESIGN BUILD_DIR FLOW_THREADS PLATFORM_DIR STAGE_HOOK
+export DESIGN BUILD_DIR FLOW_THREADS PLATFORM_DIR STAGE_HOOK REPAIR_OPTIONS
 export TECH_LEF STDCELL_LEF SRAM_LEF STDCELL_SLOW_LIB SRAM_SLOW_LIB STDCELL_FAST_LIB SRAM_FAST_LIB
 export STDCELL_TYP_LIB SRAM_TYP_LIB
 export SDC_FUNC SDC_SHIFT
@@ -82,7 +82,7 @@ define run_stage
 	echo "stage $(1): $$(( $$(date +%s) - start )) s" | tee $(BUILD_DIR)/logs/$(1).time
 endef
 
-FLOW_COMMON := flow/common.tcl flow/checks.tcl flow/settings/common.tcl flow/settings/spares.tcl $(STAGE_HOOK) $(KIT_FILES) $(SDC_FILES)
+FLOW_COMMON := flow/common.tcl flow/checks.tcl flow/settings/common.tcl flow/settings/spares.tcl $(STAGE_HOOK) $(REPAIR_OPTIONS) $(KIT_FILES) $(SDC_FILES)
 
 .PHONY: FORCE
 FORCE:
@@ -224,11 +224,20 @@ $(BUILD_DIR)/place_report.rpt: $(BUILD_DIR)/report.sha256
 
 CTS_SETTINGS := $(PLACE_SETTINGS) flow/settings/cts.tcl flow/settings/floorplan.tcl
 
-$(BUILD_DIR)/cts.sha256: $(BUILD_DIR)/place.odb FORCE
-	$(call stamp_inputs,$(BUILD_DIR)/place.odb $(FLOW_COMMON) $(CORNER_FILES) flow/cts.tcl $(CTS_SETTINGS),$(TOOL_VERSIONS))
+# Clock gates onto their registers, before the tree is built
+$(BUILD_DIR)/gate_place.sha256: $(BUILD_DIR)/place.odb FORCE
+	$(call stamp_inputs,$(BUILD_DIR)/place.odb $(FLOW_COMMON) flow/gate_place.tcl $(CTS_SETTINGS) flow/settings/scan.tcl,$(TOOL_VERSIONS))
+
+$(BUILD_DIR)/gate_place.odb: $(BUILD_DIR)/gate_place.sha256
+	$(call run_stage,gate_place)
+	@head -2 $(BUILD_DIR)/gate_place.rpt
+
+$(BUILD_DIR)/cts.sha256: $(BUILD_DIR)/gate_place.odb FORCE
+	$(call stamp_inputs,$(BUILD_DIR)/gate_place.odb $(FLOW_COMMON) $(CORNER_FILES) flow/cts.tcl $(CTS_SETTINGS),$(TOOL_VERSIONS))
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.sha256
 	$(call run_stage,cts)
+	@$(CHECK_TREE_MODE) $(BUILD_DIR)/logs/cts.log | tee $(BUILD_DIR)/tree_mode.rpt
 
 $(BUILD_DIR)/clock_report.sha256: $(BUILD_DIR)/cts.odb FORCE
 	$(call stamp_inputs,$(BUILD_DIR)/cts.odb $(FLOW_COMMON) $(CORNER_FILES) flow/clock_report.tcl flow/reporting.tcl $(CTS_SETTINGS) flow/settings/scan.tcl,$(TOOL_VERSIONS))
@@ -437,7 +446,7 @@ equiv: $(BUILD_DIR)/scan.odb
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan global_place scan mode-checks spares spares-placed place report picture cts clock-report \
+.PHONY: synth floorplan global_place scan mode-checks spares spares-placed place report picture gate-place cts clock-report \
         global-route route final final-report clock-slew gds routed-picture eco flow \
         ci-flow equiv check-floorplan check-floorplan-test outline path-groups clean-flow
 
@@ -451,6 +460,7 @@ spares-placed:  $(BUILD_DIR)/spares_placed.rpt
 place:          $(BUILD_DIR)/place.odb
 report:         $(BUILD_DIR)/place_report.rpt
 picture:        $(PICTURE)
+gate-place:     $(BUILD_DIR)/gate_place.odb
 cts:            $(BUILD_DIR)/cts.odb
 clock-report:   $(BUILD_DIR)/cts_report.rpt
 global-route:   $(BUILD_DIR)/global_route.odb

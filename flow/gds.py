@@ -72,7 +72,11 @@ empty = sorted(name for name in masters if layout.cell(name).is_empty())
 if missing or empty:
     sys.exit(f"gds: masters without a kit layout: {missing[:5]}, empty cells: {empty[:5]}")
 
-layout.write(output)
+# No write times in the library and structure records, so that two builds
+# of one layout give the same stream byte for byte
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(output, save)
 
 instances = sum(masters.values())
 print(f"gds: {output}, top cell {top.name}, {instances} instances of {len(masters)} masters, "

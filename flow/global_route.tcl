@@ -40,7 +40,7 @@ global_route -start_incremental
 set_sram_hold_uncertainty
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 
 global_route -end_incremental
