@@ -77,35 +77,46 @@ scan-shift:
 # own like the other tests of a check
 checks: tracker-loop clock-check four-state four-state-netlist xbus-latency scan-shift cell-count check-pins check-layout
 
-# Final DEF, netlist and stream against those of release 1.4 (run R11). The
-# stream holds the time at which it was written, in its library and
-# structure records, so it is compared with those times set to zero.
+# Final DEF, netlist and stream against release 1.5's own, recorded from
+# its release run. The stream is written without write times, so every file
+# is compared by its sha256, and a stream that holds write times fails.
 LAYOUT_BUILD     ?= $(BUILD_DIR)
-LAYOUT_REFERENCE ?= tests/cases/layout/release_1.4.sha256
+LAYOUT_REFERENCE ?= tests/cases/layout/release_1.5.sha256
+LAYOUT_RELEASE   ?= $(shell sed -n 's/^# Release \([0-9.]*\).*/\1/p' $(LAYOUT_REFERENCE) | head -1)
 
-.PHONY: check-layout
+.PHONY: check-layout check-layout-test
 check-layout:
 	@for file in final.def final.v final.gds; do \
 	  test -f $(LAYOUT_BUILD)/$$file || { echo "check-layout: FAIL, no $(LAYOUT_BUILD)/$$file"; exit 1; }; \
 	done
+	@test -n "$(LAYOUT_RELEASE)" || { echo "check-layout: FAIL, $(LAYOUT_REFERENCE) names no release"; exit 1; }
+	@line=$$(python3 scripts/gds_digest.py $(LAYOUT_BUILD)/final.gds) || { echo "check-layout: $$line"; exit 1; }; \
+	if [ "$$(echo "$$line" | awk '{ print $$1 }')" != "$$(echo "$$line" | awk '{ print $$2 }')" ]; then \
+	  echo "check-layout: FAIL, $(LAYOUT_BUILD)/final.gds holds write times"; exit 1; \
+	fi
 	@failed=0; \
 	for file in final.def final.v final.gds; do \
 	  expected=$$(awk -v name=$$file '$$2 == name { print $$1 }' $(LAYOUT_REFERENCE)); \
 	  test -n "$$expected" || { echo "check-layout: FAIL, $(LAYOUT_REFERENCE) has no $$file"; exit 1; }; \
-	  if [ $$file = final.gds ]; then \
-	    line=$$(python3 scripts/gds_digest.py $(LAYOUT_BUILD)/$$file) || { echo "$$line"; exit 1; }; \
-	    measured=$$(echo "$$line" | awk '{ print $$2 }'); \
-	    echo "  $$file  $$(echo "$$line" | awk '{ print $$1 }')  with write times zeroed $$measured"; \
-	  else \
-	    measured=$$(sha256sum $(LAYOUT_BUILD)/$$file | cut -d' ' -f1); \
-	    echo "  $$file  $$measured"; \
-	  fi; \
+	  measured=$$(sha256sum $(LAYOUT_BUILD)/$$file | cut -d' ' -f1); \
+	  echo "  $$file  $$measured"; \
 	  if [ "$$measured" != "$$expected" ]; then \
 	    echo "  $$file differs from $(LAYOUT_REFERENCE)"; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
-	if [ $$failed -ne 0 ]; then echo "check-layout: FAIL, $$failed of 3 files differ from release 1.4"; exit 1; fi; \
-	echo "check-layout: PASS, final DEF, netlist and stream equal to release 1.4"
+	if [ $$failed -ne 0 ]; then echo "check-layout: FAIL, $$failed of 3 files differ from release $(LAYOUT_RELEASE)"; exit 1; fi; \
+	echo "check-layout: PASS, final DEF, netlist and stream equal to release $(LAYOUT_RELEASE)"
+
+# Release 1.4's files, a layout that 1.5 replaced, must fail the check
+check-layout-test: $(BUILD_DIR)/final.gds
+	@if $(MAKE) --no-print-directory check-layout LAYOUT_REFERENCE=tests/cases/layout/release_1.4.sha256 \
+	     > $(CHECKS_DIR)/check_layout_test.log 2>&1; then \
+	  echo "FAIL check-layout passed against release 1.4's files"; exit 1; \
+	elif grep -q "differ from release 1.4" $(CHECKS_DIR)/check_layout_test.log; then \
+	  echo "ok   $$(grep "differ from release 1.4" $(CHECKS_DIR)/check_layout_test.log)"; \
+	else \
+	  echo "FAIL check-layout failed without naming the files that differ"; cat $(CHECKS_DIR)/check_layout_test.log; exit 1; \
+	fi
 
 # The normalizer alone, bin by bin against the reference model
 .PHONY: normalizer-bench
@@ -224,32 +235,32 @@ mutant-lockstep-test:
 	fi
 
 # ----------------------------------------------------------------------------
-# Clock tree depth
+# Clock tree depth and hold cells
 # ----------------------------------------------------------------------------
 
-# Depth of every register's clock path by gate and unit, from the tree
-# stage's DEF and the builder's log, and the hold cells of the final DEF by
-# endpoint. TREE_BUILD names another build folder.
+# Depth of every register's clock path by gate and unit from the tree
+# stage's DEF and the builder's log, the gates' distance from their
+# registers after the tree and in the final DEF, and the hold cells of the
+# final DEF by endpoint. TREE_BUILD names another build folder.
 TREE_BUILD ?= $(BUILD_DIR)
 TREE_DIR   := $(CHECKS_DIR)/tree
 
-.PHONY: tree-depth tree-trial
+.PHONY: tree-depth hold-paths tree-mode-test
 tree-depth:
 	@mkdir -p $(TREE_DIR)
 	python3 scripts/clock_tree_depth.py $(TREE_BUILD) | tee $(TREE_DIR)/depth.rpt
+	python3 scripts/clock_tree_depth.py $(TREE_BUILD) --stage final | tee $(TREE_DIR)/depth_final.rpt
+	$(CHECK_TREE_MODE) $(TREE_BUILD)/logs/cts.log | tee $(TREE_DIR)/tree_mode.rpt
 	python3 scripts/hold_cells.py $(TREE_BUILD) | tee $(TREE_DIR)/hold_cells.rpt
 
-# The tree stage again on a copy of the placed database, with the clock
-# constraints of TREE_SDC, and with every clock gate first moved to the
-# centre of its registers when TREE_MOVES=1
-TREE_SDC   ?= constraints/mcdi_func.sdc
-TREE_MOVES ?= 0
+# The check of the builder's mode on bad logs
+tree-mode-test:
+	@$(CHECK_TREE_MODE) --selftest
 
-tree-trial:
+# Every hold cell of the final DEF traced to the worst hold path through it,
+# with its class and cause
+hold-paths:
 	@mkdir -p $(TREE_DIR)
-	cp $(TREE_BUILD)/place.odb $(TREE_DIR)/place.odb
-	$(if $(filter 1,$(TREE_MOVES)),python3 scripts/gate_moves.py $(TREE_BUILD) $(TREE_DIR)/gate_moves.tcl)
-	PLACE_DB=$(TREE_DIR)/place.odb SDC=$(TREE_SDC) OUT_DEF=$(TREE_DIR)/cts.def \
-	  $(if $(filter 1,$(TREE_MOVES)),GATE_MOVES=$(TREE_DIR)/gate_moves.tcl) \
-	  $(PNR) scripts/tree_trial.tcl > $(TREE_DIR)/tree_trial.log 2>&1
-	grep -E 'CTS-00(10|18|19|20|21|23|24|25)|CTS-0995' $(TREE_DIR)/tree_trial.log || true
+	@BUILD_DIR=$(TREE_BUILD) HOLD_PATHS_TSV=$(TREE_DIR)/hold_paths.tsv HOLD_PATHS_REPORT=$(TREE_DIR)/hold_paths.rpt \
+	  $(PNR_TWO_CORNERS) scripts/hold_paths.tcl > $(TREE_DIR)/hold_paths.log 2>&1 || { tail -20 $(TREE_DIR)/hold_paths.log; exit 1; }
+	@cat $(TREE_DIR)/hold_paths.rpt
