@@ -362,6 +362,19 @@ $(ROUTED_PICTURE): $(BUILD_DIR)/routed_picture.sha256
 	  || { tail -20 $(BUILD_DIR)/logs/routed_picture.log; exit 1; }
 	@test -s $@
 
+# The routed clock tree alone, with the SRAMs
+TREE_PICTURE := $(BUILD_DIR)/$(DESIGN)_tree.png
+
+$(BUILD_DIR)/tree_picture.sha256: $(BUILD_DIR)/final.odb FORCE
+	$(call stamp_inputs,$(BUILD_DIR)/final.def flow/tree_picture.tcl,$(PICTURE_WIDTH))
+
+$(TREE_PICTURE): $(BUILD_DIR)/tree_picture.sha256
+	@echo "picture $@"
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  $(OPENROAD) -no_splash -exit flow/tree_picture.tcl > $(BUILD_DIR)/logs/tree_picture.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/logs/tree_picture.log; exit 1; }
+	@test -s $@
+
 # ----------------------------------------------------------------------------
 # Floorplan and scan check
 # ----------------------------------------------------------------------------
@@ -447,7 +460,7 @@ equiv: $(BUILD_DIR)/scan.odb
 # ----------------------------------------------------------------------------
 
 .PHONY: synth floorplan global_place scan mode-checks spares spares-placed place report picture gate-place cts clock-report \
-        global-route route final final-report clock-slew gds routed-picture eco flow \
+        global-route route final final-report clock-slew gds routed-picture tree-picture eco flow \
         ci-flow equiv check-floorplan check-floorplan-test outline path-groups clean-flow
 
 synth:          $(SYNTH_NETLIST)
@@ -470,9 +483,10 @@ final-report:   $(BUILD_DIR)/final_report.rpt
 clock-slew:     $(BUILD_DIR)/clock_slew.rpt
 gds:            $(BUILD_DIR)/final.gds
 routed-picture: $(ROUTED_PICTURE)
+tree-picture:   $(TREE_PICTURE)
 eco:            $(BUILD_DIR)/eco_report.rpt
 
-flow: report picture clock-report final-report clock-slew gds routed-picture spares-placed
+flow: report picture clock-report final-report clock-slew gds routed-picture tree-picture spares-placed
 
 ci-flow: scan mode-checks
 
