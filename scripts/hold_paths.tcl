@@ -54,6 +54,7 @@ proc output_iterm {inst} {
 # Endpoint pins reached through chains of hold cells, with the count of
 # cells each chain puts in front of it
 set endpoints [dict create]
+set cell_ends [dict create]
 set hold_cells 0
 foreach inst [$block getInsts] {
   if {![is_hold_cell $inst]} continue
@@ -72,11 +73,14 @@ foreach inst [$block getInsts] {
       if {[is_hold_cell $load]} {
         lappend stack $load
       } else {
-        dict incr endpoints "[$load getName]/[[$iterm getMTerm] getName]"
+        set name "[$load getName]/[[$iterm getMTerm] getName]"
+        dict incr endpoints $name
+        dict lappend cell_ends [$inst getName] $name
       }
     }
     foreach bterm [$net getBTerms] {
       dict incr endpoints [$bterm getName]
+      dict lappend cell_ends [$inst getName] [$bterm getName]
     }
   }
 }
@@ -206,11 +210,40 @@ foreach row $rows {
   dict lappend totals "$key without" $without
 }
 
+# Each cell once, under the endpoint behind it that needs it most
+set rank {"short path" 0 "clock spread" 1 "margin" 2 "not needed" 3}
+set end_row [dict create]
+foreach row $rows {
+  dict set end_row [lindex $row 0] $row
+}
+set cells_by [dict create]
+dict for {cell names} $cell_ends {
+  set best ""
+  foreach name [lsort -unique $names] {
+    set row [dict get $end_row $name]
+    if {$best eq "" || [dict get $rank [lindex $row 10]] < [dict get $rank [lindex $best 10]]} {
+      set best $row
+    }
+  }
+  dict incr cells_by [list [lindex $best 1] [lindex $best 10]]
+}
+
+if {[tcl::mathop::+ {*}[dict values $cells_by]] != $hold_cells} {
+  error "hold paths: [dict size $cell_ends] of $hold_cells hold cells reach an endpoint"
+}
+
 set report [open $::env(HOLD_PATHS_REPORT) w]
 puts $report "Hold cells: $hold_cells, before [dict size $endpoints] endpoints"
 puts $report "Slack without the cells: the path's hold slack less the delay of its hold cells, fast corner"
 puts $report "Spread: capture clock arrival less launch clock arrival"
 puts $report ""
+puts $report "Each hold cell once, by the endpoint behind it that needs it most"
+puts $report [format "%-22s %-13s %6s" class cause cells]
+foreach key [lsort [dict keys $cells_by]] {
+  puts $report [format "%-22s %-13s %6d" {*}$key [dict get $cells_by $key]]
+}
+puts $report ""
+puts $report "Endpoints, with the cells of every chain that reaches each one"
 puts $report [format "%-22s %-13s %9s %6s %12s %12s" class cause endpoints cells "mean spread" "mean without"]
 set keys [lsort -unique [lmap row $rows { list [lindex $row 1] [lindex $row 10] }]]
 foreach key $keys {
