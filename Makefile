@@ -84,4 +84,4 @@ worst-paths:
 .PHONY: ci
 ci: signoff-function watchdog-test ci-flow equiv check-floorplan check-floorplan-test check-power-points signoff-early lanes lanes-115 \
     normalizer-bench lanes-luma-load luma-load-checks assigner-load assigner-load-test mutant-assigner register-mutants \
-    check-pins-test trial-edit-test equiv-release equiv-release-test release-lockstep release-lockstep-test
+    check-pins-test trial-edit-test tree-mode-test check-layout-test equiv-release equiv-release-test release-lockstep release-lockstep-test
