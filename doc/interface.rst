@@ -712,7 +712,7 @@ values. Bits not named read 0.
    * - 0x11
      - REVISION
      - RO
-     - 0x0140
+     - 0x0150
      - [15:8] major release, [7:4] minor release, [3:0] metal-only
        revision. Constant, from tie cells.
 
@@ -729,11 +729,13 @@ Release                  REVISION        CONTROL after reset
 1.2.1                    0x0121          0x0000
 1.3                      0x0130          0x0000
 1.4, 1.4.1               0x0140          0x0000
+1.5                      0x0150          0x0000
 =======================  ==============  ======================
 
 Releases 1.4 and 1.4.1 share one layout, so they read the same REVISION.
 Release 1.4.1 changes only the testbench's watchdogs (Specification,
-section 16).
+section 16). Release 1.5 is a new layout of the same function
+(Specification, section 17).
 
 FIELD_CYCLES counts ``clk`` cycles from the field launch (section 4.2) to the
 cycle of the field's last output beat, both included. FIELD_COUNT and

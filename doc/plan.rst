@@ -2966,3 +2966,138 @@ RTL, the synthesized and the final netlists, with coverage and mutants.
 ``make lanes-115`` at 8.695 ns, where the block must still drop in, and CI
 runs both. The lockstep run against release 1.3 (section 14.5) compares the
 ring sweep in full. The list of bench misses is empty.
+
+17 Release 1.5
+==============
+
+17.1 Change
+-----------
+
+Release 1.5 is a new layout of release 1.4.1 at the same clocks, outline and
+pins. The RTL differs only in REVISION, which reads 0x0150. The flow now
+places every clock gate on the registers that it clocks before the tree is
+built (section 17.2), the tree is set from the period and the floorplan
+(section 17.3), and the hold repair pads only the ends that miss the margin,
+first on global routes (section 17.4). The workload power goal is 43.00 mW
+at 130 MHz.
+
+17.2 Clock gate placement
+-------------------------
+
+The stage ``gate_place`` runs between detailed placement and the tree. It
+finds the 198 clock gates by their cell and the registers and gates on each
+gated clock by its net. Each gate that clocks registers is moved to the
+centre of those registers, each inner gate counted as one more point. A unit
+gate, which clocks only gates, is moved to the centre of its gates once they
+have moved. The stage then repairs the drivers of the longer enable wires,
+legalizes the placement and saves its own database. It reports the setup
+slack of every enable path at the slow corner before and after the move, on
+placement estimates with an ideal clock, and stops if any is negative.
+
+On the 1.5 netlist the placement left 114 gates more than 150 um from the
+centre of what they clock, and the stage leaves none (run G2). The worst
+enable slack falls from +2.235 to +0.905 ns (``clockgate$_73``, moved
+732 um), and ten gates keep under +2.03 ns (``build/mcdi/gate_place.rpt``).
+Once the tree is built a gate is clocked about 1.5 ns before its registers,
+which the enable path loses. Every such path is timed by the flow from the
+tree on and by sign-off's gating check.
+
+17.3 Clock tree settings
+------------------------
+
+The table below gives each setting of the tree stage and the figure it rests
+on.
+
+==============================  ===============================  ==================================================
+Setting                         Value                            Derivation
+==============================  ===============================  ==================================================
+Slew aim at register clock      0.18 ns at the slow corner       Sign-off bounds it at 0.150 ns at the typical
+pins                                                             corner. Typical over slow read 0.63 on this tree
+                                                                 and up to 0.79 on earlier ones, so 0.18 ns gives
+                                                                 0.114 to 0.142 ns. An aim of 0.16 ns (run B2)
+                                                                 added two levels and 640 hold cells.
+Skew bound                      0.15 ns                          Port budgets count from the mean arrival, and the
+                                                                 port registers must lie within 2% of the period
+                                                                 of it: 0.02 x 7.692 = 0.154 ns.
+Sink cluster                    8 pins                           The kit's fanout limit of 8 binds clock nets.
+Buffers                         sg13g2_buf_1 to _16, inverters   One family, so that every path to a register is
+                                                                 built of alike cells. No buffer distance is set.
+SRAM clock pins                 off the tree, two sg13g2_buf_16  Clock-to-output 6.8 ns with derate, 0.26 ns
+                                from the root for each pair      uncertainty and 0.3 ns of setup leave 0.33 ns at
+                                                                 7.692 ns. The branch leads the read registers by
+                                                                 1.13 to 1.29 ns (slow) and 0.44 to 0.58 ns
+                                                                 (fast), which also covers the SRAM inputs'
+                                                                 0.39 ns hold time.
+Registers without a gate        on the register tree, balanced   The port budgets and the 2% bound above: 290 of
+                                                                 the 410 are the through-bus stages, whose pins
+                                                                 are timed from the mean arrival.
+==============================  ===============================  ==================================================
+
+The 410 registers without a gate are the through-bus stages (290), the
+register file (50), the scheduler (45), three in each stream port (15), the
+read-done flags of the eight SRAM wrappers and the two core reset
+synchronizer stages. The tree is at its depth through the gates: the longest
+path runs from the pin through three buffers to a unit gate, five levels to
+an inferred gate and one or two more to its registers (12 cells). The tree
+stage fails when the builder enters its mode for deep trees
+(``tools/tree_mode.sh``).
+
+17.4 Hold repair
+----------------
+
+``make hold-paths`` traces every hold cell of a routed build to the worst
+hold path through it, at the fast corner with the scan enable left free as
+in the repair, and sorts it by class and cause. A cell is not needed when
+the path's slack less the cell's delay is still at least the flow's margin
+of 0.05 ns, and is kept by the margin when that slack lies between 0 and
+0.05 ns. Otherwise its cause is the clock spread when the path would meet
+hold with the capture clock at the launch clock's arrival, and a short path
+when it would not. Each cell is counted once, under the endpoint behind it
+that needs it most. The table below gives release 1.4.1 (run R12) and the
+same netlist's layout before and after the fix (runs G1 and G4).
+
+=================  =====  ==========  ======  ============  =====  =====
+Class, cause       R12    Not needed  Margin  Clock spread  G1     G4
+=================  =====  ==========  ======  ============  =====  =====
+Scan inputs        725    599         123     3             633    67
+Data inputs        559    390         102     67            480    151
+Outputs            248    158         90      0             150    13
+SRAM inputs        24     24          0       0             220    9
+Other inputs       49     25          19      5             39     4
+Total              1,605  1,196       334     75            1,522  244
+=================  =====  ==========  ======  ============  =====  =====
+
+No cell of R12 was on a short path. 1,196 cells were not needed in the
+routed block and 334 were kept by the margin. Two settings of the repair
+caused them. First, the repair also pads ends that meet the margin
+narrowly: in run G1 a round that found one end 1 ps short of the margin
+added 371 cells and lifted the worst end to +0.084 ns. Second, the tree
+stage repaired hold on placement estimates, on which the SRAM inputs read
+shorter than extracted (220 SRAM-input cells in run G1, none needed). The
+repair now pads only the ends that miss the margin, and hold is first
+repaired on global routes. The margin itself stays, since the flow's timing
+differs from sign-off's by about 0.03 ns at the fast corner. Of the 244
+cells of run G4, 100 are not needed on the final extraction (global routes
+read shorter than the routed wires), 92 are kept by the margin and 52 have
+the clock spread as cause.
+
+The 248 output cells of release 1.4 sit on ``xbus_out_data`` (143),
+``out_data`` (92) and six other outputs (13). Their registers are clocked within 0.02 ns of the mean
+arrival, as in release 1.3, but the hold check at an output compares the
+register's early arrival with the late arrival of the reference register
+that the port budget is timed from. The 5% derates act on the part of the
+two clock paths that is not shared, which the 16-level tree made longer:
+``xbus_out_data[7]`` has 0.139 ns between the two arrivals in run R12,
+against 0.127 ns in release 1.3. Without their cells the outputs of R12
+had 0.037 ns of hold slack on ``out_data`` and 0.075 ns on
+``xbus_out_data`` on average, near the margin, where the repair padded. A
+rebuild of release 1.3 (commit 488528a) has 0.102 to 0.148 ns on
+``xbus_out_data`` and 0.051 to 0.065 ns on ``out_data``, with no output
+cell.
+
+The clock-spread cells that stay after the fix are on the tile stream's
+inputs. Their skid registers are the latest of the tree, 0.13 ns after the
+mean at the fast corner, and an input is timed from the mean with a
+minimum delay of 0, so a path of one input buffer misses by up to 0.03 ns.
+The tree builder takes no arrival target for single registers, so these
+cells stay (51 in run G4, one more on a scan input).

@@ -38,6 +38,10 @@ B2     9e57164     2        sign-off, 25 passed     +0.563    0          +0.075 
 B3     f5b7755     2        SIGNOFF OPEN            +0.517    0          +0.075    n/m         0      0.952
 R11    68aa93c     2        SIGNOFF FAIL, release   +0.517    0          +0.075    n/m         0      0.952
 R12    81715ad     2        SIGNOFF PASS, release   +0.517    0          +0.075    n/m         0      0.952
+G1     1809e4f     2        routed, power           +0.330    0          +0.084    n/m         n/m    0.945
+G2     n/c         2        routed                  +0.407    0          +0.081    n/m         n/m    0.939
+G3     n/c         2        routed                  +0.325    0          +0.050    n/m         n/m    0.930
+G4     28ccbdc     2        SIGNOFF PASS, record    +0.480    0          +0.061    n/m         0      0.929
 =====  ==========  =======  ======================  ========  =========  ========  ==========  =====  ============
 
 For P1, hold is the worst hold slack at the slow corner with ideal clocks
@@ -68,7 +72,11 @@ the testbench's ``ring_sweep`` watchdog in four checks (B2 before the pending
 list named them, B3 with them listed), and their area includes the spare
 cells. R11 is release 1.4 from clean checkouts, with the same layout as B3;
 its release bars take no open item, so the four listed checks give SIGNOFF
-FAIL there.
+FAIL there. G1 to G4 are the builds of release 1.5 before its release run:
+G1 to G3 give the flow's own slacks, and G2 and G3 were built from an
+uncommitted tree ("n/c") whose changes landed in 28ccbdc. G4 ran the whole
+command as the recording run, which wrote ``signoff.csv``, with slacks,
+DRC and area from it.
 
 2 Records
 =========
@@ -147,10 +155,12 @@ R12     Release 1.4.1: make signoff with the trial edit,
         the comparisons with release 1.3, hand-off, tree depth
         and the whole DRC deck from clean checkouts
         (r12_release)
+G1-G4   Clock gate placement, hold repair by missed ends,
+        and hold on global routes only, on the netlist of
+        release 1.5 (g1_tree)
 ======  ===================================================
 
 The figures of the last whole sign-off run of the block (``mcdi``) are kept
-in ``signoff.csv``, recorded for release 1.4 by the recording run of build
-B3. The
-release bars refuse to write it, so it is written by a recording run of the
+in ``signoff.csv``, recorded for release 1.5 by the recording run of build
+G4. The release bars refuse to write it, so it is written by a recording run of the
 same build as the release run (R3).
