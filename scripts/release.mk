@@ -1,6 +1,6 @@
 # ============================================================================
 # release.mk
-# Register-by-register comparison with release 1.3
+# Register-by-register comparison with release 1.4.1
 # ============================================================================
 
 # Included after tools/tools.mk and flow/flow.mk, whose kit paths, RTL list
@@ -10,9 +10,10 @@
 # Reference and candidate
 # ----------------------------------------------------------------------------
 
-# Release 1.3 holds its RTL as released, so no patch applies. A release
+# Release 1.4.1 holds its RTL as released, so no patch applies. A release
 # rebuilt from patches lists them here, in the order they apply.
-RELEASE_COMMIT  := 488528a
+RELEASE_NAME    := release 1.4.1
+RELEASE_COMMIT  := 81715ad
 RELEASE_PATCHES :=
 
 RELEASE_BUILD     := build/equiv_release
@@ -41,7 +42,7 @@ REVISION_LINE := localparam logic \[15:0\] REVISION_VALUE *= *16'h[0-9A-Fa-f]*;
 
 equiv-release-source:
 	@git cat-file -e $(RELEASE_COMMIT)^{commit} 2>/dev/null \
-	  || { echo "equiv-release: commit $(RELEASE_COMMIT) of release 1.3 is not in this clone; fetch the full history (git fetch --unshallow)"; exit 1; }
+	  || { echo "equiv-release: commit $(RELEASE_COMMIT) of $(RELEASE_NAME) is not in this clone; fetch the full history (git fetch --unshallow)"; exit 1; }
 	@rm -rf $(RELEASE_REFERENCE)/source
 	@mkdir -p $(RELEASE_REFERENCE)/source
 	@git archive $(RELEASE_COMMIT) rtl $(RELEASE_PATCHES) | tar -x -C $(RELEASE_REFERENCE)/source
@@ -56,10 +57,10 @@ equiv-release-source:
 	fi; \
 	target=$(RELEASE_REFERENCE)/source/rtl/reg_file.sv; \
 	if [ $$(grep -c "$(REVISION_LINE)" $$target) -ne 1 ]; then \
-	  echo "equiv-release: no single REVISION_VALUE in release 1.3's reg_file.sv"; exit 1; \
+	  echo "equiv-release: no single REVISION_VALUE in $(RELEASE_NAME)'s reg_file.sv"; exit 1; \
 	fi; \
 	sed -i "s/\(REVISION_VALUE *= *\)16'h[0-9A-Fa-f]*;/\1$$value;/" $$target; \
-	echo "equiv-release: release 1.3 rebuilt from $(RELEASE_COMMIT), REVISION_VALUE set to $$value"
+	echo "equiv-release: $(RELEASE_NAME) rebuilt from $(RELEASE_COMMIT), REVISION_VALUE set to $$value"
 
 equiv-release: equiv-release-source
 	@files=$$(ls $(RELEASE_REFERENCE)/source/rtl/*.sv | LC_ALL=C sort | tr '\n' ' '); \
@@ -90,17 +91,17 @@ equiv-release-test:
 	@python3 scripts/release_cases.py --cases $(RELEASE_CASES) --build $(CHECKS_DIR)/equiv_release
 
 # ----------------------------------------------------------------------------
-# Lockstep with release 1.3
+# Lockstep with release 1.4.1
 # ----------------------------------------------------------------------------
 
-# Release 1.3's RTL, its modules renamed with the suffix _mutant, runs
+# Release 1.4.1's RTL, its modules renamed with the suffix _mutant, runs
 # beside the head's block through every testbench run, and every output is
 # compared in every cycle once both resets have been applied. The register
 # comparison above shows which registers changed, this shows that no port
-# did. The test leaves release 1.3's REVISION at its own value, which
+# did. The test leaves release 1.4.1's REVISION at its own value, which
 # every read of REVISION must show.
 RELEASE_LOCKSTEP_DIR := $(RELEASE_BUILD)/lockstep
-RELEASE_OWN_REVISION := 0130
+RELEASE_OWN_REVISION := 0140
 
 define release_lockstep
 rm -rf $(1) && mkdir -p $(1)/source && cp -r $(RELEASE_REFERENCE)/source/rtl $(1)/source/; \
