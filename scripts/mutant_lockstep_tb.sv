@@ -102,6 +102,9 @@ module mutant_lockstep_tb;
     ring_reset_seen = 1'b0;
   end
 
+  // LANES of both copies, which the script holds to the value it set
+  initial $display("LOCKSTEP LANES block %0d, copy %0d", tb.dut.LANES, mutant.LANES);
+
   always @(posedge tb.dut.rst_n) core_reset_seen = 1'b1;
   always @(posedge tb.dut.ring_rst_n) ring_reset_seen = 1'b1;
 

@@ -98,17 +98,35 @@ equiv-release-test:
 # beside the head's block through every testbench run, and every output is
 # compared in every cycle once both resets have been applied. The register
 # comparison above shows which registers changed, this shows that no port
-# did. The test leaves release 1.4.1's REVISION at its own value, which
-# every read of REVISION must show.
+# did. Both copies run at each LANES value below, each in its own folder.
+# The test leaves release 1.4.1's REVISION at its own value, which every
+# read of REVISION must show.
+RELEASE_LANES        := 2 4
 RELEASE_LOCKSTEP_DIR := $(RELEASE_BUILD)/lockstep
-RELEASE_OWN_REVISION := 0140
 
+# A LANES value whose script leaves no summary line did not run, and fails
 define release_lockstep
 rm -rf $(1) && mkdir -p $(1)/source && cp -r $(RELEASE_REFERENCE)/source/rtl $(1)/source/; \
 $(2) \
 sed -E -i 's/\b($(MUTANT_MODULES))\b/\1_mutant/g' $(1)/source/rtl/*.sv; \
-CHECKS_DIR=$(1) python3 scripts/simulate.py mutant-lockstep $(SIMULATION_OPTIONS) \
-  --mutant-rtl "$$(ls $(1)/source/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')"
+mutant="$$(ls $(1)/source/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')"; \
+status=0; \
+for lanes in $(RELEASE_LANES); do \
+  CHECKS_DIR=$(1)/lanes_$$lanes python3 scripts/simulate.py mutant-lockstep $(SIMULATION_OPTIONS) \
+    --lanes $$lanes --mutant-rtl "$$mutant" || status=1; \
+done; \
+for lanes in $(RELEASE_LANES); do \
+  line=$$(grep -h "^mutant-lockstep: LANES $$lanes, [0-9]* runs, " $(1)/lanes_$$lanes/mutant_lockstep.rpt 2>/dev/null | tail -1 || true); \
+  if [ -n "$$line" ]; then \
+    echo "release-lockstep: $${line#mutant-lockstep: }"; \
+  else \
+    echo "release-lockstep: LANES $$lanes did not run, see $(1)/lanes_$$lanes"; status=1; \
+  fi; \
+done; \
+if [ $$status -ne 0 ]; then \
+  echo "release-lockstep: FAIL, $(RELEASE_NAME) differed or a run failed at LANES $(RELEASE_LANES)"; exit 1; \
+fi; \
+echo "release-lockstep: PASS, no output of $(RELEASE_NAME) differed at LANES $(RELEASE_LANES)"
 endef
 
 .PHONY: release-lockstep release-lockstep-test
@@ -116,13 +134,24 @@ endef
 release-lockstep: equiv-release-source
 	@$(call release_lockstep,$(RELEASE_LOCKSTEP_DIR),)
 
+# Every LANES value must find the release's own REVISION
 release-lockstep-test: equiv-release-source
-	@status=0; \
-	( $(call release_lockstep,$(RELEASE_LOCKSTEP_DIR)_test,sed -i "s/\(REVISION_VALUE *= *\)16'h[0-9A-Fa-f]*;/\116'h$(RELEASE_OWN_REVISION);/" $(RELEASE_LOCKSTEP_DIR)_test/source/rtl/reg_file.sv;) ) \
+	@own=$$(git show $(RELEASE_COMMIT):rtl/reg_file.sv | grep -o "$(REVISION_LINE)" | grep -o "16'h[0-9A-Fa-f]*" || true); \
+	if [ $$(echo "$$own" | grep -c .) -ne 1 ]; then \
+	  echo "FAIL no single REVISION_VALUE in $(RELEASE_NAME)'s reg_file.sv"; exit 1; \
+	fi; \
+	status=0; \
+	( $(call release_lockstep,$(RELEASE_LOCKSTEP_DIR)_test,sed -i "s/\(REVISION_VALUE *= *\)16'h[0-9A-Fa-f]*;/\1$$own;/" $(RELEASE_LOCKSTEP_DIR)_test/source/rtl/reg_file.sv;) ) \
 	  > $(RELEASE_BUILD)/lockstep_test.log 2>&1 || status=$$?; \
-	head=0x$$(grep -ho "$(REVISION_LINE)" rtl/reg_file.sv | grep -o "16'h[0-9A-Fa-f]*" | cut -c5-); \
-	if [ $$status -ne 0 ] && grep -Eq "compared, [1-9][0-9]* differed" $(RELEASE_BUILD)/lockstep_test.log; then \
-	  echo "ok   REVISION 0x$(RELEASE_OWN_REVISION) beside $$head: $$(grep -Ec "compared, [1-9][0-9]* differed" $(RELEASE_BUILD)/lockstep_test.log) of the runs differed"; \
-	else \
-	  echo "FAIL REVISION 0x$(RELEASE_OWN_REVISION) beside $$head: the lockstep run found no difference, see $(RELEASE_BUILD)/lockstep_test.log"; exit 1; \
-	fi
+	head=$$(grep -ho "$(REVISION_LINE)" rtl/reg_file.sv | grep -o "16'h[0-9A-Fa-f]*"); \
+	missed=0; \
+	for lanes in $(RELEASE_LANES); do \
+	  report=$(RELEASE_LOCKSTEP_DIR)_test/lanes_$$lanes/mutant_lockstep.rpt; \
+	  runs=$$(grep -Ec "^  .* compared, [1-9][0-9]* differed" $$report 2>/dev/null || true); \
+	  if [ $$status -ne 0 ] && [ "$${runs:-0}" -gt 0 ]; then \
+	    echo "ok   LANES $$lanes, REVISION 0x$${own#*h} beside 0x$${head#*h}: $$runs of the runs differed"; \
+	  else \
+	    echo "FAIL LANES $$lanes, REVISION 0x$${own#*h} beside 0x$${head#*h}: the lockstep run found no difference, see $(RELEASE_BUILD)/lockstep_test.log"; missed=1; \
+	  fi; \
+	done; \
+	exit $$missed

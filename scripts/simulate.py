@@ -7,6 +7,7 @@
 import argparse
 import json
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -207,20 +208,28 @@ def mutant_lockstep(arguments, checks_dir):
     bench = design["bench"]["files"]
     files = ["+define+FUNCTIONAL"] + [str(existing(path)) for path in rtl + mutant + models + bench]
     files.append(str(SCRIPTS / "mutant_lockstep_tb.sv"))
+    top = "mutant_lockstep_tb"
+    if arguments.lanes:
+        top, configuration = lockstep_configuration(checks_dir, top, arguments.lanes)
+        files.append(str(configuration))
     file_list = checks_dir / "mutant_lockstep.f"
     file_list.write_text("\n".join(files) + "\n")
     period = design["clocks"][0]["period_ns"]
+    lanes_text = f"LANES {arguments.lanes}" if arguments.lanes else "LANES at the RTL's default"
     say(f"mutant-lockstep: mutated RTL of {len(mutant)} files from {Path(mutant[0]).parent}")
+    say(f"mutant-lockstep: {lanes_text}, bench clock {period} ns")
     try:
         misses = lanes.read_misses()
     except lanes.CheckFailure as failure:
         raise CheckFailure(str(failure))
 
     failed = []
+    samples = 0
+    differed = 0
     for index, plusargs in enumerate(design["bench"]["plusargs"]):
         words = shlex.split(plusargs) + [f"+period_ns={period}"]
         name = ",".join(word.lstrip("+") for word in shlex.split(plusargs))
-        text = environment("SIMULATE_RTL").format(top="mutant_lockstep_tb", files=file_list, plusargs=" ".join(words))
+        text = environment("SIMULATE_RTL").format(top=top, files=file_list, plusargs=" ".join(words))
         log = checks_dir / f"mutant_lockstep_{index}.log"
         status, seconds = run_logged(shlex.split(text), log, arguments.timeout)
         lines = log.read_text(errors="replace").splitlines()
@@ -228,6 +237,15 @@ def mutant_lockstep(arguments, checks_dir):
         passed = status == 0 and "BENCH PASS" in lines and not any("BENCH FAIL" in line for line in lines)
         same = bool(summary) and summary[-1].endswith(" 0 differed") and not summary[-1].startswith("LOCKSTEP 0 ")
         verdict = "bench passed" if passed else "bench FAILED"
+        counts = LOCKSTEP_COUNTS.match(summary[-1]) if summary else None
+        if counts:
+            samples += int(counts.group(1))
+            differed += int(counts.group(2))
+
+        # Both copies must run at the LANES asked for
+        built = [LOCKSTEP_LANES.match(line) for line in lines]
+        built = [(int(match.group(1)), int(match.group(2))) for match in built if match]
+        lanes_right = not arguments.lanes or built == [(arguments.lanes, arguments.lanes)]
 
         # A listed miss compares up to the failure that the list names
         listed = misses.get((name, round(period, 3)))
@@ -240,13 +258,35 @@ def mutant_lockstep(arguments, checks_dir):
             elif failures and message in failures[0]:
                 verdict = f"listed miss, {failures[0]} ({reason})"
                 passed = True
+        if not lanes_right:
+            verdict += f", LANES of block and copy {built or 'not reported'} against {arguments.lanes}"
         say(f"  {name}: {verdict}, "
             f"{summary[-1][len('LOCKSTEP '):] if summary else 'no comparison'}, {seconds:.0f} s, log {log}")
-        if not (passed and same):
+        if not (passed and same and lanes_right):
             failed.append(name)
+    runs = len(design["bench"]["plusargs"])
+    say(f"mutant-lockstep: {lanes_text}, {runs} runs, {runs - len(failed)} passed, "
+        f"{samples} samples compared, {differed} differed")
     if failed:
         raise CheckFailure(f"the mutant differed or a run failed in {', '.join(failed)}")
     say("mutant-lockstep: PASS, no output differed in any run")
+
+
+LOCKSTEP_COUNTS = re.compile(r"^LOCKSTEP (\d+) samples compared, (\d+) differed$")
+LOCKSTEP_LANES = re.compile(r"^LOCKSTEP LANES block (\d+), copy (\d+)$")
+
+
+# The configuration sets LANES in both copies without a change to the
+# testbench, which sign-off runs at the released value
+def lockstep_configuration(checks_dir, top, lanes_value):
+    name = f"{top}_lanes_{lanes_value}"
+    path = checks_dir / f"{name}.sv"
+    path.write_text(f"config {name};\n"
+                    f"  design work.{top};\n"
+                    f"  instance {top}.tb.{lanes.DUT_INSTANCE} use #(.LANES({lanes_value}));\n"
+                    f"  instance {top}.mutant use #(.LANES({lanes_value}));\n"
+                    f"endconfig\n")
+    return name, path
 
 
 def main():
@@ -254,6 +294,7 @@ def main():
     parser.add_argument("check", choices=["four-state", "four-state-netlist", "xbus-latency", "scan-shift",
                                                 "mutant-lockstep"])
     parser.add_argument("--mutant-rtl", help="mutated RTL, its modules renamed with the suffix _mutant")
+    parser.add_argument("--lanes", type=int, help="LANES of both copies in the lockstep, the RTL's default if not given")
     parser.add_argument("--rtl", help="RTL files in place of RTL_FILES")
     parser.add_argument("--netlist", help="netlist in place of the newest one of the build")
     parser.add_argument("--chains", help="chain report in place of the build's")
