@@ -56,7 +56,7 @@ signoff: $(BUILD_DIR)/final_report.rpt $(BUILD_DIR)/clock_slew.rpt $(BUILD_DIR)/
 	@status=0; \
 	$(MAKE) -k checks unit-cells || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_DIR)/mcdi || status=1; \
-	$(MAKE) -k power-report power-report-test signoff-trial || status=1; \
+	$(MAKE) -k power-report power-report-test signoff-trial release-tests || status=1; \
 	exit $$status
 
 # The release bars compare the figures with runs/signoff.csv and refuse to
@@ -77,6 +77,11 @@ WORST_PATHS_RUN ?= R3
 worst-paths:
 	python3 scripts/worst_paths.py $(SIGNOFF_DIR)/mcdi $(WORST_PATHS_RUN) runs/$(shell echo $(WORST_PATHS_RUN) | tr A-Z a-z)_paths.rst
 
+# The bad inputs of the comparisons with the last release, which CI leaves
+# out for time (about 8 minutes); they run in make signoff
+.PHONY: release-tests
+release-tests: equiv-release-test release-lockstep-test
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -84,4 +89,4 @@ worst-paths:
 .PHONY: ci
 ci: signoff-function watchdog-test ci-flow equiv check-floorplan check-floorplan-test check-power-points signoff-early lanes lanes-115 \
     normalizer-bench lanes-luma-load luma-load-checks assigner-load assigner-load-test mutant-assigner register-mutants \
-    check-pins-test trial-edit-test tree-mode-test check-layout-test equiv-release equiv-release-test release-lockstep release-lockstep-test
+    check-pins-test trial-edit-test tree-mode-test check-layout-test equiv-release release-lockstep
