@@ -3101,3 +3101,21 @@ mean at the fast corner, and an input is timed from the mean with a
 minimum delay of 0, so a path of one input buffer misses by up to 0.03 ns.
 The tree builder takes no arrival target for single registers, so these
 cells stay (51 in run G4, one more on a scan input).
+
+17.5 Verification
+-----------------
+
+The RTL of release 1.5 is compared with release 1.4.1 (commit 81715ad), with
+REVISION aside, by the register comparison and the lockstep run of section
+14.5, which now take release 1.4.1 as the reference. The lockstep runs
+every bench run at LANES 2 and 4, the ring sweep in full, and its test
+leaves the reference at its own REVISION, 0x0140. CI runs the comparison
+and the lockstep. Their bad-input tests (``make release-tests``) take about
+8 minutes and run in ``make signoff``, so that CI keeps to its 20 minutes.
+Sign-off runs the testbench on the RTL and on the synthesized and final
+netlists at 7.692 ns, and ``make lanes`` and ``make lanes-115`` run every
+bench run at 2, 4 and 8 lanes at both clocks, with the field cycles of
+release 1.4.1. ``make check-layout`` holds the final DEF, netlist and
+stream to the digests of release 1.5, recorded from the build that the
+recording run judged, and ``make check-layout-test`` shows that release
+1.4's digests fail it.
