@@ -112,7 +112,7 @@ from the SRAM's typical Liberty model), so it is an estimate.
 5 Clocks and resets
 ===================
 
-``clk`` (7.692 ns in release 1.4, 8.695 ns in releases 1.0 to 1.3) and
+``clk`` (7.692 ns from release 1.4, 8.695 ns in releases 1.0 to 1.3) and
 ``ring_clk`` (20 ns) are asynchronous. The block's port
 budgets count from the mean clock arrival at its port registers, so the chip's
 clock tree balances the block's clock pins against that insertion delay. The
@@ -122,19 +122,19 @@ zero transition at the pin, rising edge, latest and earliest.
 ===========  ===============  ===============
 Corner       ``clk`` (ns)     ``ring_clk`` (ns)
 ===========  ===============  ===============
-Slow         2.500 / 0.730    0.356 / 0.333
-Fast         1.062 / 0.300    0.158 / 0.150
+Slow         2.198 / 0.561    0.224 / 0.214
+Fast         0.922 / 0.228    0.102 / 0.096
 ===========  ===============  ===============
 
 The earliest ``clk`` figures are those of the SRAM clock pins, which branch
 off at the root of the block's tree (Specification, section 9).
 
-These are the views of release 1.4 (run R11), and section 11 gives release
-1.3's. The sign-off run R11 measured a mean arrival at the registers of
-2.422 ns (``clk``) and 0.497 ns (``ring_clk``) at the slow corner, and
-1.037 ns and 0.210 ns at the fast corner. The SRAMs are clocked from the root
-of the tree, 1.6 to 1.9 ns ahead of their read registers at the slow
-corner.
+These are the views of release 1.5 (run R13), and sections 11 and 12 give
+releases 1.3 and 1.4. The sign-off run R13 measured a mean arrival at the
+registers of 2.157 ns (``clk``) and 0.364 ns (``ring_clk``) at the slow
+corner, and 0.907 ns and 0.154 ns at the fast corner. The SRAMs are clocked
+from the root of the tree, 1.1 to 1.3 ns ahead of their read registers at
+the slow corner.
 
 Each reset pin may be asserted and released at any time. It is synchronized
 for both edges inside the block, must stay low for at least 160 ns, and
@@ -375,13 +375,44 @@ therefore holds for both, and REVISION reads 0x0140 in both. Release 1.4.1
 changes only how the testbench sets each run's watchdog, and the planned
 cell count of the 130 MHz grade (Specification, section 16).
 
-13 Not run or estimated
+13 Release 1.5
+==============
+
+Release 1.5 is a new layout of release 1.4.1 (run R13). Its function,
+clocks, outline, every pin shape, port budgets, register map and start-up
+sequence are those of release 1.4.1, and the abstract's pins equal them
+(``make check-pins``), so it drops into the same sockets. REVISION reads
+0x0150. Every mask is new. The clock gates are placed on their registers
+and the hold repair pads only the ends that miss its margin (Specification,
+section 17). The figures that differ are given in the table below.
+
+=================================  ===============  ===============
+Figure                             Release 1.4.1    Release 1.5
+=================================  ===============  ===============
+Workload power, typical corner     43.35 mW         42.00 mW
+Static IR drop per rail            0.090%           0.074%
+Mean ``clk`` arrival, slow corner  2.422 ns         2.157 ns
+Mean ``clk`` arrival, fast corner  1.037 ns         0.907 ns
+``clk`` insertion, slow, latest    2.500 ns         2.198 ns
+``ring_clk`` insertion, slow       0.356 ns         0.224 ns
+Hold delay cells                   1,605            244
+Spare cells                        764              764
+=================================  ===============  ===============
+
+The chip's clock tree balances the block's clock pin against the earlier
+insertion delay of the Liberty models (section 5). The slow model asks
+40.5 ps more hold on ``out_ready`` than the block needs, and the fast model
+17.2 ps (Specification, section 17.6), so a chip-level hold fix on that pin
+may add delay that the block alone would not need.
+
+14 Not run or estimated
 =======================
 
 The kit's extra DRC rules are left out at the release bars. They were run on
 the final GDS outside them, with no marker (runs D1 and R5 for release 1.0.1,
 R6 for release 1.1, R7 for release 1.2, R8 for release 1.2.1, R10 for
-release 1.3, R11 for release 1.4 and R12 for release 1.4.1). The power and IR-drop figures are estimates
+release 1.3, R11 for release 1.4, R12 for release 1.4.1 and R13 for release
+1.5). The power and IR-drop figures are estimates
 at the typical corner from a functional workload, with the SRAMs' power from
 their Liberty model. The equivalence check holds ``test_mode`` at 0, so the
 test paths are covered by the scan shift simulation alone. Glitch power is not

@@ -3016,9 +3016,12 @@ pins                                                             corner. Typical
                                                                  and up to 0.79 on earlier ones, so 0.18 ns gives
                                                                  0.114 to 0.142 ns. An aim of 0.16 ns (run B2)
                                                                  added two levels and 640 hold cells.
-Skew bound                      0.15 ns                          Port budgets count from the mean arrival, and the
-                                                                 port registers must lie within 2% of the period
-                                                                 of it: 0.02 x 7.692 = 0.154 ns.
+Skew bound                      0.15 ns                          Hold. A capture clock later than the launch by
+                                                                 more than a short path's own delay (about 0.1 ns
+                                                                 of clock-to-output and one cell at the fast
+                                                                 corner) needs delay cells. Sign-off's own bound
+                                                                 on port registers, 0.5 ns from the mean, is far
+                                                                 looser.
 Sink cluster                    8 pins                           The kit's fanout limit of 8 binds clock nets.
 Buffers                         sg13g2_buf_1 to _16, inverters   One family, so that every path to a register is
                                                                  built of alike cells. No buffer distance is set.
@@ -3028,9 +3031,10 @@ SRAM clock pins                 off the tree, two sg13g2_buf_16  Clock-to-output
                                                                  1.13 to 1.29 ns (slow) and 0.44 to 0.58 ns
                                                                  (fast), which also covers the SRAM inputs'
                                                                  0.39 ns hold time.
-Registers without a gate        on the register tree, balanced   The port budgets and the 2% bound above: 290 of
-                                                                 the 410 are the through-bus stages, whose pins
-                                                                 are timed from the mean arrival.
+Registers without a gate        on the register tree, balanced   Port budgets count from the mean arrival, and
+                                                                 290 of the 410 are the through-bus stages, whose
+                                                                 pins are timed from it. Clocked early, their
+                                                                 outputs would need hold cells.
 ==============================  ===============================  ==================================================
 
 The 410 registers without a gate are the through-bus stages (290), the
@@ -3119,3 +3123,28 @@ release 1.4.1. ``make check-layout`` holds the final DEF, netlist and
 stream to the digests of release 1.5, recorded from the build that the
 recording run judged, and ``make check-layout-test`` shows that release
 1.4's digests fail it.
+
+17.6 Hand-off timing models
+---------------------------
+
+``make handoff`` compares every port's setup and hold slack through each
+corner's timing model with flat timing of the routed netlist, within 20 ps.
+In release 1.5 every port meets that bound but one: ``out_ready`` reads
+40.5 ps less hold slack through the slow model than flat (-1.2917 against
+-1.2512 ns) and 17.2 ps less through the fast one. The input reaches the
+``out_data`` registers of the output port through five cells, and their
+clocks differ by up to 0.032 ns between branches of the tree. Flat timing gives -1.251 ns at ``m_data[10]`` (capture 2.122 ns,
+data 0.695 ns). The model's -1.2917 ns equals the latest required time of
+one register (``m_data[10]``, 1.946 ns) taken against the shortest data
+path of another (``m_data[11]``, 0.664 ns), to within 10 ps. The model
+writer therefore does not keep each register's clock with its own data
+path. The error is on the safe side, since the model asks for more hold
+than the block needs.
+
+Three changes were tried on the same database. Writing the model's derates
+per delay kind in place of the one line that the written SDC holds left the
+table unchanged. A model without derates was still 45 ps off against flat
+timing without derates, so the derates are not the cause. OpenROAD's own
+model writer, as a stand-in, gave scalar constraints that do not follow the
+input and clock transitions and cannot serve. The item stays open
+(``signoff/pending``) with its figure.

@@ -42,6 +42,7 @@ G1     1809e4f     2        routed, power           +0.330    0          +0.084 
 G2     n/c         2        routed                  +0.407    0          +0.081    n/m         n/m    0.939
 G3     n/c         2        routed                  +0.325    0          +0.050    n/m         n/m    0.930
 G4     28ccbdc     2        SIGNOFF PASS, record    +0.480    0          +0.061    n/m         0      0.929
+R13    a0816c4     2        SIGNOFF PASS, release   +0.480    0          +0.061    n/m         0      0.929
 =====  ==========  =======  ======================  ========  =========  ========  ==========  =====  ============
 
 For P1, hold is the worst hold slack at the slow corner with ideal clocks
@@ -76,7 +77,8 @@ FAIL there. G1 to G4 are the builds of release 1.5 before its release run:
 G1 to G3 give the flow's own slacks, and G2 and G3 were built from an
 uncommitted tree ("n/c") whose changes landed in 28ccbdc. G4 ran the whole
 command as the recording run, which wrote ``signoff.csv``, with slacks,
-DRC and area from it.
+DRC and area from it. R13 is release 1.5 from clean checkouts, with the
+same layout as G4.
 
 2 Records
 =========
@@ -158,6 +160,12 @@ R12     Release 1.4.1: make signoff with the trial edit,
 G1-G4   Clock gate placement, hold repair by missed ends,
         and hold on global routes only, on the netlist of
         release 1.5 (g1_tree)
+R13     Release 1.5: make signoff with the trial edit and
+        the release tests, hand-off, tree depth and hold
+        paths, lanes at both clocks, and the whole DRC deck
+        with check-layout from a second clean checkout
+        (r13_release, worst paths in r13_paths, power in
+        r13_power)
 ======  ===================================================
 
 The figures of the last whole sign-off run of the block (``mcdi``) are kept

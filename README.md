@@ -6,56 +6,62 @@ fields on 32x32 tiles of decimated luma with a 1,024-point FFT, keeps the
 three strongest correlation peaks of each tile as candidate vectors, scores up
 to eight candidates for every missing pixel by a five-pixel match error, and
 builds the pixel with a vertical-temporal filter. It is one flat macro on IHP
-SG13G2 with eight 512x64 SRAMs, written in SystemVerilog. Release 1.4.1 runs
+SG13G2 with eight 512x64 SRAMs, written in SystemVerilog. Release 1.5 runs
 at 130 MHz and drops into a 115 MHz socket unchanged.
 
-![Routed layout of releases 1.4 and 1.4.1](doc/images/mcdi_routed.png)
+![Routed layout of release 1.5](doc/images/mcdi_routed.png)
 
-The picture shows the routed block (runs R11 and R12, one layout): the SRAMs
-in facing pairs against the west and east edges, the through-bus in the
-centre band between its pins, and the logic in the middle column.
+The picture shows the routed block of release 1.5 (run R13): the SRAMs in
+facing pairs against the west and east edges, the through-bus in the centre
+band between its pins, and the logic in the middle column.
 
 ## Status
 
-Release 1.4.1 is commit 81715ad and is signed off. Run R12 rebuilt it from
+Release 1.5 is commit a0816c4 and is signed off. Run R13 rebuilt it from
 clean checkouts: `make signoff` gave **SIGNOFF PASS** at the release bars
 (30 checks) with every project check passed, and the whole DRC deck found
 no marker (`make drc-full`). `.ci/run` had passed on a clean clone of the
-same commit (1,059 s).
+same commit (1,130 s). One hand-off check is open: the slow timing model
+is 40.5 ps off flat timing on one port (see open items).
 
-Release 1.4.1 is release 1.4's layout and REVISION (0x0140). Only the
-testbench's watchdogs changed, so that each run's watchdog follows the
-clocks that pace it (Holbrook-MCDI Specification, section 16). The final
-DEF and netlist of R12 equal R11's byte for byte, and the GDS equals R11's
-with its write times set to zero (`make check-layout`).
+Release 1.5 is a new layout of release 1.4.1 with REVISION 0x0150. The flow
+places every clock gate on its registers before the tree is built, and the
+hold repair pads only the ends that miss its margin, first on global routes
+(Holbrook-MCDI Specification, section 17). The tree has 12 levels against
+16, the mean clock arrival is 0.27 ns earlier, and 244 hold cells stand
+against 1,605. Two clean builds give the same DEF, netlist and GDS byte for
+byte (`make check-layout`).
 
 ## Targets
 
 The table gives the specification's targets against the figures measured in
-run R12 on commit 81715ad. Power and IR drop are estimates at the typical
+run R13 on commit a0816c4. Power and IR drop are estimates at the typical
 corner, with the SRAMs from their Liberty model.
 
-| Target | Specification | Measured (R12) | State |
+| Target | Specification | Measured (R13) | State |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 7.692 ns, setup slack >= 0 | +0.517 ns (func), +2.198 ns (shift), extracted | met |
-| Hold, fast corner | >= 0 | +0.075 ns | met |
+| Core clock, slow corner, 5% OCV | 7.692 ns, setup slack >= 0 | +0.480 ns (func), +1.838 ns (shift), extracted | met |
+| Hold, fast corner | >= 0 | +0.061 ns | met |
 | Ring clock | 20 ns, asynchronous | met in the slack check | met |
-| Tracker loop, slow corner | positive slack, no exception | +0.668 ns (`make tracker-loop`) | met |
+| Tracker loop, slow corner | positive slack, no exception | +0.487 ns (`make tracker-loop`) | met |
 | Through-bus latency | exactly 2 cycles pin to pin | 2 cycles on every beat, RTL and final netlist | met |
 | 525-line field | within 1,920,000 cycles | 1,337,513 at two lanes, 1,267,195 at four, 1,236,213 at eight | met |
 | Testbench | every run passes at 7.692 and 8.695 ns | 12 of 12 runs at LANES 2, 4 and 8, both clocks; netlists 24 of 24 | met |
 | Coverage, 7.692 ns | 90% of lines and branches | 99.69% lines, 98.99% branches | met |
 | Mutants, 7.692 ns | 26 of 30, 14 of 20 control | 28 of 30, 15 of 20; register mutants 7 of 7 | met |
-| Function of release 1.3 | every port in every cycle, REVISION aside | equivalence proved (8,543 registers); lockstep 5,480,540 samples, 0 differed | met |
-| Power on the workload | at most 45.00 mW | 43.35 mW, estimate | met |
-| Static IR drop | within 3% per rail | 0.090%, estimate | met |
-| Cells of the function | at most 51,000 without fill and spares | 50,935, with 764 spare cells apart | met |
-| Cell area | at most 1,000,000 um2 with the spares | 951,622 um2 | met |
-| Outline and pins | 1.4:1, equal to release 1.3's | 2344.32 x 1674.54 um, 576 pins equal (`make check-pins`) | met |
+| Function of release 1.4.1 | every port in every cycle, REVISION aside | equivalence proved (8,543 registers); lockstep at two and four lanes, 10,363,179 samples, 0 differed | met |
+| Clock tree | at most 13 levels, no deep mode, mean slow arrival at most 2.20 ns, at most 5 gates over 150 um | 12 levels, no deep mode, 2.157 ns, 1 gate | met |
+| Hold cells | at most 1,200 | 244 (`make hold-paths`) | met |
+| Reset pins and clears | at least +0.801 and +0.938 ns | +0.873 and +1.592 ns | met |
+| Power on the workload | at most 43.00 mW | 42.00 mW, estimate | met |
+| Static IR drop | within 3% per rail | 0.074%, estimate | met |
+| Cells of the function | at most 51,000 without fill and spares | 49,056, with 764 spare cells apart | met |
+| Cell area | at most 1,000,000 um2 with the spares | 928,530 um2 | met |
+| Outline and pins | 1.4:1, equal to release 1.4.1's | 2344.32 x 1674.54 um, 576 pins equal (`make check-pins`) | met |
 | Signal layers | Metal1 to Metal5, TopMetal2 empty | routing check passed | met |
-| DRC and LVS | no marker, no mismatch | 0 markers of the main rules, LVS matched; 0 markers of all 862 rules with the extra ones (`make drc-full`, 2,140 s) | met |
+| DRC and LVS | no marker, no mismatch | 0 markers of the main rules, LVS matched; 0 markers of all 862 rules with the extra ones (`make drc-full`, 2,371 s) | met |
 | Trial metal-only edit | no cell added, removed, moved or resized | REVISION bit 4: 0, 0, 0, 0, one net rerouted | met |
-| Hand-off views | read back and tested | 10 views, models within 8.5 ps (slow) and 4.0 ps (fast) of flat timing; `make handoff-test` 17 of 17 | met |
+| Hand-off views | read back and tested | 10 views; models within 10.9 ps (slow) and 4.0 ps (fast) of flat timing but `out_ready` hold, 40.5 and 17.2 ps; `make handoff-test` 17 of 17 | open |
 
 ## Releases
 
@@ -74,20 +80,26 @@ day.
 | 1.3 | 115 MHz | 0x0130 | 488528a | R10 | SIGNOFF PASS |
 | 1.4 | 130 MHz | 0x0140 | 68aa93c | R11 | not signed off: testbench watchdog of `ring_sweep` at 7.692 ns |
 | 1.4.1 | 130 MHz | 0x0140 | 81715ad | R12 | SIGNOFF PASS, layout of 1.4 |
+| 1.5 | 130 MHz | 0x0150 | a0816c4 | R13 | SIGNOFF PASS, hand-off model check open |
 
 ## Open items
 
 - Power and IR drop are typical-corner estimates from a simulation without
   cell delays, so glitch power is left out.
-- The clock tree has 16 levels against release 1.3's 12. The cause and the
-  fix are recorded (run record T1) but not built. The mean clock arrival is
-  2.42 ns, and the reset pins' bound keeps +0.601 ns.
-- The block has 50,935 cells without fill and spares, against the 32,500
+- The slow timing model gives `out_ready` 40.5 ps less hold slack than
+  flat timing, over the hand-off check's bound of 20 ps (17.2 ps in the fast
+  model). The model writer takes one register's latest required time
+  against another's shortest data path; three changes were tried
+  (Specification, section 17.6). The error is on the safe side, and the item
+  stands in `signoff/pending`.
+- 51 hold cells stay on the tile stream's inputs, whose skid registers are
+  the latest of the tree (0.13 ns after the mean at the fast corner).
+- The block has 49,056 cells without fill and spares, against the 32,500
   that the plan estimated (Specification, sections 11.1 and 16.3).
 - The motion run's watchdog is set by the luma-load fields, so on the
   released fields it leaves 46.5% over the run's length.
-- The lockstep with release 1.3 runs at two lanes only. The register
-  comparison does not see a register that nothing reads.
+- The lockstep with release 1.4.1 runs at two and four lanes, not eight.
+  The register comparison does not see a register that nothing reads.
 - At four lanes a pixel takes two cycles in the motion runs, but 2.15 to 2.18
   in the worst case of the vector assigner's unit testbench. The top-level
   luma-load case cannot reach that case (`make luma-load-check` fails,
@@ -105,10 +117,10 @@ day.
 - Equivalence holds `test_mode` at 0. The test paths rest on the scan shift
   simulation.
 - The block is delivered without fill (integration notes, section 8).
-- CI took 1,059 s on a clean clone of the release commit and 1,079 s on
-  commit d59373f, but 1,504 s on commit 2c761fe on a newly started machine,
-  over its aim of 20 minutes. The comparisons with release 1.3 and their
-  tests take several minutes of it.
+- CI took 1,130 s on a clean clone of the release commit. It took 1,504 s
+  once on a newly started machine (commit 2c761fe, release 1.4.1), over its
+  aim of 20 minutes. The bad-input tests of the comparisons with release
+  1.4.1 run in `make signoff`, not in CI.
 
 ## Building and testing
 
@@ -119,7 +131,8 @@ equivalence check and `signoff run --early` in both modes, the floorplan and
 scan check with its bad inputs, the supply feed points' check, the bench at
 four and eight lanes at 7.692 and 8.695 ns (sign-off's bench runs it at two),
 the watchdog test, the unit testbenches, the register mutants, the pin and
-trial-edit tests, and the comparisons with release 1.3.
+trial-edit tests, the tree-mode and layout-check tests, and the comparisons
+with release 1.4.1.
 
 The other main targets are given in the table below. Each stage is redone
 only when the content of its inputs changes, and build outputs go to
@@ -128,12 +141,12 @@ only when the content of its inputs changes, and build outputs go to
 | Target | What it does |
 |---|---|
 | `make flow` | synthesis, scan, floorplan, grid, placement, clock tree, routing, repair round, GDS and pictures |
-| `make signoff` | the flow, the project's checks (`make checks`), the sign-off command at the release bars, the power report and the trial metal-only edit |
+| `make signoff` | the flow, the project's checks (`make checks`), the sign-off command at the release bars, the power report, the trial metal-only edit and the release comparisons' tests |
 | `make drc-full` | the `drc` check with the kit's extra rules (about 40 min) |
 | `make handoff`, `make handoff-test` | views for chip integration in `build/handoff/`, read back, and their bad inputs |
 | `make lanes`, `make lanes-115` | every bench run at `LANES_LIST` lanes at 7.692 and 8.695 ns |
-| `make equiv-release`, `make release-lockstep` | comparison with release 1.3 by register and port by port |
-| `make tree-depth`, `make tree-trial` | clock tree depth by gate, and the tree stage again on a copy |
+| `make equiv-release`, `make release-lockstep` | comparison with release 1.4.1 by register, and port by port at two and four lanes |
+| `make tree-depth`, `make hold-paths` | clock tree depth by gate and the gates' distance from their registers, and every hold cell by class and cause |
 | `make signoff-record` | writes the sign-off figures to `runs/signoff.csv` |
 
 ## Tools
