@@ -61,14 +61,55 @@ the rule: on release 1.4's placement the same settings gave 16 levels and
 the deep mode (run T4). With the gates placed, the tree no longer depends on
 where the placement left them. The worst enable setup slack fell from
 +2.235 to +0.905 ns at the slow corner, ideal clock, with the gate 732 um
-away before the move::
+away before the move. The stage's report (``gate_place.rpt``) gives the ten
+worst before and after the move, at the slow corner on placement estimates
+with an ideal clock::
 
+    Worst enable setup slack before the move, slow corner, ns
+    gate                   before    after  um from um after
+    clockgate$_79           2.235    1.953    105.2      3.7
+    clockgate$_218          2.348    1.633    261.3      3.8
+    clockgate$_21           2.382    2.029    135.8      3.8
+    clockgate$_67           2.466    1.304    521.4      5.3
+    clockgate$_216          2.474    2.025    340.4      5.2
+    clockgate$_27           2.502    1.987    476.3      3.6
+    clockgate$_915          2.504    2.203     38.5      2.7
+    clockgate$_85           2.522    1.080    622.8      5.2
+    clockgate$_73           2.550    0.905    731.9      1.8
+    clockgate$_267          2.575    2.377     73.7      9.7
+
+    Worst enable setup slack after the move, slow corner, ns
     gate                   before    after  um from um after
     clockgate$_73           2.550    0.905    731.9      1.8
     clockgate$_85           2.522    1.080    622.8      5.2
     clockgate$_67           2.466    1.304    521.4      5.3
     clockgate$_218          2.348    1.633    261.3      3.8
     clockgate$_45           2.699    1.694    431.4      5.2
+    clockgate$_308          3.033    1.821    531.3      1.5
+    clockgate$_79           2.235    1.953    105.2      3.7
+    clockgate$_27           2.502    1.987    476.3      3.6
+    clockgate$_572          2.714    2.009    433.8      6.0
+    clockgate$_216          2.474    2.025    340.4      5.2
+
+On the routed block, with the tree built, sign-off's timing of release 1.5
+(run R13, ``func``, slow corner) gives the ten worst enable paths of the
+198 gates below. The worst ones start at the stream ports' valid and ready
+inputs.
+
+    ====================  =======  ===========================================
+    Gate enable           Slack    Startpoint
+    ====================  =======  ===========================================
+    clockgate$_73/GATE    +1.149   line_next_valid
+    clockgate$_85/GATE    +1.357   line_cur_valid
+    clockgate$_45/GATE    +1.365   line_cur_valid
+    clockgate$_298/GATE   +1.377   u_line_buffer.lines_finished[1]
+    clockgate$_67/GATE    +1.500   out_ready
+    clockgate$_79/GATE    +1.524   line_prev_valid
+    clockgate$_27/GATE    +1.602   out_ready
+    clockgate$_21/GATE    +1.664   out_ready
+    clockgate$_61/GATE    +1.703   tile_valid
+    clockgate$_218/GATE   +1.759   u_scheduler.abort
+    ====================  =======  ===========================================
 
 4 Hold (G3, G4)
 ===============

@@ -82,6 +82,8 @@ Clock tree cells with the gates        2,196             2,111
 Gates over 150 um from registers       58                1
 Mean clk arrival, slow / fast          2.422 / 1.037 ns  2.157 / 0.907 ns
 Clock skew, sign-off                   0.302 ns          0.246 ns
+Mean arrival, flow's extraction        2.311 / 1.007 ns  2.038 / 0.891 ns
+Register spread, slow / fast, flow's   0.277 / 0.144 ns  0.218 / 0.137 ns
 Port register skew, slow               n/m               0.118 ns
 Hold cells                             1,605             244
 Setup, func / shift, slow              +0.517 / +2.198   +0.480 / +1.838
@@ -102,7 +104,9 @@ Routed wire                            3,590,980 um      3,468,350 um
 =====================================  ================  ================
 
 R12's reset and clear figures and its sign-off tracker group are those of
-R11, whose layout R12 shares. The hold cells by class and cause are given
+R11, whose layout R12 shares. The flow's figures time R12's final database
+again on a new extraction with the flow's own rules, earliest to latest
+mid arrival over the 8,457 register clock pins. The hold cells by class and cause are given
 below, each cell once under the endpoint behind it that needs it most.
 
 =============  ======  =====================================  ======  ===================================
