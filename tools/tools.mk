@@ -49,6 +49,10 @@ CHECK_TREE_MODE = bash tools/tree_mode.sh
 # asynchronous, as the integration notes say.
 PNR_MODEL = $(PNR_TOOL) --no-guess --allow $(PNR_ALLOW),LPN-0006 -exit
 
+# Timing settings of the model sessions, sourced after the constraints, so
+# that the models time gates as sign-off does
+MODEL_OPTIONS := tools/model_options.tcl
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
