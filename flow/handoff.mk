@@ -128,11 +128,11 @@ PORT_SDC  := $(HANDOFF_WORK)/$(DESIGN)_func.ports.sdc
 
 $(HANDOFF_WORK)/model_%.sha256: $(FINAL_DB) $(HANDOFF_DIR)/$(DESIGN)_%.spef $(MODEL_SDC) FORCE
 	$(call stamp_inputs,$(FINAL_DB) $(HANDOFF_DIR)/$(DESIGN)_$*.spef $(MODEL_SDC) $(HANDOFF_LIBS_$*) \
-	  flow/handoff/timing_model.tcl,$* $(TOOL_VERSIONS))
+	  flow/handoff/timing_model.tcl $(MODEL_OPTIONS),$* $(TOOL_VERSIONS))
 
 $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_WORK)/model_%.sha256
 	$(call run_handoff,HANDOFF_DB=$(FINAL_DB) HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$*.spef \
-	  HANDOFF_MODEL_SDC=$(MODEL_SDC) HANDOFF_LIBRARY=$(DESIGN)_$* HANDOFF_LIBERTY=$@ \
+	  HANDOFF_MODEL_SDC=$(MODEL_SDC) HANDOFF_MODEL_OPTIONS=$(MODEL_OPTIONS) HANDOFF_LIBRARY=$(DESIGN)_$* HANDOFF_LIBERTY=$@ \
 	  $(PNR_MODEL) flow/handoff/timing_model.tcl,model_$*)
 
 # ----------------------------------------------------------------------------
