@@ -54,10 +54,10 @@ SPEF                   OpenROAD, every loaded net annotated
 =====================  ============================================================
 
 The Liberty models are compared with flat timing of the routed block at each
-corner, port by port, with the same port delays on both. In run R10 the
-largest difference was 9.0 ps at the slow corner (``line_prev_field[0]``)
-and 4.0 ps at the fast corner (``ring_out_valid``), against a bound of 20
-ps.
+corner, port by port, with the same port delays on both. For release 1.5
+(run H1) the largest difference was 10.9 ps at the slow corner (setup of
+``line_cur_data[22]``) and 4.3 ps at the fast corner (setup of
+``xbus_out_valid``), against a bound of 20 ps.
 
 The corner parasitics scale the capacitance of one extraction with the
 platform's nominal rules by 1.12 and 0.88, as the sign-off command does for
@@ -400,10 +400,10 @@ Spare cells                        764              764
 =================================  ===============  ===============
 
 The chip's clock tree balances the block's clock pin against the earlier
-insertion delay of the Liberty models (section 5). The slow model asks
-40.5 ps more hold on ``out_ready`` than the block needs, and the fast model
-17.2 ps (Specification, section 17.6), so a chip-level hold fix on that pin
-may add delay that the block alone would not need.
+insertion delay of the Liberty models (section 5). The models are written
+with each input of a gate timed alone, as sign-off's timer does, and every
+port's slack through them is within 10.9 ps of flat timing at the slow
+corner and 4.3 ps at the fast corner (Specification, section 17.6).
 
 14 Not run or estimated
 =======================

@@ -3129,22 +3129,33 @@ recording run judged, and ``make check-layout-test`` shows that release
 
 ``make handoff`` compares every port's setup and hold slack through each
 corner's timing model with flat timing of the routed netlist, within 20 ps.
-In release 1.5 every port meets that bound but one: ``out_ready`` reads
-40.5 ps less hold slack through the slow model than flat (-1.2917 against
--1.2512 ns) and 17.2 ps less through the fast one. The input reaches the
-``out_data`` registers of the output port through five cells, and their
-clocks differ by up to 0.032 ns between branches of the tree. Flat timing gives -1.251 ns at ``m_data[10]`` (capture 2.122 ns,
-data 0.695 ns). The model's -1.2917 ns equals the latest required time of
-one register (``m_data[10]``, 1.946 ns) taken against the shortest data
-path of another (``m_data[11]``, 0.664 ns), to within 10 ps. The model
-writer therefore does not keep each register's clock with its own data
-path. The error is on the safe side, since the model asks for more hold
-than the block needs.
+The flat side is timed by OpenSTA, the timer of the sign-off command. In
+run R13 one port missed the bound: ``out_ready`` read 40.5 ps less hold
+slack through the slow model than flat (-1.2917 against -1.2512 ns) and
+17.2 ps less through the fast one.
 
-Three changes were tried on the same database. Writing the model's derates
-per delay kind in place of the one line that the written SDC holds left the
-table unchanged. A model without derates was still 45 ps off against flat
-timing without derates, so the derates are not the cause. OpenROAD's own
-model writer, as a stand-in, gave scalar constraints that do not follow the
-input and clock transitions and cannot serve. The item stays open
-(``signoff/pending``) with its figure.
+The input selects the data of the ``out_data`` registers through a 2:1
+multiplexer in an ``sg13g2_a22oi_1`` for each bit, whose ``A1`` and ``B2``
+pins take the select and its inverse. The layout tool's timer, which writes
+the models, by default times two inputs of one gate that carry one signal
+as switching together and shortens the gate's early delay for it. At the
+gate of ``m_data[10]`` it gave 0.1080 ns, against 0.1411 ns in OpenSTA,
+which times each input alone. The layout tool's flat timing of the same
+path gives -1.2917 ns, the model's figure, so the model was true to its own
+timer and the difference lay in the delay calculation (run H1).
+
+Three earlier changes rested on a wrong reading of the tables and did not
+cure it: derates per delay kind in the model's constraints, a model without
+derates (still 45 ps off), and OpenROAD's model writer, whose scalar
+constraints do not follow the input and clock transitions. The model
+sessions now time the inputs of a gate one at a time, as OpenSTA does. The
+largest differences over the 572 ports are then 10.9 ps at the slow corner
+(setup of ``line_cur_data[22]``) and 4.3 ps at the fast corner (setup of
+``xbus_out_valid``), and ``out_ready`` reads -1.2508 ns through the slow
+model and -0.5784 ns through the fast one.
+
+The stages of the layout keep the default, so their hold repair reads such
+paths a little shorter than sign-off does. On the final netlist at the fast
+corner, 313 of the 13,029 ends with less than 0.3 ns of hold slack gain more
+than 1 ps with each input timed alone, 37 gain more than 5 ps, and the
+most is 23.6 ps (run H1). Release 1.5 keeps its layout as built.

@@ -43,6 +43,7 @@ G2     n/c         2        routed                  +0.407    0          +0.081 
 G3     n/c         2        routed                  +0.325    0          +0.050    n/m         n/m    0.930
 G4     28ccbdc     2        SIGNOFF PASS, record    +0.480    0          +0.061    n/m         0      0.929
 R13    a0816c4     2        SIGNOFF PASS, release   +0.480    0          +0.061    n/m         0      0.929
+H1     d39d607     2        hand-off views          n/m       n/m        n/m       n/m         n/m    n/m
 =====  ==========  =======  ======================  ========  =========  ========  ==========  =====  ============
 
 For P1, hold is the worst hold slack at the slow corner with ideal clocks
@@ -78,7 +79,8 @@ G1 to G3 give the flow's own slacks, and G2 and G3 were built from an
 uncommitted tree ("n/c") whose changes landed in 28ccbdc. G4 ran the whole
 command as the recording run, which wrote ``signoff.csv``, with slacks,
 DRC and area from it. R13 is release 1.5 from clean checkouts, with the
-same layout as G4.
+same layout as G4. H1 wrote and checked the hand-off views again on R13's
+database, and measured no layout figure.
 
 2 Records
 =========
@@ -166,6 +168,8 @@ R13     Release 1.5: make signoff with the trial edit and
         with check-layout from a second clean checkout
         (r13_release, worst paths in r13_paths, power in
         r13_power)
+H1      Hand-off timing models of release 1.5 timed as
+        sign-off times them, on R13's database (h1_model)
 ======  ===================================================
 
 The figures of the last whole sign-off run of the block (``mcdi``) are kept

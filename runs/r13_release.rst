@@ -56,10 +56,12 @@ final.gds  35e08d616b2eca2fb5c1f5c127469947bb2c9b7c9e63fd8c2d5d70e91618c792
 ``make handoff`` failed on one port. The slow timing model gives
 ``out_ready`` 40.5 ps less hold slack than flat timing, against a bound of
 20 ps; the fast model is 17.2 ps off on the same port, and every other port
-of both models is within 10.9 ps. Section 17.6 of the Specification gives
-the cause and the three changes tried. The item stands in
-``signoff/pending`` from the commit after a0816c4. ``make handoff-test``
-caught all 17 bad inputs::
+of both models is within 10.9 ps. Section 17.6 of the Specification gave
+a cause and the three changes tried. The item stood in ``signoff/pending``
+from the commit after a0816c4. That cause was wrong: run H1 found that the
+layout tool's timer shortens the early delay of a gate whose two inputs
+carry one signal, which sign-off's timer does not, and mended the model
+sessions. ``make handoff-test`` caught all 17 bad inputs::
 
     compare ports slow: 1144 slacks of 572 ports, largest difference -40.5 ps at out_ready (hold, -1.2917 ns through the model, -1.2512 ns flat), bound 20 ps
     compare ports fast: 1144 slacks of 572 ports, largest difference -17.2 ps at out_ready (hold, -0.5954 ns through the model, -0.5782 ns flat), bound 20 ps

@@ -21,8 +21,11 @@ Release 1.5 is commit a0816c4 and is signed off. Run R13 rebuilt it from
 clean checkouts: `make signoff` gave **SIGNOFF PASS** at the release bars
 (30 checks) with every project check passed, and the whole DRC deck found
 no marker (`make drc-full`). `.ci/run` had passed on a clean clone of the
-same commit (1,130 s). One hand-off check is open: the slow timing model
-is 40.5 ps off flat timing on one port (see open items).
+same commit (1,130 s). Its hand-off failed the model check on one port.
+Run H1 found the cause in how the layout tool times a gate whose two inputs
+carry one signal, and the models written since (commit d39d607) pass
+`make handoff` on the same database. A release run of the mended hand-off
+from a clean checkout has not been made yet.
 
 Release 1.5 is a new layout of release 1.4.1 with REVISION 0x0150. The flow
 places every clock gate on its registers before the tree is built, and the
@@ -61,7 +64,7 @@ corner, with the SRAMs from their Liberty model.
 | Signal layers | Metal1 to Metal5, TopMetal2 empty | routing check passed | met |
 | DRC and LVS | no marker, no mismatch | 0 markers of the main rules, LVS matched; 0 markers of all 862 rules with the extra ones (`make drc-full`, 2,371 s) | met |
 | Trial metal-only edit | no cell added, removed, moved or resized | REVISION bit 4: 0, 0, 0, 0, one net rerouted | met |
-| Hand-off views | read back and tested | 10 views; models within 10.9 ps (slow) and 4.0 ps (fast) of flat timing but `out_ready` hold, 40.5 and 17.2 ps; `make handoff-test` 17 of 17 | open |
+| Hand-off views | read back and tested, models within 20 ps of flat timing | R13: 10 views, `out_ready` hold 40.5 ps off (slow); H1 on the same database: every port within 10.9 ps (slow) and 4.3 ps (fast); `make handoff-test` 17 of 17 | met (H1) |
 
 ## Releases
 
@@ -80,18 +83,16 @@ day.
 | 1.3 | 115 MHz | 0x0130 | 488528a | R10 | SIGNOFF PASS |
 | 1.4 | 130 MHz | 0x0140 | 68aa93c | R11 | not signed off: testbench watchdog of `ring_sweep` at 7.692 ns |
 | 1.4.1 | 130 MHz | 0x0140 | 81715ad | R12 | SIGNOFF PASS, layout of 1.4 |
-| 1.5 | 130 MHz | 0x0150 | a0816c4 | R13 | SIGNOFF PASS, hand-off model check open |
+| 1.5 | 130 MHz | 0x0150 | a0816c4 | R13 | SIGNOFF PASS; hand-off models mended in H1 (d39d607) |
 
 ## Open items
 
 - Power and IR drop are typical-corner estimates from a simulation without
   cell delays, so glitch power is left out.
-- The slow timing model gives `out_ready` 40.5 ps less hold slack than
-  flat timing, over the hand-off check's bound of 20 ps (17.2 ps in the fast
-  model). The model writer takes one register's latest required time
-  against another's shortest data path; three changes were tried
-  (Specification, section 17.6). The error is on the safe side, and the item
-  stands in `signoff/pending`.
+- The layout's own stages time a gate whose two inputs carry one signal
+  as switching together, so their hold repair reads such paths up to
+  23.6 ps shorter than sign-off does (Specification, section 17.6). The
+  hold cells that this costs were not counted.
 - 51 hold cells stay on the tile stream's inputs, whose skid registers are
   the latest of the tree (0.13 ns after the mean at the fast corner).
 - The block has 49,056 cells without fill and spares, against the 32,500
