@@ -378,7 +378,8 @@ cell count of the 130 MHz grade (Specification, section 16).
 13 Release 1.5
 ==============
 
-Release 1.5 is a new layout of release 1.4.1 (run R13). Its function,
+Release 1.5 is a new layout of release 1.4.1 (runs R13 and R14, the second
+with the timing models of Specification section 17.6). Its function,
 clocks, outline, every pin shape, port budgets, register map and start-up
 sequence are those of release 1.4.1, and the abstract's pins equal them
 (``make check-pins``), so it drops into the same sockets. REVISION reads

@@ -44,6 +44,7 @@ G3     n/c         2        routed                  +0.325    0          +0.050 
 G4     28ccbdc     2        SIGNOFF PASS, record    +0.480    0          +0.061    n/m         0      0.929
 R13    a0816c4     2        SIGNOFF PASS, release   +0.480    0          +0.061    n/m         0      0.929
 H1     d39d607     2        hand-off views          n/m       n/m        n/m       n/m         n/m    n/m
+R14    8a68c41     2        SIGNOFF PASS, release   +0.480    0          +0.061    n/m         0      0.929
 =====  ==========  =======  ======================  ========  =========  ========  ==========  =====  ============
 
 For P1, hold is the worst hold slack at the slow corner with ideal clocks
@@ -80,7 +81,8 @@ uncommitted tree ("n/c") whose changes landed in 28ccbdc. G4 ran the whole
 command as the recording run, which wrote ``signoff.csv``, with slacks,
 DRC and area from it. R13 is release 1.5 from clean checkouts, with the
 same layout as G4. H1 wrote and checked the hand-off views again on R13's
-database, and measured no layout figure.
+database, and measured no layout figure. R14 is release 1.5 with the mended
+hand-off from a clean checkout, with R13's layout files byte for byte.
 
 2 Records
 =========
@@ -170,6 +172,9 @@ R13     Release 1.5: make signoff with the trial edit and
         r13_power)
 H1      Hand-off timing models of release 1.5 timed as
         sign-off times them, on R13's database (h1_model)
+R14     Release 1.5 with its mended hand-off: make signoff,
+        check-layout, hand-off and its bad inputs from a
+        clean checkout (r14_release)
 ======  ===================================================
 
 The figures of the last whole sign-off run of the block (``mcdi``) are kept

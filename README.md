@@ -11,21 +11,22 @@ at 130 MHz and drops into a 115 MHz socket unchanged.
 
 ![Routed layout of release 1.5](doc/images/mcdi_routed.png)
 
-The picture shows the routed block of release 1.5 (run R13): the SRAMs in
+The picture shows the routed block of release 1.5 (run R13, the same layout as R14): the SRAMs in
 facing pairs against the west and east edges, the through-bus in the centre
 band between its pins, and the logic in the middle column.
 
 ## Status
 
-Release 1.5 is commit a0816c4 and is signed off. Run R13 rebuilt it from
-clean checkouts: `make signoff` gave **SIGNOFF PASS** at the release bars
-(30 checks) with every project check passed, and the whole DRC deck found
-no marker (`make drc-full`). `.ci/run` had passed on a clean clone of the
-same commit (1,130 s). Its hand-off failed the model check on one port.
-Run H1 found the cause in how the layout tool times a gate whose two inputs
-carry one signal, and the models written since (commit d39d607) pass
-`make handoff` on the same database. A release run of the mended hand-off
-from a clean checkout has not been made yet.
+Release 1.5 is commit 8a68c41 and is signed off. Run R14 rebuilt it from
+a clean checkout: `make signoff` gave **SIGNOFF PASS** at the release bars
+(30 checks) with every project check passed and `signoff/pending` empty,
+the layout files came out byte for byte those of run R13 (commit a0816c4),
+and `make handoff` and `make handoff-test` passed. `.ci/run` passed on a
+clean clone of the same commit (1,089 s). R13 had found the same verdict
+and no marker in the whole DRC deck (`make drc-full`), but its hand-off
+failed the model check on one port. Run H1 traced that to how the layout
+tool times a gate whose two inputs carry one signal, and the model sessions
+now time each input alone, as sign-off does.
 
 Release 1.5 is a new layout of release 1.4.1 with REVISION 0x0150. The flow
 places every clock gate on its registers before the tree is built, and the
@@ -38,7 +39,8 @@ byte (`make check-layout`).
 ## Targets
 
 The table gives the specification's targets against the figures measured in
-run R13 on commit a0816c4. Power and IR drop are estimates at the typical
+run R13 on commit a0816c4, which run R14 on commit 8a68c41 repeated on the
+same layout files, and the hand-off of R14. Power and IR drop are estimates at the typical
 corner, with the SRAMs from their Liberty model.
 
 | Target | Specification | Measured (R13) | State |
@@ -64,7 +66,7 @@ corner, with the SRAMs from their Liberty model.
 | Signal layers | Metal1 to Metal5, TopMetal2 empty | routing check passed | met |
 | DRC and LVS | no marker, no mismatch | 0 markers of the main rules, LVS matched; 0 markers of all 862 rules with the extra ones (`make drc-full`, 2,371 s) | met |
 | Trial metal-only edit | no cell added, removed, moved or resized | REVISION bit 4: 0, 0, 0, 0, one net rerouted | met |
-| Hand-off views | read back and tested, models within 20 ps of flat timing | R13: 10 views, `out_ready` hold 40.5 ps off (slow); H1 on the same database: every port within 10.9 ps (slow) and 4.3 ps (fast); `make handoff-test` 17 of 17 | met (H1) |
+| Hand-off views | read back and tested, models within 20 ps of flat timing | 10 views; every port within 10.9 ps (slow) and 4.3 ps (fast), R14; `make handoff-test` 17 of 17 | met |
 
 ## Releases
 
@@ -83,7 +85,7 @@ day.
 | 1.3 | 115 MHz | 0x0130 | 488528a | R10 | SIGNOFF PASS |
 | 1.4 | 130 MHz | 0x0140 | 68aa93c | R11 | not signed off: testbench watchdog of `ring_sweep` at 7.692 ns |
 | 1.4.1 | 130 MHz | 0x0140 | 81715ad | R12 | SIGNOFF PASS, layout of 1.4 |
-| 1.5 | 130 MHz | 0x0150 | a0816c4 | R13 | SIGNOFF PASS; hand-off models mended in H1 (d39d607) |
+| 1.5 | 130 MHz | 0x0150 | 8a68c41 | R14 | SIGNOFF PASS, layout of R13 (a0816c4) with mended hand-off models |
 
 ## Open items
 
@@ -118,7 +120,7 @@ day.
 - Equivalence holds `test_mode` at 0. The test paths rest on the scan shift
   simulation.
 - The block is delivered without fill (integration notes, section 8).
-- CI took 1,130 s on a clean clone of the release commit. It took 1,504 s
+- CI took 1,089 s on a clean clone of the release commit. It took 1,504 s
   once on a newly started machine (commit 2c761fe, release 1.4.1), over its
   aim of 20 minutes. The bad-input tests of the comparisons with release
   1.4.1 run in `make signoff`, not in CI.
