@@ -35,7 +35,7 @@ The layout tool's flat slack equals the slow model's to 0.1 ps, so the model
 was true to its own timer. ``report_dcalc`` on the gate gave the same pi
 model (Ceff 0.0046 pF) and table value (0.1479 ns before the 0.95 derate) in
 both timers. The layout tool alone then takes 34.9 ps off the delay and
-24.2 ps off the slew for inputs that switch together (its line is quoted in
+24.2 ps off the slew for inputs that change at once (its line is quoted in
 ``tools/README.rst``). The gate's ``B2`` takes the multiplexer's select (``net8869``), and its
 ``A1`` takes the same net through the inverter ``rebuffer8873``. The layout
 tool times two inputs of one gate that carry one signal as switching
