@@ -3159,3 +3159,253 @@ paths a little shorter than sign-off does. On the final netlist at the fast
 corner, 313 of the 13,029 ends with less than 0.3 ns of hold slack gain more
 than 1 ps with each input timed alone, 37 gain more than 5 ps, and the
 most is 23.6 ps (run H1). Release 1.5 keeps its layout as built.
+
+18 Derivative layout ``mcdi_tall``
+==================================
+
+18.1 Change
+-----------
+
+Release 1.6 adds a second layout of release 1.5's block for a chip whose slot
+has the same area turned by a quarter turn, 1:1.4 with the long side north to
+south. The derivative is named ``mcdi_tall``. It is built from the RTL,
+constraints and testbench of release 1.5, reads REVISION 0x0150, and keeps
+the pin names, edges and budgets of the block. The block ``mcdi`` keeps its
+layout byte for byte. One flow builds both layouts, and what differs stands in
+the settings of each layout (``flow/layouts/``).
+
+The floorplan of section 7 does not fit the new outline. Two SRAMs side by
+side take 1,568.96 um of the 1,666.56 um core width, so two facing pairs
+against the west and east edges would leave 90 um for the logic between
+them. The SRAM placement, bands, pins, grid and clock entry are therefore
+derived again below.
+
+18.2 Outline
+------------
+
+The outline keeps the block's area and turns its aspect ratio. The die edges
+lie on the site grid (0.48 um) and the row grid (3.78 um), and the core keeps
+one row of clearance to the pins on each side, as in section 7.1. The outline
+is derived in the table below.
+
+====================================  ==========================================
+Quantity                              Value
+====================================  ==========================================
+Block die area                        3,925,658 um2 (section 7.1)
+Width at 1:1.4                        sqrt(3,925,658 / 1.4) = 1674.54 um
+Die                                   1674.24 um (3,488 sites) x 2343.60 um
+                                      (620 rows), 3,923,749 um2, height over
+                                      width 1.39980
+Core                                  1666.56 x 2336.04 um (3,472 sites, 618
+                                      rows), 3,893,150 um2
+Utilization, 1.5 netlist              (875,686 + 1,200,819) / 3,893,150
+                                      = 53.34% (53.31% for ``mcdi``)
+====================================  ==========================================
+
+The nearest widths of 1674.72 um and heights of 2347.38 um give aspect
+ratios of 1.39940 and 1.40206, so the outline above is the closest to 1:1.4
+on the grid. Its area is 0.05% under the block's.
+
+18.3 SRAM placement
+-------------------
+
+The SRAMs stand in one column of four facing pairs against the west edge,
+and the logic takes a column of its own east of them. The pins of both SRAMs
+of a pair face a shared channel that opens east into the logic column, as in
+section 7.2, with the upper SRAM in R0 and the lower one in MX. The pairs are
+ordered from north to south by the data flow, as given in the table below.
+
+=====  ===============  ===============  ==========================================
+Pair   Upper (R0)       Lower (MX)       Logic at the channel
+=====  ===============  ===============  ==========================================
+1      ``spec_ram0``    ``spec_ram1``    ``fft_engine``, ``peak_tracker``, next to
+                                         the tile port and ``front_end`` in the
+                                         north of the logic column
+2      ``line_prev_y``  ``line_prev_c``  previous-field windows
+3      ``line_next_y``  ``line_next_c``  next-field windows
+4      ``line_cur_y``   ``line_cur_c``   ``vt_filter`` taps, next to the output
+                                         stream and the south pins
+=====  ===============  ===============  ==========================================
+
+The vector assigner reads the previous and next luma windows, so pairs 2 and
+3 border the centre gap, beside which its lanes stand in the logic column.
+The transform pair is nearest the tile stream, and the current field, which
+the filter reads most, is nearest the output stream.
+
+The SRAM column spans x = 3.84 to 788.32 um. The logic column spans 792.10 to
+1670.40 um (878.30 um) past the one-row side keep-out, against 767.36 um for
+the middle column of section 7.3.
+
+18.4 Bands and regions
+----------------------
+
+The height left beside the eight SRAM rows is 2336.04 - 8 x 191.34 = 805.32
+um. Each of the four gaps that borders no pin edge (the north and south ends
+of the column and the two gaps between the backs of pairs) gets two rows,
+7.56 um, which leaves 775.08 um. The four channels and the centre gap share it
+equally, rounded down to whole rows, 154.98 um (41 rows) each. The gaps are
+given in the table below from north to south.
+
+===========================  ==========  =====================================
+Gap                          Height      Content
+===========================  ==========  =====================================
+North end                    7.56 um     side keep-out
+Channel 1                    154.98 um   read registers and the logic of
+                                         pair 1
+Back of pairs 1 and 2        7.56 um     side keep-outs
+Channel 2                    154.98 um   read registers, previous windows
+Centre gap                   154.98 um   through-bus pins and first stage
+Channel 3                    154.98 um   read registers, next windows
+Back of pairs 3 and 4        7.56 um     side keep-outs
+Channel 4                    154.98 um   read registers, filter taps
+South end                    7.56 um     side keep-out
+===========================  ==========  =====================================
+
+A channel carries the 282 live pins of its pair on Metal3 and Metal5, which
+need 59.2 um (section 7.2), so each SRAM keeps 30.24 um free of cells along
+its pins as before, and 94.50 um of rows (25) remain between the keep-outs.
+The centre gap borders no pin edge and is free for the through-bus over its
+whole length.
+
+The logic column, 878.30 by 2336.04 um (2.05 mm2), holds the port registers
+of the tile, line and ring interfaces, ``ring_node`` and ``reg_file`` in its
+north, ``front_end`` and ``normalizer`` beside pair 1, ``vector_table``,
+``vector_assigner`` and ``scheduler`` beside the centre gap, and the output
+side of ``vt_filter`` and the output registers in its south. With the four
+channels (0.30 mm2 of rows) and the centre gap, the rows outside the SRAMs
+and keep-outs hold the cells at about 36% on average, against 32% in section
+7.1.
+
+The through-bus crosses the centre gap and the logic column and no SRAM, so
+its 145 nets, their repeaters and both stages have every routing layer and
+row. The first stage is held by a region within 150 um of the west pins and
+the second by a region within 150 um of the east pins, as in section 7.3,
+both spanning the centre gap's height.
+
+18.5 Pins
+---------
+
+Pins keep the names, edges and layers of section 7.4. The table below gives
+where each group lies.
+
+===============  =======  ====================================================
+Edge             Pins     Place
+===============  =======  ====================================================
+North            241      ``clk`` and ``ring_clk`` at the middle of the edge,
+                          which is the west end of the logic column; east of
+                          them the tile and line streams, resets, register
+                          ring and test ports in that order
+South            43       Output stream, centred on the logic column
+West             145      Through-bus input, within the centre gap
+East             145      Through-bus output, at the heights of the west pins
+Total            574
+===============  =======  ====================================================
+
+North pins over the SRAM column would have to turn east in the 7.56 um north
+end gap, so no pin stands there. The 243 places east of the clocks over
+833 um of edge give a pitch of 3.36 um. On the west edge the 145 pins lie in
+the centre gap less its side keep-outs, 147.42 um, which gives a pitch of
+0.84 um, two horizontal tracks a pin on alternating layers (1.68 um on each
+layer). The east pins take the same heights, so every through-bus wire runs
+straight west to east.
+
+18.6 Power grid
+---------------
+
+The grid is that of section 8. The TopMetal1 straps (4.0 um at a pitch of
+75.6 um, alternating VDD and VSS) run north to south over 2336 um, against
+1667 um in the block, and there are 22 of them instead of 30. The chip feeds
+them where its TopMetal2 rails cross, assumed every 150 um along each strap,
+so no point of a strap is more than 75 um from a feed, as in the block. Each
+feed serves the same area of 150 by 75.6 um at the same power density, so
+the drop between feeds stays that of the block (0.074% in run R13), and the
+longer straps add no drop of their own. The Metal5 straps over the SRAMs are
+unchanged. Static IR drop must stay within 3% on each rail.
+
+18.7 Clock entry and SRAM clocking
+----------------------------------
+
+``clk`` enters at the middle of the north edge. The tree builder puts the
+root of its tree of buffers at the centre of the sinks and drives it from
+the pin, so the reach from the pin to a register is the wire from the pin to
+that centre plus the tree below it. The area is that of the block, so the
+tree below the centre spans the same 837 by 1172 um from the centre to a
+corner, only turned. The wire from the pin to the centre grows from 837 um to
+1172 um, and the farthest register lies about 3,170 um from the pin, against
+2,486 um in release 1.5 (``scripts/clock_reach.tcl`` on run R14's build). In
+release 1.5 the register tree is balanced, so the mean arrival is the same at
+every distance (2.155 to 2.197 ns in bins of 250 um at the flow's
+extraction).
+
+The trunk of release 1.5 covered the first 2,000 um of its farthest path in
+five buffers and 1.21 ns, about 0.24 ns for each 400 to 500 um. The further
+335 um of trunk from the pin to the centre adds at most one such buffer,
+0.24 ns, so the mean arrival at the slow corner is estimated at 2.157 +
+0.24 = 2.40 ns at most, and at about 2.27 ns if the longer wire only slows
+the first buffer. The bound on the mean arrival is 2.40 ns. The reset pins'
+bound and the asynchronous clears lose what the arrival gains, so they are
+held at release 1.4.1's +0.601 and +0.738 ns at least.
+
+The SRAM clock pins stay off the register tree, and each facing pair takes
+its clock from the root through a branch, as in section 9. The branch to
+pair 4 runs about 2,300 um from the root, against at most about 1,500 um in
+the block. A branch longer than the block's longest gets one more
+sg13g2_buf_16 at its middle, so that no branch buffer drives a longer wire
+than in release 1.5. The SRAMs must still be clocked ahead of their read
+registers at both corners, which the tree stage checks.
+
+18.8 Timing budgets
+-------------------
+
+The budgets of sections 10 and 15.1 hold. The distances that change are
+given in the table below, with the budget of each path at 7.692 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Path
+     - Distance
+     - Budget
+   * - Through-bus, west pin to first stage
+     - within 150 um, as in the block
+     - 7.692 - 4.3 - 0.26 - 0.3 = 2.83 ns
+   * - Through-bus, first to second stage
+     - 1,370 to 1,667 um, against 2,040 to 2,344 um
+     - 7.692 - 0.26 - 0.3 - 0.3 = 6.83 ns of wire
+   * - Through-bus, second stage to east pin
+     - within 150 um
+     - 7.692 - 4.3 - 0.26 - 0.3 = 2.83 ns
+   * - Line stream port registers to the line SRAMs
+     - north band to channels 2 to 4, up to about 2,300 um down and 800 um
+       west, against about 1,400 um in the block
+     - a full cycle less the SRAM's lead of about 1.4 ns, about 5.4 ns
+   * - SRAM read registers to their logic
+     - across a channel into the logic column, up to 800 um, as in the block
+     - as section 15.2
+   * - Output stream to the south pins
+     - ``vt_filter`` beside channel 4, within about 400 um of the pins
+     - 7.692 - 3.5 - 0.26 = 3.93 ns with the register's clock-to-output
+   * - Through-bus over SRAMs
+     - none, the centre gap is free
+     - no repeater stands over an SRAM
+
+Buffered wire at the slow corner costs about 0.5 ns a millimetre, so each
+path keeps over half its budget in wire. The worst paths of the block lie
+inside the normalizer and the SRAM reads, which the new outline does not
+lengthen.
+
+18.9 Candidate arrangements
+---------------------------
+
+A second arrangement keeps the two columns of facing pairs and gives the
+logic five full-width bands instead of a middle column: rows of two SRAMs side
+by side, the north pairs in rows 1 and 2 and the south pairs in rows 3 and 4,
+with the 90 um between the two SRAMs of a row as the only way from north to
+south. It keeps the block's channels and centre band and puts every pin edge
+against free rows, but every wire between bands, the line streams, the
+register file's outputs, the output pixels and the clock trunk among them,
+has to pass the 90 um slots. Both arrangements are built to global placement
+and global routing and compared there by wire length, congestion, the worst
+path of each group and the through-bus segments. The record of that
+comparison gives the result.
