@@ -44,6 +44,26 @@ clock_tree_synthesis \
   -max_skew $tree_max_skew \
   -max_slew $tree_max_slew
 
+# The layout may hold the root of the register tree at the clock pin, on a
+# cell of its choice. Where the pin stands far from the centre of the
+# registers, the builder can leave the root far down the die, on a small
+# cell behind a long wire that the port's own driver takes.
+if {$tree_root_cell ne ""} {
+  set root_pins [lmap iterm [[[$block findBTerm clk] getNet] getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  if {[llength $root_pins] != 1} {
+    error "cts: the clock port drives [llength $root_pins] pins, not the root of one tree"
+  }
+  set root_cell [[lindex $root_pins 0] getInst]
+  set pin_box [[$block findBTerm clk] getBBox]
+  set root_master [[ord::get_db] findMaster $tree_root_cell]
+  $root_cell swapMaster $root_master
+  set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [$root_master getWidth] / 2}]
+  set root_y [expr {[[$block getCoreArea] yMax] - [$root_master getHeight]}]
+  $root_cell setLocation $root_x $root_y
+  $root_cell setPlacementStatus PLACED
+  puts "cts: tree root [$root_cell getName] on $tree_root_cell at the clock pin"
+}
+
 # ----------------------------------------------------------------------------
 # SRAM clock branches
 # ----------------------------------------------------------------------------
@@ -117,9 +137,16 @@ foreach {column pair upper lower} $sram_pairs {
     lappend xs $x
     lappend ys $y
   }
+  set leaf_x [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}]
+  set leaf_y [expr {([lindex $ys 0] + [lindex $ys 1]) / 2}]
   set trunk [branch_buffer clkbuf_sram_${column}_${pair}_root $root_net $root_x $root_y]
-  set leaf [branch_buffer clkbuf_sram_${column}_${pair} $trunk \
-    [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}] [expr {([lindex $ys 0] + [lindex $ys 1]) / 2}]]
+
+  # A long branch is split halfway down, beside the root's column, so that
+  # no buffer drives more wire than the layout's reach
+  if {abs($leaf_x - $root_x) + abs($leaf_y - $root_y) > [dbu $sram_branch_reach]} {
+    set trunk [branch_buffer clkbuf_sram_${column}_${pair}_middle $trunk $root_x [expr {($root_y + $leaf_y) / 2}]]
+  }
+  set leaf [branch_buffer clkbuf_sram_${column}_${pair} $trunk $leaf_x $leaf_y]
   foreach pin $pins {
     $pin connect $leaf
   }

@@ -170,16 +170,42 @@ set channel_need [expr {$pair_pins * $track_pitch_y / [llength $channel_layers]}
 set keepout_pins [snap_up [expr {$channel_need / 2.0}] $row_height]
 set keepout_side $row_height
 
-# Height left beside four SRAM rows goes to the five gaps by the SRAM rows
-# that each one borders: one for the north and south bands, two for both
-# channels and the centre band.
-set free_height [expr {$core_height - 4 * $sram_height}]
-set band_edge    [snap_down [expr {$free_height / 8.0}] $row_height]
-set band_inner   [snap_down [expr {$free_height / 4.0}] $row_height]
-set band_channel $band_inner
-set band_centre  $band_inner
-if {$band_channel < 2 * $keepout_pins + $row_height} {
-  error "floorplan: channel of $band_channel um leaves no row between keep-outs of $keepout_pins um"
+# SRAM rows from north to south: the pairs of each column in their order,
+# upper SRAM above lower. The columns share their rows.
+set pair_rows [dict create]
+set row_count 0
+foreach {column pair upper lower} $sram_pairs {
+  if {![dict exists $pair_rows $column]} {
+    dict set pair_rows $column 0
+  }
+  set first [dict get $pair_rows $column]
+  dict set pair_row $column,$pair $first
+  dict set pair_rows $column [expr {$first + 2}]
+  set row_count [expr {max($row_count, $first + 2)}]
+}
+if {[llength $sram_gaps] != $row_count + 1} {
+  error "floorplan: [llength $sram_gaps] gaps set for $row_count SRAM rows"
+}
+
+# Height left beside the SRAM rows goes to the gaps: first the whole rows
+# that a gap asks for, then the rest by weight, rounded down to whole rows
+set free_height [expr {$core_height - $row_count * $sram_height}]
+set fixed_height 0.0
+set weight_total 0
+foreach gap $sram_gaps {
+  lassign $gap rows weight
+  set fixed_height [expr {$fixed_height + $rows * $row_height}]
+  set weight_total [expr {$weight_total + $weight}]
+}
+set share_height [expr {$free_height - $fixed_height}]
+set gap_heights {}
+foreach gap $sram_gaps {
+  lassign $gap rows weight
+  set height [expr {$rows * $row_height}]
+  if {$weight} {
+    set height [expr {$height + [snap_down [expr {$share_height * $weight / $weight_total}] $row_height]}]
+  }
+  lappend gap_heights $height
 }
 
 # SRAM rows from north to south, lower left corners on the row grid
@@ -187,18 +213,39 @@ proc row_below {y} {
   global core_y0 row_height
   expr {$core_y0 + [snap_down [expr {$y - $core_y0}] $row_height]}
 }
-set north_upper_y [row_below [expr {$core_y1 - $band_edge - $sram_height}]]
-set north_lower_y [row_below [expr {$north_upper_y - $band_channel - $sram_height}]]
-set south_upper_y [row_below [expr {$north_lower_y - $band_centre - $sram_height}]]
-set south_lower_y [row_below [expr {$south_upper_y - $band_channel - $sram_height}]]
-set centre_y0 [expr {$south_upper_y + $sram_height}]
-set centre_y1 $north_lower_y
+set row_y {}
+set y $core_y1
+for {set row 0} {$row < $row_count} {incr row} {
+  set y [row_below [expr {$y - [lindex $gap_heights $row] - $sram_height}]]
+  lappend row_y $y
+}
+if {[lindex $row_y end] < $core_y0} {
+  error "floorplan: the SRAM rows end [expr {$core_y0 - [lindex $row_y end]}] um below the core"
+}
+
+# A channel between the SRAMs of a pair keeps a row between its keep-outs
+for {set row 1} {$row < $row_count} {incr row 2} {
+  set channel [expr {[lindex $row_y [expr {$row - 1}]] - [lindex $row_y $row] - $sram_height}]
+  if {$channel < 2 * $keepout_pins + $row_height} {
+    error "floorplan: channel of $channel um leaves no row between keep-outs of $keepout_pins um"
+  }
+}
+
+# The gap of the west and east pins
+set centre_y0 [expr {[lindex $row_y $side_pin_row] + $sram_height}]
+set centre_y1 [lindex $row_y [expr {$side_pin_row - 1}]]
 
 set west_x $core_x0
 set east_x [expr {$core_x0 + [snap_down [expr {$core_width - $sram_width}] $site_width]}]
 
-puts [format "floorplan: bands north %.2f, channels %.2f, centre %.2f, south %.2f um; keep-outs %.2f at pins, %.2f elsewhere" \
-  $band_edge $band_channel $band_centre [expr {$south_lower_y - $core_y0}] $keepout_pins $keepout_side]
+puts [format "floorplan: gaps %s um from north to south; keep-outs %.2f at pins, %.2f elsewhere" \
+  [join [lmap height $gap_heights { format %.2f $height }] {, }] $keepout_pins $keepout_side]
+
+proc pair_y {column pair} {
+  global pair_row row_y
+  set row [dict get $pair_row $column,$pair]
+  list [lindex $row_y $row] [lindex $row_y [expr {$row + 1}]]
+}
 
 # ----------------------------------------------------------------------------
 # SRAM placement and keep-outs
@@ -211,13 +258,7 @@ proc keep_out {inst x0 y0 x1 y1} {
 foreach {column pair upper lower} $sram_pairs {
   set x [expr {$column eq "west" ? $west_x : $east_x}]
   set x1 [expr {$x + $sram_width}]
-  if {$pair eq "north"} {
-    set upper_y $north_upper_y
-    set lower_y $north_lower_y
-  } else {
-    set upper_y $south_upper_y
-    set lower_y $south_lower_y
-  }
+  lassign [pair_y $column $pair] upper_y lower_y
 
   set upper_inst [sram_instance $upper]
   set lower_inst [sram_instance $lower]
@@ -246,6 +287,22 @@ foreach {column pair upper lower} $sram_pairs {
   }
   keep_out $upper_inst $inner_x0 [expr {$upper_y - $keepout_pins}] $inner_x1 [expr {$upper_top + $keepout_side}]
   keep_out $lower_inst $inner_x0 [expr {$lower_y - $keepout_side}] $inner_x1 [expr {$lower_top + $keepout_pins}]
+}
+
+# Wires of the layers that the layout names stay out of the strip between
+# the die edge and each SRAM against it
+foreach layer_name $edge_blocked_layers {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  foreach {column pair upper lower} $sram_pairs {
+    foreach wrapper [list $upper $lower] {
+      set box [[sram_instance $wrapper] getBBox]
+      if {$column eq "west"} {
+        odb::dbObstruction_create $block $layer 0 [$box yMin] [$box xMin] [$box yMax]
+      } else {
+        odb::dbObstruction_create $block $layer [$box xMax] [$box yMin] [dbu $die_x1] [$box yMax]
+      }
+    }
+  }
 }
 
 # Rows end one side keep-out from each SRAM. The wider keep-out along the
@@ -288,13 +345,7 @@ proc row_at {y} {
 
 set read_register_count 0
 foreach {column pair upper lower} $sram_pairs {
-  if {$pair eq "north"} {
-    set upper_y $north_upper_y
-    set lower_y $north_lower_y
-  } else {
-    set upper_y $south_upper_y
-    set lower_y $south_lower_y
-  }
+  lassign [pair_y $column $pair] upper_y lower_y
   foreach wrapper [list $upper $lower] first_row [list \
       [expr {$upper_y - $keepout_pins - $row_height}] \
       [expr {$lower_y + $sram_height + $keepout_pins}]] step [list -$row_height $row_height] {
@@ -386,30 +437,54 @@ proc place_ports {ports edge start step layers} {
   }
 }
 
-# North and south pins stay over the middle column, between the SRAM keep-outs
-set middle_x0 [expr {$west_x + $sram_width + $keepout_side}]
-set middle_x1 [expr {$east_x - $keepout_side}]
+# North and south pins stay over the middle column, between the keep-outs of
+# the SRAM columns, or span the core where no middle column is left
+set columns [lsort -unique [lmap {column pair upper lower} $sram_pairs { set column }]]
+if {$pins_span eq "core"} {
+  set middle_x0 $core_x0
+  set middle_x1 $core_x1
+} else {
+  set middle_x0 [expr {"west" in $columns ? $west_x + $sram_width + $keepout_side : $core_x0}]
+  set middle_x1 [expr {"east" in $columns ? $east_x - $keepout_side : $core_x1}]
+}
 set middle_centre [snap_down [expr {($middle_x0 + $middle_x1) / 2.0}] $track_pitch_x]
 
 set north_west [ports_in_order $pins_north_west]
 set north_east [ports_in_order $pins_north_east]
-set north_side [expr {max([llength $north_west], [llength $north_east]) + [llength $pins_clocks]}]
-set pitch_x [snap_down [expr {($middle_x1 - $middle_x0) / 2.0 / $north_side}] $track_pitch_x]
+set clock_count [llength $pins_clocks]
+if {$pins_clock_place eq "span"} {
+  # Clocks at the middle of the span, both groups beside them
+  set clock_x $middle_centre
+  set north_side [expr {max([llength $north_west], [llength $north_east]) + $clock_count}]
+  set pitch_x [snap_down [expr {($middle_x1 - $middle_x0) / 2.0 / $north_side}] $track_pitch_x]
+} else {
+  # Clocks at the middle of the north edge, each group in the room on its side
+  set clock_x [snap_down [expr {$die_x1 / 2.0}] $track_pitch_x]
+  if {$clock_x < $middle_x0 || $clock_x > $middle_x1} {
+    error "floorplan: the middle of the north edge lies outside the pin span"
+  }
+  set north_side [expr {[llength $north_east] + $clock_count}]
+  set pitch_x [expr {($middle_x1 - $clock_x) / $north_side}]
+  if {[llength $north_west]} {
+    set pitch_x [expr {min($pitch_x, ($clock_x - $middle_x0) / [llength $north_west])}]
+  }
+  set pitch_x [snap_down $pitch_x $track_pitch_x]
+}
 if {$pitch_x < 2 * $track_pitch_x} {
-  error "floorplan: north pins need $north_side places on each side of the middle"
+  error "floorplan: north pins need $north_side places on each side of the clocks"
 }
 
-place_ports [ports_in_order $pins_clocks] north $middle_centre $pitch_x $pin_layers_vertical
-set clock_east [expr {$middle_centre + ([llength $pins_clocks] - 1) * $pitch_x}]
+place_ports [ports_in_order $pins_clocks] north $clock_x $pitch_x $pin_layers_vertical
+set clock_east [expr {$clock_x + ($clock_count - 1) * $pitch_x}]
 place_ports $north_east north [expr {$clock_east + $pitch_x}] $pitch_x $pin_layers_vertical
-set west_start [expr {$middle_centre - [llength $north_west] * $pitch_x}]
+set west_start [expr {$clock_x - [llength $north_west] * $pitch_x}]
 place_ports $north_west north $west_start $pitch_x $pin_layers_vertical
 
 set south [ports_in_order $pins_south]
 set south_start [expr {$middle_centre - ([llength $south] / 2) * $pitch_x}]
 place_ports $south south $south_start $pitch_x $pin_layers_vertical
 
-# West and east pins stay within the centre band, between the SRAM keep-outs
+# West and east pins stay within their gap, between the SRAM keep-outs
 set band_y0 [expr {$centre_y0 + $keepout_side}]
 set band_y1 [expr {$centre_y1 - $keepout_side}]
 set west [ports_in_order $pins_west]

@@ -10,7 +10,13 @@
 DESIGN       := mcdi
 LANES        ?= 2
 FLOW_THREADS ?= 8
-BUILD_DIR    ?= build/$(DESIGN)
+
+# Layouts of the one design: the block and its derivative turned to 1:1.4
+# with the long side north to south. Each has its settings in flow/layouts/.
+LAYOUTS      := mcdi mcdi_tall
+LAYOUT       ?= mcdi
+BUILD_DIR    ?= build/$(LAYOUT)
+LAYOUT_SETTINGS := flow/layouts/$(LAYOUT).tcl
 
 PDK_ROOT     ?= /opt/pdk
 FLOW_HOME    ?= /opt/orfs/flow
@@ -55,7 +61,7 @@ SYNTH_WORDS ?= 0
 
 OPENROAD ?= openroad
 
-export DESIGN BUILD_DIR FLOW_THREADS PLATFORM_DIR STAGE_HOOK REPAIR_OPTIONS
+export DESIGN LAYOUT BUILD_DIR FLOW_THREADS PLATFORM_DIR STAGE_HOOK REPAIR_OPTIONS
 export TECH_LEF STDCELL_LEF SRAM_LEF STDCELL_SLOW_LIB SRAM_SLOW_LIB STDCELL_FAST_LIB SRAM_FAST_LIB
 export STDCELL_TYP_LIB SRAM_TYP_LIB
 export SDC_FUNC SDC_SHIFT
@@ -82,7 +88,7 @@ define run_stage
 	echo "stage $(1): $$(( $$(date +%s) - start )) s" | tee $(BUILD_DIR)/logs/$(1).time
 endef
 
-FLOW_COMMON := flow/common.tcl flow/checks.tcl flow/settings/common.tcl flow/settings/spares.tcl $(STAGE_HOOK) $(REPAIR_OPTIONS) $(KIT_FILES) $(SDC_FILES)
+FLOW_COMMON := flow/common.tcl flow/checks.tcl flow/settings/common.tcl $(LAYOUT_SETTINGS) flow/settings/spares.tcl $(STAGE_HOOK) $(REPAIR_OPTIONS) $(KIT_FILES) $(SDC_FILES)
 
 .PHONY: FORCE
 FORCE:

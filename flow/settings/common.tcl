@@ -16,3 +16,13 @@ set tie_low_pin     {sg13g2_tielo L_LO}
 
 # Liberty's fanout limit, which binds clock and scan enable nets too
 set fanout_limit 8
+
+# Outline, SRAM places, bands, pins and grid of the layout being built
+if {![info exists ::env(LAYOUT)] || $::env(LAYOUT) eq ""} {
+  error "settings: LAYOUT names no layout"
+}
+set layout_settings [file join [file dirname [file normalize [info script]]] .. layouts $::env(LAYOUT).tcl]
+if {![file exists $layout_settings]} {
+  error "settings: no layout $::env(LAYOUT) in [file dirname $layout_settings]"
+}
+source $layout_settings

@@ -19,14 +19,13 @@ set gate_report_count 10
 # Leaf clusters within the kit's fanout limit
 set tree_cluster_size $fanout_limit
 
-# Skew bound on the whole tree, so that the builder spends none on data
-# paths, and the slew aimed at register clock pins at the slow corner. The
-# bound on clock pins holds at the typical corner, where an aim of 0.30 ns
-# read up to 0.19 ns and one of 0.20 ns up to 0.157 ns. At 0.18 ns it read
-# 0.118 ns on the netlist of release 1.4, though 0.151 ns on six pins of
-# the baseline's. An aim of 0.16 ns gave two more levels, 0.18 ns more
-# insertion delay and 640 more hold cells.
-set tree_max_skew 0.15
+# The slew aimed at register clock pins at the slow corner. The bound on
+# clock pins holds at the typical corner, where an aim of 0.30 ns read up to
+# 0.19 ns and one of 0.20 ns up to 0.157 ns. At 0.18 ns it read 0.118 ns on
+# the netlist of release 1.4, though 0.151 ns on six pins of the baseline's.
+# An aim of 0.16 ns gave two more levels, 0.18 ns more insertion delay and
+# 640 more hold cells. The skew bound on the whole tree stands in each
+# layout's settings.
 set tree_max_slew 0.18
 set clock_pin_slew_typical 0.15
 

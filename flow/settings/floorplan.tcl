@@ -7,11 +7,8 @@
 # Outline
 # ----------------------------------------------------------------------------
 
-# Die and core fixed at RTL freeze, from 53% utilization on the frozen
-# netlist at 1.4:1 (Holbrook-MCDI Specification, section 11.2). The core
-# keeps one row of clearance to the pins on every side.
-set die_width   2344.32
-set die_height  1674.54
+# The core keeps one row of clearance to the pins on every side. Each
+# layout's die stands in its own settings.
 set core_margin_x  3.84
 set core_margin_y  3.78
 
@@ -26,17 +23,8 @@ set track_pitch_x 0.48
 set track_pitch_y 0.42
 
 # ----------------------------------------------------------------------------
-# SRAM columns
+# SRAM channels
 # ----------------------------------------------------------------------------
-
-# Column, pair, upper SRAM (R0, pins down), lower SRAM (MX, pins up). The
-# pins of both SRAMs of a pair face the channel between them.
-set sram_pairs {
-  west north spec_ram0   spec_ram1
-  west south line_cur_y  line_cur_c
-  east north line_prev_y line_prev_c
-  east south line_next_y line_next_c
-}
 
 # Horizontal signal layers free over a channel (Metal1 holds the cells)
 set channel_layers {Metal3 Metal5}
@@ -44,15 +32,6 @@ set channel_layers {Metal3 Metal5}
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-
-# Interfaces in bit order, west to east or south to north. The clocks sit at
-# the middle of the north edge.
-set pins_north_west {tile_* line_prev_* line_cur_* line_next_*}
-set pins_clocks     {clk ring_clk}
-set pins_north_east {rst_n ring_rst_n ring_in_* ring_out_* scan_en test_mode scan_in* scan_out*}
-set pins_south      {out_*}
-set pins_west       {xbus_in_*}
-set pins_east       {xbus_out_*}
 
 set pin_layers_vertical   {Metal2 Metal4}
 set pin_layers_horizontal {Metal3 Metal5}
@@ -70,10 +49,6 @@ set xbus_second_stage {u_xbus_stages.stage_two_*}
 # ----------------------------------------------------------------------------
 # Supply grid
 # ----------------------------------------------------------------------------
-
-# Block supply pins on TopMetal1, running north to south
-set grid_strap_width 4.0
-set grid_strap_pitch 75.6
 
 # Metal5 straps across each SRAM's Metal4 supply pins
 set sram_strap_width 2.0
