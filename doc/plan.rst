@@ -3348,10 +3348,10 @@ held at release 1.4.1's +0.601 and +0.738 ns at least.
 
 The SRAM clock pins stay off the register tree, and each facing pair takes
 its clock from the root through a branch, as in section 9. The branch to
-pair 4 runs about 2,300 um from the root, against at most about 1,500 um in
-the block. A branch longer than the block's longest gets one more
-sg13g2_buf_16 at its middle, so that no branch buffer drives a longer wire
-than in release 1.5. The SRAMs must still be clocked ahead of their read
+pair 4 runs about 2,400 um from the root, against at most 2,157 um in the
+block (its west south pair in run R14). A branch longer than 2,200 um gets
+one more sg13g2_buf_16 halfway down, beside the root's column, so that no
+branch buffer drives a longer wire than in release 1.5. The SRAMs must still be clocked ahead of their read
 registers at both corners, which the tree stage checks.
 
 18.8 Timing budgets
