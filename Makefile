@@ -24,16 +24,16 @@ include scripts/release.mk
 # Sign-off
 # ----------------------------------------------------------------------------
 
-SIGNOFF_CONFIG := signoff/mcdi.toml
+SIGNOFF_CONFIG := signoff/$(LAYOUT).toml
 SIGNOFF_DIR    := build/signoff
 
 # Lock, design, every bench run on the RTL, coverage and mutants
 .PHONY: signoff-function
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function$(LAYOUT_SUFFIX)
 
 # Feed points of the supply grid, from the floorplan's straps
-POWER_POINTS := signoff/mcdi.power.toml
+POWER_POINTS := signoff/$(LAYOUT).power.toml
 
 .PHONY: power-points check-power-points
 power-points: $(BUILD_DIR)/floorplan.odb
@@ -45,37 +45,48 @@ check-power-points: $(BUILD_DIR)/floorplan.odb
 # Constraints of both modes on the placed design
 .PHONY: signoff-early
 signoff-early: $(BUILD_DIR)/place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def --out $(SIGNOFF_DIR)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def --out $(SIGNOFF_DIR)/early$(LAYOUT_SUFFIX)
 
-# The project's own checks of the routed block, every check of sign-off at
-# the release bars, then the power by unit and group of that run and the
-# trial metal-only edit on the same database. The steps after the release
-# bars run whatever their verdict, which the target's status then gives.
-.PHONY: signoff signoff-record
-signoff: $(BUILD_DIR)/final_report.rpt $(BUILD_DIR)/clock_slew.rpt $(BUILD_DIR)/final.gds
+# Sign-off of every layout, one after the other. A layout's run does the
+# project's own checks of the routed layout, every check of sign-off at the
+# release bars and the power by unit and group of that run; the block's run
+# adds the trial metal-only edit on its database and the release
+# comparisons' tests. The steps after the release bars run whatever their
+# verdict, which the target's status then gives.
+.PHONY: signoff signoff-layout signoff-record
+signoff:
+	@status=0; \
+	for layout in $(LAYOUTS); do \
+	  $(MAKE) --no-print-directory signoff-layout LAYOUT=$$layout || status=1; \
+	done; \
+	exit $$status
+
+SIGNOFF_AFTER_mcdi := power-report-test signoff-trial release-tests
+
+signoff-layout: $(BUILD_DIR)/final_report.rpt $(BUILD_DIR)/clock_slew.rpt $(BUILD_DIR)/final.gds
 	@status=0; \
 	$(MAKE) -k checks unit-cells || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_DIR)/mcdi || status=1; \
-	$(MAKE) -k power-report power-report-test signoff-trial release-tests || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_DIR)/$(LAYOUT) || status=1; \
+	$(MAKE) -k power-report $(SIGNOFF_AFTER_$(LAYOUT)) || status=1; \
 	exit $$status
 
 # The release bars compare the figures with runs/signoff.csv and refuse to
 # write it, so a run of its own records them
 signoff-record: $(BUILD_DIR)/final_report.rpt $(BUILD_DIR)/clock_slew.rpt $(BUILD_DIR)/final.gds
-	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/record
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/record$(LAYOUT_SUFFIX)
 
 # DRC with the kit's extra rules on the final GDS, which the release bars
 # leave out at this size
 .PHONY: drc-full
 drc-full: $(BUILD_DIR)/final.gds
-	signoff run $(SIGNOFF_CONFIG) --only drc -D decks=full --out $(SIGNOFF_DIR)/drc-full
+	signoff run $(SIGNOFF_CONFIG) --only drc -D decks=full --out $(SIGNOFF_DIR)/drc-full$(LAYOUT_SUFFIX)
 
 # Worst path of each group from a sign-off run's timing, for its run record
 WORST_PATHS_RUN ?= R3
 
 .PHONY: worst-paths
 worst-paths:
-	python3 scripts/worst_paths.py $(SIGNOFF_DIR)/mcdi $(WORST_PATHS_RUN) runs/$(shell echo $(WORST_PATHS_RUN) | tr A-Z a-z)_paths.rst
+	python3 scripts/worst_paths.py $(SIGNOFF_DIR)/$(LAYOUT) $(WORST_PATHS_RUN) runs/$(shell echo $(WORST_PATHS_RUN) | tr A-Z a-z)_paths.rst
 
 # The bad inputs of the comparisons with the last release, which CI leaves
 # out for time (about 8 minutes); they run in make signoff

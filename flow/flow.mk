@@ -18,6 +18,10 @@ LAYOUT       ?= mcdi
 BUILD_DIR    ?= build/$(LAYOUT)
 LAYOUT_SETTINGS := flow/layouts/$(LAYOUT).tcl
 
+# Folders of the checks, unit counts, hand-off and sign-off runs of a layout
+# other than the block take its name
+LAYOUT_SUFFIX := $(if $(filter-out mcdi,$(LAYOUT)),/$(LAYOUT))
+
 PDK_ROOT     ?= /opt/pdk
 FLOW_HOME    ?= /opt/orfs/flow
 KIT_DIR      := $(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -6,7 +6,7 @@
 # Included after flow/flow.mk, whose build folder, kit files and stamps it
 # uses. Every view comes from the final database and its extraction.
 
-HANDOFF_DIR     ?= build/handoff
+HANDOFF_DIR     ?= build/handoff$(LAYOUT_SUFFIX)
 HANDOFF_WORK    := $(HANDOFF_DIR)/work
 HANDOFF_THREADS := 4
 

@@ -7,7 +7,7 @@
 # Units
 # ----------------------------------------------------------------------------
 
-UNIT_DIR     := build/units
+UNIT_DIR     := build/units$(LAYOUT_SUFFIX)
 UNIT_THREADS := 1
 UNIT_JOBS    := 3
 UNIT_NAMES   := front_end fft_engine normalizer peak_tracker vector_table line_buffer \

@@ -8,7 +8,7 @@
 
 include tools/simulator.mk
 
-CHECKS_DIR    := build/checks
+CHECKS_DIR    := build/checks$(LAYOUT_SUFFIX)
 CHECK_THREADS := 4
 
 # Kit simulation models; the primitives come ahead of the cells

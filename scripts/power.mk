@@ -7,8 +7,8 @@
 # sign-off run folder and the unit listing of the same netlist. Neither is
 # built here, so that a report never starts the flow; make signoff and make
 # unit-cells write them.
-POWER_RUN     ?= build/signoff/mcdi
-POWER_UNITS   ?= build/units/final_cells.tsv
+POWER_RUN     ?= build/signoff/$(LAYOUT)
+POWER_UNITS   ?= build/units$(LAYOUT_SUFFIX)/final_cells.tsv
 POWER_REPORT  ?= $(POWER_RUN)/power_report.txt
 POWER_SOURCE  ?=
 POWER_OPTIONS ?=
