@@ -397,13 +397,20 @@ check-floorplan: $(BUILD_DIR)/place.odb $(BUILD_DIR)/floorplan.odb
 	  || { cat $(BUILD_DIR)/logs/check_floorplan.log; exit 1; }
 	@cat $(BUILD_DIR)/check_floorplan.rpt
 
-# Each bad input must be caught, with the fault that it holds
-FLOORPLAN_CASES := $(sort $(wildcard tests/cases/check_floorplan/*.tcl))
+# Each bad input must be caught, with the fault that it holds. The cases of
+# the folder apply to every layout, those of its subfolder named after the
+# layout to that layout alone, and every layout has cases of its own.
+FLOORPLAN_CASE_DIR     := tests/cases/check_floorplan
+FLOORPLAN_LAYOUT_CASES := $(sort $(wildcard $(FLOORPLAN_CASE_DIR)/$(LAYOUT)/*.tcl))
+FLOORPLAN_CASES        := $(sort $(wildcard $(FLOORPLAN_CASE_DIR)/*.tcl)) $(FLOORPLAN_LAYOUT_CASES)
 
 check-floorplan-test: $(BUILD_DIR)/place.odb $(BUILD_DIR)/floorplan.odb
+	@test -n "$(FLOORPLAN_LAYOUT_CASES)" || { echo "FAIL no floorplan check cases for layout $(LAYOUT) in $(FLOORPLAN_CASE_DIR)/$(LAYOUT)"; exit 1; }
 	@for case in $(FLOORPLAN_CASES); do \
 	  expected=$$(sed -n 's/^# Expected: //p' $$case); \
-	  if CHECK_FLOORPLAN_DEF=$(BUILD_DIR)/floorplan.def CHECK_PLACED_DEF=$(BUILD_DIR)/place.def CHECK_SYNTH_NETLIST=$(SYNTH_NETLIST) \
+	  if [ -z "$$expected" ]; then \
+	    echo "FAIL $$case: no Expected line"; exit 1; \
+	  elif CHECK_FLOORPLAN_DEF=$(BUILD_DIR)/floorplan.def CHECK_PLACED_DEF=$(BUILD_DIR)/place.def CHECK_SYNTH_NETLIST=$(SYNTH_NETLIST) \
 	     CHECK_CASE=$$case CHECK_REPORT=/dev/null $(CHECK_FLOORPLAN) > $(BUILD_DIR)/logs/check_case.log 2>&1; then \
 	    echo "FAIL $$case: the check passed a bad input"; exit 1; \
 	  elif grep -q "$$expected" $(BUILD_DIR)/logs/check_case.log; then \
@@ -412,7 +419,6 @@ check-floorplan-test: $(BUILD_DIR)/place.odb $(BUILD_DIR)/floorplan.odb
 	    echo "FAIL $$case: the check failed without naming '$$expected'"; cat $(BUILD_DIR)/logs/check_case.log; exit 1; \
 	  fi; \
 	done
-	@test -n "$(FLOORPLAN_CASES)" || { echo "FAIL no floorplan check cases"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Path groups by stage

@@ -8,44 +8,50 @@
 set project [file dirname [file dirname [file normalize [info script]]]]
 
 # ----------------------------------------------------------------------------
-# Targets of the specification
+# Targets of the layout
 # ----------------------------------------------------------------------------
 
-set target_die_width      2344.32
-set target_die_height     1674.54
-set target_utilization    0.53
-set utilization_tolerance 0.005
-set target_aspect         1.4
-set aspect_tolerance      0.01
-
-# Column, pair, SRAM and orientation
-set target_srams {
-  west north spec_ram0   R0
-  west north spec_ram1   MX
-  west south line_cur_y  R0
-  west south line_cur_c  MX
-  east north line_prev_y R0
-  east north line_prev_c MX
-  east south line_next_y R0
-  east south line_next_c MX
+if {![info exists ::env(LAYOUT)] || $::env(LAYOUT) eq ""} {
+  error "check_floorplan: LAYOUT names no layout"
+}
+set targets $project/scripts/floorplan_targets/$::env(LAYOUT).tcl
+if {![file exists $targets]} {
+  error "check_floorplan: no floorplan targets for layout $::env(LAYOUT) in [file dirname $targets]"
+}
+source $targets
+if {$target_long_side ni {west_east north_south}} {
+  error "check_floorplan: long side $target_long_side is neither west_east nor north_south"
 }
 
-set target_pin_sides {
-  north {tile_* line_* ring_* clk rst_n scan_* test_mode}
-  south {out_*}
-  west  {xbus_in_*}
-  east  {xbus_out_*}
+# SRAMs and pairs of each column from north to south
+set target_column_srams [dict create]
+set target_column_pairs [dict create]
+foreach {column pair name orientation} $target_srams {
+  if {$column ni {west east}} {
+    error "check_floorplan: column $column of $name is neither west nor east"
+  }
+  dict lappend target_column_srams $column $name
+  if {![dict exists $target_column_pairs $column] || [lindex [dict get $target_column_pairs $column] end] ne $pair} {
+    dict lappend target_column_pairs $column $pair
+  }
 }
 
-set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
-set supply_layer  TopMetal1
-set chip_layer    TopMetal2
-
-set target_chains {
-  0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 ring_clk
+# Pairs north and south of the centre, in every column that has them
+lassign $target_centre_pairs centre_north centre_south
+dict for {column pairs} $target_column_pairs {
+  set north_index [lsearch -exact $pairs $centre_north]
+  set south_index [lsearch -exact $pairs $centre_south]
+  if {$north_index < 0 || $south_index != $north_index + 1} {
+    error "check_floorplan: $column pairs $pairs have no $centre_north pair directly above a $centre_south pair"
+  }
 }
 
-set xbus_reach 150.0
+proc long_over_short {width height} {
+  if {$::target_long_side eq "north_south"} {
+    return [expr {double($height) / $width}]
+  }
+  expr {double($width) / $height}
+}
 
 # ----------------------------------------------------------------------------
 # Results
@@ -76,6 +82,8 @@ proc um {value} {
   expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}
 }
 
+note "layout" "$::env(LAYOUT), targets of scripts/floorplan_targets/[file tail $targets]"
+
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
@@ -90,13 +98,17 @@ read_lef $::env(SRAM_LEF)
 read_def $::env(CHECK_PLACED_DEF)
 set block [ord::get_db_block]
 
-proc placed_sram {wrapper} {
-  foreach inst [[ord::get_db_block] getInsts] {
+proc find_sram {block wrapper} {
+  foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [string match "$wrapper.*" [$inst getName]]} {
       return $inst
     }
   }
   return NULL
+}
+
+proc placed_sram {wrapper} {
+  find_sram [ord::get_db_block] $wrapper
 }
 
 # A test case may spoil the settings or the placed design here
@@ -110,7 +122,7 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
 
 result [expr {$die_width == $target_die_width && $die_height == $target_die_height}] "settings die" \
   [format "%.2f x %.2f um, target %.2f x %.2f um" $die_width $die_height $target_die_width $target_die_height]
-set settings_aspect [expr {$die_width / $die_height}]
+set settings_aspect [long_over_short $die_width $die_height]
 result [expr {abs($settings_aspect - $target_aspect) <= $aspect_tolerance}] "settings aspect" \
   [format "%.4f, target %.1f within %.2f" $settings_aspect $target_aspect $aspect_tolerance]
 result [expr {$core_utilization == $target_utilization}] "settings utilization" \
@@ -122,8 +134,12 @@ result [expr {$bottom >= 0 && $top >= $bottom}] "settings layers" \
   "signals on $signal_layer_bottom to $signal_layer_top, allowed [lindex $signal_layers 0] to [lindex $signal_layers end]"
 
 set settings_faults {}
+set settings_names {}
+set settings_pairs [dict create]
 foreach {column pair upper lower} $sram_pairs {
+  dict lappend settings_pairs $column $pair
   foreach name [list $upper $lower] orientation {R0 MX} {
+    lappend settings_names $name
     set found 0
     foreach {target_column target_pair target_name target_orientation} $target_srams {
       if {$target_name ne $name} continue
@@ -137,8 +153,48 @@ foreach {column pair upper lower} $sram_pairs {
     }
   }
 }
+foreach {column pair name orientation} $target_srams {
+  if {$name ni $settings_names} {
+    lappend settings_faults "$name is not set"
+  }
+}
+
+# The floorplan stacks the pairs of a column in the order of the settings
+dict for {column pairs} $target_column_pairs {
+  set order [expr {[dict exists $settings_pairs $column] ? [dict get $settings_pairs $column] : {}}]
+  if {$order ne $pairs} {
+    lappend settings_faults "$column pairs {$order} from north, target {$pairs}"
+  }
+}
 result [expr {![llength $settings_faults]}] "settings SRAMs" \
-  [expr {[llength $settings_faults] ? [join $settings_faults {; }] : "eight SRAMs as the target places them"}]
+  [expr {[llength $settings_faults] ? [join $settings_faults {; }] \
+    : "[expr {[llength $target_srams] / 4}] SRAMs as the target places them"}]
+
+# The floorplan counts the SRAM rows of a column from 0 at the north, two a
+# pair, and puts the west and east pins in the gap above the row that
+# side_pin_row names
+set centre_rows {}
+dict for {column order} $settings_pairs {
+  set index [lsearch -exact $order $centre_south]
+  if {$index > 0 && [lindex $order [expr {$index - 1}]] eq $centre_north} {
+    lappend centre_rows [expr {2 * $index}]
+  }
+}
+set centre_rows [lsort -unique -integer $centre_rows]
+result [expr {[llength $centre_rows] == 1 && $side_pin_row == [lindex $centre_rows 0]}] "settings side pins" \
+  [format "side_pin_row %s, target %s, the %s between the %s and %s pairs" \
+    $side_pin_row [expr {[llength $centre_rows] ? [join $centre_rows " and "] : "none"}] \
+    $target_centre_name $centre_north $centre_south]
+
+proc layer_list {layers} {
+  expr {[llength $layers] ? [join $layers " and "] : "none"}
+}
+
+result [expr {[lsort $edge_blocked_layers] eq [lsort $target_edge_layers]}] "settings edge layers" \
+  "edge_blocked_layers [layer_list $edge_blocked_layers], target [layer_list $target_edge_layers]"
+
+result [expr {$xbus_reach <= $target_xbus_reach}] "settings through-bus" \
+  [format "xbus_reach %.1f um, target %.1f um at most" $xbus_reach $target_xbus_reach]
 
 set chain_faults {}
 foreach {number clock} $target_chains {
@@ -212,7 +268,7 @@ set die_fixed [expr {abs([um [$die dx]] - $target_die_width) < 0.001 && abs([um 
                      && [$die xMin] == 0 && [$die yMin] == 0}]
 result $die_fixed "die" \
   [format "%.2f x %.2f um at the origin, target %.2f x %.2f um" [um [$die dx]] [um [$die dy]] $target_die_width $target_die_height]
-set aspect [expr {double([$die dx]) / [$die dy]}]
+set aspect [long_over_short [$die dx] [$die dy]]
 result [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] "die aspect" \
   [format "%.4f, target %.1f within %.2f" $aspect $target_aspect $aspect_tolerance]
 
@@ -242,27 +298,69 @@ foreach {column pair name orientation} $target_srams {
     [format "%s column, %.2f um from the core edge" $column $gap]
 }
 
-# North to south in each column: the upper and lower SRAM of the north pair,
-# then of the south pair
-set centre_heights {}
-foreach column {west east} {
-  set order {}
-  foreach {target_column pair name orientation} $target_srams {
-    if {$target_column eq $column} {
-      lappend order [placed_sram $name]
+# Each SRAM of a column stands below the one before it in the target, so
+# the pairs follow each other from north to south with the upper SRAM above
+# the lower
+dict for {column names} $target_column_srams {
+  set order [lmap name $names { placed_sram $name }]
+  if {"NULL" in $order} {
+    result 0 "stack $column" "[llength [lsearch -all $order NULL]] SRAMs of the column not placed"
+    continue
+  }
+  set out_of_order {}
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    set above [lindex $order [expr {$index - 1}]]
+    set below [lindex $order $index]
+    if {[[$below getBBox] yMax] > [[$above getBBox] yMin]} {
+      lappend out_of_order "[lindex $names $index] is not below [lindex $names [expr {$index - 1}]]"
     }
   }
-  if {"NULL" in $order} continue
-  set ys [lmap inst $order { [$inst getBBox] yMin }]
-  result [expr {[lsort -integer -decreasing $ys] eq $ys}] "stack $column" \
-    "north pair above south pair, upper SRAM above lower"
-  set lower_north [[lindex $order 1] getBBox]
-  set upper_south [[lindex $order 2] getBBox]
-  lappend centre_heights [um [expr {[$lower_north yMin] - [$upper_south yMax]}]]
+  result [expr {![llength $out_of_order]}] "stack $column" \
+    [expr {[llength $out_of_order] ? [join $out_of_order {; }] \
+      : "[join [dict get $target_column_pairs $column] { pair above }] pair, upper SRAM above lower"}]
 }
-if {[llength $centre_heights]} {
-  set centre [tcl::mathfunc::min {*}$centre_heights]
-  result [expr {$centre > 0}] "centre band" [format "%.2f um between the pairs, full width" $centre]
+
+# The centre spans from the lowest SRAM of the pairs north of it to the
+# highest of the pairs south of it, over every column, and no SRAM of any
+# kind stands in it
+set centre_top    Inf
+set centre_bottom -Inf
+dict for {column names} $target_column_srams {
+  set pairs [dict get $target_column_pairs $column]
+  set south_index [lsearch -exact $pairs $centre_south]
+  foreach {target_column pair name orientation} $target_srams {
+    if {$target_column ne $column} continue
+    set inst [placed_sram $name]
+    if {$inst eq "NULL"} continue
+    set box [$inst getBBox]
+    if {[lsearch -exact $pairs $pair] < $south_index} {
+      set centre_top [expr {min($centre_top, [$box yMin])}]
+    } else {
+      set centre_bottom [expr {max($centre_bottom, [$box yMax])}]
+    }
+  }
+}
+set centre_known [expr {$centre_top != Inf && $centre_bottom != -Inf}]
+set crossing {}
+if {$centre_known} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] < $centre_top && [$box yMax] > $centre_bottom} {
+      lappend crossing [$inst getName]
+    }
+  }
+  set centre_height [um [expr {$centre_top - $centre_bottom}]]
+  if {$centre_height <= 0} {
+    set detail [format "none, the SRAMs south of it reach %.2f um above those north of it" [expr {-$centre_height}]]
+  } elseif {[llength $crossing]} {
+    set detail [format "%.2f um between the pairs, crossed by %s" $centre_height [join $crossing {, }]]
+  } else {
+    set detail [format "%.2f um between the pairs, full width" $centre_height]
+  }
+  result [expr {$centre_height > 0 && ![llength $crossing]}] $target_centre_name $detail
+} else {
+  result 0 $target_centre_name "no SRAM of the $centre_north or $centre_south pairs placed"
 }
 
 # ----------------------------------------------------------------------------
@@ -270,7 +368,8 @@ if {[llength $centre_heights]} {
 # ----------------------------------------------------------------------------
 
 # Every side of an SRAM that faces the core has a blockage along its whole
-# length, and no cell stands in any blockage
+# length, and no cell stands in any blockage. A side within a site or a row
+# of the core edge stands against it and needs none.
 set blockages [lmap blockage [$block getBlockages] { $blockage getBBox }]
 proc covered {x0 y0 x1 y1} {
   foreach box $::blockages {
@@ -281,6 +380,10 @@ proc covered {x0 y0 x1 y1} {
   return 0
 }
 
+set first_row  [lindex [$block getRows] 0]
+set site_dbu   [$first_row getSpacing]
+set row_dbu    [[$first_row getSite] getHeight]
+
 foreach {column pair name orientation} $target_srams {
   set inst [placed_sram $name]
   if {$inst eq "NULL"} continue
@@ -290,10 +393,10 @@ foreach {column pair name orientation} $target_srams {
   set x1 [$box xMax]
   set y1 [$box yMax]
   set open {}
-  if {![covered $x0 [expr {$y0 - 1}] $x1 $y0]} { lappend open south }
-  if {![covered $x0 $y1 $x1 [expr {$y1 + 1}]]} { lappend open north }
-  if {$column eq "west" && ![covered $x1 $y0 [expr {$x1 + 1}] $y1]} { lappend open east }
-  if {$column eq "east" && ![covered [expr {$x0 - 1}] $y0 $x0 $y1]} { lappend open west }
+  if {$y0 - [$core yMin] >= $row_dbu && ![covered $x0 [expr {$y0 - 1}] $x1 $y0]} { lappend open south }
+  if {[$core yMax] - $y1 >= $row_dbu && ![covered $x0 $y1 $x1 [expr {$y1 + 1}]]} { lappend open north }
+  if {[$core xMax] - $x1 >= $site_dbu && ![covered $x1 $y0 [expr {$x1 + 1}] $y1]} { lappend open east }
+  if {$x0 - [$core xMin] >= $site_dbu && ![covered [expr {$x0 - 1}] $y0 $x0 $y1]} { lappend open west }
   result [expr {![llength $open]}] "keep-out $name" \
     [expr {[llength $open] ? "no blockage on the [join $open {, }] side" : "blockages on every side that faces the core"}]
 }
@@ -312,6 +415,67 @@ foreach inst [$block getInsts] {
 }
 result [expr {$intruders == 0 && [llength $blockages] > 0}] "keep-outs clear" \
   "[llength $blockages] blockages, $intruders cells inside them"
+
+# Routing obstructions of the floorplan lie only on the target's layers,
+# between the die edge and an SRAM of the column against it, and each such
+# SRAM has one on every target layer over its whole height
+set floorplan_die [$floorplan_block getDieArea]
+set strips {}
+foreach {column pair name orientation} $target_srams {
+  set inst [find_sram $floorplan_block $name]
+  if {$inst eq "NULL"} continue
+  set box [$inst getBBox]
+  if {$column eq "west"} {
+    lappend strips [list $name [$floorplan_die xMin] [$box yMin] [$box xMin] [$box yMax]]
+  } else {
+    lappend strips [list $name [$box xMax] [$box yMin] [$floorplan_die xMax] [$box yMax]]
+  }
+}
+
+set edge_faults {}
+set obstruction_layers {}
+set obstruction_count 0
+foreach obstruction [$floorplan_block getObstructions] {
+  set box [$obstruction getBBox]
+  set layer [[$box getTechLayer] getName]
+  incr obstruction_count
+  dict incr obstruction_layers $layer
+  set inside 0
+  foreach strip $strips {
+    lassign $strip name x0 y0 x1 y1
+    if {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
+      set inside 1
+    }
+  }
+  if {$layer ni $target_edge_layers || !$inside} {
+    lappend edge_faults [format "%s at %.2f %.2f %.2f %.2f um" $layer \
+      [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+}
+foreach strip $strips {
+  lassign $strip name x0 y0 x1 y1
+  foreach layer $target_edge_layers {
+    set found 0
+    foreach obstruction [$floorplan_block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[[$box getTechLayer] getName] eq $layer && [$box xMin] <= $x0 && [$box yMin] <= $y0 &&
+          [$box xMax] >= $x1 && [$box yMax] >= $y1} {
+        set found 1
+      }
+    }
+    if {!$found} {
+      lappend edge_faults "$name open on $layer towards the edge"
+    }
+  }
+}
+if {[llength $edge_faults]} {
+  set detail "[llength $edge_faults] faults, such as [join [lrange $edge_faults 0 2] {; }]"
+} elseif {$obstruction_count} {
+  set detail "$obstruction_count on [layer_list [lsort [dict keys $obstruction_layers]]] between the die edge and each of [llength $strips] SRAMs"
+} else {
+  set detail "none on the floorplan, target none"
+}
+result [expr {![llength $edge_faults]}] "edge obstructions" $detail
 
 # ----------------------------------------------------------------------------
 # Pins and layers
@@ -387,8 +551,52 @@ dict for {base bits} $buses {
 result [expr {![llength $disorder]}] "pin bit order" \
   [expr {[llength $disorder] ? "out of order: $disorder" : "[dict size $buses] buses in bit order"}]
 
-set clock_box [[$block findBTerm clk] getBBox]
-set ring_box  [[$block findBTerm ring_clk] getBBox]
+# The west and east pins lie within the height of the centre
+set side_pins 0
+set side_faults {}
+foreach bterm [$block getBTerms] {
+  if {[side_of $bterm] ni {west east} || [$bterm getSigType] in {POWER GROUND}} continue
+  incr side_pins
+  set box [$bterm getBBox]
+  if {!$centre_known || [$box yMin] < $centre_bottom || [$box yMax] > $centre_top} {
+    lappend side_faults [$bterm getName]
+  }
+}
+if {[llength $side_faults]} {
+  set detail "[llength $side_faults] of $side_pins outside the $target_centre_name, such as [lrange $side_faults 0 2]"
+} else {
+  set detail "$side_pins west and east pins within the $target_centre_name"
+}
+result [expr {$centre_known && $side_pins > 0 && ![llength $side_faults]}] "side pins" $detail
+
+# Pins of these edges stand clear of the SRAM columns
+set spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend spans [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  }
+}
+set clear_pins 0
+set over {}
+foreach bterm [$block getBTerms] {
+  if {[side_of $bterm] ni $target_pin_clear || [$bterm getSigType] in {POWER GROUND}} continue
+  incr clear_pins
+  set box [$bterm getBBox]
+  foreach span $spans {
+    lassign $span x0 x1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0} {
+      lappend over [$bterm getName]
+      break
+    }
+  }
+}
+result [expr {$clear_pins > 0 && ![llength $over]}] "pin spans" \
+  [expr {[llength $over] ? "[llength $over] [join $target_pin_clear { and }] pins over an SRAM, such as [lrange $over 0 2]" \
+    : "$clear_pins [join $target_pin_clear { and }] pins clear of the SRAM columns"}]
+
+lassign $target_clock_pins clock_pin ring_pin
+set clock_box [[$block findBTerm $clock_pin] getBBox]
+set ring_box  [[$block findBTerm $ring_pin] getBBox]
 set middle [expr {([$die xMin] + [$die xMax]) / 2.0}]
 set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2.0}]
 set ring_x  [expr {([$ring_box xMin] + [$ring_box xMax]) / 2.0}]
@@ -401,8 +609,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 result [expr {abs($clock_x - $middle) <= 0.01 * [$die dx] && $between == 0}] "clock pins" \
-  [format "clk %.2f um from the middle of the north edge, ring_clk beside it with %d pins between" \
-    [um [expr {abs($clock_x - $middle)}]] $between]
+  [format "%s %.2f um from the middle of the north edge, %s beside it with %d pins between" \
+    $clock_pin [um [expr {abs($clock_x - $middle)}]] $ring_pin $between]
 
 # Supply wires stay on their layers and nothing lies on the chip's layer
 set wire_layers {}
@@ -449,8 +657,8 @@ foreach {stage patterns edge} [list first $xbus_first_stage xbus_in_* second $xb
     }
     set farthest [expr {max($farthest, [um $nearest])}]
   }
-  result [expr {$count > 0 && $farthest <= $xbus_reach}] "through-bus $stage" \
-    [format "%d registers, the farthest %.1f um from a pin, target %.0f" $count $farthest $xbus_reach]
+  result [expr {$count > 0 && $farthest <= $target_xbus_reach}] "through-bus $stage" \
+    [format "%d registers, the farthest %.1f um from a pin, target %.0f" $count $farthest $target_xbus_reach]
 }
 
 # ----------------------------------------------------------------------------

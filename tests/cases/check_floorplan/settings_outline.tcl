@@ -1,8 +1,8 @@
 # ============================================================================
 # settings_outline.tcl
-# Flow settings with the die derived anew, not the frozen one
+# Flow settings with the die one site narrower
 # ============================================================================
 
 # Expected: FAIL settings die
 
-set die_width  2343.84
+set die_width [expr {$die_width - 0.48}]
