@@ -19,7 +19,8 @@ run records (``runs/``) that measured them.
 routed block after its repair round) into ``build/handoff/``, and reads each
 one back. They are built from the project's sources, and none is committed.
 The views of release 1.3 are those of run R10. Those of releases 1.2.1, 1.2
-and 1.1 come from their own commits (runs R8, R7 and R6).
+and 1.1 come from their own commits (runs R8, R7 and R6). The derivative
+layout has views of its own (section 14).
 
 =====================  ============================================================
 File                   Content
@@ -406,7 +407,134 @@ with each input of a gate timed alone, as sign-off's timer does, and every
 port's slack through them is within 10.9 ps of flat timing at the slow
 corner and 4.3 ps at the fast corner (Specification, section 17.6).
 
-14 Not run or estimated
+14 Derivative layout ``mcdi_tall``
+==================================
+
+``mcdi_tall`` is a second layout of the release 1.5 block, for a chip slot of
+the same area turned by a quarter turn (Holbrook-MCDI Specification, section
+18). Its function, constraints, pin names, pin edges and port budgets are
+those of the block. A chip takes one layout or the other. The figures of this
+section come from the hand-off of the derivative's build of the head commit
+before its release run, and the release run will replace them.
+
+14.1 Views
+----------
+
+``make handoff LAYOUT=mcdi_tall`` builds the views of section 2 into
+``build/handoff/mcdi_tall/`` and reads each one back in the same way. The
+files keep the block's names. The cell is ``mcdi`` in every view: the GDS top
+cell, the LEF macro, the Liberty cell and the netlist module. The cell is
+named after the RTL's top module, which both layouts share, so the chip's
+netlist instantiates ``mcdi`` with either layout and only the view files
+change. Because a chip holds one layout, the two cells never meet in one
+library. The LEF's SIZE tells the layouts apart, and so do the Liberty
+library names, ``mcdi_tall_slow`` and ``mcdi_tall_fast`` against the block's
+``mcdi_slow`` and ``mcdi_fast``.
+
+Every view was read back with the checks of section 2, and each of the 17
+bad inputs of ``make handoff-test`` was caught on the derivative's views as
+on the block's.
+
+14.2 Outline and pins
+---------------------
+
+The die is 1674.24 x 2343.60 um, with the long side north to south. It holds
+every pin of the block, with the block's names, directions and edges. North
+and south pins use Metal2 and Metal4, west and east pins Metal3 and Metal5,
+and each interface is placed in bit order, west to east or south to north.
+The pins of each edge are given in the table below, with the span of their
+centres.
+
+=======  =====  ============  ==============================  ========
+Edge     Pins   Layers        Span of centres                 Pitch
+=======  =====  ============  ==============================  ========
+North    241    Metal2 121,   x = 837.12 to 1643.52 um        3.36 um
+                Metal4 120
+South    43     Metal2 22,    x = 1160.64 to 1301.76 um       3.36 um
+                Metal4 21
+West     145    Metal3 73,    y = 1114.26 to 1235.22 um       0.84 um
+                Metal5 72
+East     145    Metal3 73,    y = 1114.26 to 1235.22 um       0.84 um
+                Metal5 72
+=======  =====  ============  ==============================  ========
+
+No pin stands on the west half of the north edge, which lies over the SRAM
+column. From the middle of the edge the north pins follow each other eastward
+in the order of the table below.
+
+===========================  ====================
+Pins                         Span of centres (um)
+===========================  ====================
+``clk``, ``ring_clk``        837.12, 840.48
+``rst_n``, ``ring_rst_n``    843.84, 847.20
+Tile stream (45)             850.56 to 998.40
+Previous line stream (45)    1001.76 to 1149.60
+Current line stream (46)     1152.96 to 1304.16
+Next line stream (45)        1307.52 to 1455.36
+Register ring input (19)     1458.72 to 1519.20
+Register ring output (19)    1522.56 to 1583.04
+Test interface (18)          1586.40 to 1643.52
+===========================  ====================
+
+The output stream is centred on the logic column east of the SRAMs. The
+west pins lie in the gap between the second and third SRAM pairs, with
+``xbus_in_valid`` northmost, and their layers alternate from pin to pin. Each
+east pin stands at the height of the west pin of the same bit, so every
+through-bus wire runs straight across the block.
+
+``make check-pins LAYOUT=mcdi_tall`` holds the abstract and the final DEF to
+the table of the derivative's pin places, recorded from the final DEF of the
+build above, and to its pin plan: the outline, the block's 576 pin names
+(574 signal pins and the two supplies), and each pin's edge, layer, bit
+order and place as given in this section.
+
+14.3 Power
+----------
+
+The supply pins are 22 VDD and 22 VSS straps on TopMetal1, 4 um wide at a
+pitch of 75.6 um, running north to south across the core. VDD straps are
+centred at x = 79.44 + 75.6 k um and VSS straps at x = 41.64 + 75.6 k um, for
+k = 0 to 21.
+
+As for the block, the chip's TopMetal2 rails are assumed to run west to east
+every 150 um and to feed each strap where they cross it, through TopVia2.
+Each strap then has 16 feed points, at y = 78.56 + 150 j um on VDD and y =
+78.15 + 150 j um on VSS for j = 0 to 15, 352 on each supply, and no point of
+a strap is more than 75 um from a feed. These feed points are listed in the
+derivative's sign-off configuration. Its static IR drop is not given in these
+notes.
+
+14.4 Clocks
+-----------
+
+``clk`` enters at the middle of the north edge, x = 837.12 um, near the west
+end of the logic column, and ``ring_clk`` beside it at x = 840.48 um.
+The table below gives the insertion delay of each clock in the derivative's
+Liberty models, at zero transition at the pin, rising edge, latest and
+earliest (``make handoff-insertion LAYOUT=mcdi_tall``).
+
+===========  ===============  =================
+Corner       ``clk`` (ns)     ``ring_clk`` (ns)
+===========  ===============  =================
+Slow         2.227 / 0.427    0.441 / 0.418
+Fast         0.928 / 0.172    0.197 / 0.187
+===========  ===============  =================
+
+The chip's clock tree balances the derivative's clock pins against these
+figures, and not against the block's of section 5.
+
+14.5 Timing models
+------------------
+
+The derivative's models were compared with flat timing of its routed netlist
+at each corner, port by port, as in section 2. Over 1,144 slacks of 572 ports
+the largest difference was 10.8 ps at the slow corner (setup of
+``out_valid``, 0.8444 ns through the model against 0.8552 ns flat) and 4.1 ps
+at the fast corner (setup of ``out_valid``, 2.6841 against 2.6882 ns),
+against a bound of 20 ps. The models time ``rst_n`` and ``ring_rst_n`` as
+plain inputs of ``clk``, as the block's do.
+
+15 Not run or estimated
 =======================
 
 The kit's extra DRC rules are left out at the release bars. They were run on
@@ -417,4 +545,6 @@ release 1.3, R11 for release 1.4, R12 for release 1.4.1 and R13 for release
 at the typical corner from a functional workload, with the SRAMs' power from
 their Liberty model. The equivalence check holds ``test_mode`` at 0, so the
 test paths are covered by the scan shift simulation alone. Glitch power is not
-counted. Fill and the density rules are left to the chip (section 8).
+counted. Fill and the density rules are left to the chip (section 8). The
+derivative's figures (section 14) rest on a build ahead of its release run,
+and its sign-off, power and IR drop are not given in these notes.

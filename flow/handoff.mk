@@ -6,6 +6,10 @@
 # Included after flow/flow.mk, whose build folder, kit files and stamps it
 # uses. Every view comes from the final database and its extraction.
 
+# Each layout hands off one cell named after the RTL's top module, so the
+# derivative's views name the cell mcdi as the block's do and differ from
+# them in their folder and in the Liberty library name.
+
 HANDOFF_DIR     ?= build/handoff$(LAYOUT_SUFFIX)
 HANDOFF_WORK    := $(HANDOFF_DIR)/work
 HANDOFF_THREADS := 4
@@ -128,11 +132,11 @@ PORT_SDC  := $(HANDOFF_WORK)/$(DESIGN)_func.ports.sdc
 
 $(HANDOFF_WORK)/model_%.sha256: $(FINAL_DB) $(HANDOFF_DIR)/$(DESIGN)_%.spef $(MODEL_SDC) FORCE
 	$(call stamp_inputs,$(FINAL_DB) $(HANDOFF_DIR)/$(DESIGN)_$*.spef $(MODEL_SDC) $(HANDOFF_LIBS_$*) \
-	  flow/handoff/timing_model.tcl $(MODEL_OPTIONS),$* $(TOOL_VERSIONS))
+	  flow/handoff/timing_model.tcl $(MODEL_OPTIONS),$(LAYOUT)_$* $(TOOL_VERSIONS))
 
 $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_WORK)/model_%.sha256
 	$(call run_handoff,HANDOFF_DB=$(FINAL_DB) HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$*.spef \
-	  HANDOFF_MODEL_SDC=$(MODEL_SDC) HANDOFF_MODEL_OPTIONS=$(MODEL_OPTIONS) HANDOFF_LIBRARY=$(DESIGN)_$* HANDOFF_LIBERTY=$@ \
+	  HANDOFF_MODEL_SDC=$(MODEL_SDC) HANDOFF_MODEL_OPTIONS=$(MODEL_OPTIONS) HANDOFF_LIBRARY=$(LAYOUT)_$* HANDOFF_LIBERTY=$@ \
 	  $(PNR_MODEL) flow/handoff/timing_model.tcl,model_$*)
 
 # ----------------------------------------------------------------------------
@@ -267,12 +271,16 @@ define run_case
 	  esac
 endef
 
-.PHONY: handoff handoff-views handoff-test
+.PHONY: handoff handoff-views handoff-test handoff-insertion
 
 handoff-views: $(HANDOFF_VIEWS)
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR), each read back"
+
+# Insertion delay of each clock in the timing models, as the chip balances it
+handoff-insertion: $(HANDOFF_LIBERTY)
+	@python3 flow/handoff/insertion.py $(HANDOFF_LIBERTY)
 
 handoff-test: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/flat_slow.slacks $(HANDOFF_WORK)/flat_fast.slacks $(WRAPPER) $(PORT_SDC)
 	@test -n "$(HANDOFF_CASES)" || { echo "FAIL no hand-off cases"; exit 1; }
@@ -296,16 +304,26 @@ handoff-test: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/flat_slow.slacks $(HANDOFF_WORK)/
 	done
 
 # ----------------------------------------------------------------------------
-# Pins against release 1.2.1
+# Pins against each layout's reference
 # ----------------------------------------------------------------------------
 
-# Release 1.3 keeps release 1.2.1's outline and every pin. The reference is
-# the table that flow/handoff/pin_table.py wrote from 1.2.1's hand-off LEF
-# (run R8, commit 3ce80d6). check-pins writes the table of this build's
-# abstract and compares it with the reference, and the die area and PINS
-# section of the final DEF, which sign-off reads, too: PASS only when the
+# Release 1.3 keeps release 1.2.1's outline and every pin. The block's
+# reference is the table that flow/handoff/pin_table.py wrote from 1.2.1's
+# hand-off LEF (run R8, commit 3ce80d6). check-pins writes the table of this
+# build's abstract and compares it with the reference, and the die area and
+# PINS section of the final DEF, which sign-off reads, too: PASS only when the
 # outline and every pin shape are the same.
-PIN_REFERENCE := tests/cases/pins/release_1.2.1.tsv
+#
+# The derivative has no released abstract. Its reference is the table that
+# tests/cases/pins/def_pin_table.py wrote from its final DEF (make
+# pin-record), and both views are also held to its pin plan: the block's pin
+# names on the edges, layers and places of the derivative's outline.
+PIN_REFERENCE_mcdi      := tests/cases/pins/release_1.2.1.tsv
+PIN_REFERENCE_mcdi_tall := tests/cases/pins/mcdi_tall.tsv
+PIN_PLAN_mcdi_tall      := tests/cases/pins/mcdi_tall_plan.txt
+
+PIN_REFERENCE := $(PIN_REFERENCE_$(LAYOUT))
+PIN_PLAN      := $(PIN_PLAN_$(LAYOUT))
 PIN_DIR       := $(HANDOFF_WORK)/pins
 PIN_TABLE     := $(PIN_DIR)/$(DESIGN).tsv
 PIN_CASE_DIR  := $(PIN_DIR)/cases
@@ -319,32 +337,50 @@ $(PIN_TABLE): $(HANDOFF_LEF) flow/handoff/pin_table.py
 	@rm -f $@
 	@python3 flow/handoff/pin_table.py $(HANDOFF_LEF) $@ --macro $(DESIGN) --note "this build's hand-off LEF"
 
-.PHONY: check-pins check-pins-test
+.PHONY: check-pins check-pins-test pin-record
 
 check-pins: $(PIN_TABLE) $(FINAL_DEF)
-	@python3 flow/handoff/check_pins.py $(PIN_REFERENCE) --table $(PIN_TABLE) --def $(FINAL_DEF)
+	@test -n "$(PIN_REFERENCE)" || { echo "check-pins: FAIL, layout $(LAYOUT) has no pin reference"; exit 1; }
+	@python3 flow/handoff/check_pins.py $(PIN_REFERENCE) --table $(PIN_TABLE) --def $(FINAL_DEF) $(if $(PIN_PLAN),--plan $(PIN_PLAN))
+
+# Records a layout's pin places from its final DEF. The block keeps release
+# 1.2.1's table, which no build may replace.
+PIN_RECORD_NOTE ?= layout $(LAYOUT)
+
+pin-record: $(FINAL_DEF)
+	@test -n "$(PIN_PLAN)" || { echo "pin-record: FAIL, layout $(LAYOUT) keeps a released table"; exit 1; }
+	@python3 flow/handoff/check_pins.py --plan $(PIN_PLAN) --def $(FINAL_DEF)
+	@python3 tests/cases/pins/def_pin_table.py $(FINAL_DEF) $(PIN_REFERENCE) --note "$(PIN_RECORD_NOTE)"
 
 # Copies of this build's abstract and DEF with one fault each
 # (flow/handoff/pin_cases.py), which the comparison must fail naming that
-# fault and no other; the unchanged copy must pass
-PIN_CASES := unchanged moved removed layer outline missing truncated def-moved
+# fault and no other; the unchanged copy must pass. The plan- cases break one
+# rule of the pin plan each and are held to the plan alone.
+PIN_CASES := unchanged moved removed layer outline missing truncated def-moved \
+             $(if $(PIN_PLAN),plan-edge plan-def-edge plan-order plan-layer plan-alternate plan-height \
+               plan-clock plan-place plan-outline plan-removed plan-supply)
 
 check-pins-test: $(HANDOFF_LEF) $(FINAL_DEF)
+	@test -n "$(PIN_REFERENCE)" || { echo "check-pins-test: FAIL, layout $(LAYOUT) has no pin reference"; exit 1; }
 	@mkdir -p $(PIN_CASE_DIR)
 	@for case in $(PIN_CASES); do \
 	  case $$case in \
-	    def-*) source=$(FINAL_DEF); bad=$(PIN_CASE_DIR)/$$case.def ;; \
-	    *)     source=$(HANDOFF_LEF); bad=$(PIN_CASE_DIR)/$$case.lef ;; \
+	    *def-*) source=$(FINAL_DEF); bad=$(PIN_CASE_DIR)/$$case.def; view="--def $$bad" ;; \
+	    *)      source=$(HANDOFF_LEF); bad=$(PIN_CASE_DIR)/$$case.lef; view="--table $$bad.tsv" ;; \
+	  esac; \
+	  case $$case in \
+	    plan-*) against="--plan $(PIN_PLAN)" ;; \
+	    *)      against="$(PIN_REFERENCE) $(if $(PIN_PLAN),--plan $(PIN_PLAN))" ;; \
 	  esac; \
 	  log=$(PIN_CASE_DIR)/$$case.log; want=$(PIN_CASE_DIR)/$$case.expected; \
 	  rm -f $$bad $$bad.tsv; \
-	  python3 flow/handoff/pin_cases.py $$case $(PIN_REFERENCE) $(TECH_LEF) $$source $$bad 2> $$log | sed -n 's/^expected: //p' > $$want \
+	  python3 flow/handoff/pin_cases.py $$case $(PIN_REFERENCE) $(TECH_LEF) $$source $$bad $(PIN_PLAN) 2> $$log | sed -n 's/^expected: //p' > $$want \
 	    && test -s $$want || { echo "FAIL $$case: the bad input was not written"; cat $$log; exit 1; }; \
 	  status=0; \
 	  case $$case in \
-	    def-*) python3 flow/handoff/check_pins.py $(PIN_REFERENCE) --def $$bad ;; \
-	    *)     python3 flow/handoff/pin_table.py $$bad $$bad.tsv --macro $(DESIGN) \
-	           && python3 flow/handoff/check_pins.py $(PIN_REFERENCE) --table $$bad.tsv ;; \
+	    *def-*) python3 flow/handoff/check_pins.py $$against $$view ;; \
+	    *)      python3 flow/handoff/pin_table.py $$bad $$bad.tsv --macro $(DESIGN) \
+	            && python3 flow/handoff/check_pins.py $$against $$view ;; \
 	  esac > $$log 2>&1 || status=$$?; \
 	  if [ $$case = unchanged ] && [ $$status -ne 0 ]; then \
 	    echo "FAIL $$case: the comparison failed the unchanged copy"; tail -20 $$log; exit 1; \

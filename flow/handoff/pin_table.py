@@ -235,15 +235,15 @@ def read_lef(path, macro=None):
 # Table
 # ----------------------------------------------------------------------------
 
-def table_lines(block, source, note):
+def table_lines(block, source, note, script=SCRIPT, coordinates="as the LEF writes them"):
     digest = hashlib.sha256(open(source, "rb").read()).hexdigest()
     origin, stated = (block["origin"], "stated") if block["origin"] else (("0", "0"), "default")
     lines = [
-        f"{MARK}{SCRIPT} from {source}{f' ({note})' if note else ''}; do not edit by hand, "
+        f"{MARK}{script} from {source}{f' ({note})' if note else ''}; do not edit by hand, "
         f"run the script again",
         f"# source sha256 {digest}",
         "# rows: macro NAME | size X Y | origin X Y stated|default | "
-        "pin NAME DIRECTION USE LAYER X1 Y1 X2 Y2 (um, as the LEF writes them; one row per PORT shape)",
+        f"pin NAME DIRECTION USE LAYER X1 Y1 X2 Y2 (um, {coordinates}; one row per PORT shape)",
         f"macro\t{block['macro']}",
         f"size\t{block['size'][0]}\t{block['size'][1]}",
         f"origin\t{origin[0]}\t{origin[1]}\t{stated}",
@@ -318,7 +318,8 @@ def def_points(words, where):
 
 
 def read_def(path):
-    """Units, die area and the PINS section of a DEF, in um"""
+    """Design name, units, die area and the PINS section of a DEF, in um"""
+    design = None
     units = None
     die = None
     section = []
@@ -328,7 +329,9 @@ def read_def(path):
             for number_, line in enumerate(stream, 1):
                 words = line.split()
                 if state == "head":
-                    if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                    if words[:1] == ["DESIGN"] and len(words) > 1:
+                        design = words[1]
+                    elif words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
                         units = number(words[3], f"{path} line {number_}")
                     elif words[:1] == ["DIEAREA"]:
                         die = (words[1:], f"{path} line {number_}")
@@ -375,7 +378,7 @@ def read_def(path):
         raise Unreadable(f"{path}: PINS section ends inside pin {statement[0][0]}")
     if not pins:
         raise Unreadable(f"{path}: no pin in the PINS section")
-    return {"units": units, "die": box, "die_is_rectangle": rectangle, "pins": pins}
+    return {"design": design, "units": units, "die": box, "die_is_rectangle": rectangle, "pins": pins}
 
 
 def read_def_pin(path, statement, units):

@@ -15,5 +15,8 @@ source, target = sys.argv[1:3]
 layout = db.Layout()
 layout.read(source)
 top = layout.top_cell()
-top.shapes(layout.layer(8, 0)).insert(db.DBox(10, 1750.14, 12, 1751.0))
+
+# A strap pitch past the north edge, whatever the outline
+north = top.dbbox().top
+top.shapes(layout.layer(8, 0)).insert(db.DBox(10, north + 75.6, 12, north + 76.46))
 layout.write(target)
