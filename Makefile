@@ -97,7 +97,13 @@ release-tests: equiv-release-test release-lockstep-test
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-.PHONY: ci
+.PHONY: ci ci-derivative
 ci: signoff-function watchdog-test ci-flow equiv check-floorplan check-floorplan-test check-power-points signoff-early lanes lanes-115 \
     normalizer-bench lanes-luma-load luma-load-checks assigner-load assigner-load-test mutant-assigner register-mutants \
-    check-pins-test trial-edit-test tree-mode-test check-layout-test equiv-release release-lockstep
+    check-pins-test trial-edit-test tree-mode-test check-layout-test equiv-release release-lockstep ci-derivative
+
+# The derivative layout through placement, with its floorplan check, feed
+# points, constraints before routing and the equivalence of its stitched
+# netlist
+ci-derivative:
+	$(MAKE) --no-print-directory ci-flow equiv check-floorplan check-floorplan-test check-power-points signoff-early LAYOUT=mcdi_tall

@@ -73,15 +73,19 @@ scan-shift:
 	@python3 scripts/simulate.py scan-shift $(SIMULATION_OPTIONS)
 
 # check-pins (flow/handoff.mk) holds the outline and every pin of the final
-# DEF and abstract to release 1.2.1's; its test, check-pins-test, runs on its
-# own like the other tests of a check
-checks: tracker-loop clock-check four-state four-state-netlist xbus-latency scan-shift cell-count check-pins check-layout
+# DEF and abstract to the layout's reference, and check-floorplan the placed
+# layout to its floorplan targets; their tests run on their own like the
+# other tests of a check
+checks: tracker-loop clock-check four-state four-state-netlist xbus-latency scan-shift cell-count check-pins check-floorplan \
+        check-layout
 
-# Final DEF, netlist and stream against release 1.5's own, recorded from
+# Final DEF, netlist and stream against the layout's release, recorded from
 # its release run. The stream is written without write times, so every file
 # is compared by its sha256, and a stream that holds write times fails.
 LAYOUT_BUILD     ?= $(BUILD_DIR)
-LAYOUT_REFERENCE ?= tests/cases/layout/release_1.5.sha256
+LAYOUT_REFERENCE_mcdi      := tests/cases/layout/release_1.5.sha256
+LAYOUT_REFERENCE_mcdi_tall := tests/cases/layout/mcdi_tall_release_1.6.sha256
+LAYOUT_REFERENCE ?= $(LAYOUT_REFERENCE_$(LAYOUT))
 LAYOUT_RELEASE   ?= $(shell sed -n 's/^# Release \([0-9.]*\).*/\1/p' $(LAYOUT_REFERENCE) | head -1)
 
 .PHONY: check-layout check-layout-test
