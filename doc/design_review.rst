@@ -42,7 +42,12 @@ the text, and the runs named for them are those of run record R10. Release
 section, with the RTL, constraints, Liberty files and the baseline table to
 recompute its figures. Findings 72 to 81 come from that review, from a
 reading of the text. Finding 82 was found when the testbench first ran at
-7.692 ns. Every fix is now
+7.692 ns. Release 1.6 adds a derivative layout, and its plan (Specification
+18) was reviewed by a reviewer who had only the requirements and that
+section, with the kit's abstracts and Liberty files to recompute its
+figures. Findings 83 to 90 come from that review, from a reading of the
+text, and the two serious ones were then settled on built trees (run V2).
+Every fix is now
 part of the Holbrook-MCDI Specification (named Specification below) or the
 Holbrook-MCDI Port and Register Interface (named Interface below). Bench runs
 are named by their plusargs.
@@ -837,6 +842,88 @@ The findings are listed in the table below.
      - make lanes and make lanes-115 (run W1), make watchdog-test, sign-off's
        bench, coverage, mutants and gatesim at 7.692 ns (run R12).
 
+   * - 83
+     - The tree's root stands at the centre of the registers, about 324 um
+       east of a clock pin at x = 837 um, so the wire from the pin to the
+       root is about 1,496 um, 659 um more than the block's, not 335 um; at
+       0.24 ns a buffer the mean arrival comes to 2.42 to 2.55 ns, over the
+       2.40 ns bound, and the plan's own bound left 3 ps.
+     - serious
+     - Decided on built trees (run V2). A pin over the register centre (x =
+       1231.2 um) gave 2.471 ns and a deep tree; the builder's root, 660 um
+       down the die on a small cell, was the cause. The root is held at the
+       pin on sg13g2_buf_16 and the skew bound is 0.20 ns, which gave 2.305
+       ns on placement estimates (Specification 18.7).
+     - Tree stage check, ``make tree-depth``; sign-off's mean arrival (run
+       R15).
+
+   * - 84
+     - Output budgets of 18.8 leave out the launch clock's insertion delay
+       (2.40 x 1.05 = 2.52 ns), and the 0.3 ns of clock-to-output is 0.53 to
+       0.64 ns in the slow Liberty: the second through-bus stage to its east
+       pin keeps -0.05 to +0.06 ns.
+     - serious
+     - The first part does not hold: port delays count from the mean clock
+       arrival (Specification 10.3), so insertion delay is not spent there.
+       Clock-to-output is now taken from the Liberty (Specification 18.8).
+     - Sign-off slack and port skew checks; through-bus segment slacks (run
+       R15).
+
+   * - 85
+     - SRAM branch lengths are mismeasured: from a root at the register centre
+       pairs 1 and 4 are both about 1,740 um, pairs 2 and 3 about 600 um
+       shorter, so one lead of 1.4 ns cannot hold for all four pairs.
+     - moderate
+     - Lengths taken from the root at the pin: about 710, 1,250, 1,940 and
+       2,490 um, pair 4 with the buffer halfway down. Each SRAM's lead is
+       given and checked on its own (1.28 to 1.60 ns slow, 0.54 to 0.70 ns
+       fast).
+     - Tree stage check of every SRAM at both corners; sign-off's SRAM read
+       and write paths (run R15).
+
+   * - 86
+     - The gaps of 18.4 do not fit the row grid: each SRAM takes 51 whole
+       rows, so 210 rows are free, not the 213 allotted; channels hold 40 rows
+       and 24 between their keep-outs.
+     - moderate
+     - Gaps set in whole rows: 40 for each channel and the centre gap, two
+       for the ends and backs, four for the south end (Specification 18.4).
+     - Floorplan stage, which stops if the SRAM rows leave the core;
+       ``make check-floorplan``.
+
+   * - 87
+     - The specification's outline is 1.4:1 with the long side west to east,
+       and the plan gave the derivative no limits or floorplan targets of its
+       own, so either the outline check fails or nothing checks it.
+     - moderate
+     - The derivative has its own locked limits, configuration and floorplan
+       targets (Specification 18.1).
+     - ``make check-floorplan`` and its bad inputs in CI for each layout;
+       sign-off's goals.
+
+   * - 88
+     - The logic column's west edge at 792.10 um is off the site grid; its
+       first site is at 792.48 um, so the column is 877.92 um wide.
+     - minor
+     - Figures corrected (Specification 18.3).
+     - None needed.
+
+   * - 89
+     - The outline is not the grid point nearest 1:1.4: 1671.36 x 2339.82 um
+       and 1676.64 x 2347.38 um are nearer.
+     - minor
+     - The criterion is restated: nearest 1.4 among the points within 0.05%
+       of the block's area (Specification 18.2).
+     - Sign-off's die area goal.
+
+   * - 90
+     - The longest line-stream path runs about 1,405 um west and 2,117 um
+       down, 3.5 mm, not the 3.1 mm stated; at 0.5 ns a millimetre it still
+       passes.
+     - minor
+     - Distance corrected (Specification 18.8).
+     - Sign-off slack of the group into the SRAMs (run R15).
+
 3 Checked and found sound
 =========================
 
@@ -891,3 +978,12 @@ register crossing, whose cycle counts do not depend on the ratio, the reset
 minimum of 160 ns against 126.2 and 150.8 ns, the start-up sequence, scan at
 25 MHz, field cycles under 1.92 M with any of the listed levers, and the
 static IR drop of about 0.066%.
+
+The review of the derivative found sound the die and core on the grid
+(3,923,749 and 3,893,151 um2), the utilization of 53.34%, the SRAM
+orientations against their channels, the 59.2 um that a channel's pins need,
+the north pins at 3.36 um and the west pins at 0.84 um, the middle
+through-bus segment (about 0.9 ns of wire against 6.8 ns), no repeater over
+an SRAM, the cost of buffered wire (0.41 to 0.53 ns a millimetre), the 22
+straps of each supply and the static IR drop along a strap fed every 150
+um. It did not check the reset pins' bound, the hold cell count or the power.

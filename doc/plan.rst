@@ -3172,7 +3172,9 @@ south. The derivative is named ``mcdi_tall``. It is built from the RTL,
 constraints and testbench of release 1.5, reads REVISION 0x0150, and keeps
 the pin names, edges and budgets of the block. The block ``mcdi`` keeps its
 layout byte for byte. One flow builds both layouts, and what differs stands in
-the settings of each layout (``flow/layouts/``).
+the settings of each layout (``flow/layouts/``). The derivative has limits of
+its own, which are the block's but for the outline, and its floorplan is held
+to the targets of this section, as the block's is held to those of section 7.
 
 The floorplan of section 7 does not fit the new outline. Two SRAMs side by
 side take 1,568.96 um of the 1,666.56 um core width, so two facing pairs
@@ -3202,9 +3204,9 @@ Utilization, 1.5 netlist              (875,686 + 1,200,819) / 3,893,150
                                       = 53.34% (53.31% for ``mcdi``)
 ====================================  ==========================================
 
-The nearest widths of 1674.72 um and heights of 2347.38 um give aspect
-ratios of 1.39940 and 1.40206, so the outline above is the closest to 1:1.4
-on the grid. Its area is 0.05% under the block's.
+Of the grid points whose area lies within 0.05% of the block's, this one has
+the aspect ratio nearest 1.4. Points further from the block's area, such as
+1671.36 x 2339.82 um, come nearer 1.4 but not nearer the area.
 
 18.3 SRAM placement
 -------------------
@@ -3232,49 +3234,55 @@ The vector assigner reads the previous and next luma windows, so pairs 2 and
 The transform pair is nearest the tile stream, and the current field, which
 the filter reads most, is nearest the output stream.
 
-The SRAM column spans x = 3.84 to 788.32 um. The logic column spans 792.10 to
-1670.40 um (878.30 um) past the one-row side keep-out, against 767.36 um for
-the middle column of section 7.3.
+The SRAM column spans x = 3.84 to 788.32 um. Past the one-row side keep-out
+the first whole site of the logic column is at x = 792.48 um, so the column
+is 877.92 um wide, against 767.36 um for the middle column of section 7.3.
 
 18.4 Bands and regions
 ----------------------
 
-The height left beside the eight SRAM rows is 2336.04 - 8 x 191.34 = 805.32
-um. Each of the four gaps that borders no pin edge (the north and south ends
-of the column and the two gaps between the backs of pairs) gets two rows,
-7.56 um, which leaves 775.08 um. The four channels and the centre gap share it
-equally, rounded down to whole rows, 154.98 um (41 rows) each. The gaps are
-given in the table below from north to south.
+Each SRAM is 191.34 um tall and stands on whole rows, so it takes 51 rows
+(192.78 um), and 618 - 8 x 51 = 210 rows are left. The gaps that border no
+pin edge (the north end of the column and the two gaps between the backs of
+pairs) get two rows each and the south end the four that remain. The four
+channels and the centre gap get 40 rows (151.20 um) each. The gaps are given
+in the table below from north to south, as the floorplan sets them. The
+SRAM's 1.44 um below its last whole row adds to the gap under it.
 
 ===========================  ==========  =====================================
-Gap                          Height      Content
+Gap                          Rows        Content
 ===========================  ==========  =====================================
-North end                    7.56 um     side keep-out
-Channel 1                    154.98 um   read registers and the logic of
+North end                    2           side keep-out
+Channel 1                    40          read registers and the logic of
                                          pair 1
-Back of pairs 1 and 2        7.56 um     side keep-outs
-Channel 2                    154.98 um   read registers, previous windows
-Centre gap                   154.98 um   through-bus pins and first stage
-Channel 3                    154.98 um   read registers, next windows
-Back of pairs 3 and 4        7.56 um     side keep-outs
-Channel 4                    154.98 um   read registers, filter taps
-South end                    7.56 um     side keep-out
+Back of pairs 1 and 2        2           side keep-outs
+Channel 2                    40          read registers, previous windows
+Centre gap                   40          through-bus pins and first stage
+Channel 3                    40          read registers, next windows
+Back of pairs 3 and 4        2           side keep-outs
+Channel 4                    40          read registers, filter taps
+South end                    4           side keep-out
 ===========================  ==========  =====================================
 
 A channel carries the 282 live pins of its pair on Metal3 and Metal5, which
 need 59.2 um (section 7.2), so each SRAM keeps 30.24 um free of cells along
-its pins as before, and 94.50 um of rows (25) remain between the keep-outs.
-The centre gap borders no pin edge and is free for the through-bus over its
-whole length.
+its pins as before, and 24 rows (90.72 um) remain between the keep-outs. The
+centre gap measures 152.64 um between the SRAMs. It borders no pin edge and
+is free for the through-bus over its whole length.
 
-The logic column, 878.30 by 2336.04 um (2.05 mm2), holds the port registers
+The logic column, 877.92 by 2336.04 um (2.05 mm2), holds the port registers
 of the tile, line and ring interfaces, ``ring_node`` and ``reg_file`` in its
 north, ``front_end`` and ``normalizer`` beside pair 1, ``vector_table``,
 ``vector_assigner`` and ``scheduler`` beside the centre gap, and the output
 side of ``vt_filter`` and the output registers in its south. With the four
-channels (0.30 mm2 of rows) and the centre gap, the rows outside the SRAMs
+channels (0.29 mm2 of rows) and the centre gap, the rows outside the SRAMs
 and keep-outs hold the cells at about 36% on average, against 32% in section
 7.1.
+
+The 3.84 um strip between the core's west edge and the SRAMs holds eight
+vertical tracks a layer. The first global routes of this floorplan ran the
+wires between channels through it, and it overflowed (run V1). No Metal2 or
+Metal4 wire runs there beside an SRAM, so such wires take the logic column.
 
 The through-bus crosses the centre gap and the logic column and no SRAM, so
 its 145 nets, their repeaters and both stages have every routing layer and
@@ -3292,9 +3300,9 @@ where each group lies.
 Edge             Pins     Place
 ===============  =======  ====================================================
 North            241      ``clk`` and ``ring_clk`` at the middle of the edge,
-                          which is the west end of the logic column; east of
-                          them the tile and line streams, resets, register
-                          ring and test ports in that order
+                          near the west end of the logic column; east of them
+                          the resets, the tile and line streams, the register
+                          ring and the test ports in that order
 South            43       Output stream, centred on the logic column
 West             145      Through-bus input, within the centre gap
 East             145      Through-bus output, at the heights of the west pins
@@ -3302,63 +3310,77 @@ Total            574
 ===============  =======  ====================================================
 
 North pins over the SRAM column would have to turn east in the 7.56 um north
-end gap, so no pin stands there. The 243 places east of the clocks over
-833 um of edge give a pitch of 3.36 um. On the west edge the 145 pins lie in
-the centre gap less its side keep-outs, 147.42 um, which gives a pitch of
-0.84 um, two horizontal tracks a pin on alternating layers (1.68 um on each
-layer). The east pins take the same heights, so every through-bus wire runs
-straight west to east.
+end gap, so no pin stands there. The 243 places east of the middle over 833
+um of edge give a pitch of 3.36 um. On the west edge the 145 pins lie in the
+centre gap less its side keep-outs, at a pitch of 0.84 um, two horizontal
+tracks a pin on alternating layers (1.68 um on each layer). The east pins
+take the same heights, so every through-bus wire runs straight west to east.
+The integration notes give the span of each group.
 
 18.6 Power grid
 ---------------
 
 The grid is that of section 8. The TopMetal1 straps (4.0 um at a pitch of
 75.6 um, alternating VDD and VSS) run north to south over 2336 um, against
-1667 um in the block, and there are 22 of them instead of 30. The chip feeds
+1667 um in the block, and there are 22 of each instead of 30. The chip feeds
 them where its TopMetal2 rails cross, assumed every 150 um along each strap,
 so no point of a strap is more than 75 um from a feed, as in the block. Each
-feed serves the same area of 150 by 75.6 um at the same power density, so
-the drop between feeds stays that of the block (0.074% in run R13), and the
-longer straps add no drop of their own. The Metal5 straps over the SRAMs are
-unchanged. Static IR drop must stay within 3% on each rail.
+feed serves the same area of 150 by 75.6 um at about the same power density,
+so the drop between feeds stays near the block's (0.074% in run R13), and
+the longer straps add no drop of their own. The Metal5 straps over the SRAMs
+are unchanged. Static IR drop must stay within 3% on each rail.
 
 18.7 Clock entry and SRAM clocking
 ----------------------------------
 
-``clk`` enters at the middle of the north edge. The tree builder puts the
-root of its tree of buffers at the centre of the sinks and drives it from
-the pin, so the reach from the pin to a register is the wire from the pin to
-that centre plus the tree below it. The area is that of the block, so the
-tree below the centre spans the same 837 by 1172 um from the centre to a
-corner, only turned. The wire from the pin to the centre grows from 837 um to
-1172 um, and the farthest register lies about 3,170 um from the pin, against
-2,486 um in release 1.5 (``scripts/clock_reach.tcl`` on run R14's build). In
-release 1.5 the register tree is balanced, so the mean arrival is the same at
-every distance (2.155 to 2.197 ns in bins of 250 um at the flow's
-extraction).
+``clk`` enters at the middle of the north edge, at x = 837.12 um. The
+farthest registers are the read registers of pair 4 at the column's west
+end, about 833 + 2,100 = 2,930 um from the pin, and the output registers at
+the south edge, about 300 + 2,330 = 2,630 um. In release 1.5 the farthest
+register lay 2,486 um from the pin (``scripts/clock_reach.tcl`` on run R14's
+build), and its register tree is balanced, so the mean arrival is the same
+at every distance (2.155 to 2.197 ns in bins of 250 um at the flow's
+extraction). Its trunk covered the first 2,000 um of the farthest path in
+five buffers and 1.21 ns, about 0.24 ns for each 400 to 500 um, so the
+further 450 um of reach adds about one buffer, and the mean arrival at the
+slow corner is estimated at 2.157 + 0.24 = 2.40 ns at most. The bound on the
+mean arrival is 2.40 ns. The reset pins' bound and the asynchronous clears
+lose what the arrival gains, so they are held at release 1.4.1's +0.601 and
++0.738 ns at least.
 
-The trunk of release 1.5 covered the first 2,000 um of its farthest path in
-five buffers and 1.21 ns, about 0.24 ns for each 400 to 500 um. The further
-335 um of trunk from the pin to the centre adds at most one such buffer,
-0.24 ns, so the mean arrival at the slow corner is estimated at 2.157 +
-0.24 = 2.40 ns at most, and at about 2.27 ns if the longer wire only slows
-the first buffer. The bound on the mean arrival is 2.40 ns. The reset pins'
-bound and the asynchronous clears lose what the arrival gains, so they are
-held at release 1.4.1's +0.601 and +0.738 ns at least.
+The tree builder was then judged on built trees of the same placement (run
+V2). It left the root of the register tree about 660 um down the die on an
+sg13g2_buf_4, so the port's driver took that wire, and with a skew bound of
+0.15 ns its reserve for routing took up the whole bound and it padded the
+early branches. The tree stage therefore moves the root to the clock pin on
+an sg13g2_buf_16 before the SRAM branches are built, and the derivative's
+skew bound is 0.20 ns. The mean arrival on placement estimates then fell
+from 2.668 to 2.305 ns with 11 levels, and the routed layout reads 2.184 ns
+at sign-off's slow corner. A clock pin over the middle of the logic column
+(x = 1231.2 um), nearer the centre of the registers, gave 2.471 ns and 16
+levels with the builder's mode for deep trees, so the pin stays at the
+middle of the edge.
 
 The SRAM clock pins stay off the register tree, and each facing pair takes
-its clock from the root through a branch, as in section 9. The branch to
-pair 4 runs about 2,400 um from the root, against at most 2,157 um in the
-block (its west south pair in run R14). A branch longer than 2,200 um gets
-one more sg13g2_buf_16 halfway down, beside the root's column, so that no
-branch buffer drives a longer wire than in release 1.5. The SRAMs must still be clocked ahead of their read
-registers at both corners, which the tree stage checks.
+its clock from the root through a branch, as in section 9. From the root at
+the pin the branches run about 710, 1,250, 1,940 and 2,490 um to pairs 1 to
+4, against at most 2,157 um in the block (its west south pair in run R14). A
+branch longer than 2,200 um gets one more sg13g2_buf_16 halfway down, beside
+the root's column, so that no branch buffer drives a longer wire than in
+release 1.5, and pair 4 has it. The SRAMs lead their read registers by 1.28
+to 1.60 ns at the slow corner and 0.54 to 0.70 ns at the fast one, each lead
+its own, which the tree stage checks for every SRAM at both corners.
 
 18.8 Timing budgets
 -------------------
 
-The budgets of sections 10 and 15.1 hold. The distances that change are
-given in the table below, with the budget of each path at 7.692 ns.
+The budgets of sections 10 and 15.1 hold. Port delays count from the mean
+clock arrival (section 10.3), so the longer tree moves no port budget, only
+the skew of a port register from the mean. A scan flip-flop's clock-to-output
+at the slow corner is 0.53 to 0.64 ns at its usual loads, more than the 0.3
+ns that section 10 allows, and the table below takes the Liberty's figure.
+The distances that change are given in the table, with the budget of each
+path at 7.692 ns.
 
 .. list-table::
    :header-rows: 1
@@ -3372,28 +3394,28 @@ given in the table below, with the budget of each path at 7.692 ns.
      - 7.692 - 4.3 - 0.26 - 0.3 = 2.83 ns
    * - Through-bus, first to second stage
      - 1,370 to 1,667 um, against 2,040 to 2,344 um
-     - 7.692 - 0.26 - 0.3 - 0.3 = 6.83 ns of wire
+     - 7.692 - 0.26 - 0.3 - 0.64 = 6.49 ns of wire
    * - Through-bus, second stage to east pin
      - within 150 um
-     - 7.692 - 4.3 - 0.26 - 0.3 = 2.83 ns
+     - 7.692 - 4.3 - 0.26 - 0.64 = 2.49 ns of wire
    * - Line stream port registers to the line SRAMs
-     - north band to channels 2 to 4, up to about 2,300 um down and 800 um
-       west, against about 1,400 um in the block
-     - a full cycle less the SRAM's lead of about 1.4 ns, about 5.4 ns
+     - north band to channels 2 to 4, up to about 1,400 um west and 2,100 um
+       down (3.5 mm), against about 1,400 um in the block
+     - a full cycle less the SRAM's lead of 1.3 to 1.6 ns, about 5.2 ns
    * - SRAM read registers to their logic
      - across a channel into the logic column, up to 800 um, as in the block
      - as section 15.2
    * - Output stream to the south pins
      - ``vt_filter`` beside channel 4, within about 400 um of the pins
-     - 7.692 - 3.5 - 0.26 = 3.93 ns with the register's clock-to-output
+     - 7.692 - 3.5 - 0.26 - 0.64 = 3.29 ns of wire
    * - Through-bus over SRAMs
      - none, the centre gap is free
      - no repeater stands over an SRAM
 
 Buffered wire at the slow corner costs about 0.5 ns a millimetre, so each
-path keeps over half its budget in wire. The worst paths of the block lie
-inside the normalizer and the SRAM reads, which the new outline does not
-lengthen.
+path keeps over half its budget in wire, the line stream's 3.5 mm taking
+about 1.8 ns of its 5.2 ns. The worst paths of the block lie inside the
+normalizer and the SRAM reads, which the new outline does not lengthen.
 
 18.9 Candidate arrangements
 ---------------------------
@@ -3403,9 +3425,11 @@ logic five full-width bands instead of a middle column: rows of two SRAMs side
 by side, the north pairs in rows 1 and 2 and the south pairs in rows 3 and 4,
 with the 90 um between the two SRAMs of a row as the only way from north to
 south. It keeps the block's channels and centre band and puts every pin edge
-against free rows, but every wire between bands, the line streams, the
-register file's outputs, the output pixels and the clock trunk among them,
-has to pass the 90 um slots. Both arrangements are built to global placement
-and global routing and compared there by wire length, congestion, the worst
-path of each group and the through-bus segments. The record of that
-comparison gives the result.
+against free rows, but every wire between bands has to pass the 90 um
+slots. Both arrangements were built to placement and routed globally there
+(run V1). The rows failed: 915 nets had to cross the SRAM rows where the
+router counted 472 tracks, and the clock gate stage missed an enable path by
+0.183 ns. The column of this section routed with free tracks at every
+crowded edge (286 gcell edges over the router's adjusted capacity, against 2
+in the block) at 4% more wire than the block, and is the derivative's
+floorplan.

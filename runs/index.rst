@@ -45,6 +45,8 @@ G4     28ccbdc     2        SIGNOFF PASS, record    +0.480    0          +0.061 
 R13    a0816c4     2        SIGNOFF PASS, release   +0.480    0          +0.061    n/m         0      0.929
 H1     d39d607     2        hand-off views          n/m       n/m        n/m       n/m         n/m    n/m
 R14    8a68c41     2        SIGNOFF PASS, release   +0.480    0          +0.061    n/m         0      0.929
+V1     n/c         2        global routes, placed   +0.202    0          n/m       286 (adj.)  n/a    n/m
+V2     e1c2715     2        sign-off, 20 passed     +0.365    0          +0.045    n/m         n/m    0.935
 =====  ==========  =======  ======================  ========  =========  ========  ==========  =====  ============
 
 For P1, hold is the worst hold slack at the slow corner with ideal clocks
@@ -83,6 +85,11 @@ DRC and area from it. R13 is release 1.5 from clean checkouts, with the
 same layout as G4. H1 wrote and checked the hand-off views again on R13's
 database, and measured no layout figure. R14 is release 1.5 with the mended
 hand-off from a clean checkout, with R13's layout files byte for byte.
+V1 and V2 are builds of the derivative ``mcdi_tall``. V1's figures are those
+of its chosen placement (A1), built from an uncommitted tree whose changes
+landed in b949215 and e1c2715, with the overflow of global routes made on the
+placed stage. V2 is the routed build of e1c2715 with sign-off's timing,
+layout and logic checks alone, whose slacks and area come from that run.
 
 2 Records
 =========
@@ -175,6 +182,11 @@ H1      Hand-off timing models of release 1.5 timed as
 R14     Release 1.5 with its mended hand-off: make signoff,
         check-layout, hand-off and its bad inputs from a
         clean checkout (r14_release)
+V1      SRAM arrangements of the derivative ``mcdi_tall``
+        at placement, with global routes of the placed
+        stage (v1_floorplan)
+V2      Clock tree of the derivative: root, skew bound and
+        clock pin, on fixed placements (v2_tree)
 ======  ===================================================
 
 The figures of the last whole sign-off run of the block (``mcdi``) are kept
