@@ -97,13 +97,26 @@ release-tests: equiv-release-test release-lockstep-test
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-.PHONY: ci ci-derivative
-ci: signoff-function watchdog-test ci-flow equiv check-floorplan check-floorplan-test check-power-points signoff-early lanes lanes-115 \
+# The block's part and the derivative's run side by side, each in its own
+# build folder, and the derivative's log follows the block's
+CI_DERIVATIVE_LOG := build/ci_derivative.log
+
+.PHONY: ci ci-block ci-derivative
+ci:
+	@mkdir -p build
+	@status=0; \
+	$(MAKE) --no-print-directory ci-derivative > $(CI_DERIVATIVE_LOG) 2>&1 & derivative=$$!; \
+	$(MAKE) --no-print-directory ci-block || status=1; \
+	wait $$derivative || { echo "ci-derivative: FAIL"; status=1; }; \
+	cat $(CI_DERIVATIVE_LOG); \
+	exit $$status
+
+ci-block: signoff-function watchdog-test ci-flow equiv check-floorplan check-floorplan-test check-power-points signoff-early lanes lanes-115 \
     normalizer-bench lanes-luma-load luma-load-checks assigner-load assigner-load-test mutant-assigner register-mutants \
-    check-pins-test trial-edit-test tree-mode-test check-layout-test equiv-release release-lockstep ci-derivative
+    check-pins-test trial-edit-test tree-mode-test check-layout-test equiv-release release-lockstep
 
 # The derivative layout through placement, with its floorplan check, feed
 # points, constraints before routing and the equivalence of its stitched
 # netlist
 ci-derivative:
-	$(MAKE) --no-print-directory ci-flow equiv check-floorplan check-floorplan-test check-power-points signoff-early LAYOUT=mcdi_tall
+	$(MAKE) --no-print-directory ci-flow equiv check-floorplan check-floorplan-test check-power-points signoff-early LAYOUT=mcdi_tall FLOW_THREADS=4
