@@ -37,12 +37,33 @@ puts "cts: [dict size $sram_clock_nets] SRAM clock pins held off the tree"
 # Trees
 # ----------------------------------------------------------------------------
 
+# The layout may hold some clock gates where the gate stage put them, on
+# their registers, while the tree is built
+set held_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+  foreach pattern $tree_held_gates {
+    if {[string match $pattern [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+      lappend held_gates $inst
+      break
+    }
+  }
+}
+if {[llength $tree_held_gates]} {
+  puts "cts: [llength $held_gates] clock gates held in place while the tree is built"
+}
+
 estimate_parasitics -placement
 
 clock_tree_synthesis \
   -sink_clustering_size $tree_cluster_size \
   -max_skew $tree_max_skew \
   -max_slew $tree_max_slew
+
+foreach inst $held_gates {
+  $inst setPlacementStatus PLACED
+}
 
 # The layout may hold the root of the register tree at the clock pin, on a
 # cell of its choice. Where the pin stands far from the centre of the

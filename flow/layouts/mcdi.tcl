@@ -82,3 +82,6 @@ set tree_root_cell {}
 # Skew bound on the whole tree, so that the builder spends none on data
 # paths
 set tree_max_skew 0.15
+
+# Clock gates held in place while the tree is built, by name pattern
+set tree_held_gates {}

@@ -94,3 +94,9 @@ set tree_root_cell sg13g2_buf_16
 # the mean arrival read 2.668 ns at the slow corner on placement estimates,
 # against 2.305 ns at 0.20 ns, for a tree of about the same skew.
 set tree_max_skew 0.20
+
+# The gates that synthesis inferred are held on their registers while the
+# tree is built. Left free, the builder moved them up to 525 um, and seven
+# ended over 150 um from their registers; held, three unit gates are, and
+# the mean arrival reads 2.294 ns on placement estimates against 2.305 ns.
+set tree_held_gates {clockgate$_*}
