@@ -3355,8 +3355,12 @@ sg13g2_buf_4, so the port's driver took that wire, and with a skew bound of
 early branches. The tree stage therefore moves the root to the clock pin on
 an sg13g2_buf_16 before the SRAM branches are built, and the derivative's
 skew bound is 0.20 ns. The mean arrival on placement estimates then fell
-from 2.668 to 2.305 ns with 11 levels, and the routed layout reads 2.184 ns
-at sign-off's slow corner. A clock pin over the middle of the logic column
+from 2.668 to 2.305 ns with 11 levels. The builder also moved the clock
+gates that the gate stage had put on their registers, seven of them to over
+150 um away, so the gates that synthesis inferred are held in place while
+the tree is built. The tree then has 12 levels and a mean arrival of 2.294
+ns on placement estimates, and three unit gates stand over 150 um from the
+registers they clock directly. A clock pin over the middle of the logic column
 (x = 1231.2 um), nearer the centre of the registers, gave 2.471 ns and 16
 levels with the builder's mode for deep trees, so the pin stays at the
 middle of the edge.

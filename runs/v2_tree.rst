@@ -71,16 +71,44 @@ the registers, but its trees were later or deeper than those from the middle
 of the north edge, which is also the shorter reach to the read registers of
 pair 4 (section 18.7).
 
-3 Result
+3 Clock gates
+=============
+
+The builder also moves clock gates. On the tree of commit e1c2715 it had
+moved 48 gates over 20 um from where the gate stage put them on their
+registers, ``clockgate$_303`` by 525 um, and ``make tree-depth`` found seven
+gates over 150 um from the centre of their registers in the final DEF,
+against a bound of five (the block's tree moves 23, the farthest by 202 um,
+and leaves one). Holding gates in place on the A1 placement gave the trees
+below.
+
+===================================  ======  ==================  ===============
+Gates held while the tree is built   Levels  Mean arrival, ns    Gates over
+                                             slow / fast         150 um
+===================================  ======  ==================  ===============
+none                                 11      2.305 / 1.125       7
+every gate                           13      2.381 / 1.131       1
+the gates that synthesis inferred    12      2.294 / 1.122       3
+===================================  ======  ==================  ===============
+
+The derivative holds the inferred gates (commit b42fc60). The three gates
+left over 150 um are unit gates, which the gate stage puts at the centre of
+the gates they clock, and which clock a few registers of their own
+directly. Its hold repair then added 233 cells, against 469 with the free
+gates (``make hold-paths``).
+
+4 Result
 ========
 
 With the root held at the pin on sg13g2_buf_16 and the skew bound at 0.20
-ns, the routed derivative (commit e1c2715, ``make flow``) reads a mean
+ns, the routed derivative (commit e1c2715, ``make flow``) read a mean
 arrival of 2.035 ns at the slow corner and 0.906 ns at the fast one on the
 flow's extraction, against 2.038 and 0.891 ns for the block, and 2.184 ns at
 sign-off's slow corner (``signoff run --only timing,layout,logic`` on that
-build, against 2.157 ns for the block in run R14). The tree has 11 levels and
-the builder did not enter its mode for deep trees. The SRAM branches run
+build, against 2.157 ns for the block in run R14), with 11 levels. With the
+inferred gates held as well (commit b42fc60) the flow reads 2.035 and 0.908
+ns, with 12 levels, and the builder did not enter its mode for deep trees in
+either. The SRAM branches run
 about 710, 1,250, 1,940 and 2,490 um from the root, the last with the
 buffer halfway down, and the SRAMs lead their read registers by 1.284 to
 1.600 ns at the slow corner and 0.537 to 0.699 ns at the fast one.
