@@ -57,7 +57,7 @@ signoff-early: $(BUILD_DIR)/place.odb
 signoff:
 	@status=0; \
 	for layout in $(LAYOUTS); do \
-	  $(MAKE) --no-print-directory signoff-layout LAYOUT=$$layout || status=1; \
+	  $(MAKE) --no-print-directory signoff-layout LAYOUT=$$layout BUILD_DIR=build/$$layout || status=1; \
 	done; \
 	exit $$status
 
@@ -119,4 +119,5 @@ ci-block: signoff-function watchdog-test ci-flow equiv check-floorplan check-flo
 # points, constraints before routing and the equivalence of its stitched
 # netlist
 ci-derivative:
-	$(MAKE) --no-print-directory ci-flow equiv check-floorplan check-floorplan-test check-power-points signoff-early LAYOUT=mcdi_tall FLOW_THREADS=4
+	$(MAKE) --no-print-directory ci-flow equiv check-floorplan check-floorplan-test check-power-points signoff-early LAYOUT=mcdi_tall BUILD_DIR=build/mcdi_tall \
+	  FLOW_THREADS=4

@@ -16,6 +16,14 @@ FLOW_THREADS ?= 8
 LAYOUTS      := mcdi mcdi_tall
 LAYOUT       ?= mcdi
 BUILD_DIR    ?= build/$(LAYOUT)
+
+# The build folder is exported to the stages, so a make of one layout that
+# calls make for another must pass the other's folder too
+ifeq ($(origin BUILD_DIR),environment)
+ifneq ($(BUILD_DIR),build/$(LAYOUT))
+$(error BUILD_DIR $(BUILD_DIR) comes from the environment, not from layout $(LAYOUT): give BUILD_DIR with LAYOUT)
+endif
+endif
 LAYOUT_SETTINGS := flow/layouts/$(LAYOUT).tcl
 
 # Folders of the checks, unit counts, hand-off and sign-off runs of a layout
