@@ -27,10 +27,14 @@ include scripts/release.mk
 SIGNOFF_CONFIG := signoff/$(LAYOUT).toml
 SIGNOFF_DIR    := build/signoff
 
+# A run empties its folder, so a layout's runs stand beside the block's,
+# not inside them
+SIGNOFF_SUFFIX := $(if $(filter-out mcdi,$(LAYOUT)),-$(LAYOUT))
+
 # Lock, design, every bench run on the RTL, coverage and mutants
 .PHONY: signoff-function
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function$(LAYOUT_SUFFIX)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function$(SIGNOFF_SUFFIX)
 
 # Feed points of the supply grid, from the floorplan's straps
 POWER_POINTS := signoff/$(LAYOUT).power.toml
@@ -45,7 +49,7 @@ check-power-points: $(BUILD_DIR)/floorplan.odb
 # Constraints of both modes on the placed design
 .PHONY: signoff-early
 signoff-early: $(BUILD_DIR)/place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def --out $(SIGNOFF_DIR)/early$(LAYOUT_SUFFIX)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def --out $(SIGNOFF_DIR)/early$(SIGNOFF_SUFFIX)
 
 # Sign-off of every layout, one after the other. A layout's run does the
 # project's own checks of the routed layout, every check of sign-off at the
@@ -73,13 +77,13 @@ signoff-layout: $(BUILD_DIR)/final_report.rpt $(BUILD_DIR)/clock_slew.rpt $(BUIL
 # The release bars compare the figures with runs/signoff.csv and refuse to
 # write it, so a run of its own records them
 signoff-record: $(BUILD_DIR)/final_report.rpt $(BUILD_DIR)/clock_slew.rpt $(BUILD_DIR)/final.gds
-	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/record$(LAYOUT_SUFFIX)
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/record$(SIGNOFF_SUFFIX)
 
 # DRC with the kit's extra rules on the final GDS, which the release bars
 # leave out at this size
 .PHONY: drc-full
 drc-full: $(BUILD_DIR)/final.gds
-	signoff run $(SIGNOFF_CONFIG) --only drc -D decks=full --out $(SIGNOFF_DIR)/drc-full$(LAYOUT_SUFFIX)
+	signoff run $(SIGNOFF_CONFIG) --only drc -D decks=full --out $(SIGNOFF_DIR)/drc-full$(SIGNOFF_SUFFIX)
 
 # Worst path of each group from a sign-off run's timing, for its run record
 WORST_PATHS_RUN ?= R3
