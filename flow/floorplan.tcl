@@ -521,7 +521,7 @@ proc instances_named {patterns} {
   return $found
 }
 
-proc stage_region {name patterns x0 y0 x1 y1} {
+proc stage_region {name patterns x0 y0 x1 y1 {exclusive 0}} {
   set members [instances_named $patterns]
   if {![llength $members]} {
     error "floorplan: no register matches $patterns"
@@ -538,6 +538,9 @@ proc stage_region {name patterns x0 y0 x1 y1} {
 
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
+  if {$exclusive} {
+    $region setRegionType EXCLUSIVE
+  }
   odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
   set group [odb::dbGroup_create $region $name]
   foreach inst $members {
@@ -552,6 +555,18 @@ set overhang [expr {max($side_start - $band_y0, $band_y1 - $last_pin_y)}]
 set region_depth [snap_down [expr {$xbus_reach - $overhang}] $site_width]
 stage_region xbus_first_stage $xbus_first_stage $core_x0 $band_y0 $region_depth $band_y1
 stage_region xbus_second_stage $xbus_second_stage [expr {$die_x1 - $region_depth}] $band_y0 $core_x1 $band_y1
+
+# Registers that the layout holds under one of its north pins, each group in
+# a region of the given width and depth at the core's north edge. The rows
+# under the north pins fill with port logic, so the region keeps other cells
+# out.
+foreach {name pin patterns width depth} $pin_regions {
+  set box [[$block findBTerm $pin] getBBox]
+  set centre [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set x0 [expr {$core_x0 + [snap_down [expr {$centre - $width / 2.0 - $core_x0}] $site_width]}]
+  set x1 [expr {$x0 + [snap_up $width $site_width]}]
+  stage_region $name $patterns $x0 [expr {$core_y1 - [snap_up $depth $row_height]}] $x1 $core_y1 1
+}
 
 # ----------------------------------------------------------------------------
 # Supply grid

@@ -60,6 +60,10 @@ set pins_east       {xbus_out_*}
 set pins_span        middle
 set pins_clock_place span
 
+# Registers held under a north pin: region name, pin, cell patterns, width
+# and depth in um
+set pin_regions {}
+
 # ----------------------------------------------------------------------------
 # Supply grid
 # ----------------------------------------------------------------------------

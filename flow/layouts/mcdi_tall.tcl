@@ -68,6 +68,14 @@ set pins_east       {xbus_out_*}
 set pins_span        middle
 set pins_clock_place edge
 
+# The first stages of both reset synchronizers are held under the reset
+# pins, which stand side by side. Placed by its loads, 870 um down the die,
+# the core's left the reset pin's bound +0.471 ns at sign-off, against +0.873
+# ns in the block.
+set pin_regions {
+  reset_capture rst_n {u_core_reset.capture* u_ring_reset.capture*} 40.0 7.56
+}
+
 # ----------------------------------------------------------------------------
 # Supply grid
 # ----------------------------------------------------------------------------
