@@ -3290,6 +3290,16 @@ row. The first stage is held by a region within 150 um of the west pins and
 the second by a region within 150 um of the east pins, as in section 7.3,
 both spanning the centre gap's height.
 
+The reset pins are timed from the mean clock arrival (section 10.3), which
+the longer tree makes later, and the first stage of each reset synchronizer
+was placed by the loads of its second stage, about 870 um down the die. The
+reset pins' bound then read +0.471 ns at sign-off, under release 1.4.1's
++0.601 ns (run V3). Both first stages, with the copies that repair makes of
+them, are therefore held in a region of 40.32 by 7.56 um at the core's north
+edge under the reset pins, which keeps other cells out, because the rows
+under the north pins fill with port logic. The second stages stay free, so
+the asynchronous clears keep their reach to the loads.
+
 18.5 Pins
 ---------
 

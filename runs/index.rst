@@ -47,6 +47,7 @@ H1     d39d607     2        hand-off views          n/m       n/m        n/m    
 R14    8a68c41     2        SIGNOFF PASS, release   +0.480    0          +0.061    n/m         0      0.929
 V1     n/c         2        global routes, placed   +0.202    0          n/m       286 (adj.)  n/a    n/m
 V2     e1c2715     2        sign-off, 20 passed     +0.365    0          +0.045    n/m         n/m    0.935
+V3     575b7c4     2        sign-off, timing        +0.777    0          +0.043    n/m         n/m    n/m
 =====  ==========  =======  ======================  ========  =========  ========  ==========  =====  ============
 
 For P1, hold is the worst hold slack at the slow corner with ideal clocks
@@ -90,6 +91,8 @@ of its chosen placement (A1), built from an uncommitted tree whose changes
 landed in b949215 and e1c2715, with the overflow of global routes made on the
 placed stage. V2 is the routed build of e1c2715 with sign-off's timing,
 layout and logic checks alone, whose slacks and area come from that run.
+V3 is the routed build of 575b7c4 with sign-off's slack and clock checks
+alone.
 
 2 Records
 =========
@@ -187,6 +190,9 @@ V1      SRAM arrangements of the derivative ``mcdi_tall``
         stage (v1_floorplan)
 V2      Clock tree of the derivative: root, skew bound and
         clock pin, on fixed placements (v2_tree)
+V3      Reset pins' bound of the derivative: the first
+        stages of the reset synchronizers held under the
+        reset pins (v3_reset)
 ======  ===================================================
 
 The figures of the last whole sign-off run of the block (``mcdi``) are kept

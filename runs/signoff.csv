@@ -14,16 +14,16 @@ mcdi,synth_cells,41582
 mcdi,timed_endpoints,38737
 mcdi,wire_length_um,3.46835e+06
 mcdi_tall,bench_field_cycles,1.33751e+06
-mcdi_tall,cell_area_um2,936586
+mcdi_tall,cell_area_um2,937090
 mcdi_tall,core_area_um2,3.89315e+06
 mcdi_tall,die_area_um2,3.92375e+06
 mcdi_tall,excepted_endpoints,330
 mcdi_tall,exceptions,11
-mcdi_tall,hold_slack_ns,0.051692
+mcdi_tall,hold_slack_ns,0.043101
 mcdi_tall,max_delays_ns,7.692
 mcdi_tall,period_ns,7.692
-mcdi_tall,power_mw,42.0108
-mcdi_tall,setup_slack_ns,0.471266
+mcdi_tall,power_mw,41.6835
+mcdi_tall,setup_slack_ns,0.776622
 mcdi_tall,synth_cells,41582
 mcdi_tall,timed_endpoints,38737
-mcdi_tall,wire_length_um,3.59062e+06
+mcdi_tall,wire_length_um,3.5872e+06
