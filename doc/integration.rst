@@ -414,8 +414,7 @@ corner and 4.3 ps at the fast corner (Specification, section 17.6).
 the same area turned by a quarter turn (Holbrook-MCDI Specification, section
 18). Its function, constraints, pin names, pin edges and port budgets are
 those of the block. A chip takes one layout or the other. The figures of this
-section come from the hand-off of the derivative's build of the head commit
-before its release run, and the release run will replace them.
+section come from the hand-off of release 1.6 (run R15, commit 815e495).
 
 14.1 Views
 ----------
@@ -501,8 +500,9 @@ every 150 um and to feed each strap where they cross it, through TopVia2.
 Each strap then has 16 feed points, at y = 78.56 + 150 j um on VDD and y =
 78.15 + 150 j um on VSS for j = 0 to 15, 352 on each supply, and no point of
 a strap is more than 75 um from a feed. These feed points are listed in the
-derivative's sign-off configuration. Its static IR drop is not given in these
-notes.
+derivative's sign-off configuration. From them the static IR drop on the
+workload reads 0.092% on VDD and 0.124% on VSS at the typical corner (run
+R15, an estimate from a simulation without cell delays).
 
 14.4 Clocks
 -----------
@@ -516,8 +516,8 @@ earliest (``make handoff-insertion LAYOUT=mcdi_tall``).
 ===========  ===============  =================
 Corner       ``clk`` (ns)     ``ring_clk`` (ns)
 ===========  ===============  =================
-Slow         2.227 / 0.427    0.441 / 0.418
-Fast         0.928 / 0.172    0.197 / 0.187
+Slow         2.279 / 0.419    0.444 / 0.427
+Fast         0.926 / 0.169    0.200 / 0.189
 ===========  ===============  =================
 
 The chip's clock tree balances the derivative's clock pins against these
@@ -528,9 +528,9 @@ figures, and not against the block's of section 5.
 
 The derivative's models were compared with flat timing of its routed netlist
 at each corner, port by port, as in section 2. Over 1,144 slacks of 572 ports
-the largest difference was 10.8 ps at the slow corner (setup of
-``out_valid``, 0.8444 ns through the model against 0.8552 ns flat) and 4.1 ps
-at the fast corner (setup of ``out_valid``, 2.6841 against 2.6882 ns),
+the largest difference was 8.1 ps at the slow corner (setup of
+``out_valid``, 0.1909 ns through the model against 0.1990 ns flat) and 4.1 ps
+at the fast corner (setup of ``out_valid``, 2.4821 against 2.4862 ns),
 against a bound of 20 ps. The models time ``rst_n`` and ``ring_rst_n`` as
 plain inputs of ``clk``, as the block's do.
 

@@ -48,6 +48,8 @@ R14    8a68c41     2        SIGNOFF PASS, release   +0.480    0          +0.061 
 V1     n/c         2        global routes, placed   +0.202    0          n/m       286 (adj.)  n/a    n/m
 V2     e1c2715     2        sign-off, 20 passed     +0.365    0          +0.045    n/m         n/m    0.935
 V3     575b7c4     2        sign-off, timing        +0.777    0          +0.043    n/m         n/m    n/m
+R15a   575b7c4     2        record, whole DRC       +0.777    0          +0.043    n/m         0      0.937
+R15    815e495     2        SIGNOFF PASS, release   +0.777    0          +0.043    n/m         0      0.937
 =====  ==========  =======  ======================  ========  =========  ========  ==========  =====  ============
 
 For P1, hold is the worst hold slack at the slow corner with ideal clocks
@@ -93,6 +95,10 @@ placed stage. V2 is the routed build of e1c2715 with sign-off's timing,
 layout and logic checks alone, whose slacks and area come from that run.
 V3 is the routed build of 575b7c4 with sign-off's slack and clock checks
 alone.
+R15a is the derivative's clean build of 575b7c4, with the recording run of
+its size, placement, routing, power, slack and constraint checks and the
+whole DRC deck. R15 is release 1.6 from a clean checkout; its row gives the
+derivative's figures, and the block's equal those of R14.
 
 2 Records
 =========
@@ -193,9 +199,15 @@ V2      Clock tree of the derivative: root, skew bound and
 V3      Reset pins' bound of the derivative: the first
         stages of the reset synchronizers held under the
         reset pins (v3_reset)
+R15     Release 1.6: make signoff of both layouts,
+        hand-off, tree depth and hold paths of both, and
+        the derivative's whole DRC deck on its first clean
+        build R15a (r15_release, worst paths of the
+        derivative in r15_paths, power in r15_power)
 ======  ===================================================
 
 The figures of the last whole sign-off run of the block (``mcdi``) are kept
 in ``signoff.csv``, recorded for release 1.5 by the recording run of build
-G4. The release bars refuse to write it, so it is written by a recording run of the
+G4, and those of the derivative (``mcdi_tall``) under its own name, recorded
+for release 1.6 in run R15a. The release bars refuse to write it, so it is written by a recording run of the
 same build as the release run (R3).

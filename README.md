@@ -7,7 +7,9 @@ three strongest correlation peaks of each tile as candidate vectors, scores up
 to eight candidates for every missing pixel by a five-pixel match error, and
 builds the pixel with a vertical-temporal filter. It is one flat macro on IHP
 SG13G2 with eight 512x64 SRAMs, written in SystemVerilog. Release 1.5 runs
-at 130 MHz and drops into a 115 MHz socket unchanged.
+at 130 MHz and drops into a 115 MHz socket unchanged. Release 1.6 adds a
+second layout of the same block, `mcdi_tall`, turned to 1:1.4 with the long
+side north to south, beside the unchanged block `mcdi`.
 
 ![Routed layout of release 1.5](doc/images/mcdi_routed.png)
 
@@ -17,56 +19,62 @@ band between its pins, and the logic in the middle column.
 
 ## Status
 
-Release 1.5 is commit 8a68c41 and is signed off. Run R14 rebuilt it from
-a clean checkout: `make signoff` gave **SIGNOFF PASS** at the release bars
-(30 checks) with every project check passed and `signoff/pending` empty,
-the layout files came out byte for byte those of run R13 (commit a0816c4),
-and `make handoff` and `make handoff-test` passed. `.ci/run` passed on a
-clean clone of the same commit (1,089 s). R13 had found the same verdict
-and no marker in the whole DRC deck (`make drc-full`), but its hand-off
-failed the model check on one port. Run H1 traced that to how the layout
-tool times a gate whose two inputs carry one signal, and the model sessions
-now time each input alone, as sign-off does.
+Release 1.6 is commit 815e495 and is signed off for both layouts. Run
+R15 rebuilt it from a clean checkout with an empty build folder:
+`make signoff` gave **SIGNOFF PASS** at the release bars for `mcdi` and for
+`mcdi_tall` (30 checks each) with every project check passed and
+`signoff/pending` empty. The block's final DEF, netlist and GDS came out
+byte for byte those of release 1.5, and the derivative's equal to its first
+clean build (run R15a), so two clean builds of each give the same files
+(`make check-layout`). `make handoff` and `make handoff-test` passed for
+both, and the whole DRC deck (862 rules, `make drc-full`) found no marker in
+the derivative. `.ci/run` passed on a clean clone of the release commit
+(1,497 s, beside the release run on the same machine).
 
-Release 1.5 is a new layout of release 1.4.1 with REVISION 0x0150. The flow
-places every clock gate on its registers before the tree is built, and the
-hold repair pads only the ends that miss its margin, first on global routes
-(Holbrook-MCDI Specification, section 17). The tree has 12 levels against
-16, the mean clock arrival is 0.27 ns earlier, and 244 hold cells stand
-against 1,605. Two clean builds give the same DEF, netlist and GDS byte for
-byte (`make check-layout`).
+`mcdi_tall` is the release 1.5 block laid out again for a slot of the same
+area turned to 1:1.4, long side north to south, from the same RTL,
+constraints and testbench (REVISION 0x0150). Its SRAMs stand in one column
+of four facing pairs against the west edge, with the logic in a column of
+its own (Holbrook-MCDI Specification, section 18, run V1). One flow builds
+both layouts from the settings in `flow/layouts/`, and `make LAYOUT=mcdi_tall`
+selects the derivative.
 
 ## Targets
 
-The table gives the specification's targets against the figures measured in
-run R13 on commit a0816c4, which run R14 on commit 8a68c41 repeated on the
-same layout files, and the hand-off of R14. Power and IR drop are estimates at the typical
-corner, with the SRAMs from their Liberty model.
+The table gives the specification's targets against the figures of run R15
+on commit 815e495, for the block (the layout of release 1.5, whose
+figures equal those of runs R13 and R14) and for the derivative. Where the
+derivative's limit differs, it is given after the slash. Power and IR drop
+are estimates at the typical corner, with the SRAMs from their Liberty model.
 
-| Target | Specification | Measured (R13) | State |
-|---|---|---|---|
-| Core clock, slow corner, 5% OCV | 7.692 ns, setup slack >= 0 | +0.480 ns (func), +1.838 ns (shift), extracted | met |
-| Hold, fast corner | >= 0 | +0.061 ns | met |
-| Ring clock | 20 ns, asynchronous | met in the slack check | met |
-| Tracker loop, slow corner | positive slack, no exception | +0.487 ns (`make tracker-loop`) | met |
-| Through-bus latency | exactly 2 cycles pin to pin | 2 cycles on every beat, RTL and final netlist | met |
-| 525-line field | within 1,920,000 cycles | 1,337,513 at two lanes, 1,267,195 at four, 1,236,213 at eight | met |
-| Testbench | every run passes at 7.692 and 8.695 ns | 12 of 12 runs at LANES 2, 4 and 8, both clocks; netlists 24 of 24 | met |
-| Coverage, 7.692 ns | 90% of lines and branches | 99.69% lines, 98.99% branches | met |
-| Mutants, 7.692 ns | 26 of 30, 14 of 20 control | 28 of 30, 15 of 20; register mutants 7 of 7 | met |
-| Function of release 1.4.1 | every port in every cycle, REVISION aside | equivalence proved (8,543 registers); lockstep at two and four lanes, 10,363,179 samples, 0 differed | met |
-| Clock tree | at most 13 levels, no deep mode, mean slow arrival at most 2.20 ns, at most 5 gates over 150 um | 12 levels, no deep mode, 2.157 ns, 1 gate | met |
-| Hold cells | at most 1,200 | 244 (`make hold-paths`) | met |
-| Reset pins and clears | at least +0.801 and +0.938 ns | +0.873 and +1.592 ns | met |
-| Power on the workload | at most 43.00 mW | 42.00 mW, estimate | met |
-| Static IR drop | within 3% per rail | 0.074%, estimate | met |
-| Cells of the function | at most 51,000 without fill and spares | 49,056, with 764 spare cells apart | met |
-| Cell area | at most 1,000,000 um2 with the spares | 928,530 um2 | met |
-| Outline and pins | 1.4:1, equal to release 1.4.1's | 2344.32 x 1674.54 um, 576 pins equal (`make check-pins`) | met |
-| Signal layers | Metal1 to Metal5, TopMetal2 empty | routing check passed | met |
-| DRC and LVS | no marker, no mismatch | 0 markers of the main rules, LVS matched; 0 markers of all 862 rules with the extra ones (`make drc-full`, 2,371 s) | met |
-| Trial metal-only edit | no cell added, removed, moved or resized | REVISION bit 4: 0, 0, 0, 0, one net rerouted | met |
-| Hand-off views | read back and tested, models within 20 ps of flat timing | 10 views; every port within 10.9 ps (slow) and 4.3 ps (fast), R14; `make handoff-test` 17 of 17 | met |
+| Target | Specification | `mcdi` | `mcdi_tall` | State |
+|---|---|---|---|---|
+| Core clock, slow corner, 5% OCV | 7.692 ns, setup slack >= 0 | +0.480 ns (func), +1.838 ns (shift) | +0.777 ns (func), +2.334 ns (shift) | met |
+| Hold, fast corner | >= 0 | +0.061 ns | +0.043 ns | met |
+| Ring clock | 20 ns, asynchronous | met in the slack check | met in the slack check | met |
+| Tracker loop, slow corner | positive slack, no exception | +0.487 ns (`make tracker-loop`) | +0.727 ns | met |
+| Through-bus latency | exactly 2 cycles pin to pin | 2 cycles on every beat, RTL and final netlist | 2 cycles on every beat, final netlist | met |
+| Through-bus segments | positive slack | west pins to first stage +1.746, stage to stage +2.944, second stage to east pins +1.819 ns (run R13) | +2.135, +3.953 and +2.245 ns | met |
+| 525-line field | within 1,920,000 cycles | 1,337,513 at two lanes, 1,267,195 at four, 1,236,213 at eight | same RTL, 1,337,513 in its sign-off | met |
+| Testbench | every run passes at 7.692 and 8.695 ns | 12 of 12 runs at LANES 2, 4 and 8, both clocks; netlists 24 of 24 | bench 16 of 16; its netlists 24 of 24 | met |
+| Coverage, 7.692 ns | 90% of lines and branches | 99.69% lines, 98.99% branches | same RTL | met |
+| Mutants, 7.692 ns | 26 of 30, 14 of 20 control | 28 of 30, 15 of 20; register mutants 7 of 7 | same RTL | met |
+| Function of release 1.4.1 | every port in every cycle, REVISION aside | equivalence proved (8,543 registers); lockstep at two and four lanes | same RTL | met |
+| Equivalence of the final netlist | proved against the RTL | proved (`make handoff`) | proved (`make handoff`) | met |
+| Clock tree | at most 13 levels, no deep mode, at most 5 gates over 150 um, mean slow arrival at most 2.20 / 2.40 ns | 12 levels, no deep mode, 1 gate, 2.157 ns | 13 levels, no deep mode, 3 gates, 2.205 ns | met |
+| Hold cells | at most 1,200 | 244 (`make hold-paths`) | 303 | met |
+| Reset pins and clears | at least +0.801 and +0.938 / +0.601 and +0.738 ns | +0.873 and +1.592 ns | +0.996 and +1.019 ns | met |
+| Power on the workload | at most 43.00 mW | 42.00 mW, estimate | 41.68 mW, estimate | met |
+| Static IR drop | within 3% per rail | 0.074% VDD, 0.070% VSS, estimate | 0.092% VDD, 0.124% VSS, estimate | met |
+| Cells of the function | at most 51,000 without fill and spares | 49,056 | 49,189 | met |
+| Cell area | at most 1,000,000 um2 with the spares | 928,530 um2 | 937,090 um2 | met |
+| Outline and pins | the block 1.4:1 and equal to release 1.4.1's; the derivative 1:1.4 on the grid, 576 pins on their edges | 2344.32 x 1674.54 um, 576 pins equal (`make check-pins`) | 1674.24 x 2343.60 um (3,923,749 um2), 576 pins on the edges, layers and places of its plan | met |
+| Floorplan and scan | utilization, keep-outs, pin sides, orientation, chains, layers | `make check-floorplan` PASS | `make check-floorplan` PASS | met |
+| Signal layers | Metal1 to Metal5, TopMetal2 empty | routing check passed | routing check passed | met |
+| DRC and LVS | no marker, no mismatch | 0 markers of the main rules, LVS matched; all 862 rules 0 markers (run R13) | 0 markers of the main rules, LVS matched; all 862 rules 0 markers (`make drc-full`, 2,102 s) | met |
+| Two clean builds | same DEF, netlist and GDS | equal to release 1.5 | equal to run R15a | met |
+| Trial metal-only edit | no cell added, removed, moved or resized | REVISION bit 4: 0, 0, 0, 0, one net rerouted | not part of the derivative | met |
+| Hand-off views | read back and tested, models within 20 ps of flat timing | 10 views; every port within 10.9 ps (slow) and 4.3 ps (fast); `make handoff-test` 17 of 17 | 10 views; within 8.1 ps (slow) and 4.1 ps (fast); 17 of 17 | met |
 
 ## Releases
 
@@ -86,6 +94,7 @@ day.
 | 1.4 | 130 MHz | 0x0140 | 68aa93c | R11 | not signed off: testbench watchdog of `ring_sweep` at 7.692 ns |
 | 1.4.1 | 130 MHz | 0x0140 | 81715ad | R12 | SIGNOFF PASS, layout of 1.4 |
 | 1.5 | 130 MHz | 0x0150 | 8a68c41 | R14 | SIGNOFF PASS, layout of R13 (a0816c4) with mended hand-off models |
+| 1.6 | 130 MHz | 0x0150 | 815e495 | R15 | SIGNOFF PASS for `mcdi` (layout of 1.5) and the derivative `mcdi_tall` |
 
 ## Open items
 
@@ -95,10 +104,24 @@ day.
   as switching together, so their hold repair reads such paths up to
   23.6 ps shorter than sign-off does (Specification, section 17.6). The
   hold cells that this costs were not counted.
-- 51 hold cells stay on the tile stream's inputs, whose skid registers are
-  the latest of the tree (0.13 ns after the mean at the fast corner).
-- The block has 49,056 cells without fill and spares, against the 32,500
-  that the plan estimated (Specification, sections 11.1 and 16.3).
+- The derivative's tree reaches the limit of 13 levels, and its mean clock
+  arrival (2.205 ns) rests on two settings of the tree stage that only the
+  derivative takes: the root held at the clock pin on sg13g2_buf_16 and a
+  skew bound of 0.20 ns (run V2). Its register spread at the slow corner is
+  0.34 ns, against 0.25 ns in the block.
+- Three unit clock gates of the derivative stand over 150 um from the
+  registers they clock directly, and its global routes had 451 gcell edges
+  over the router's adjusted capacity (all with free tracks), against 6 in
+  the block; detailed routing left no violation.
+- The reset pins' bound of the derivative holds only with the first stages
+  of the reset synchronizers kept under the reset pins (run V3); the bound
+  still follows the insertion delay in both layouts.
+- 51 hold cells stay on the block's tile stream inputs, whose skid
+  registers are the latest of the tree (0.13 ns after the mean at the fast
+  corner).
+- The block has 49,056 cells without fill and spares and the derivative
+  49,189, against the 32,500 that the plan estimated (Specification,
+  sections 11.1 and 16.3).
 - The motion run's watchdog is set by the luma-load fields, so on the
   released fields it leaves 46.5% over the run's length.
 - The lockstep with release 1.4.1 runs at two and four lanes, not eight.
@@ -119,38 +142,46 @@ day.
   section 5), and the hand-off parasitics are the nominal extraction scaled.
 - Equivalence holds `test_mode` at 0. The test paths rest on the scan shift
   simulation.
-- The block is delivered without fill (integration notes, section 8).
-- CI took 1,089 s on a clean clone of the release commit. It took 1,504 s
-  once on a newly started machine (commit 2c761fe, release 1.4.1), over its
-  aim of 20 minutes. The bad-input tests of the comparisons with release
-  1.4.1 run in `make signoff`, not in CI.
+- Both layouts are delivered without fill (integration notes, section 8).
+- CI took 1,497 s on a clean clone of the release commit, over its aim of
+  20 minutes, while the release run and the DRC deck ran on the same
+  machine; it runs the derivative's part beside the block's, and took 906 s
+  on commit 8ed2ebd beside a release run. The bad-input tests of the
+  comparisons with release 1.4.1 run in `make signoff`, not in CI.
+- The derivative's whole DRC deck ran on the GDS of run R15a, which equals
+  R15's by sha256, not in R15 itself.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing the
-packages it needs. It runs the sign-off command's lock, design, bench,
+packages it needs. It runs the block's part and the derivative's side by
+side. The block's part runs the sign-off command's lock, design, bench,
 coverage and mutants checks, the flow through detailed placement with its
 equivalence check and `signoff run --early` in both modes, the floorplan and
 scan check with its bad inputs, the supply feed points' check, the bench at
 four and eight lanes at 7.692 and 8.695 ns (sign-off's bench runs it at two),
 the watchdog test, the unit testbenches, the register mutants, the pin and
 trial-edit tests, the tree-mode and layout-check tests, and the comparisons
-with release 1.4.1.
+with release 1.4.1. The derivative's part runs its flow through detailed
+placement with its equivalence check, `signoff run --early`, its floorplan
+check with its bad inputs and its feed points' check.
 
 The other main targets are given in the table below. Each stage is redone
 only when the content of its inputs changes, and build outputs go to
-`build/`.
+`build/`. A target works on the block unless `LAYOUT=mcdi_tall` selects the
+derivative, whose build folder is `build/mcdi_tall`; `make signoff` signs
+off both.
 
 | Target | What it does |
 |---|---|
 | `make flow` | synthesis, scan, floorplan, grid, placement, clock tree, routing, repair round, GDS and pictures |
-| `make signoff` | the flow, the project's checks (`make checks`), the sign-off command at the release bars, the power report, the trial metal-only edit and the release comparisons' tests |
+| `make signoff` | for each layout the flow, the project's checks (`make checks`), the sign-off command at the release bars and the power report; for the block also the trial metal-only edit and the release comparisons' tests |
 | `make drc-full` | the `drc` check with the kit's extra rules (about 40 min) |
-| `make handoff`, `make handoff-test` | views for chip integration in `build/handoff/`, read back, and their bad inputs |
+| `make handoff`, `make handoff-test` | views for chip integration in `build/handoff/` (`build/handoff/mcdi_tall/`), read back, and their bad inputs |
 | `make lanes`, `make lanes-115` | every bench run at `LANES_LIST` lanes at 7.692 and 8.695 ns |
 | `make equiv-release`, `make release-lockstep` | comparison with release 1.4.1 by register, and port by port at two and four lanes |
 | `make tree-depth`, `make hold-paths` | clock tree depth by gate and the gates' distance from their registers, and every hold cell by class and cause |
-| `make signoff-record` | writes the sign-off figures to `runs/signoff.csv` |
+| `make signoff-record` | writes the layout's sign-off figures to `runs/signoff.csv` |
 
 ## Tools
 
@@ -171,7 +202,7 @@ equivalence run on the team's tools, whose commands and versions are in
 | `tests/` | test cases (`tests/cases/`) and the unit testbenches |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing, repair, trial edit, GDS and hand-off scripts |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, repair, trial edit, GDS and hand-off scripts; each layout's settings in `flow/layouts/` |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, feed points, locked limits and the pending list |
 | `runs/` | run table, run records and the recorded sign-off figures |
