@@ -799,7 +799,7 @@ The findings are listed in the table below.
        cycles takes 96.4 us at 130 MHz, so software polling at 100 us misses
        tiles.
      - minor
-     - Interval stated in cycles, 12,500 cycles, 96 us at 130 MHz (Interface
+     - Interval stated in cycles, 12,478 cycles, 96 us at 130 MHz (Interface
        11).
      - None: the testbench reads the peak registers as the interface states,
        with no interval.

@@ -282,6 +282,10 @@ line, left to right. The output stream sends the LINES missing lines of field
 N in order, WIDTH/2 beats a line. ``out_first`` is 1 on the first beat of the
 field only.
 
+Each stream must be able to advance while the others are stalled. The tile
+stream runs two to three tile rows ahead of the line streams, because
+interpolation of a tile row waits for the peaks of the row below it.
+
 4 Field framing
 ===============
 
@@ -339,8 +343,8 @@ The start conditions are:
 
 * all four streams are HELD,
 * CONTROL.ENABLE is 1,
-* the previous field has finished (its last output beat has been sent, or it
-  was aborted),
+* the previous field has finished (its last output beat transferred at an
+  earlier edge, or it was aborted),
 * the abort hold-off has ended (section 10).
 
 In every cycle in which all of them hold, the field numbers are compared. Let
@@ -353,12 +357,17 @@ line stream.
 3. Otherwise, every line stream whose d_S is not 0 drops its held beat and
    goes to WAIT. STATUS.ALIGN is set.
 
+The held beats of rules 2 and 3 are dropped at the edge that ends that cycle.
+
 The senders must keep the four streams within one field of each other. Under
 that condition each stream drops at most one field before the four are
-aligned.
+aligned. The rules recover from one lost first beat on a stream between
+alignments. A second one, such as a missing ``_first`` after a core reset took
+the first beat, is outside them.
 
-The field start is the cycle S of rule 1. WIDTH, LINES and
-``line_cur_bottom`` are sampled for the field at the edge that ends it. At
+The field start is the cycle S of rule 1. WIDTH and LINES are sampled for the
+field at the edge that ends it, and the ``line_cur_bottom`` of the held first
+beat of ``line_cur`` is latched at the same edge. At
 the ports, when the last of four aligned first beats transfers at edge P into
 a stream in WAIT or DONE and the other conditions already hold, the field
 start is cycle P+2.
@@ -375,8 +384,9 @@ stream therefore transfers at edge S+4. FIELD_CYCLES counts from the launch
 ------------------------
 
 ``line_cur_bottom`` is 0 when the current field is the top field (its lines
-are frame lines 0, 2, 4 and so on) and 1 when it is the bottom field. It is
-latched at the field start. The frame line of each missing line and the
+are frame lines 0, 2, 4 and so on) and 1 when it is the bottom field. The
+``line_cur_bottom`` of the held first beat of ``line_cur`` is latched at the
+field start. The frame line of each missing line and the
 current lines that it uses are given in the Holbrook-MCDI Specification,
 section 5.7.
 
@@ -569,7 +579,8 @@ one message at a time and behaves as follows.
 5. The node sends the header with ``ring_out_first`` = 1 and then the data
    beat. A receiver must accept any gap between the two beats.
 6. ``ring_in_ready`` is 0 from the cycle after the data beat transfers until
-   the node has sent the last beat of its forward or response.
+   the node has sent the last beat of its forward or response, and 1 from the
+   cycle after that beat transfers.
 
 8 Register crossing
 ===================
@@ -738,7 +749,7 @@ section 16). Release 1.5 is a new layout of the same function
 (Specification, section 17).
 
 FIELD_CYCLES counts ``clk`` cycles from the field launch (section 4.2) to the
-cycle of the field's last output beat, both included. FIELD_COUNT and
+cycle in which the field's last output beat transfers, both included. FIELD_COUNT and
 FIELD_CYCLES are updated in the same cycle when a field completes. An aborted
 field updates neither. The six PEAK registers and PEAK_TILE are updated in
 the same cycle, when a tile's peaks are handed to the vector table.
@@ -861,10 +872,10 @@ the table below.
      - The error wins and the bit stays set
    * - Read of a PEAK register in the cycle the PEAK registers update
      - Each register returns wholly its old or wholly its new value. A set of
-       peaks is consistent if PEAK_TILE reads the same before and after the
-       other six registers. Tiles complete at least 12,500 ``clk`` cycles
-       apart (96 us at 130 MHz, 109 us at 115 MHz), far longer than the seven
-       reads take.
+       peaks is consistent if two successive reads of PEAK_TILE and the six
+       other registers return the same seven values. Tiles complete at least
+       12,478 ``clk`` cycles apart (96 us at 130 MHz, 108 us at 115 MHz), far
+       longer than the reads take.
    * - Read of FIELD_CYCLES_LO and FIELD_CYCLES_HI across a field end
      - The two halves may come from different fields. The pair is consistent
        if FIELD_COUNT reads the same before and after both halves.

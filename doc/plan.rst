@@ -577,8 +577,8 @@ Fields are processed one after another. Within a field the tiles are
 correlated in row-major order. Interpolation of tile row r (missing lines 32r
 to min(32r+31, LINES-1)) starts once the peaks of row r+1 are stored, or once
 all tiles are done when r is the last row. The vector table holds four tile
-rows (r-1 to r+2). Correlation waits before storing the peaks of row k if that
-would overwrite row k-4 while row k-3 is still being interpolated.
+rows (r-1 to r+2). Correlation stores the peaks of row k (k >= 3) only once
+row k-3 has been interpolated, so it waits for row 0 before it stores row 3.
 
 5 Numerics
 ==========
