@@ -52,10 +52,10 @@ signoff-early: $(BUILD_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def --out $(SIGNOFF_DIR)/early$(SIGNOFF_SUFFIX)
 
 # Sign-off of every layout, one after the other. A layout's run does the
-# project's own checks of the routed layout, every check of sign-off at the
-# release bars and the power by unit and group of that run; the block's run
-# adds the trial metal-only edit on its database and the release
-# comparisons' tests. The steps after the release bars run whatever their
+# project's own checks of the routed layout and the test of the reset clear
+# check, every check of sign-off at the release bars and the power by unit
+# and group of that run; the block's run adds the trial metal-only edit on
+# its database and the release comparisons' tests. The steps after the release bars run whatever their
 # verdict, which the target's status then gives.
 .PHONY: signoff signoff-layout signoff-record
 signoff:
@@ -69,7 +69,7 @@ SIGNOFF_AFTER_mcdi := power-report-test signoff-trial release-tests
 
 signoff-layout: $(BUILD_DIR)/final_report.rpt $(BUILD_DIR)/clock_slew.rpt $(BUILD_DIR)/final.gds
 	@status=0; \
-	$(MAKE) -k checks unit-cells || status=1; \
+	$(MAKE) -k checks unit-cells reset-clear-test || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_DIR)/$(LAYOUT) || status=1; \
 	$(MAKE) -k power-report $(SIGNOFF_AFTER_$(LAYOUT)) || status=1; \
 	exit $$status

@@ -58,6 +58,36 @@ tracker-loop:
 clock-check:
 	$(call run_timing_check,clock_check)
 
+# Reset clear of the port registers to the pins, on the final layout with
+# the slow corner's parasitics, which are the nominal extraction's scaled as
+# for sign-off's max RC
+RESET_CLEAR_SPEF   := $(CHECKS_DIR)/final_slow.spef
+RESET_CLEAR_PERIOD ?=
+RESET_CLEAR_ARCS   ?=
+
+export RESET_CLEAR_SPEF RESET_CLEAR_PERIOD RESET_CLEAR_ARCS
+
+.PHONY: reset-clear reset-clear-test
+reset-clear:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 flow/handoff/spef_corner.py $(BUILD_DIR)/final.spef $(RESET_CLEAR_SPEF) $(HANDOFF_CAP_SCALE_slow)
+	$(call run_timing_check,reset_clear)
+
+# The check must fail with the clear arcs left untimed, where no path
+# reaches a pin, and on a clock too fast for the port budgets
+reset-clear-test:
+	@mkdir -p $(CHECKS_DIR)
+	@for case in "RESET_CLEAR_ARCS=off|no timed path" "RESET_CLEAR_PERIOD=4.0|miss their budget"; do \
+	  setting=$${case%%|*}; expected=$${case#*|}; \
+	  status=0; $(MAKE) --no-print-directory reset-clear $$setting CHECKS_DIR=$(CHECKS_DIR)/reset_clear_test \
+	    > $(CHECKS_DIR)/reset_clear_test.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "$$expected" $(CHECKS_DIR)/reset_clear_test.log; then \
+	    echo "ok   $$setting: $$(grep '^reset-clear: FAIL' $(CHECKS_DIR)/reset_clear_test.log)"; \
+	  else \
+	    echo "FAIL $$setting: the check did not fail with '$$expected'"; cat $(CHECKS_DIR)/reset_clear_test.log; exit 1; \
+	  fi; \
+	done
+
 four-state:
 	@python3 scripts/simulate.py four-state $(SIMULATION_OPTIONS)
 
@@ -76,8 +106,8 @@ scan-shift:
 # DEF and abstract to the layout's reference, and check-floorplan the placed
 # layout to its floorplan targets; their tests run on their own like the
 # other tests of a check
-checks: tracker-loop clock-check four-state four-state-netlist xbus-latency scan-shift cell-count check-pins check-floorplan \
-        check-layout
+checks: tracker-loop clock-check reset-clear four-state four-state-netlist xbus-latency scan-shift cell-count check-pins \
+        check-floorplan check-layout
 
 # Final DEF, netlist and stream against the layout's release, recorded from
 # its release run. The stream is written without write times, so every file
