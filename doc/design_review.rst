@@ -178,8 +178,14 @@ The findings are listed in the table below.
      - moderate
      - Both resets synchronized for assertion as well as release, so port
        outputs change only just after a clock edge. The minimum reset length
-       includes those cycles (Interface 6.1 and 6.4).
-     - Timing of the port outputs at sign-off, and ``+test=reset_core``.
+       includes those cycles (Interface 6.1 and 6.4). The flip-flops that
+       drive pins take the clear from a tree of their own (Specification
+       6.2).
+     - ``make reset-clear`` in ``make signoff``: the path from each
+       synchronizer through the clears of the port flip-flops to every pin,
+       against the port's output budget at the slow corner (Specification
+       10.1). The sign-off command's timing leaves clear arcs out. Also
+       ``+test=reset_core``.
    * - 13
      - A ring write to WIDTH or LINES reaches the core in any cycle of a
        field. If the units read the registers rather than a copy taken at the

@@ -831,7 +831,12 @@ therefore bounded by a maximum delay of one ``clk`` period (8.695 ns, and
 domain. Each is synchronized in its own domain for assertion and release by a
 two-flop ``sync_reset``, whose output drives the asynchronous clear of the
 domain's flip-flops. Port outputs therefore change only just after a clock
-edge. The through-bus stages have no reset. What each reset does at the ports
+edge. The flip-flops that drive output pins (the stream handshakes, the
+output stream's data and the last flip-flop of each scan chain) take the
+clear from a tree of their own, which the placed stage builds from the
+synchronizer's output with strong buffers on its trunk. The general reset
+tree is built for recovery alone, and its last clears come too late in the
+cycle for the port budgets (run record R16). The through-bus stages have no reset. What each reset does at the ports
 and registers, its minimum length and the first access after it are
 specified in the Port and Register Interface, section 6.
 
@@ -1047,7 +1052,12 @@ setup and for the clock-to-output of a scan flip-flop.
      - 7.8 ns of logic
    * - Reset clear to port output
      - The synchronized reset clears a port flip-flop, whose output then
-       reaches its pin. This is timed like the port's own output path.
+       reaches its pin. The path runs from the clock of the synchronizer's
+       second stage through the clear of the port flip-flop to the pin
+       (section 6.2). The timer leaves clear arcs untimed by default, so
+       ``make reset-clear`` times it with them turned on, at the slow corner
+       with 5% OCV and the final extraction scaled to max RC, against the
+       port's output delay.
      - as the port (section 10.3)
 
 Since release 1.1 the SRAMs are clocked from the root of the tree (section

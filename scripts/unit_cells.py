@@ -111,11 +111,13 @@ BLOCK_CLASSES = [TIE, CLOCK_TREE, HOLD, REPAIR, PORT, ANTENNA, BETWEEN, SPARE_IN
 UNCOUNTED = [SRAM, FILL, SPARE]
 
 # Names that the placer's repair and tree commands give their cells. The
-# buffers of the test control trees that the placed stage builds count with
-# repair, whose fanout buffers they replace.
+# buffers of the test control trees and of the port registers' clears that
+# the placed stage builds count with repair, whose fanout buffers they
+# replace.
 CLOCK_TREE_NAME = re.compile(r"clkbuf_\w+|clkload\d+")
 HOLD_NAME = re.compile(r"hold\d+")
-REPAIR_NAME = re.compile(r"(rebuffer|fanout|load_slew|max_cap)\d+|(scan_en|test_mode)_tree\d+")
+REPAIR_NAME = re.compile(r"(rebuffer|fanout|load_slew|max_cap)\d+|(scan_en|test_mode)_tree\d+"
+                         r"|(core|ring)_port_reset_(root|leaf\d+|tree\d+)")
 PORT_NAME = re.compile(r"(input|output)\d+")
 # A buffer that the flow puts on a named port: PORT_input123 on the case
 # ports, PORT_N_buffer at the scan outputs

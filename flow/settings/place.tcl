@@ -26,6 +26,11 @@ set sram_tie_alone {A_BIST_CLK A_BIST_EN}
 
 set port_buffer_cell sg13g2_buf_4
 
+# Clears of the port registers: the buffer at each group of registers and
+# the trunk's, and the square that one group may span, in um
+set port_clear_cells {sg13g2_buf_4 sg13g2_buf_16}
+set port_clear_reach 200
+
 # Buffers of the scan enable and test mode trees: at the pins, and at the
 # levels above, whose wires run up to a millimetre
 set control_tree_cells {sg13g2_buf_1 sg13g2_buf_4}
