@@ -1,29 +1,29 @@
 name,figure,value
 mcdi,bench_field_cycles,1.33751e+06
-mcdi,cell_area_um2,928530
+mcdi,cell_area_um2,934062
 mcdi,core_area_um2,3.89513e+06
 mcdi,die_area_um2,3.92566e+06
 mcdi,excepted_endpoints,330
 mcdi,exceptions,11
-mcdi,hold_slack_ns,0.060908
+mcdi,hold_slack_ns,0.053876
 mcdi,max_delays_ns,7.692
 mcdi,period_ns,7.692
-mcdi,power_mw,42.0038
-mcdi,setup_slack_ns,0.479817
+mcdi,power_mw,42.3549
+mcdi,setup_slack_ns,0.581883
 mcdi,synth_cells,41582
 mcdi,timed_endpoints,38737
-mcdi,wire_length_um,3.46835e+06
+mcdi,wire_length_um,3.47067e+06
 mcdi_tall,bench_field_cycles,1.33751e+06
-mcdi_tall,cell_area_um2,937090
+mcdi_tall,cell_area_um2,935704
 mcdi_tall,core_area_um2,3.89315e+06
 mcdi_tall,die_area_um2,3.92375e+06
 mcdi_tall,excepted_endpoints,330
 mcdi_tall,exceptions,11
-mcdi_tall,hold_slack_ns,0.043101
+mcdi_tall,hold_slack_ns,0.04805
 mcdi_tall,max_delays_ns,7.692
 mcdi_tall,period_ns,7.692
-mcdi_tall,power_mw,41.6835
-mcdi_tall,setup_slack_ns,0.776622
+mcdi_tall,power_mw,41.6715
+mcdi_tall,setup_slack_ns,0.507759
 mcdi_tall,synth_cells,41582
 mcdi_tall,timed_endpoints,38737
-mcdi_tall,wire_length_um,3.5872e+06
+mcdi_tall,wire_length_um,3.60266e+06

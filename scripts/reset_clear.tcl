@@ -169,8 +169,8 @@ foreach port [lsort -dictionary [dict keys $cleared]] {
   }
 }
 
-# Any other pin that a reset reaches, through logic after a register, is
-# timed the same way
+# Any other pin that a synchronizer reaches, such as a scan output that one
+# drives at the end of its chain, is timed the same way
 dict for {domain synchronizer} $synchronizers {
   foreach path [find_timing_paths -from $synchronizer -to [all_outputs] -path_delay max \
                   -group_path_count [llength [all_outputs]] -endpoint_path_count 1 -unique_paths_to_endpoint] {
@@ -181,10 +181,10 @@ dict for {domain synchronizer} $synchronizers {
       lappend faults "$port: slack '$slack' is no number"
       continue
     }
-    set row [list $port $domain "through logic" [sta::time_sta_ui [$path data_arrival_time]] \
+    set row [list $port $domain "other path" [sta::time_sta_ui [$path data_arrival_time]] \
       [sta::time_sta_ui [$path data_required_time]] $slack]
     lappend rows $row
-    dict set cleared $port "through logic"
+    dict set cleared $port "other path"
     if {$worst eq "" || $slack < [lindex $worst 5]} {
       set worst $row
     }
@@ -216,16 +216,16 @@ foreach group [lsort [dict keys $groups]] {
     $port $arrival $required $slack $pin]
 }
 
-set logic [lsort -dictionary [lmap row $rows { expr {[lindex $row 2] eq "through logic" ? [lindex $row 0] : [continue]} }]]
+set logic [lsort -dictionary [lmap row $rows { expr {[lindex $row 2] eq "other path" ? [lindex $row 0] : [continue]} }]]
 if {[llength $logic]} {
   puts ""
-  puts "Ports that a reset reaches through logic after a register: [join $logic {, }]"
+  puts "Ports that a synchronizer reaches by another path: [join $logic {, }]"
 }
 
 if {$worst ne ""} {
   lassign $worst port domain pin
   puts ""
-  set through [expr {$pin eq "through logic" ? {} : [list -through [get_pins $pin]]}]
+  set through [expr {$pin eq "other path" ? {} : [list -through [get_pins $pin]]}]
   report_checks -from [dict get $synchronizers $domain] {*}$through -to [get_ports $port] \
     -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
 }
