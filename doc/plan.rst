@@ -1019,8 +1019,11 @@ by about the depth of the tree. No SRAM may be clocked later than its read
 register, and the lead also meets most of the hold time of the SRAM data and
 address inputs at the fast corner (0.38 to 0.48 ns, over twice a flip-flop's
 clock-to-output) without delay cells. The read paths gain the lead and the
-write paths into the SRAMs lose it (section 10.1). ``ring_clk`` drives a small
-tree of its own in the north band. The skew and insertion delay of both trees
+write paths into the SRAMs lose it (section 10.1). Both layouts hold the
+root of the register tree at the clock pin on sg13g2_buf_16, bound its skew
+at 0.20 ns and keep the clock gates that synthesis infers on their registers
+while the tree is built (section 18.7, run record R16). ``ring_clk`` drives a
+small tree of its own in the north band. The skew and insertion delay of both trees
 and the SRAM lead are measured by a project script (see the run records).
 
 10 Timing budgets

@@ -176,6 +176,30 @@ if {[llength [input_loads $root_net]] > $fanout_limit} {
   error "cts: the root net [$root_net getName] drives over $fanout_limit pins"
 }
 
+# The builder can leave a small clock as one level of leaf buffers on the
+# port itself, more than the fanout limit allows (ring_clk at a skew bound of
+# 0.20 ns). A buffer at the pin then takes them.
+foreach clock_port {clk ring_clk} {
+  set net [[$block findBTerm $clock_port] getNet]
+  set loads [input_loads $net]
+  if {[llength $loads] <= $fanout_limit} continue
+  set master [[ord::get_db] findMaster $tree_port_cell]
+  set buffer [odb::dbInst_create $block $master clkbuf_port_$clock_port]
+  set output [odb::dbNet_create $block clknet_port_$clock_port]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  set pin_box [[$block findBTerm $clock_port] getBBox]
+  $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [$master getWidth] / 2}] \
+    [expr {[[$block getCoreArea] yMax] - [$master getHeight]}]
+  $buffer setPlacementStatus PLACED
+  puts "cts: $clock_port drove [llength $loads] pins, now one $tree_port_cell at the pin"
+}
+
 # Every SRAM must arrive at least the lead ahead of its earliest read
 # register at both corners
 estimate_parasitics -placement

@@ -80,12 +80,16 @@ set grid_strap_pitch 75.6
 # longest branch of this layout is 2,157 um.
 set sram_branch_reach 2200.0
 
-# Cell of the tree root when it is held at the clock pin, or none
-set tree_root_cell {}
+# The root of the register tree is held at the clock pin on the largest
+# buffer, so that the pin's driver takes no long wire.
+set tree_root_cell sg13g2_buf_16
 
 # Skew bound on the whole tree, so that the builder spends none on data
-# paths
-set tree_max_skew 0.15
+# paths. At 0.15 ns its reserve for routing took up the whole bound
+# (CTS-0911) and it padded the early branches.
+set tree_max_skew 0.20
 
-# Clock gates held in place while the tree is built, by name pattern
-set tree_held_gates {}
+# The gates that synthesis inferred are held on their registers while the
+# tree is built. Left free, the builder moved five of them over 150 um from
+# their registers and the tree took 13 levels.
+set tree_held_gates {clockgate$_*}

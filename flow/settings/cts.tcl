@@ -35,6 +35,9 @@ set sram_clock_pin    A_CLK
 set sram_clock_lead   0.03
 set sram_clock_buffer sg13g2_buf_16
 
+# Buffer at a clock pin whose port the builder left over the fanout limit
+set tree_port_cell sg13g2_buf_8
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
