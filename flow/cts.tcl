@@ -178,26 +178,36 @@ if {[llength [input_loads $root_net]] > $fanout_limit} {
 
 # The builder can leave a small clock as one level of leaf buffers on the
 # port itself, more than the fanout limit allows (ring_clk at a skew bound of
-# 0.20 ns). A buffer at the pin then takes them.
+# 0.20 ns). The leaves are then split west to east among buffers at their
+# centres, as few as the limit allows.
 foreach clock_port {clk ring_clk} {
   set net [[$block findBTerm $clock_port] getNet]
   set loads [input_loads $net]
   if {[llength $loads] <= $fanout_limit} continue
+  set keyed [lsort -integer -index 1 [lmap iterm $loads { list $iterm {*}[lrange [$iterm getAvgXY] 1 2] }]]
+  set groups [expr {([llength $keyed] + $fanout_limit - 1) / $fanout_limit}]
   set master [[ord::get_db] findMaster $tree_port_cell]
-  set buffer [odb::dbInst_create $block $master clkbuf_port_$clock_port]
-  set output [odb::dbNet_create $block clknet_port_$clock_port]
-  $output setSigType CLOCK
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $keyed [expr {$group * [llength $keyed] / $groups}] \
+      [expr {($group + 1) * [llength $keyed] / $groups - 1}]]
+    set buffer [odb::dbInst_create $block $master clkbuf_port_${clock_port}_$group]
+    set output [odb::dbNet_create $block clknet_port_${clock_port}_$group]
+    $output setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member iterm x y
+      $iterm disconnect
+      $iterm connect $output
+      incr sum_x $x
+      incr sum_y $y
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output
-  set pin_box [[$block findBTerm $clock_port] getBBox]
-  $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [$master getWidth] / 2}] \
-    [expr {[[$block getCoreArea] yMax] - [$master getHeight]}]
-  $buffer setPlacementStatus PLACED
-  puts "cts: $clock_port drove [llength $loads] pins, now one $tree_port_cell at the pin"
+  puts "cts: $clock_port drove [llength $loads] pins, now $groups of $tree_port_cell"
 }
 
 # Every SRAM must arrive at least the lead ahead of its earliest read
