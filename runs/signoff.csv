@@ -1,18 +1,18 @@
 name,figure,value
 mcdi,bench_field_cycles,1.33751e+06
-mcdi,cell_area_um2,934062
+mcdi,cell_area_um2,931658
 mcdi,core_area_um2,3.89513e+06
 mcdi,die_area_um2,3.92566e+06
 mcdi,excepted_endpoints,330
 mcdi,exceptions,11
-mcdi,hold_slack_ns,0.053876
+mcdi,hold_slack_ns,0.073146
 mcdi,max_delays_ns,7.692
 mcdi,period_ns,7.692
-mcdi,power_mw,42.3549
-mcdi,setup_slack_ns,0.581883
+mcdi,power_mw,41.8344
+mcdi,setup_slack_ns,0.56697
 mcdi,synth_cells,41582
 mcdi,timed_endpoints,38737
-mcdi,wire_length_um,3.47067e+06
+mcdi,wire_length_um,3.4763e+06
 mcdi_tall,bench_field_cycles,1.33751e+06
 mcdi_tall,cell_area_um2,935704
 mcdi_tall,core_area_um2,3.89315e+06
