@@ -143,6 +143,18 @@ clears only its own domain. Inside the block the path from each pin to its
 synchronizer is bounded at one ``clk`` period with no hold check, and the
 chip constrains both pins as asynchronous inputs in the same way. In scan, ``test_mode`` bypasses both synchronizers.
 
+Once a reset asserts inside the block, just after edge 2 of Interface 6.1,
+it clears the registers behind the stream readies, ``out_valid``,
+``out_first``, ``out_data``, the ring outputs and most scan outputs. In the
+layouts of release 1.6 that clear reaches some of these pins after their
+output budget at the slow corner: ``out_data`` up to 1.105 ns late in the
+block and 1.564 ns in ``mcdi_tall``, and in ``mcdi_tall`` also
+``line_cur_ready`` and ``line_next_ready`` (``make reset-clear``, run record
+R16). The chip should therefore not sample those pins in the cycle after a
+reset asserts. Commit ccf6eee lays out both again with every such pin within
+its budget (run R16), but its block misses the reset pins' bound of release
+1.6 and it is not released.
+
 6 Through-bus
 =============
 

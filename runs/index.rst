@@ -50,6 +50,10 @@ V2     e1c2715     2        sign-off, 20 passed     +0.365    0          +0.045 
 V3     575b7c4     2        sign-off, timing        +0.777    0          +0.043    n/m         n/m    n/m
 R15a   575b7c4     2        record, whole DRC       +0.777    0          +0.043    n/m         0      0.937
 R15    815e495     2        SIGNOFF PASS, release   +0.777    0          +0.043    n/m         0      0.937
+C1     9772f25     2        routed, reset clear     n/m       n/m        n/m       n/m         n/m    n/m
+R16a   956793b     2        record, whole DRC       +0.508    0          +0.048    344 (adj.)  0      0.936
+R16b   236ea33     2        record, whole DRC       +0.567    0          +0.073    2 (adj.)    0      0.932
+R16    ccf6eee     2        SIGNOFF PASS, held      +0.567    0          +0.073    2 (adj.)    0      0.932
 =====  ==========  =======  ======================  ========  =========  ========  ==========  =====  ============
 
 For P1, hold is the worst hold slack at the slow corner with ideal clocks
@@ -98,7 +102,15 @@ alone.
 R15a is the derivative's clean build of 575b7c4, with the recording run of
 its size, placement, routing, power, slack and constraint checks and the
 whole DRC deck. R15 is release 1.6 from a clean checkout; its row gives the
-derivative's figures, and the block's equal those of R14.
+derivative's figures, and the block's equal those of R14. C1 rebuilt release
+1.6's layouts and ran the reset clear check alone, which failed in both.
+R16a is the clean build of both layouts with the port clear trees, with the
+recording run of each; its row gives the derivative's figures and its whole
+DRC deck, since the block's layout was replaced. R16b is the block's clean
+build with the derivative's tree settings, with its recording run and whole
+DRC deck. R16 is the release 1.6.1 candidate from a clean checkout; its row
+gives the block's figures, and the derivative's equal those of R16a. It is
+held back because the block's reset pins' bound misses its target.
 
 2 Records
 =========
@@ -204,10 +216,16 @@ R15     Release 1.6: make signoff of both layouts,
         the derivative's whole DRC deck on its first clean
         build R15a (r15_release, worst paths of the
         derivative in r15_paths, power in r15_power)
+C1-R16  Reset clear of the port registers: the check on
+        release 1.6's layouts, the port clear trees, the
+        block's tree settings, and the 1.6.1 candidate's
+        make signoff, hand-off and whole DRC decks
+        (r16_release, worst paths in r16_paths)
 ======  ===================================================
 
 The figures of the last whole sign-off run of the block (``mcdi``) are kept
 in ``signoff.csv``, recorded for release 1.5 by the recording run of build
 G4, and those of the derivative (``mcdi_tall``) under its own name, recorded
-for release 1.6 in run R15a. The release bars refuse to write it, so it is written by a recording run of the
+for release 1.6 in run R15a. Both were recorded again for the 1.6.1
+candidate, the derivative's in run R16a and the block's in run R16b. The release bars refuse to write it, so it is written by a recording run of the
 same build as the release run (R3).

@@ -9,27 +9,35 @@ builds the pixel with a vertical-temporal filter. It is one flat macro on IHP
 SG13G2 with eight 512x64 SRAMs, written in SystemVerilog. Release 1.5 runs
 at 130 MHz and drops into a 115 MHz socket unchanged. Release 1.6 adds a
 second layout of the same block, `mcdi_tall`, turned to 1:1.4 with the long
-side north to south, beside the unchanged block `mcdi`.
+side north to south, beside the block `mcdi`. The release 1.6.1 candidate
+lays out both again so that a reset reaches every output pin within its
+port budget, and is held back (see the status).
 
-![Routed layout of release 1.5](doc/images/mcdi_routed.png)
+![Routed layout of the release 1.6.1 candidate](doc/images/mcdi_routed_1.6.1.png)
 
-The picture shows the routed block of release 1.5 (run R13, the same layout as R14): the SRAMs in
+The picture shows the routed block of the release 1.6.1 candidate (run R16): the SRAMs in
 facing pairs against the west and east edges, the through-bus in the centre
 band between its pins, and the logic in the middle column.
 
 ## Status
 
-Release 1.6 is commit 815e495 and is signed off for both layouts. Run
-R15 rebuilt it from a clean checkout with an empty build folder:
+Release 1.6 (commit 815e495, run R15) is the signed-off release of both
+layouts. Its layouts fail the reset clear check that this repository now
+runs: a core reset's clear reaches `out_data` up to 1.105 ns (block) and
+1.564 ns (derivative) after the output budget at the slow corner (run record
+R16).
+
+Commit ccf6eee (release 1.6.1 candidate) gives the port registers' clears a
+tree of their own and takes the derivative's three tree settings into the
+block. Run R16 rebuilt it from a clean checkout with an empty build folder:
 `make signoff` gave **SIGNOFF PASS** at the release bars for `mcdi` and for
-`mcdi_tall` (30 checks each) with every project check passed and
-`signoff/pending` empty. The block's final DEF, netlist and GDS came out
-byte for byte those of release 1.5, and the derivative's equal to its first
-clean build (run R15a), so two clean builds of each give the same files
-(`make check-layout`). `make handoff` and `make handoff-test` passed for
-both, and the whole DRC deck (862 rules, `make drc-full`) found no marker in
-the derivative. `.ci/run` passed on a clean clone of the release commit
-(1,497 s, beside the release run on the same machine).
+`mcdi_tall` (30 checks each) with `signoff/pending` empty, and every project
+check passed, `make reset-clear` among them. It is held back because the
+block's reset pins' bound fell from +0.873 ns to +0.687 ns, under the
++0.801 ns that release 1.6 met (see the open items). Holding the block's
+synchronizers under the reset pins, as the derivative does, gave +1.246 ns
+on a trial build, but that build put 300 fF on a read register's output, at
+the cell's limit, which sign-off failed, so it was not taken.
 
 `mcdi_tall` is the release 1.5 block laid out again for a slot of the same
 area turned to 1:1.4, long side north to south, from the same RTL,
@@ -41,40 +49,42 @@ selects the derivative.
 
 ## Targets
 
-The table gives the specification's targets against the figures of run R15
-on commit 815e495, for the block (the layout of release 1.5, whose
-figures equal those of runs R13 and R14) and for the derivative. Where the
-derivative's limit differs, it is given after the slash. Power and IR drop
-are estimates at the typical corner, with the SRAMs from their Liberty model.
+The table gives the specification's targets against the figures of run R16
+on commit ccf6eee, for the block and for the derivative; the block's reset
+pins' bound is the one target missed. Release 1.6's figures are in run
+record R15. Where the derivative's limit differs, it is given after the
+slash. Power and IR drop are estimates at the typical corner, with the SRAMs
+from their Liberty model.
 
 | Target | Specification | `mcdi` | `mcdi_tall` | State |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV | 7.692 ns, setup slack >= 0 | +0.480 ns (func), +1.838 ns (shift) | +0.777 ns (func), +2.334 ns (shift) | met |
-| Hold, fast corner | >= 0 | +0.061 ns | +0.043 ns | met |
+| Core clock, slow corner, 5% OCV | 7.692 ns, setup slack >= 0 | +0.567 ns (func), +2.050 ns (shift) | +0.508 ns (func), +2.448 ns (shift) | met |
+| Hold, fast corner | >= 0 | +0.073 ns | +0.048 ns | met |
 | Ring clock | 20 ns, asynchronous | met in the slack check | met in the slack check | met |
-| Tracker loop, slow corner | positive slack, no exception | +0.487 ns (`make tracker-loop`) | +0.727 ns | met |
+| Tracker loop, slow corner | positive slack, no exception | +0.920 ns (`make tracker-loop`) | +0.523 ns | met |
 | Through-bus latency | exactly 2 cycles pin to pin | 2 cycles on every beat, RTL and final netlist | 2 cycles on every beat, final netlist | met |
-| Through-bus segments | positive slack | west pins to first stage +1.746, stage to stage +2.944, second stage to east pins +1.819 ns (run R13) | +2.135, +3.953 and +2.245 ns | met |
+| Through-bus segments | positive slack | west pins to first stage +2.009, stage to stage +3.087, second stage to east pins +1.981 ns | +1.780, +4.015 and +1.939 ns | met |
+| Reset clear to the pins | every pin that a reset clears within its port's output budget, slow corner | 71 pins, worst +0.726 ns (`scan_out[6]`, `make reset-clear`) | 69 pins, worst +0.899 ns (`line_next_ready`) | met |
 | 525-line field | within 1,920,000 cycles | 1,337,513 at two lanes, 1,267,195 at four, 1,236,213 at eight | same RTL, 1,337,513 in its sign-off | met |
-| Testbench | every run passes at 7.692 and 8.695 ns | 12 of 12 runs at LANES 2, 4 and 8, both clocks; netlists 24 of 24 | bench 16 of 16; its netlists 24 of 24 | met |
+| Testbench | every run passes at 7.692 and 8.695 ns | 12 of 12 runs at LANES 2, 4 and 8, both clocks (RTL of release 1.5); bench and netlists in sign-off | bench and netlists in sign-off | met |
 | Coverage, 7.692 ns | 90% of lines and branches | 99.69% lines, 98.99% branches | same RTL | met |
 | Mutants, 7.692 ns | 26 of 30, 14 of 20 control | 28 of 30, 15 of 20; register mutants 7 of 7 | same RTL | met |
 | Function of release 1.4.1 | every port in every cycle, REVISION aside | equivalence proved (8,543 registers); lockstep at two and four lanes | same RTL | met |
 | Equivalence of the final netlist | proved against the RTL | proved (`make handoff`) | proved (`make handoff`) | met |
-| Clock tree | at most 13 levels, no deep mode, at most 5 gates over 150 um, mean slow arrival at most 2.20 / 2.40 ns | 12 levels, no deep mode, 1 gate, 2.157 ns | 13 levels, no deep mode, 3 gates, 2.205 ns | met |
-| Hold cells | at most 1,200 | 244 (`make hold-paths`) | 303 | met |
-| Reset pins and clears | at least +0.801 and +0.938 / +0.601 and +0.738 ns | +0.873 and +1.592 ns | +0.996 and +1.019 ns | met |
-| Power on the workload | at most 43.00 mW | 42.00 mW, estimate | 41.68 mW, estimate | met |
-| Static IR drop | within 3% per rail | 0.074% VDD, 0.070% VSS, estimate | 0.092% VDD, 0.124% VSS, estimate | met |
-| Cells of the function | at most 51,000 without fill and spares | 49,056 | 49,189 | met |
-| Cell area | at most 1,000,000 um2 with the spares | 928,530 um2 | 937,090 um2 | met |
+| Clock tree | at most 13 levels, no deep mode, at most 5 gates over 150 um, mean slow arrival at most 2.20 / 2.40 ns | 12 levels, no deep mode, 1 gate, 2.162 ns | 12 levels, no deep mode, 3 gates, 2.190 ns | met |
+| Hold cells | at most 1,200 | 128 (`make hold-paths`) | 267 | met |
+| Reset pins and clears | at least +0.801 and +0.938 / +0.601 and +0.738 ns | +0.687 and +1.396 ns | +1.036 and +1.571 ns | block's pins missed |
+| Power on the workload | at most 43.00 mW | 41.83 mW, estimate | 41.67 mW, estimate | met |
+| Static IR drop | within 3% per rail | 0.075% VDD, 0.047% VSS, estimate | 0.091% VDD, 0.100% VSS, estimate | met |
+| Cells of the function | at most 51,000 without fill and spares | 48,820 | 48,901 | met |
+| Cell area | at most 1,000,000 um2 with the spares | 931,658 um2 | 935,704 um2 | met |
 | Outline and pins | the block 1.4:1 and equal to release 1.4.1's; the derivative 1:1.4 on the grid, 576 pins on their edges | 2344.32 x 1674.54 um, 576 pins equal (`make check-pins`) | 1674.24 x 2343.60 um (3,923,749 um2), 576 pins on the edges, layers and places of its plan | met |
 | Floorplan and scan | utilization, keep-outs, pin sides, orientation, chains, layers | `make check-floorplan` PASS | `make check-floorplan` PASS | met |
 | Signal layers | Metal1 to Metal5, TopMetal2 empty | routing check passed | routing check passed | met |
-| DRC and LVS | no marker, no mismatch | 0 markers of the main rules, LVS matched; all 862 rules 0 markers (run R13) | 0 markers of the main rules, LVS matched; all 862 rules 0 markers (`make drc-full`, 2,102 s) | met |
-| Two clean builds | same DEF, netlist and GDS | equal to release 1.5 | equal to run R15a | met |
+| DRC and LVS | no marker, no mismatch | 0 markers of the main rules, LVS matched; all 862 rules 0 markers (`make drc-full` on R16b's equal stream, 3,938 s) | 0 markers of the main rules, LVS matched; all 862 rules 0 markers (`make drc-full` on R16a's equal stream, 3,515 s) | met |
+| Two clean builds | same DEF, netlist and GDS | equal to run R16b | equal to run R16a | met |
 | Trial metal-only edit | no cell added, removed, moved or resized | REVISION bit 4: 0, 0, 0, 0, one net rerouted | not part of the derivative | met |
-| Hand-off views | read back and tested, models within 20 ps of flat timing | 10 views; every port within 10.9 ps (slow) and 4.3 ps (fast); `make handoff-test` 17 of 17 | 10 views; within 8.1 ps (slow) and 4.1 ps (fast); 17 of 17 | met |
+| Hand-off views | read back and tested, models within 20 ps of flat timing | 10 views; every port within 8.1 ps (slow) and 3.9 ps (fast); `make handoff-test` 17 of 17 | 10 views; within 7.8 ps (slow) and 4.3 ps (fast); 17 of 17 | met |
 
 ## Releases
 
@@ -95,32 +105,42 @@ day.
 | 1.4.1 | 130 MHz | 0x0140 | 81715ad | R12 | SIGNOFF PASS, layout of 1.4 |
 | 1.5 | 130 MHz | 0x0150 | 8a68c41 | R14 | SIGNOFF PASS, layout of R13 (a0816c4) with mended hand-off models |
 | 1.6 | 130 MHz | 0x0150 | 815e495 | R15 | SIGNOFF PASS for `mcdi` (layout of 1.5) and the derivative `mcdi_tall` |
+| 1.6.1 | 130 MHz | 0x0150 | ccf6eee | R16 | SIGNOFF PASS for both; held back, the block's reset pins' bound under its target |
 
 ## Open items
 
+- The block's reset pins' bound in ccf6eee (+0.687 ns) is under the +0.801
+  ns that release 1.6 met (+0.873 ns), so the fix of the reset clear has not
+  been released (run record R16). The path is the pin's 3.9 ns input delay
+  from a reference register at 2.27 ns, and 0.52 ns through three small
+  buffers to the synchronizer; the cause of the loss was not traced. A trial
+  with the first stages held under the reset pins gave +1.246 ns but put
+  300 fF on `spec_ram1.rdata[34]`, at the cell's limit, with setup +0.350 ns.
+- Release 1.6, the signed-off release, misses the reset clear check in both
+  layouts (integration notes, section 5).
 - Power and IR drop are typical-corner estimates from a simulation without
   cell delays, so glitch power is left out.
 - The layout's own stages time a gate whose two inputs carry one signal
   as switching together, so their hold repair reads such paths up to
   23.6 ps shorter than sign-off does (Specification, section 17.6). The
   hold cells that this costs were not counted.
-- The derivative's tree reaches the limit of 13 levels, and its mean clock
-  arrival (2.205 ns) rests on two settings of the tree stage that only the
-  derivative takes: the root held at the clock pin on sg13g2_buf_16 and a
-  skew bound of 0.20 ns (run V2). Its register spread at the slow corner is
-  0.34 ns, against 0.25 ns in the block.
+- Both trees' mean clock arrival rests on three settings of the tree stage:
+  the root held at the clock pin on sg13g2_buf_16, a skew bound of 0.20 ns
+  and the inferred gates held in place (runs V2 and R16). Without them the
+  block's tree of ccf6eee took 13 levels and 2.452 ns. The tree is sensitive
+  to small changes of the placement.
 - Three unit clock gates of the derivative stand over 150 um from the
-  registers they clock directly, and its global routes had 451 gcell edges
-  over the router's adjusted capacity (all with free tracks), against 6 in
+  registers they clock directly, and its global routes had 344 gcell edges
+  over the router's adjusted capacity (all with free tracks), against 2 in
   the block; detailed routing left no violation.
 - The reset pins' bound of the derivative holds only with the first stages
   of the reset synchronizers kept under the reset pins (run V3); the bound
   still follows the insertion delay in both layouts.
-- 51 hold cells stay on the block's tile stream inputs, whose skid
-  registers are the latest of the tree (0.13 ns after the mean at the fast
-  corner).
-- The block has 49,056 cells without fill and spares and the derivative
-  49,189, against the 32,500 that the plan estimated (Specification,
+- The trunk of each port clear tree is kept from repair, so its buffers are
+  those that the placed stage chose; the reset clear check, not the flow,
+  times the path.
+- The block has 48,820 cells without fill and spares and the derivative
+  48,901, against the 32,500 that the plan estimated (Specification,
   sections 11.1 and 16.3).
 - The motion run's watchdog is set by the luma-load fields, so on the
   released fields it leaves 46.5% over the run's length.
@@ -143,13 +163,13 @@ day.
 - Equivalence holds `test_mode` at 0. The test paths rest on the scan shift
   simulation.
 - Both layouts are delivered without fill (integration notes, section 8).
-- CI took 1,497 s on a clean clone of the release commit, over its aim of
-  20 minutes, while the release run and the DRC deck ran on the same
-  machine; it runs the derivative's part beside the block's, and took 906 s
-  on commit 8ed2ebd beside a release run. The bad-input tests of the
-  comparisons with release 1.4.1 run in `make signoff`, not in CI.
-- The derivative's whole DRC deck ran on the GDS of run R15a, which equals
-  R15's by sha256, not in R15 itself.
+- CI took 1,949 s on a clean clone of ccf6eee and 2,304 s on dca569c, over
+  its aim of 20 minutes, while release runs and the DRC deck ran on the same
+  machine; it runs the derivative's part beside the block's. The bad-input
+  tests of the comparisons with release 1.4.1 run in `make signoff`, not in
+  CI.
+- The whole DRC deck ran on the streams of runs R16a and R16b, which equal
+  R16's by sha256 (`make check-layout`), not in R16 itself.
 
 ## Building and testing
 
@@ -182,6 +202,7 @@ off both.
 | `make equiv-release`, `make release-lockstep` | comparison with release 1.4.1 by register, and port by port at two and four lanes |
 | `make tree-depth`, `make hold-paths` | clock tree depth by gate and the gates' distance from their registers, and every hold cell by class and cause |
 | `make signoff-record` | writes the layout's sign-off figures to `runs/signoff.csv` |
+| `make reset-clear`, `make reset-clear-test` | times each reset's clear through the port registers to the pins against the port budgets, and its bad inputs |
 
 ## Tools
 
