@@ -836,7 +836,12 @@ output stream's data and the last flip-flop of each scan chain) take the
 clear from a tree of their own, which the placed stage builds from the
 synchronizer's output with strong buffers on its trunk. The general reset
 tree is built for recovery alone, and its last clears come too late in the
-cycle for the port budgets (run record R16). The through-bus stages have no reset. What each reset does at the ports
+cycle for the port budgets (run record R16). The nets from each reset pin to
+its synchronizer's first stage keep the buffers that the placed stage gives
+them: repair after the tree sizes a net by its load alone, and on the
+block's ``rst_n`` it had put a third small buffer into the path, 0.18 ns
+that took the reset pins' bound under release 1.6's (run record R17). The
+through-bus stages have no reset. What each reset does at the ports
 and registers, its minimum length and the first access after it are
 specified in the Port and Register Interface, section 6.
 

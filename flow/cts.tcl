@@ -255,6 +255,32 @@ estimate_parasitics -placement
 # Hold waits for the global routes. On placement estimates the SRAM inputs
 # read up to 0.2 ns shorter than extracted, and cells added for them here
 # were not needed in the routed block.
+# The nets from each reset pin to its synchronizer keep the buffers that the
+# placed stage gave them. Repair after the tree resizes and strings small
+# buffers along a net by its load alone, and on the block's rst_n it added
+# 0.18 ns to the reset pins' bound.
+proc keep_reset_pin_nets {port} {
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set kept {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]} continue
+      $inst setDoNotTouch 1
+      lappend kept "[$inst getName] ([[$inst getMaster] getName])"
+      lappend nets [[$inst findITerm X] getNet]
+    }
+  }
+  puts "cts: $port keeps [llength $kept] buffers to its loads: [join $kept {, }]"
+}
+foreach port $reset_ports {
+  keep_reset_pin_nets $port
+}
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 

@@ -45,6 +45,10 @@ set tree_port_cell sg13g2_buf_8
 set setup_margin 0.10
 set hold_margin  0.05
 
+# Reset pins, whose nets to the synchronizers repair after the tree leaves
+# as the placed stage built them
+set reset_ports {rst_n ring_rst_n}
+
 # Hold uncertainty at the SRAM clock pins, in the flow alone: the clock's
 # 0.05 ns and 0.1 ns more. The SRAM views are abstracts, so their inputs
 # keep more margin than the flip-flops'.
