@@ -740,14 +740,15 @@ Release                  REVISION        CONTROL after reset
 1.2.1                    0x0121          0x0000
 1.3                      0x0130          0x0000
 1.4, 1.4.1               0x0140          0x0000
-1.5, 1.6, 1.6.1          0x0150          0x0000
+1.5, 1.6, 1.6.2          0x0150          0x0000
 =======================  ==============  ======================
 
 Releases 1.4 and 1.4.1 share one layout, so they read the same REVISION.
 Release 1.4.1 changes only the testbench's watchdogs (Specification,
 section 16). Release 1.5 is a new layout of the same function
-(Specification, section 17). Releases 1.6 and 1.6.1 are layouts of the RTL
-of release 1.5 (Specification, sections 18 and 6.2).
+(Specification, section 17). Releases 1.6 and 1.6.2 are layouts of the RTL
+of release 1.5 (Specification, sections 18 and 6.2). Version 1.6.1 was a
+candidate layout that was not released.
 
 FIELD_CYCLES counts ``clk`` cycles from the field launch (section 4.2) to the
 cycle in which the field's last output beat transfers, both included. FIELD_COUNT and

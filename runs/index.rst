@@ -226,6 +226,7 @@ C1-R16  Reset clear of the port registers: the check on
 The figures of the last whole sign-off run of the block (``mcdi``) are kept
 in ``signoff.csv``, recorded for release 1.5 by the recording run of build
 G4, and those of the derivative (``mcdi_tall``) under its own name, recorded
-for release 1.6 in run R15a. Both were recorded again for the 1.6.1
-candidate, the derivative's in run R16a and the block's in run R16b. The release bars refuse to write it, so it is written by a recording run of the
+for release 1.6 in run R15a. Both were recorded again for release 1.6.2,
+each by the recording run of its layout's clean build in run R17a. The
+release bars refuse to write it, so it is written by a recording run of the
 same build as the release run (R3).

@@ -113,8 +113,8 @@ checks: tracker-loop clock-check reset-clear four-state four-state-netlist xbus-
 # its release run. The stream is written without write times, so every file
 # is compared by its sha256, and a stream that holds write times fails.
 LAYOUT_BUILD     ?= $(BUILD_DIR)
-LAYOUT_REFERENCE_mcdi      := tests/cases/layout/release_1.6.1.sha256
-LAYOUT_REFERENCE_mcdi_tall := tests/cases/layout/mcdi_tall_release_1.6.1.sha256
+LAYOUT_REFERENCE_mcdi      := tests/cases/layout/release_1.6.2.sha256
+LAYOUT_REFERENCE_mcdi_tall := tests/cases/layout/mcdi_tall_release_1.6.2.sha256
 LAYOUT_REFERENCE ?= $(LAYOUT_REFERENCE_$(LAYOUT))
 LAYOUT_RELEASE   ?= $(shell sed -n 's/^# Release \([0-9.]*\).*/\1/p' $(LAYOUT_REFERENCE) | head -1)
 
