@@ -18,7 +18,8 @@ run records (``runs/``) that measured them.
 ``make handoff`` builds the views below from the signed-off database (the
 routed block after its repair round) into ``build/handoff/``, and reads each
 one back. They are built from the project's sources, and none is committed.
-The views of release 1.3 are those of run R10. Those of releases 1.2.1, 1.2
+The views of release 1.6.2 are those of run R17, and those of release 1.3
+those of run R10. Those of releases 1.2.1, 1.2
 and 1.1 come from their own commits (runs R8, R7 and R6). The derivative
 layout has views of its own (section 14).
 
@@ -103,12 +104,13 @@ centred at x = 79.44 + 75.6 k um for k = 0 to 29, and VSS straps at x = 41.64
 The block's IR-drop figure assumes that the chip's TopMetal2 rails run west to
 east every 150 um and feed each strap where they cross it, through TopVia2.
 These 330 VDD and 341 VSS feed points are listed in the sign-off
-configuration. From them the block's static drop was 0.058% of the supply
-(0.70 mV) per rail in run R10, against the specification's 3%. Because the
-drops of the two levels add, the chip's own drop down to the feed points may
-take the remaining 2.94% of the supply. The figure rests on the workload's
-power at the typical corner (37.3 mW in run R10, 11.7 mW of it in the SRAMs,
-from the SRAM's typical Liberty model), so it is an estimate.
+configuration. From them the block's static drop was 0.071% of the supply
+(0.854 mV) on VDD and 0.051% (0.609 mV) on VSS in run R17 (release 1.6.2),
+against the specification's 3%. Because the drops of the two levels add,
+the chip's own drop down to the feed points may take the remaining 2.92% of
+the supply. The figure rests on the workload's power at the typical corner
+(41.90 mW in run R17, 13.19 mW of it in the SRAMs, from the SRAM's typical
+Liberty model), so it is an estimate.
 
 5 Clocks and resets
 ===================
@@ -123,19 +125,19 @@ zero transition at the pin, rising edge, latest and earliest.
 ===========  ===============  ===============
 Corner       ``clk`` (ns)     ``ring_clk`` (ns)
 ===========  ===============  ===============
-Slow         2.198 / 0.561    0.224 / 0.214
-Fast         0.922 / 0.228    0.102 / 0.096
+Slow         2.225 / 0.450    0.299 / 0.273
+Fast         0.884 / 0.196    0.129 / 0.116
 ===========  ===============  ===============
 
 The earliest ``clk`` figures are those of the SRAM clock pins, which branch
 off at the root of the block's tree (Specification, section 9).
 
-These are the views of release 1.5 (run R13), and sections 11 and 12 give
-releases 1.3 and 1.4. The sign-off run R13 measured a mean arrival at the
-registers of 2.157 ns (``clk``) and 0.364 ns (``ring_clk``) at the slow
-corner, and 0.907 ns and 0.154 ns at the fast corner. The SRAMs are clocked
-from the root of the tree, 1.1 to 1.3 ns ahead of their read registers at
-the slow corner.
+These are the views of release 1.6.2 (run R17), and sections 11, 12 and 13
+give releases 1.3, 1.4 and 1.5. The sign-off run R17 measured a mean arrival
+at the registers of 2.169 ns (``clk``) and 0.387 ns (``ring_clk``) at the
+slow corner, and 0.908 ns and 0.158 ns at the fast corner. The SRAMs are
+clocked from the root of the tree, 1.385 to 1.557 ns ahead of their
+earliest read registers at the slow corner (the flow's final report).
 
 Each reset pin may be asserted and released at any time. It is synchronized
 for both edges inside the block, must stay low for at least 160 ns, and
@@ -150,10 +152,11 @@ layouts of release 1.6 that clear reaches some of these pins after their
 output budget at the slow corner: ``out_data`` up to 1.105 ns late in the
 block and 1.564 ns in ``mcdi_tall``, and in ``mcdi_tall`` also
 ``line_cur_ready`` and ``line_next_ready`` (``make reset-clear``, run record
-R16). The chip should therefore not sample those pins in the cycle after a
-reset asserts. Commit ccf6eee lays out both again with every such pin within
-its budget (run R16), but its block misses the reset pins' bound of release
-1.6 and it is not released.
+R16). With release 1.6 the chip should therefore not sample those pins in
+the cycle after a reset asserts. Release 1.6.2 lays out both again with a
+clear tree of their own for these registers, and every such pin changes
+within its port's budget at the slow corner: at least 0.770 ns ahead of it
+in the block and 0.906 ns in ``mcdi_tall`` (run R17).
 
 6 Through-bus
 =============
@@ -426,7 +429,7 @@ corner and 4.3 ps at the fast corner (Specification, section 17.6).
 the same area turned by a quarter turn (Holbrook-MCDI Specification, section
 18). Its function, constraints, pin names, pin edges and port budgets are
 those of the block. A chip takes one layout or the other. The figures of this
-section come from the hand-off of release 1.6 (run R15, commit 815e495).
+section come from the hand-off of release 1.6.2 (run R17, commit fa1df8a).
 
 14.1 Views
 ----------
@@ -513,8 +516,8 @@ Each strap then has 16 feed points, at y = 78.56 + 150 j um on VDD and y =
 78.15 + 150 j um on VSS for j = 0 to 15, 352 on each supply, and no point of
 a strap is more than 75 um from a feed. These feed points are listed in the
 derivative's sign-off configuration. From them the static IR drop on the
-workload reads 0.092% on VDD and 0.124% on VSS at the typical corner (run
-R15, an estimate from a simulation without cell delays).
+workload reads 0.086% on VDD and 0.122% on VSS at the typical corner (run
+R17, an estimate from a simulation without cell delays).
 
 14.4 Clocks
 -----------
@@ -528,8 +531,8 @@ earliest (``make handoff-insertion LAYOUT=mcdi_tall``).
 ===========  ===============  =================
 Corner       ``clk`` (ns)     ``ring_clk`` (ns)
 ===========  ===============  =================
-Slow         2.279 / 0.419    0.444 / 0.427
-Fast         0.926 / 0.169    0.200 / 0.189
+Slow         2.257 / 0.415    0.460 / 0.438
+Fast         0.918 / 0.167    0.207 / 0.194
 ===========  ===============  =================
 
 The chip's clock tree balances the derivative's clock pins against these
@@ -540,9 +543,9 @@ figures, and not against the block's of section 5.
 
 The derivative's models were compared with flat timing of its routed netlist
 at each corner, port by port, as in section 2. Over 1,144 slacks of 572 ports
-the largest difference was 8.1 ps at the slow corner (setup of
-``out_valid``, 0.1909 ns through the model against 0.1990 ns flat) and 4.1 ps
-at the fast corner (setup of ``out_valid``, 2.4821 against 2.4862 ns),
+the largest difference was 7.7 ps at the slow corner (setup of
+``ring_out_valid``, 9.9815 ns through the model against 9.9892 ns flat) and
+4.3 ps at the fast corner (setup of ``out_valid``, 2.4853 against 2.4896 ns),
 against a bound of 20 ps. The models time ``rst_n`` and ``ring_rst_n`` as
 plain inputs of ``clk``, as the block's do.
 
@@ -552,11 +555,11 @@ plain inputs of ``clk``, as the block's do.
 The kit's extra DRC rules are left out at the release bars. They were run on
 the final GDS outside them, with no marker (runs D1 and R5 for release 1.0.1,
 R6 for release 1.1, R7 for release 1.2, R8 for release 1.2.1, R10 for
-release 1.3, R11 for release 1.4, R12 for release 1.4.1 and R13 for release
-1.5). The power and IR-drop figures are estimates
+release 1.3, R11 for release 1.4, R12 for release 1.4.1, R13 for release
+1.5, R15a for the derivative of release 1.6, and R17a for both layouts of
+release 1.6.2, on streams equal to the release's). The power and IR-drop
+figures are estimates
 at the typical corner from a functional workload, with the SRAMs' power from
 their Liberty model. The equivalence check holds ``test_mode`` at 0, so the
 test paths are covered by the scan shift simulation alone. Glitch power is not
-counted. Fill and the density rules are left to the chip (section 8). The
-derivative's figures (section 14) rest on a build ahead of its release run,
-and its sign-off, power and IR drop are not given in these notes.
+counted. Fill and the density rules are left to the chip (section 8).

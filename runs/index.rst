@@ -54,6 +54,8 @@ C1     9772f25     2        routed, reset clear     n/m       n/m        n/m    
 R16a   956793b     2        record, whole DRC       +0.508    0          +0.048    344 (adj.)  0      0.936
 R16b   236ea33     2        record, whole DRC       +0.567    0          +0.073    2 (adj.)    0      0.932
 R16    ccf6eee     2        SIGNOFF PASS, held      +0.567    0          +0.073    2 (adj.)    0      0.932
+R17a   f11de8f     2        record, whole DRC       +0.505    0          +0.034    463 (adj.)  0      0.936
+R17    fa1df8a     2        SIGNOFF PASS, release   +0.609    0          +0.062    4 (adj.)    0      0.935
 =====  ==========  =======  ======================  ========  =========  ========  ==========  =====  ============
 
 For P1, hold is the worst hold slack at the slow corner with ideal clocks
@@ -111,6 +113,12 @@ build with the derivative's tree settings, with its recording run and whole
 DRC deck. R16 is the release 1.6.1 candidate from a clean checkout; its row
 gives the block's figures, and the derivative's equal those of R16a. It is
 held back because the block's reset pins' bound misses its target.
+R17a is the clean build of both layouts with the reset pins' nets kept
+through the tree stage's repair, each in its own checkout, with the
+recording run and the whole DRC deck of each; its row gives the
+derivative's figures. R17 is release 1.6.2 from two clean checkouts, one a
+layout; its row gives the block's figures, and the derivative's equal those
+of R17a.
 
 2 Records
 =========
@@ -221,6 +229,11 @@ C1-R16  Reset clear of the port registers: the check on
         block's tree settings, and the 1.6.1 candidate's
         make signoff, hand-off and whole DRC decks
         (r16_release, worst paths in r16_paths)
+R17a,   Release 1.6.2: the reset pins' nets kept through
+R17     the tree stage's repair, make signoff, hand-off,
+        tree depth and hold paths of both layouts, and
+        both whole DRC decks (r17_release, worst paths
+        in r17_paths and r17_tall_paths)
 ======  ===================================================
 
 The figures of the last whole sign-off run of the block (``mcdi``) are kept

@@ -9,35 +9,35 @@ builds the pixel with a vertical-temporal filter. It is one flat macro on IHP
 SG13G2 with eight 512x64 SRAMs, written in SystemVerilog. Release 1.5 runs
 at 130 MHz and drops into a 115 MHz socket unchanged. Release 1.6 adds a
 second layout of the same block, `mcdi_tall`, turned to 1:1.4 with the long
-side north to south, beside the block `mcdi`. The release 1.6.1 candidate
-lays out both again so that a reset reaches every output pin within its
-port budget, and is held back (see the status).
+side north to south, beside the block `mcdi`. Release 1.6.2 lays out both
+again so that a reset reaches every output pin within its port budget.
 
-![Routed layout of the release 1.6.1 candidate](doc/images/mcdi_routed_1.6.1.png)
+![Routed layout of release 1.6.2](doc/images/mcdi_routed_1.6.2.png)
 
-The picture shows the routed block of the release 1.6.1 candidate (run R16): the SRAMs in
+The picture shows the routed block of release 1.6.2 (run R17a, equal to
+R17's by sha256): the SRAMs in
 facing pairs against the west and east edges, the through-bus in the centre
 band between its pins, and the logic in the middle column.
 
 ## Status
 
-Release 1.6 (commit 815e495, run R15) is the signed-off release of both
-layouts. Its layouts fail the reset clear check that this repository now
-runs: a core reset's clear reaches `out_data` up to 1.105 ns (block) and
-1.564 ns (derivative) after the output budget at the slow corner (run record
-R16).
+Release 1.6.2 (commit fa1df8a, run R17) is the signed-off release of both
+layouts. Two clean checkouts with empty build folders, one a layout, ran
+`make signoff`: the sign-off command gave **SIGNOFF PASS** at the release
+bars for `mcdi` and for `mcdi_tall` (30 checks each) with `signoff/pending`
+empty, and every project check passed, `make reset-clear` among them. Each
+layout's final DEF, netlist and stream equal its clean build R17a, on which
+the whole DRC deck found no marker.
 
-Commit ccf6eee (release 1.6.1 candidate) gives the port registers' clears a
-tree of their own and takes the derivative's three tree settings into the
-block. Run R16 rebuilt it from a clean checkout with an empty build folder:
-`make signoff` gave **SIGNOFF PASS** at the release bars for `mcdi` and for
-`mcdi_tall` (30 checks each) with `signoff/pending` empty, and every project
-check passed, `make reset-clear` among them. It is held back because the
-block's reset pins' bound fell from +0.873 ns to +0.687 ns, under the
-+0.801 ns that release 1.6 met (see the open items). Holding the block's
-synchronizers under the reset pins, as the derivative does, gave +1.246 ns
-on a trial build, but that build put 300 fF on a read register's output, at
-the cell's limit, which sign-off failed, so it was not taken.
+Release 1.6.2 gives the port registers' clears a tree of their own, so that
+a reset changes every output pin within its port's budget, which release
+1.6's layouts miss by up to 1.362 ns (block) and 1.564 ns (derivative) at
+the slow corner (run record R16). The 1.6.1 candidate (ccf6eee, run R16)
+did the same but was not released: the tree stage's repair had put a third
+small buffer on the block's `rst_n` net, and the reset pins' bound fell to
++0.687 ns. Release 1.6.2 keeps the reset pins' nets as the placed stage
+built them (Specification, section 6.2), and the bound reads +0.914 ns
+against +0.801 ns (run record R17).
 
 `mcdi_tall` is the release 1.5 block laid out again for a slot of the same
 area turned to 1:1.4, long side north to south, from the same RTL,
@@ -49,42 +49,42 @@ selects the derivative.
 
 ## Targets
 
-The table gives the specification's targets against the figures of run R16
-on commit ccf6eee, for the block and for the derivative; the block's reset
-pins' bound is the one target missed. Release 1.6's figures are in run
-record R15. Where the derivative's limit differs, it is given after the
-slash. Power and IR drop are estimates at the typical corner, with the SRAMs
+The table gives the specification's targets against the figures of run R17
+on commit fa1df8a (release 1.6.2), for the block and for the derivative;
+every target is met. Release 1.6's figures are in run record R15 and the
+1.6.1 candidate's in R16. Where the derivative's limit differs, it is given
+after the slash. Power and IR drop are estimates at the typical corner, with the SRAMs
 from their Liberty model.
 
 | Target | Specification | `mcdi` | `mcdi_tall` | State |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV | 7.692 ns, setup slack >= 0 | +0.567 ns (func), +2.050 ns (shift) | +0.508 ns (func), +2.448 ns (shift) | met |
-| Hold, fast corner | >= 0 | +0.073 ns | +0.048 ns | met |
+| Core clock, slow corner, 5% OCV | 7.692 ns, setup slack >= 0 | +0.609 ns (func), +2.013 ns (shift) | +0.505 ns (func), +2.422 ns (shift) | met |
+| Hold, fast corner | >= 0 | +0.062 ns | +0.034 ns | met |
 | Ring clock | 20 ns, asynchronous | met in the slack check | met in the slack check | met |
-| Tracker loop, slow corner | positive slack, no exception | +0.920 ns (`make tracker-loop`) | +0.523 ns | met |
+| Tracker loop, slow corner | positive slack, no exception | +0.535 ns (`make tracker-loop`) | +0.576 ns | met |
 | Through-bus latency | exactly 2 cycles pin to pin | 2 cycles on every beat, RTL and final netlist | 2 cycles on every beat, final netlist | met |
-| Through-bus segments | positive slack | west pins to first stage +2.009, stage to stage +3.087, second stage to east pins +1.981 ns | +1.780, +4.015 and +1.939 ns | met |
-| Reset clear to the pins | every pin that a reset clears within its port's output budget, slow corner | 71 pins, worst +0.726 ns (`scan_out[6]`, `make reset-clear`) | 69 pins, worst +0.899 ns (`line_next_ready`) | met |
+| Through-bus segments | positive slack | west pins to first stage +1.772, stage to stage +2.886, second stage to east pins +2.067 ns | +1.714, +4.075 and +2.206 ns | met |
+| Reset clear to the pins | every pin that a reset clears within its port's output budget, slow corner | 71 pins, worst +0.770 ns (`scan_out[6]`, `make reset-clear`) | 69 pins, worst +0.906 ns (`line_next_ready`) | met |
 | 525-line field | within 1,920,000 cycles | 1,337,513 at two lanes, 1,267,195 at four, 1,236,213 at eight | same RTL, 1,337,513 in its sign-off | met |
 | Testbench | every run passes at 7.692 and 8.695 ns | 12 of 12 runs at LANES 2, 4 and 8, both clocks (RTL of release 1.5); bench and netlists in sign-off | bench and netlists in sign-off | met |
 | Coverage, 7.692 ns | 90% of lines and branches | 99.69% lines, 98.99% branches | same RTL | met |
 | Mutants, 7.692 ns | 26 of 30, 14 of 20 control | 28 of 30, 15 of 20; register mutants 7 of 7 | same RTL | met |
 | Function of release 1.4.1 | every port in every cycle, REVISION aside | equivalence proved (8,543 registers); lockstep at two and four lanes | same RTL | met |
 | Equivalence of the final netlist | proved against the RTL | proved (`make handoff`) | proved (`make handoff`) | met |
-| Clock tree | at most 13 levels, no deep mode, at most 5 gates over 150 um, mean slow arrival at most 2.20 / 2.40 ns | 12 levels, no deep mode, 1 gate, 2.162 ns | 12 levels, no deep mode, 3 gates, 2.190 ns | met |
-| Hold cells | at most 1,200 | 128 (`make hold-paths`) | 267 | met |
-| Reset pins and clears | at least +0.801 and +0.938 / +0.601 and +0.738 ns | +0.687 and +1.396 ns | +1.036 and +1.571 ns | block's pins missed |
-| Power on the workload | at most 43.00 mW | 41.83 mW, estimate | 41.67 mW, estimate | met |
-| Static IR drop | within 3% per rail | 0.075% VDD, 0.047% VSS, estimate | 0.091% VDD, 0.100% VSS, estimate | met |
-| Cells of the function | at most 51,000 without fill and spares | 48,820 | 48,901 | met |
-| Cell area | at most 1,000,000 um2 with the spares | 931,658 um2 | 935,704 um2 | met |
+| Clock tree | at most 13 levels, no deep mode, at most 5 gates over 150 um, mean slow arrival at most 2.20 / 2.40 ns | 12 levels, no deep mode, 1 gate, 2.169 ns | 12 levels, no deep mode, 3 gates, 2.194 ns | met |
+| Hold cells | at most 1,200 | 163 (`make hold-paths`) | 328 | met |
+| Reset pins and clears | at least +0.801 and +0.938 / +0.601 and +0.738 ns | +0.914 and +1.245 ns | +1.033 and +1.346 ns | met |
+| Power on the workload | at most 43.00 mW | 41.90 mW, estimate | 41.61 mW, estimate | met |
+| Static IR drop | within 3% per rail | 0.071% VDD, 0.051% VSS, estimate | 0.086% VDD, 0.122% VSS, estimate | met |
+| Cells of the function | at most 51,000 without fill and spares | 49,319 | 48,958 | met |
+| Cell area | at most 1,000,000 um2 with the spares | 934,931 um2 | 935,614 um2 | met |
 | Outline and pins | the block 1.4:1 and equal to release 1.4.1's; the derivative 1:1.4 on the grid, 576 pins on their edges | 2344.32 x 1674.54 um, 576 pins equal (`make check-pins`) | 1674.24 x 2343.60 um (3,923,749 um2), 576 pins on the edges, layers and places of its plan | met |
 | Floorplan and scan | utilization, keep-outs, pin sides, orientation, chains, layers | `make check-floorplan` PASS | `make check-floorplan` PASS | met |
 | Signal layers | Metal1 to Metal5, TopMetal2 empty | routing check passed | routing check passed | met |
-| DRC and LVS | no marker, no mismatch | 0 markers of the main rules, LVS matched; all 862 rules 0 markers (`make drc-full` on R16b's equal stream, 3,938 s) | 0 markers of the main rules, LVS matched; all 862 rules 0 markers (`make drc-full` on R16a's equal stream, 3,515 s) | met |
-| Two clean builds | same DEF, netlist and GDS | equal to run R16b | equal to run R16a | met |
+| DRC and LVS | no marker, no mismatch | 0 markers of the main rules, LVS matched; all 862 rules 0 markers (the `make drc-full` check on R17a's equal stream, 5,578 s) | 0 markers of the main rules, LVS matched; all 862 rules 0 markers (on R17a's equal stream, 4,619 s) | met |
+| Two clean builds | same DEF, netlist and GDS | equal to run R17a | equal to run R17a | met |
 | Trial metal-only edit | no cell added, removed, moved or resized | REVISION bit 4: 0, 0, 0, 0, one net rerouted | not part of the derivative | met |
-| Hand-off views | read back and tested, models within 20 ps of flat timing | 10 views; every port within 8.1 ps (slow) and 3.9 ps (fast); `make handoff-test` 17 of 17 | 10 views; within 7.8 ps (slow) and 4.3 ps (fast); 17 of 17 | met |
+| Hand-off views | read back and tested, models within 20 ps of flat timing | 10 views; every port within 8.1 ps (slow) and 3.9 ps (fast); `make handoff-test` 17 of 17 | 10 views; within 7.7 ps (slow) and 4.3 ps (fast); 17 of 17 | met |
 
 ## Releases
 
@@ -105,19 +105,19 @@ day.
 | 1.4.1 | 130 MHz | 0x0140 | 81715ad | R12 | SIGNOFF PASS, layout of 1.4 |
 | 1.5 | 130 MHz | 0x0150 | 8a68c41 | R14 | SIGNOFF PASS, layout of R13 (a0816c4) with mended hand-off models |
 | 1.6 | 130 MHz | 0x0150 | 815e495 | R15 | SIGNOFF PASS for `mcdi` (layout of 1.5) and the derivative `mcdi_tall` |
-| 1.6.1 | 130 MHz | 0x0150 | ccf6eee | R16 | SIGNOFF PASS for both; held back, the block's reset pins' bound under its target |
+| 1.6.1 | 130 MHz | 0x0150 | ccf6eee | R16 | SIGNOFF PASS for both; not released, the block's reset pins' bound under its target |
+| 1.6.2 | 130 MHz | 0x0150 | fa1df8a | R17 | SIGNOFF PASS for `mcdi` and `mcdi_tall` |
 
 ## Open items
 
-- The block's reset pins' bound in ccf6eee (+0.687 ns) is under the +0.801
-  ns that release 1.6 met (+0.873 ns), so the fix of the reset clear has not
-  been released (run record R16). The path is the pin's 3.9 ns input delay
-  from a reference register at 2.27 ns, and 0.52 ns through three small
-  buffers to the synchronizer; the cause of the loss was not traced. A trial
-  with the first stages held under the reset pins gave +1.246 ns but put
-  300 fF on `spec_ram1.rdata[34]`, at the cell's limit, with setup +0.350 ns.
-- Release 1.6, the signed-off release, misses the reset clear check in both
-  layouts (integration notes, section 5).
+- Release 1.6 misses the reset clear check in both layouts (integration
+  notes, section 5); release 1.6.2 replaces it.
+- The reset pins' nets are kept from the tree stage's repair and from every
+  later repair, so their buffers are those that the placed stage chose;
+  sign-off's slew, capacitance and fanout checks pass on them, and the
+  reset pins' bound is read from sign-off's timing, not held by the flow.
+  The block's first stages still stand 264 um from the reset pins, where
+  the placer puts them; in the derivative they are held under the pins.
 - Power and IR drop are typical-corner estimates from a simulation without
   cell delays, so glitch power is left out.
 - The layout's own stages time a gate whose two inputs carry one signal
@@ -163,13 +163,14 @@ day.
 - Equivalence holds `test_mode` at 0. The test paths rest on the scan shift
   simulation.
 - Both layouts are delivered without fill (integration notes, section 8).
-- CI took 1,949 s on a clean clone of ccf6eee and 2,304 s on dca569c, over
-  its aim of 20 minutes, while release runs and the DRC deck ran on the same
-  machine; it runs the derivative's part beside the block's. The bad-input
+- CI took 1,501 s on a clean clone of 15969a9, alone on the machine, over
+  its aim of 20 minutes; it runs the derivative's part beside the block's. The bad-input
   tests of the comparisons with release 1.4.1 run in `make signoff`, not in
   CI.
-- The whole DRC deck ran on the streams of runs R16a and R16b, which equal
-  R16's by sha256 (`make check-layout`), not in R16 itself.
+- The whole DRC deck ran on the streams of run R17a, which equal R17's by
+  sha256 (`make check-layout`), not in R17 itself. The two layouts' release
+  runs ran side by side in two checkouts with the DRC decks, so their times
+  are not those of a run alone.
 
 ## Building and testing
 
@@ -196,7 +197,7 @@ off both.
 |---|---|
 | `make flow` | synthesis, scan, floorplan, grid, placement, clock tree, routing, repair round, GDS and pictures |
 | `make signoff` | for each layout the flow, the project's checks (`make checks`), the sign-off command at the release bars and the power report; for the block also the trial metal-only edit and the release comparisons' tests |
-| `make drc-full` | the `drc` check with the kit's extra rules (about 40 min) |
+| `make drc-full` | the `drc` check with the kit's extra rules (59 to 93 minutes a layout in runs R16 and R17a) |
 | `make handoff`, `make handoff-test` | views for chip integration in `build/handoff/` (`build/handoff/mcdi_tall/`), read back, and their bad inputs |
 | `make lanes`, `make lanes-115` | every bench run at `LANES_LIST` lanes at 7.692 and 8.695 ns |
 | `make equiv-release`, `make release-lockstep` | comparison with release 1.4.1 by register, and port by port at two and four lanes |
