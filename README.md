@@ -163,8 +163,9 @@ day.
 - Equivalence holds `test_mode` at 0. The test paths rest on the scan shift
   simulation.
 - Both layouts are delivered without fill (integration notes, section 8).
-- CI took 1,501 s on a clean clone of 15969a9, alone on the machine, over
-  its aim of 20 minutes; it runs the derivative's part beside the block's. The bad-input
+- CI took 1,532 s on a clean clone of b6cbc30 (1,501 s on 15969a9), alone
+  on the machine, over its aim of 20 minutes; it runs the derivative's part
+  beside the block's. The bad-input
   tests of the comparisons with release 1.4.1 run in `make signoff`, not in
   CI.
 - The whole DRC deck ran on the streams of run R17a, which equal R17's by
