@@ -121,29 +121,30 @@ day.
 - Power and IR drop are typical-corner estimates from a simulation without
   cell delays, so glitch power is left out.
 - The layout's own stages time a gate whose two inputs carry one signal
-  as switching together, so their hold repair reads such paths up to
-  23.6 ps shorter than sign-off does (Specification, section 17.6). The
-  hold cells that this costs were not counted.
+  as switching together, so their hold repair reads such paths shorter
+  than sign-off does, by up to 23.6 ps on release 1.5's layout (run H1 and
+  Specification, section 17.6). The released layouts were not measured,
+  and the hold cells that this costs were not counted.
 - Both trees' mean clock arrival rests on three settings of the tree stage:
   the root held at the clock pin on sg13g2_buf_16, a skew bound of 0.20 ns
   and the inferred gates held in place (runs V2 and R16). Without them the
-  block's tree of ccf6eee took 13 levels and 2.452 ns. The tree is sensitive
-  to small changes of the placement.
+  block's tree of ccf6eee took 13 levels and 2.452 ns (run R16a). The tree
+  is sensitive to small changes of the placement.
 - Three unit clock gates of the derivative stand over 150 um from the
-  registers they clock directly, and its global routes had 344 gcell edges
-  over the router's adjusted capacity (all with free tracks), against 2 in
-  the block; detailed routing left no violation.
+  registers they clock directly, and its global routes have 463 gcell edges
+  over the router's adjusted capacity (all with free tracks), against 4 in
+  the block (run R17); detailed routing left no violation.
 - The reset pins' bound of the derivative holds only with the first stages
   of the reset synchronizers kept under the reset pins (run V3); the bound
   still follows the insertion delay in both layouts.
 - The trunk of each port clear tree is kept from repair, so its buffers are
   those that the placed stage chose; the reset clear check, not the flow,
   times the path.
-- The block has 48,820 cells without fill and spares and the derivative
-  48,901, against the 32,500 that the plan estimated (Specification,
-  sections 11.1 and 16.3).
+- The block has 49,319 cells without fill and spares and the derivative
+  48,958 (run R17), against the 32,500 that the plan estimated
+  (Specification, sections 11.1 and 16.3).
 - The motion run's watchdog is set by the luma-load fields, so on the
-  released fields it leaves 46.5% over the run's length.
+  released fields it leaves 46.5% over the run's length (run W1).
 - The lockstep with release 1.4.1 runs at two and four lanes, not eight.
   The register comparison does not see a register that nothing reads.
 - At four lanes a pixel takes two cycles in the motion runs, but 2.15 to 2.18
@@ -153,11 +154,13 @@ day.
 - A core reset between steps 4 and 5 of the start-up sequence (Port and
   Register Interface, section 6.6) is seen only at step 6, and each reset of
   the start-up sequence is placed at one timing, at seed 1.
-- Seven mutants survive (run record F5). Two are caught only by the
-  assigner's unit testbench, and one stays undecided (run record F4).
+- Seven mutants survive in the sign-off of release 1.6.2 (run R17), at the
+  places that run record F5 lists. Two are caught only by the assigner's
+  unit testbench, and one stays undecided (run record F4).
 - The vector table's rule against a read while its own write is pending
   (design review finding 26) is reached by no bench run.
-- The SRAM tie nets run up to 121 um, and sign-off has no noise check.
+- The grouped SRAM tie nets ran up to 121 um in run P4, and sign-off has no
+  noise check. The released layouts were not measured.
 - The timing models leave out the reset pins' bound (integration notes,
   section 5), and the hand-off parasitics are the nominal extraction scaled.
 - Equivalence holds `test_mode` at 0. The test paths rest on the scan shift
